@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below is a concrete case worked through the plan, with the fix that the plan took and the test or run that covers it. A second reading of the plan and the requirements raised six more cases (R2-1 to R2-6), which were worked through the design and are entered here as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - OP-1
+     - Back-to-back 96-byte frames with a 10-byte delete at byte 14 overflow a 63-byte hold, so every frame costs a third cycle (about 710 beats per 1,000 cycles).
+     - high
+     - The realigner holds up to 127 bytes and pops the next frame's first beat during the flush cycle. The count and the pop close in one port cycle.
+     - Bench run ``workload`` with deletes (figure ``rx_beats_per_kcycle``); placed timing of the count-to-pop path
+   * - OP-2
+     - UDP length set from 966 to 500 in correct mode: the receiver checks 500 bytes, but no sum was split there, so the corrected checksum is wrong.
+     - high
+     - The checksum unit sits after the parser's delay line and sums up to the coverage end that the edited length implies.
+     - Bench run ``review``: UDP length and IPv4 total length set lower and higher, correct and stale, against the model
+   * - OP-3
+     - The latency table left out the prefetch entry, the realigner control and the MAC's edge, and a delete in beat 0 needs beat 1. Worst case 15.2 cycles against 14.
+     - high
+     - Descriptor pushed on the same edge as the last write, shift copies loaded at pop, prefetch FIFO passes through when empty. The table is rederived edge by edge (11, or 12).
+     - Bench run ``latency`` at the worst phase, with and without a delete in beat 0 (figure ``egress_latency_cycles``)
+   * - OP-4
+     - Outer UDP checksum 0 with an insert in correct mode turns into a non-zero value, and a computed 0x0000 reads as no checksum.
+     - medium
+     - A received zero UDP checksum is absent and stays zero in both modes. A computed 0x0000 is sent as 0xFFFF.
+     - Bench run ``review``: zero outer checksum with edits, and a frame whose corrected checksum is 0xFFFF
+   * - LIM-1
+     - A 20,000-byte frame, or one whose ``rx_last`` never comes, fills the buffer with no descriptor, and ``rx_ready`` stays low for good.
+     - high
+     - Frames over 9,216 bytes are dropped whole with ``rx_ready`` high, and the write pointer rewinds.
+     - Bench run ``review``: 9,216, 9,217, 16,384 and 16,385 bytes, and a long frame without ``rx_last`` followed by a reset
+   * - LIM-2
+     - The MAC holds ``tx_ready`` low under one-beat frames. The descriptor FIFO fills while the buffer has space, and descriptors in flight are lost.
+     - high
+     - A beat is admitted only while both the buffer and the descriptor credits cover everything in flight to the write.
+     - Bench run ``review``: ``tx_ready`` low for a long time under one-beat frames, then released
+   * - LIM-3
+     - A one-sided reset that zeroes a Gray pointer changes several bits at once, or overwrites a jumbo that the MAC has paused.
+     - high
+     - One-sided resets flush by a four-phase handshake. Pointers move by one step and are zeroed only while both domains are in reset. ``rx_ready`` rises after the acknowledge.
+     - Bench runs ``gen_reset`` and ``port_reset``: each reset alone in mid-traffic, the MAC paused mid-jumbo, a two-cycle port reset, an access in the first cycle after each reset
+   * - LIM-4
+     - Port reset while the generator side has taken 50 of 144 beats: beat 54 is parsed as a new frame, perhaps as a configuration packet.
+     - high
+     - ``rx_port`` keeps a frame-in-progress flag through the flush and drops the rest of the open frame up to ``rx_last``.
+     - Bench run ``port_reset``: port reset in mid-frame with a payload that looks like a configuration packet
+   * - LIM-5
+     - A reset that falls 300 ps into a cycle leaves a flopped ``rx_ready`` high to the next edge, and a beat is lost.
+     - medium
+     - ``rx_ready`` and ``tx_valid`` are gated after their flops by the raw reset pin. The integration notes say that the MAC drops an open frame on ``port_rst_n``.
+     - Bench runs ``gen_reset`` and ``port_reset``: each reset asserted in mid-cycle during a transfer
+   * - BUD-1
+     - The plan's 19,000 flops do not fit in 7,300 um2 of cells.
+     - high
+     - Estimate raised to about 10,000 um2 and the outline recomputed from the first synthesis.
+     - First synthesis count in runs/; the floorplan check's utilization over the L-shaped core
+   * - BUD-2
+     - Three rule macros along a 103 um quadrant with pins facing north need 126 um, and pin edges faced a neighbour's back.
+     - medium
+     - Unrotated row at the west end of the south edge, 4 um channels at each pin edge, the write bus north of them.
+     - Floorplan check (orientation and channels); congestion map at the rule macros
+   * - BUD-3
+     - A jumbo then 64-byte frames at line rate: 16 descriptors hold only 16 frames, so ``rx_ready`` falls for about 140 ns.
+     - medium
+     - The throughput figure is defined with a MAC that is always ready, the 16-frame limit is specified, and the bench checks that a line-rate MAC is never starved while a complete frame is stored.
+     - Bench runs ``workload`` and ``linerate``
+   * - R2-1
+     - One 9,216-byte frame and twenty 60-byte frames per round with the MAC at line rate: the short frames fill the 16 entries and the MAC idles, under 65% of line rate.
+     - medium
+     - Not fixed. About 140 entries of the present descriptor would cost some 40,000 flip-flops. The limit is specified and the case is listed as open.
+     - Bench run ``linerate`` measures the fraction of line rate
+   * - R2-2
+     - A port reset during a jumbo loses the remaining beat count, so 143 buffer beats stay allocated and the next jumbo never fits.
+     - high
+     - The committed buffer write pointer crosses as handshake-qualified data in every flush, and the port side steps its read pointer up to it.
+     - Bench run ``port_reset``: port reset while a jumbo is being sent, then jumbos
+   * - R2-3
+     - A reset asserted just before an edge reaches pointer bits at different times and corrupts a pointer that must survive the reset.
+     - high
+     - Assertion is synchronized as well as release for all synchronously reset logic. The raw pins act only at the ``rx_ready`` and ``tx_valid`` gates.
+     - Structure of ``reset_sync``; the crossings check of the reset scheme
+   * - R2-4
+     - After a generator reset in mid-frame, a generator that restarts with a new packet loses it to the surviving frame-in-progress flag.
+     - medium
+     - The generator restarts at a frame's first beat after ``gen_rst_n``. The flag is cleared by a generator reset and kept only through the flush after a port reset.
+     - Bench run ``gen_reset``: a configuration packet as the first packet after a generator reset in mid-frame
+   * - R2-5
+     - VXLAN over IPv6 with a zero outer UDP checksum and an insert in correct mode: the checksum becomes 0xFFD7.
+     - medium
+     - A zero UDP checksum is absent over IPv6 as well as IPv4.
+     - Bench run ``review``: VXLAN and GENEVE over IPv6 with a zero outer checksum and an insert
+   * - R2-6
+     - An odd insert or delete moves every later byte to the other half of its 16-bit word, so an incremental correction is wrong.
+     - high
+     - The checksum unit keeps the sums before and after the edit point apart and byte-swaps the latter when the shift is odd.
+     - Bench runs ``edits`` and ``review``: odd inserts and deletes with UDP and TCP checksums corrected

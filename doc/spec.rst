@@ -1,0 +1,91 @@
+Fault injector specification
+============================
+
+The fault injector sits between a 400GbE port's frame generator and its MAC. It takes frames and configuration packets from the generator at 1.0 GHz on a 512-bit valid/ready link, stores each frame whole, and sends it to the MAC at 1.0625 GHz with at most one length-related field changed. The dependent lengths and checksums are either corrected or left stale, and the frame may be grown, shrunk, truncated or padded. The block is one flat design on ASAP7 with 19 SRAM macros. What is seen at the ports is specified in the interface notes (``doc/interface.rst``). This document is the plan behind it: the units, the clocking, the main sizes and margins, and the floorplan.
+
+Data flow
+---------
+
+Generator domain (``gen_clk``, 1.000 ns):
+
+- ``rx_port`` registers the link and holds a skid buffer, so that ``rx_ready`` leaves a flip-flop and the 450 ps input budget meets only a register. It admits a beat only while the buffer and the frame entries both have room for it after everything in flight. It drops oversize and malformed frames, hands configuration packets to ``config_decoder``, and keeps the frame-in-progress flag.
+- ``config_decoder`` writes or clears a rule. ``rule_table`` holds 256 rules of 192 bits in three ``fakeram_256x64`` macros, with 256 valid flip-flops. The rule is read on a frame's first beat through the same port that configuration writes use, in a different cycle.
+- ``header_parser`` walks the first ``HEADER_BYTES`` bytes and records the offset and value of every length, offset and count field and checksum, and every header boundary. Its delay line holds the beats until the parse and the rule are known.
+- ``checksum_unit`` taps the delay line after the parser and sums each beat by 16-bit words under masks from the known boundaries and edit.
+- ``descriptor_builder`` turns the parse, the sums and the rule into the edit: up to nine 16-bit field writes, the realignment command and the edited length.
+- The write side of ``frame_buffer`` writes one beat per cycle at the end of the delay line and pushes the descriptor on the edge that writes the last beat.
+
+Crossing. ``frame_buffer`` holds 256 beats in sixteen two-clock ``fakeregfile_128x64`` macros, two banks of eight. Column ``c`` holds bytes ``8c`` to ``8c+7`` of a beat, and address bit 7 selects the bank. Frame data crosses in the macros. Descriptors cross in ``descriptor_fifo``, 16 entries of flip-flops with Gray pointers and two-flop synchronizers. The buffer's read pointer returns to the generator domain in Gray code for the free-space count.
+
+Port domain (``port_clk``, 0.941 ns):
+
+- ``egress_reader`` pops a descriptor once the frame is complete, reads its beats one per cycle and keeps a small prefetch FIFO that passes data straight through when it is empty. The bank mux register stands next to the macros.
+- ``rewrite_unit`` applies the field writes in beats 0 and 1, with byte-lane merges decoded per lane from registered offsets.
+- ``realigner`` inserts or deletes 0 to 64 bytes at a header boundary, truncates the tail or pads it with zeros. It keeps up to 127 held-over bytes, so that while it sends a frame's last partial beat it can already take the next frame's first beat.
+- ``tx_port`` is the output register and a two-entry skid buffer.
+
+Clocks and resets
+-----------------
+
+``gen_clk`` and ``port_clk`` are asynchronous. Every crossing is a two-flop synchronizer on a Gray pointer, a handshake or a reset indication, or data held stable and qualified by a synchronized signal. The SDC bounds these paths with ``set_max_delay -ignore_clock_latency`` of 900 ps and ``set_false_path -hold``.
+
+No flip-flop has an asynchronous reset, because ASAP7's scan flip-flops have none. Each domain's reset pin passes through ``reset_sync``, which synchronizes both its assertion and its release, so that every register sees the reset change at a clock edge. A reset that is asserted just before an edge would otherwise reach the bits of a pointer at different times and leave a value that is neither the old nor the new one. In scan mode ``reset_sync`` passes the pin straight through. The raw pins act in only two places: ``rx_ready`` and ``tx_valid`` are ANDed after their flip-flops with their own domain's reset pin, so that no transfer completes once a reset is asserted.
+
+A reset of one domain alone flushes the crossing with a four-phase request and acknowledge. It never zeroes a crossing pointer, because a Gray pointer that jumps can be sampled as a value that it never held.
+
+- After a generator reset the generator side clears its pipeline and its rules and requests a flush. The port side finishes the frames it has already started, steps its descriptor and buffer read pointers up to the generator side's committed pointers, one step per cycle, and acknowledges. The committed buffer write pointer travels with the request as handshake-qualified data, because an oversize drop rewinds it and so it cannot cross in Gray code.
+- After a port reset the port side's own state is reset. The generator side stops admitting beats, lets its pipeline drain while the write side discards every frame, waits until the port reset is released, and then requests the same flush. Its frame-in-progress flag survives, so the rest of a frame that was open on ``rx`` is discarded up to ``rx_last``.
+- ``rx_ready`` rises, and the port side pops frames again, only after the acknowledge.
+- The crossing pointers are zeroed only while both domains are in reset. Each domain sees the other's reset through a synchronizer, so the two resets must overlap by a few cycles. The interface notes require 8 cycles of the slower clock at power-up.
+
+Sizes and margins
+-----------------
+
+Frame buffer. A 9,216-byte jumbo is 144 beats, so 256 beats leave 112 for the frames behind it while it drains.
+
+Line rate. At 64 bytes a beat and 1.0 GHz, a frame of L bytes on the wire (L + 20 bytes with FCS, preamble and gap, at 50 GB/s) keeps line rate when ceil((L - 4) / 64) ns is at most (L + 20) x 0.02 ns. This fails only for L = 69 to 79. The port side is 6.25% faster, so with the MAC always ready the buffer drains between frames unless an edit grows a frame.
+
+Admission. A beat is admitted while the buffer has a free beat after every beat already admitted, and while the 16 frame entries have room for one more frame after every frame already admitted and not yet pushed, counting the open frame. The count is kept per frame, not per beat, so the pipeline's depth costs no entries.
+
+Frame entries. Each entry holds the start address, the beat count, the last beat's byte count and the edit: nine writes of 26 bits, the realignment command of 32 bits and the edited length, about 300 bits. Sixteen entries cost about 4,800 flip-flops. Behind a jumbo, about 140 one-beat frames can arrive while it drains, so a run of short frames after a jumbo fills the entries. Holding 140 entries would cost about 42,000 flip-flops, more than the rest of the block, so the 16-frame limit is kept and specified.
+
+First-beat latency, counted in port cycles from the ``gen_clk`` edge that writes a frame's last beat to the ``port_clk`` edge at which the MAC takes its first beat, with no frame ahead and the worst clock phase:
+
+====== ======================================================================== ============
+Edge   Event                                                                    Port cycles
+====== ======================================================================== ============
+G0     last beat written, descriptor pushed, write pointer moves                0
+E0     pointer out of the two-flop synchronizer, worst phase                    3
+E1     descriptor popped, read address and shift copies registered, macro read  4
+E2     bank mux register (the prefetch FIFO is empty and passes through)        5
+E3, E4 rewrite, two stages                                                      7
+E5, E6 realigner rotation, two stages                                           9
+E7     tx register, ``tx_valid`` rises                                          10
+E8     the MAC takes the beat                                                   11
+\      a delete inside beat 0 needs beat 1 first                                12
+====== ======================================================================== ============
+
+The delay line holds each beat until the parse and the sums are done, so this latency does not depend on the parser's depth. The goal is 14.
+
+Timing budgets
+--------------
+
+======================== ==================================================================
+Path                     Budget
+======================== ==================================================================
+``rx_`` inputs           450 ps outside the block, first met by a register
+``rx_ready``             500 ps outside, from a flip-flop and the reset gate
+``tx_`` outputs          330 ps outside, from flip-flops
+``tx_ready``             330 ps outside, into the skid control only
+Uncertainty              setup 30 ps, hold 8 ps, 5% OCV, 10% on the macros (typical view only)
+Macro read               218 ps clock to output before derating, registered right after the bank mux
+Crossings                900 ps, ``set_max_delay -ignore_clock_latency``
+Scan shift               both clocks 5.0 ns, scan ports 2.0 ns outside
+======================== ==================================================================
+
+Setup is met at SS (0.63 V, 100 C), and hold at SS and FF, in both modes.
+
+Scan and clock gating
+---------------------
+
+Full scan with 16 chains, split between the domains by flip-flop count. Chain lengths are within 10% of each other within a domain, no chain mixes clocks, and none ends on a synchronizer's first stage. The flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after a first global placement. Every pipeline stage and FIFO entry of 16 bits or more is loaded through ``clock_gate``, which wraps ASAP7's integrated clock gate with its test enable on ``scan_enable``.
