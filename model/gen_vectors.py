@@ -1,0 +1,802 @@
+#!/usr/bin/env python3
+import argparse
+import functools
+import pathlib
+import random
+import zlib
+
+import fi_model as fm
+from fi_model import (BOUNDARY_INNER_L3, BOUNDARY_INNER_L4, BOUNDARY_INNER_L4_PAYLOAD, BOUNDARY_L3, BOUNDARY_L4,
+                      BOUNDARY_L4_PAYLOAD, BOUNDARY_TUNNEL_PAYLOAD, OPCODE_CLEAR, OPCODE_WRITE,
+                      REALIGN_DELETE, REALIGN_INSERT, REALIGN_NONE, REALIGN_PAD, REALIGN_TRUNCATE, config_packet,
+                      encode_rule)
+from frames import (Ethernet, Geneve, IPv4, IPv6, TCP, UDP, VXLAN, build, geneve_ipv6, payload_byte, vxlan_ipv4)
+
+BEAT = 64
+EXPLICIT_OUT_BEATS = 3
+MASK64 = (1 << 64) - 1
+COMMAND = "python3 model/gen_vectors.py --out tb/vectors"
+
+# ITEM KINDS
+PACKET = 1
+GEN_RESET = 2
+PORT_RESET = 3
+MAC = 4
+WAIT = 5
+
+# PACKET FLAGS
+FLAG_LATENCY = 0x01
+FLAG_DELETE_IN_BEAT0 = 0x02
+FLAG_RX_GAPS = 0x04
+FLAG_LINE_RATE = 0x08
+FLAG_KEEP_JUNK = 0x10
+FLAG_DELETES_INTO_HEADER = 0x20
+
+# LAST-BEAT KEEP
+KEEP_EXACT = 0
+KEEP_JUNK_ABOVE = 1
+KEEP_EMPTY_LAST = 2
+
+# RESET TRIGGERS
+TRIGGER_NOW = 0
+TRIGGER_RX_BEATS = 1
+TRIGGER_TX_BEATS = 2
+TRIGGER_TX_PAUSED = 3
+
+# MAC MODES
+MAC_READY = 0
+MAC_RANDOM = 1
+MAC_LINE_RATE = 2
+MAC_PAUSE = 3
+
+
+def frame_hash(data):
+    """Hash of a frame as the testbench forms it: 64-bit words of whole beats, zero-filled."""
+    padded = bytes(data) + bytes(-len(data) % BEAT)
+    value = 0
+    for i in range(0, len(padded), 8):
+        word = int.from_bytes(padded[i:i + 8], "little")
+        value = ((value ^ word) * 0x9E3779B97F4A7C15) & MASK64
+        value ^= value >> 29
+    return value
+
+
+class Scenario:
+    """One run's stimulus and expected output, built item by item through the model."""
+
+    def __init__(self, name, header_bytes=fm.HEADER_BYTES, deletes_into_headers=False):
+        self.name = name
+        self.allow_deletes_into_headers = deletes_into_headers
+        self.block = fm.FaultInjector(header_bytes)
+        self.items = []
+        self.rx_beats = []
+        self.expected = []
+        self.expected_beats = []
+        self.cut_next = False
+        self.seeds = 0
+        self.packets = {}
+        self.deletes_into_header = 0
+
+    # STIMULUS
+
+    def packet(self, data, stream=0, seed=0, keep=KEEP_EXACT, gap=0, flags=0, beats=None, tail=b""):
+        """Offer data as one packet; tail is junk placed after the last byte, in bytes that no keep bit enables."""
+        length = len(data)
+        if beats is None:
+            beats = length // BEAT + 1 if keep == KEEP_EMPTY_LAST else max(1, -(-length // BEAT))
+        assert beats == (length // BEAT + 1 if keep == KEEP_EMPTY_LAST else max(1, -(-length // BEAT)))
+        explicit = 1
+        for i in range(length - 1, BEAT - 1, -1):
+            if data[i] != payload_byte(seed, i):
+                explicit = i // BEAT + 1
+                break
+        if tail:
+            explicit = max(explicit, (length + len(tail) - 1) // BEAT + 1)
+        explicit = min(explicit, beats)
+        assert explicit < 256
+        pointer = len(self.rx_beats)
+        padded = bytes(data) + bytes(tail)
+        for beat in range(explicit):
+            chunk = padded[beat * BEAT:(beat + 1) * BEAT]
+            chunk += bytes(payload_byte(seed, i) for i in range(beat * BEAT + len(chunk), (beat + 1) * BEAT))
+            self.rx_beats.append(int.from_bytes(chunk, "little"))
+        index = len(self.items)
+        self.items.append(PACKET << 120 | length << 104 | stream << 96 | flags << 88 | keep << 80 | gap << 64
+                          | pointer << 48 | explicit << 40 | seed)
+        self.packets[index] = (bytes(data), stream, beats, self.block.rules[stream], self.cut_next)
+        if self.cut_next:
+            self.cut_next = False
+            return None
+        rule = self.block.rules[stream]
+        out = self.block.receive(bytes(data), stream, beats)
+        if out is not None:
+            if fm.deletes_into_header(bytes(data), rule, self.block.header_bytes):
+                assert self.allow_deletes_into_headers, f"{self.name} item {index} deletes into a header"
+                self.items[-1] |= FLAG_DELETES_INTO_HEADER << 88
+                self.deletes_into_header += 1
+            self.expect(out, index)
+        return out
+
+    def frame(self, layers, length, stream=0, seed=None, trailer=0, **options):
+        seed = self.next_seed() if seed is None else seed
+        return self.packet(build(layers, length, seed, trailer), stream, seed, **options)
+
+    def safe_frame(self, rng, names, length, streams, **options):
+        """A frame of one of the named stacks on one of the streams, chosen so that its rule does not
+        delete into a header."""
+        names = [name for name in names if header_length(name) <= length]
+        for _ in range(100):
+            name, stream = rng.choice(names), rng.choice(streams)
+            seed = self.next_seed()
+            data = build(stack(name), length, seed)
+            if not fm.deletes_into_header(data, self.block.rules[stream], self.block.header_bytes):
+                return self.packet(data, stream, seed, **options)
+        raise RuntimeError(f"{self.name}: no frame of {length} bytes avoids deleting into a header")
+
+    def config(self, opcode, index, rule=b"", length=None, stream=0, keep=KEEP_EXACT, gap=0):
+        return self.packet(config_packet(opcode, index, rule, length), stream, 0, keep, gap)
+
+    def write_rule(self, index, gap=0, **rule):
+        self.config(OPCODE_WRITE, index, encode_rule(**rule), gap=gap)
+
+    def reset(self, kind, trigger=TRIGGER_NOW, beats=0, hold=6, assert_ps=450, release_ps=600, delay=0):
+        self.items.append(kind << 120 | trigger << 112 | beats << 96 | hold << 80 | assert_ps << 64
+                          | release_ps << 48 | delay << 32)
+        if kind == GEN_RESET:
+            self.block.generator_reset()
+        if trigger == TRIGGER_RX_BEATS:
+            self.cut_next = True
+
+    def mac(self, mode, ready_per_256=128, after_beats=0, cycles=0):
+        self.items.append(MAC << 120 | mode << 112 | ready_per_256 << 104 | after_beats << 88 | cycles << 72)
+
+    def wait(self, idle=0, phase_bin=255, bins=16):
+        self.items.append(WAIT << 120 | idle << 96 | phase_bin << 88 | bins << 80)
+
+    def next_seed(self):
+        self.seeds += 1
+        return (zlib.crc32(self.name.encode()) & 0xFFFF) << 16 | self.seeds
+
+    # EXPECTED OUTPUT
+
+    def expect(self, data, source):
+        pointer = len(self.expected_beats)
+        explicit = min(EXPLICIT_OUT_BEATS, -(-len(data) // BEAT))
+        for beat in range(explicit):
+            chunk = data[beat * BEAT:(beat + 1) * BEAT]
+            self.expected_beats.append(int.from_bytes(chunk + bytes(BEAT - len(chunk)), "little"))
+        self.expected.append(len(data) << 112 | source << 96 | pointer << 80 | explicit << 72 | frame_hash(data))
+
+    # FILES
+
+    def write(self, directory):
+        header = (0x46490001 << 96 | len(self.items) << 80 | len(self.expected) << 64 | len(self.rx_beats) << 48
+                  | len(self.expected_beats) << 32)
+        records = [header] + self.items + [entry + (len(self.rx_beats) << 80) for entry in self.expected]
+        banner = f"// generated by model/gen_vectors.py ({COMMAND})\n"
+        with open(directory / f"{self.name}.rec.hex", "w") as out:
+            out.write(banner)
+            out.writelines(f"{value:032x}\n" for value in records)
+        with open(directory / f"{self.name}.beat.hex", "w") as out:
+            out.write(banner)
+            out.writelines(f"{value:0128x}\n" for value in self.rx_beats + self.expected_beats)
+
+
+# STACKS
+
+def stack(name):
+    """A fresh header stack by name."""
+    vxlan = UDP(destination_port=fm.PORT_VXLAN)
+    geneve = UDP(destination_port=fm.PORT_GENEVE)
+    stacks = {
+        "udp4": lambda: [Ethernet(), IPv4(), UDP()],
+        "udp4_vlan": lambda: [Ethernet(vlans=[0x8100]), IPv4(), UDP()],
+        "tcp4": lambda: [Ethernet(), IPv4(), TCP()],
+        "tcp4_options": lambda: [Ethernet(), IPv4(options=bytes(range(1, 9))), TCP(options=bytes([1]) * 12)],
+        "udp6_qinq": lambda: [Ethernet(vlans=[0x88A8, 0x8100]), IPv6(), UDP()],
+        "tcp6": lambda: [Ethernet(), IPv6(), TCP(urgent=0x55)],
+        "mpls_tcp4": lambda: [Ethernet(mpls=2), IPv4(), TCP()],
+        "mpls4_udp6": lambda: [Ethernet(mpls=4), IPv6(), UDP()],
+        "mpls5": lambda: [Ethernet(mpls=5), IPv4(), UDP()],
+        "vxlan_udp": lambda: vxlan_ipv4(),
+        "vxlan_tcp": lambda: vxlan_ipv4(inner_tcp=True),
+        "vxlan_frag": lambda: [Ethernet(), IPv4(), vxlan, VXLAN(), Ethernet(), IPv4(more_fragments=True), UDP()],
+        "geneve6": lambda: geneve_ipv6(options=bytes(8)),
+        "geneve4_udp": lambda: [Ethernet(), IPv4(), geneve, Geneve(), Ethernet(), IPv4(), UDP()],
+        "geneve4_vlan_udp": lambda: [Ethernet(), IPv4(), geneve, Geneve(), Ethernet(vlans=[0x8100]), IPv4(), UDP()],
+        "geneve4_vlan_options": lambda: [Ethernet(), IPv4(), geneve, Geneve(), Ethernet(vlans=[0x8100]),
+                                         IPv4(options=bytes(4)), UDP()],
+        "geneve4_ipv6": lambda: [Ethernet(), IPv4(), geneve, Geneve(), Ethernet(), IPv6(), UDP()],
+        "geneve_not_ethernet": lambda: [Ethernet(), IPv4(), geneve, Geneve(protocol=0x0800), IPv4(), UDP()],
+        "geneve_version1": lambda: [Ethernet(), IPv4(), geneve, Geneve(version=1), Ethernet(), IPv4(), UDP()],
+        "fragment_more": lambda: [Ethernet(), IPv4(more_fragments=True), UDP()],
+        "fragment_offset": lambda: [Ethernet(), IPv4(fragment_offset=185), UDP()],
+        "llc": lambda: [Ethernet(length_field=True)],
+        "llc_vlan": lambda: [Ethernet(vlans=[0x8100], length_field=True)],
+        "arp": lambda: [Ethernet(ethertype=0x0806)],
+        "udp4_zero": lambda: [Ethernet(), IPv4(), UDP(zero_checksum=True)],
+        "udp6_zero": lambda: [Ethernet(), IPv6(), UDP(zero_checksum=True)],
+        "vxlan6_zero": lambda: [Ethernet(), IPv6(), UDP(destination_port=fm.PORT_VXLAN, zero_checksum=True),
+                                VXLAN(), Ethernet(), IPv4(), UDP()],
+        "geneve6_zero": lambda: geneve_ipv6(zero_checksum=True),
+        "vxlan4_zero": lambda: vxlan_ipv4(zero_checksum=True),
+        "long_headers": lambda: [Ethernet(), IPv4(options=bytes(40)), TCP(options=bytes(40))],
+        "tcp_offset4": lambda: [Ethernet(), IPv4(), TCP(data_offset=4)],
+        "ihl4": lambda: [Ethernet(), IPv4(ihl=4), UDP()],
+        "ipv6_hop_by_hop": lambda: [Ethernet(), IPv6(next_header=0), UDP()],
+        "type_mismatch": lambda: [Ethernet(ethertype=fm.ETHERTYPE_IPV4), IPv6(), UDP()],
+    }
+    return stacks[name]()
+
+
+STACKS = ["udp4", "udp4_vlan", "tcp4", "tcp4_options", "udp6_qinq", "tcp6", "mpls_tcp4", "mpls4_udp6", "mpls5",
+          "vxlan_udp", "vxlan_tcp", "vxlan_frag", "geneve6", "geneve4_udp", "geneve4_vlan_udp",
+          "geneve4_vlan_options", "geneve4_ipv6", "geneve_not_ethernet", "geneve_version1", "fragment_more",
+          "fragment_offset", "llc", "llc_vlan", "arp", "udp4_zero", "udp6_zero", "vxlan6_zero", "geneve6_zero",
+          "vxlan4_zero", "long_headers", "tcp_offset4", "ihl4", "ipv6_hop_by_hop", "type_mismatch"]
+
+
+_HEADER_LENGTHS = {}
+
+
+def header_length(name):
+    """Bytes of headers in a frame of the named stack."""
+    if name not in _HEADER_LENGTHS:
+        size = 0
+        layers = stack(name)
+        while True:
+            try:
+                build(layers, size, 1)
+                break
+            except ValueError:
+                size += 1
+        _HEADER_LENGTHS[name] = size
+    return _HEADER_LENGTHS[name]
+
+
+# Field codes and a stack on which each is present at a 96-byte window. Inner IPv6 and inner TCP end past
+# byte 96 behind the smallest outer stack, so codes 13, 15 and 16 have no home there.
+FIELD_HOMES = {1: "llc", 2: "udp4", 3: "tcp4_options", 4: "udp4_vlan", 5: "udp6_qinq", 6: "udp4",
+               7: "tcp4_options", 8: "tcp6", 9: "geneve6", 10: "vxlan_udp", 11: "vxlan_udp", 12: "geneve4_udp",
+               14: "geneve4_vlan_udp"}
+FIELD_ABSENT = {1: "udp4", 2: "udp6_qinq", 3: "ihl4", 4: "tcp6", 5: "tcp4", 6: "fragment_more", 7: "tcp_offset4",
+                8: "long_headers", 9: "vxlan_udp", 10: "geneve_not_ethernet", 11: "geneve4_ipv6", 12: "vxlan_frag",
+                13: "geneve4_ipv6", 14: "geneve4_vlan_options", 15: "vxlan_tcp", 16: "vxlan_tcp"}
+
+
+def random_rule(rng, length, grow=True):
+    realigns = [REALIGN_NONE, REALIGN_DELETE, REALIGN_TRUNCATE, 5, 6, 7]
+    if grow:
+        realigns += [REALIGN_INSERT, REALIGN_PAD]
+    realign = rng.choice(realigns)
+    add = rng.random() < 0.4
+    rule = dict(correct=rng.random() < 0.6, add=add, field=rng.choice(list(range(17)) + [17, 23, 31]),
+                value=rng.choice([1, 2, 3, 0xFFFF, 0xFFF0, rng.randrange(0x10000)]) if add
+                else rng.choice([0, 1, 5, 64, rng.randrange(0x10000), rng.randrange(0x800)]),
+                realign=realign, boundary=rng.randrange(8), count=rng.choice([0, 1, 2, 3, 8, 31, 63, 64, 65, 127,
+                                                                             rng.randrange(128)]))
+    if realign == REALIGN_TRUNCATE:
+        rule["length"] = rng.choice([0, 1, 13, 60, length - 1, length, length + 1, rng.randrange(1, length + 1)])
+    elif realign == REALIGN_PAD:
+        rule["length"] = rng.choice([length - 1, length, length + 1, length + 63, length + 200, 9216, 9300,
+                                     0xFFFF, rng.randrange(length, length + 300)])
+    else:
+        rule["length"] = rng.randrange(0x10000)
+    if rng.random() < 0.3:
+        rule["reserved"] = rng.randrange(1, 1 << 30)
+    return rule
+
+
+def random_keep(rng):
+    keep = KEEP_JUNK_ABOVE if rng.random() < 0.25 else KEEP_EXACT
+    flags = FLAG_KEEP_JUNK if rng.random() < 0.3 else 0
+    return dict(keep=keep, flags=flags)
+
+
+class Streams:
+    """Stream numbers in turn, so that consecutive cases use different rules."""
+
+    def __init__(self, first=1, last=255):
+        self.values = list(range(first, last + 1))
+        self.index = 0
+
+    def next(self):
+        value = self.values[self.index % len(self.values)]
+        self.index += 1
+        return value
+
+
+# RUNS
+
+def workload():
+    """Back-to-back frames of 64 to 9,216 bytes with edits that never grow a frame, and rule updates."""
+    sc = Scenario("workload")
+    rng = random.Random(101)
+    names = ["udp4", "udp4_vlan", "tcp4", "tcp4_options", "udp6_qinq", "tcp6", "mpls_tcp4", "vxlan_udp",
+             "geneve6", "geneve4_udp", "udp4_zero", "vxlan4_zero"]
+    for stream in range(16):
+        sc.write_rule(stream, **random_rule(rng, 1000, grow=False))
+    beats = 16
+    short_run = 0
+    while beats < 20000:
+        if rng.random() < 0.08:
+            stream = rng.randrange(16)
+            if rng.random() < 0.15:
+                sc.config(OPCODE_CLEAR, stream)
+            else:
+                sc.write_rule(stream, **random_rule(rng, 1000, grow=False))
+            beats += 1
+            continue
+        band = rng.random()
+        if band < 0.25 and short_run < 3:
+            length = rng.randrange(64, 128)
+            short_run += 1
+        elif band < 0.5:
+            length = rng.randrange(128, 1519)
+            short_run = 0
+        elif band < 0.75:
+            length = rng.randrange(1519, 4001)
+            short_run = 0
+        else:
+            length = rng.randrange(4001, 9217)
+            short_run = 0
+        sc.safe_frame(rng, names, length, range(16))
+        beats += -(-length // BEAT)
+    return sc
+
+
+def latency():
+    """Frames with no frame ahead, one for each sixteenth of the port clock's phase, with and without a
+    delete inside beat 0."""
+    sc = Scenario("latency")
+    sc.write_rule(1, correct=True, field=fm.FIELD_UDP_LENGTH, add=True, value=0)
+    sc.write_rule(2, correct=True, realign=REALIGN_DELETE, boundary=BOUNDARY_L4_PAYLOAD, count=10)
+    for stream, flags in ((0, FLAG_LATENCY), (1, FLAG_LATENCY), (2, FLAG_LATENCY | FLAG_DELETE_IN_BEAT0)):
+        for phase_bin in range(16):
+            for length in (60, 200):
+                sc.wait(idle=4, phase_bin=phase_bin)
+                sc.frame(stack("udp4"), length, stream, flags=flags)
+    return sc
+
+
+@functools.lru_cache(maxsize=None)
+def edit_scenarios():
+    """Every field code in both modes with set and add, and every realignment, against the model. Cases whose
+    rule corrects and deletes into an IP, UDP or TCP header go to a run of their own."""
+    sc = Scenario("edits")
+    header = Scenario("header_deletes", deletes_into_headers=True)
+    rng = random.Random(202)
+    streams = Streams()
+
+    def case(name, size, keep=KEEP_EXACT, flags=0, **rule):
+        stream = streams.next()
+        seed = sc.next_seed()
+        data = build(stack(name), size, seed)
+        target = header if fm.deletes_into_header(data, encode_rule(**rule)) else sc
+        target.write_rule(stream, **rule)
+        target.packet(data, stream, seed, keep=keep, flags=flags)
+
+    # FIELD EDITS
+    for code in range(32):
+        home = FIELD_HOMES.get(code, "vxlan_udp")
+        for correct in (False, True):
+            for add in (False, True):
+                value = rng.choice([1, 0xFFFF, 0x8001]) if add else rng.choice([0, 3, 0x1234, 0xFFFF])
+                case(home, rng.randrange(header_length(home), 300), correct=correct, add=add, field=code,
+                     value=value, **random_keep(rng))
+    for code, name in FIELD_ABSENT.items():
+        case(name, rng.randrange(max(header_length(name), 60), 300), correct=True, field=code, value=0x4321,
+             realign=REALIGN_INSERT, boundary=BOUNDARY_L3, count=3)
+
+    # INSERT AND DELETE AT EVERY BOUNDARY
+    for realign in (REALIGN_INSERT, REALIGN_DELETE):
+        for boundary in range(8):
+            for count in (0, 1, 2, 7, 64, 100):
+                name = rng.choice(["vxlan_udp", "geneve4_udp", "geneve4_vlan_udp"])
+                case(name, rng.randrange(100, 400), correct=rng.random() < 0.7, realign=realign, boundary=boundary,
+                     count=count, field=rng.choice([0, 3, 6, 11, 14]), value=rng.randrange(0x10000),
+                     **random_keep(rng))
+        for name in ("udp4", "tcp4_options", "udp6_qinq", "tcp6", "mpls_tcp4", "mpls4_udp6", "mpls5", "geneve6",
+                     "llc", "llc_vlan", "arp", "fragment_more", "udp4_zero", "udp6_zero", "long_headers"):
+            for boundary in range(7):
+                case(name, rng.randrange(max(header_length(name), 60), 260), correct=True, realign=realign,
+                     boundary=boundary, count=rng.choice([1, 2, 5, 6, 33, 64]))
+
+    # REALIGNMENT AT THE FRAME END
+    for count in (1, 2, 3, 64):
+        case("udp4", 42, correct=True, realign=REALIGN_INSERT, boundary=BOUNDARY_L4_PAYLOAD, count=count)
+        case("udp4", 42 + count - 1, correct=True, realign=REALIGN_DELETE, boundary=BOUNDARY_L4_PAYLOAD, count=64)
+        case("vxlan_udp", 92 + count, correct=True, realign=REALIGN_DELETE, boundary=BOUNDARY_INNER_L4_PAYLOAD,
+             count=count + 5)
+    for length in (0, 1, 13, 41, 42, 63, 64, 65, 127, 128, 199, 200, 201, 0xFFFF):
+        case("udp4", 200, correct=rng.random() < 0.7, realign=REALIGN_TRUNCATE, length=length)
+        case("tcp4", 130, correct=True, realign=REALIGN_PAD, length=length)
+    for length in (1500, 9216, 9300):
+        case("udp6_qinq", 300, correct=True, realign=REALIGN_PAD, length=length, field=6, add=True, value=1)
+    for realign in (5, 6, 7):
+        case("tcp4_options", 180, correct=True, realign=realign, boundary=BOUNDARY_L4, count=9, length=20,
+             field=3, value=500)
+
+    # SHORT FRAMES AND HEADERS CUT BY THE FRAME END
+    for length in (1, 2, 13, 14, 17, 33, 34, 41, 42, 53, 54):
+        stream = streams.next()
+        sc.write_rule(stream, correct=True, field=6, value=9, realign=REALIGN_PAD, length=70)
+        sc.packet(build(stack("udp4"), 100, 77)[:length], stream, 77)
+    for length in (1, 14, 40):
+        stream = streams.next()
+        sc.write_rule(stream, correct=True, realign=REALIGN_INSERT, boundary=BOUNDARY_L3, count=5)
+        sc.packet(build(stack("udp4"), 100, 78)[:length], stream, 78)
+
+    # ETHERNET PADDING THAT NO LENGTH COUNTS
+    for realign, length in ((REALIGN_PAD, 100), (REALIGN_TRUNCATE, 50), (REALIGN_TRUNCATE, 44), (REALIGN_INSERT, 0)):
+        stream = streams.next()
+        sc.write_rule(stream, correct=True, realign=realign, length=length, boundary=BOUNDARY_L4_PAYLOAD, count=5)
+        sc.frame(stack("udp4"), 60, stream, trailer=14)
+        stream = streams.next()
+        sc.write_rule(stream, correct=True, realign=realign, length=length, boundary=BOUNDARY_L4_PAYLOAD, count=5)
+        sc.frame(stack("tcp4"), 64, stream, trailer=6)
+
+    # LAST BEAT WITH NO BYTE
+    for length in (64, 128):
+        stream = streams.next()
+        sc.write_rule(stream, correct=True, realign=REALIGN_DELETE, boundary=BOUNDARY_L4_PAYLOAD, count=3)
+        sc.frame(stack("udp4"), length, stream, keep=KEEP_EMPTY_LAST)
+
+    # RANDOM MIX
+    for _ in range(250):
+        name = rng.choice(STACKS)
+        length = rng.randrange(max(header_length(name), 60), 420 if rng.random() < 0.9 else 1600)
+        case(name, length, **random_rule(rng, length), **random_keep(rng))
+    return sc, header
+
+
+def edits():
+    return edit_scenarios()[0]
+
+
+def header_deletes():
+    """Correct-mode deletes that remove bytes of an IP, UDP or TCP header."""
+    return edit_scenarios()[1]
+
+
+def udp_checksum_ffff_case(sc, stream, layers, length, rule, position):
+    """A frame whose UDP checksum, recomputed after the rule's edit, is 0x0000 and so is sent as 0xFFFF."""
+    seed = sc.next_seed()
+    base = bytearray(build(layers, length, seed))
+    result = fm.parse(base)
+    udp = [item for item in result.checksums if item.kind == "udp"][0]
+    base[position:position + 2] = bytes(2)
+    valid = fm.edit_frame(bytes(base), encode_rule(correct=True))
+    edited = fm.edit_frame(valid, rule)
+    current = edited[udp.offset:udp.offset + 2]
+    for word in (current, current[::-1]):
+        trial = bytearray(valid)
+        trial[position:position + 2] = word
+        trial = fm.edit_frame(bytes(trial), encode_rule(correct=True))
+        if fm.edit_frame(trial, rule)[udp.offset:udp.offset + 2] == b"\xff\xff":
+            sc.write_rule(stream, **_rule_fields(rule))
+            sc.packet(trial, stream, seed)
+            return
+    raise RuntimeError("no 0xFFFF case found")
+
+
+def _rule_fields(raw):
+    rule = fm.Rule.decode(raw)
+    return dict(enable=rule.enable, correct=rule.correct, add=rule.add, field=rule.field, value=rule.value,
+                realign=rule.realign, boundary=rule.boundary, count=rule.count, length=rule.length)
+
+
+def review():
+    """The design review's failing cases and the further tunnel and odd-count cases."""
+    sc = Scenario("review")
+    streams = Streams()
+
+    def case(name, size, **rule):
+        stream = streams.next()
+        sc.write_rule(stream, **rule)
+        sc.frame(stack(name), size, stream)
+
+    # OP-2: UDP LENGTH AND IPV4 TOTAL LENGTH SET LOWER AND HIGHER
+    for correct in (False, True):
+        for value in (500, 1200, 8):
+            case("udp4", 1000, correct=correct, field=6, value=value)
+        for value in (400, 1500, 40):
+            case("tcp4", 1000, correct=correct, field=3, value=value)
+            case("udp4", 1000, correct=correct, field=3, value=value)
+        case("tcp6", 1000, correct=correct, field=5, value=300)
+        case("udp4", 1000, correct=correct, field=6, value=500, realign=REALIGN_DELETE,
+             boundary=BOUNDARY_L4_PAYLOAD, count=9)
+        case("vxlan_udp", 1000, correct=correct, field=14, value=500)
+        case("vxlan_udp", 1000, correct=correct, field=11, add=True, value=0xFF00)
+
+    # OP-4: ZERO OUTER UDP CHECKSUM UNDER EDITS, AND A CORRECTED CHECKSUM OF 0xFFFF
+    for boundary, count in ((BOUNDARY_TUNNEL_PAYLOAD, 14), (BOUNDARY_INNER_L4_PAYLOAD, 64), (BOUNDARY_L4_PAYLOAD, 7)):
+        case("vxlan4_zero", 300, correct=True, realign=REALIGN_INSERT, boundary=boundary, count=64 - count)
+        case("vxlan4_zero", 300, correct=True, realign=REALIGN_DELETE, boundary=boundary, count=count)
+    case("vxlan4_zero", 300, correct=True, field=14, value=100)
+    case("udp4_zero", 200, correct=True, field=6, add=True, value=5, realign=REALIGN_PAD, length=250)
+    udp_checksum_ffff_case(sc, streams.next(), stack("udp4"), 200,
+                           encode_rule(correct=True, realign=REALIGN_DELETE, boundary=BOUNDARY_L4_PAYLOAD, count=3),
+                           100)
+    udp_checksum_ffff_case(sc, streams.next(), stack("vxlan_udp"), 300,
+                           encode_rule(correct=True, field=14, add=True, value=0), 150)
+    udp_checksum_ffff_case(sc, streams.next(), stack("udp6_qinq"), 300,
+                           encode_rule(correct=True, realign=REALIGN_INSERT, boundary=BOUNDARY_L4_PAYLOAD, count=5),
+                           120)
+
+    # FURTHER: TUNNELS OVER IPV6 WITH A ZERO OUTER UDP CHECKSUM, INSERT 20 IN CORRECT MODE
+    for name in ("vxlan6_zero", "geneve6_zero"):
+        for boundary in (BOUNDARY_L4_PAYLOAD, BOUNDARY_TUNNEL_PAYLOAD, BOUNDARY_INNER_L3, BOUNDARY_INNER_L4):
+            case(name, 400, correct=True, realign=REALIGN_INSERT, boundary=boundary, count=20)
+
+    # FURTHER: ODD INSERT AND DELETE WITH UDP AND TCP CHECKSUMS CORRECTED
+    for name in ("udp4", "tcp4", "tcp4_options", "udp6_qinq", "tcp6", "vxlan_udp"):
+        for realign in (REALIGN_INSERT, REALIGN_DELETE):
+            for count in (1, 3, 7 if name == "vxlan_udp" else 63):
+                case(name, 333, correct=True, realign=realign, boundary=BOUNDARY_L4_PAYLOAD, count=count)
+
+    # LIM-1: FRAMES AT AND PAST 9,216 BYTES
+    stream = streams.next()
+    sc.write_rule(stream, correct=True, field=6, add=True, value=1)
+    for length in (9216, 9217, 16384, 16385, 9216, 200):
+        sc.frame(stack("udp4"), length, stream)
+    sc.wait()
+    sc.reset(GEN_RESET, TRIGGER_RX_BEATS, beats=300, hold=6)
+    sc.frame(stack("udp4"), 400 * BEAT, stream)
+    sc.frame(stack("udp4"), 9216, stream)
+    sc.frame(stack("tcp4"), 100, stream)
+
+    # LIM-2: MAC NOT READY FOR A LONG TIME UNDER ONE-BEAT FRAMES
+    sc.wait()
+    sc.mac(MAC_PAUSE, after_beats=0, cycles=3000)
+    rng = random.Random(303)
+    for index in range(60):
+        stream = 1 + index % 8
+        if index < 8:
+            sc.write_rule(stream, **random_rule(rng, 60))
+        sc.frame(stack(rng.choice(["udp4", "tcp4", "udp4_vlan", "llc"])), rng.randrange(60, 65), stream)
+    return sc
+
+
+def traffic(sc, rng, count, streams, long_share=0.3):
+    for _ in range(count):
+        length = rng.randrange(1000, 9217) if rng.random() < long_share else rng.randrange(100, 700)
+        sc.safe_frame(rng, ["udp4", "tcp4", "vxlan_udp", "udp6_qinq"], length, streams)
+
+
+def gen_reset():
+    """Generator resets alone: mid-traffic, in the first cycle after, with the MAC paused mid-jumbo."""
+    sc = Scenario("gen_reset")
+    rng = random.Random(404)
+    streams = [1, 2, 3, 4]
+    for stream in streams:
+        sc.write_rule(stream, **random_rule(rng, 500))
+
+    # DURING A TRANSFER ON RX
+    traffic(sc, rng, 10, streams)
+    sc.reset(GEN_RESET, TRIGGER_RX_BEATS, beats=20, hold=6, assert_ps=450, release_ps=600)
+    sc.frame(stack("udp4"), 60 * BEAT, 1)
+    sc.frame(stack("udp4"), 200, 1)
+    traffic(sc, rng, 6, streams)
+
+    # CONFIGURATION PACKET IN THE FIRST CYCLE AFTER
+    sc.reset(GEN_RESET, TRIGGER_NOW, hold=4, assert_ps=300, release_ps=700)
+    sc.write_rule(2, correct=True, realign=REALIGN_DELETE, boundary=BOUNDARY_L4_PAYLOAD, count=4)
+    sc.frame(stack("udp4"), 300, 2)
+    traffic(sc, rng, 4, streams)
+
+    # MAC PAUSED IN A JUMBO
+    sc.wait()
+    sc.write_rule(3, correct=True, field=6, value=2000)
+    sc.mac(MAC_PAUSE, after_beats=30, cycles=800)
+    sc.frame(stack("udp4"), 9216, 3)
+    traffic(sc, rng, 3, streams, long_share=0)
+    sc.reset(GEN_RESET, TRIGGER_TX_PAUSED, hold=8, assert_ps=520, release_ps=250, delay=20)
+    traffic(sc, rng, 5, streams)
+
+    # DURING A TRANSFER ON TX
+    sc.write_rule(4, correct=True, realign=REALIGN_INSERT, boundary=BOUNDARY_L4_PAYLOAD, count=13)
+    sc.frame(stack("udp4"), 3000, 4)
+    traffic(sc, rng, 4, streams, long_share=0)
+    sc.reset(GEN_RESET, TRIGGER_TX_BEATS, beats=10, hold=5, assert_ps=130, release_ps=870)
+    sc.frame(stack("tcp4"), 500, 4)
+    traffic(sc, rng, 6, streams)
+    return sc
+
+
+def config_lookalike(rule_index, rule, beats):
+    """A frame whose every beat after the first carries a valid configuration write for rule_index."""
+    frame = bytearray(build(stack("udp4"), beats * BEAT, 505))
+    for beat in range(1, beats):
+        packet = config_packet(OPCODE_WRITE, rule_index, rule, length=BEAT, filler=beat)
+        frame[beat * BEAT:(beat + 1) * BEAT] = packet
+    return bytes(frame)
+
+
+def port_reset():
+    """Port resets alone: mid-traffic, two cycles long, with the MAC paused mid-jumbo, and in the middle of
+    an rx frame whose later beats look like configuration packets."""
+    sc = Scenario("port_reset")
+    rng = random.Random(505)
+    streams = [1, 2, 3, 4]
+    for stream in streams:
+        sc.write_rule(stream, **random_rule(rng, 500))
+
+    # DURING A TRANSFER ON TX
+    traffic(sc, rng, 10, streams)
+    sc.reset(PORT_RESET, TRIGGER_TX_BEATS, beats=5, hold=6, assert_ps=400, release_ps=500)
+    traffic(sc, rng, 6, streams)
+
+    # TWO CYCLES
+    traffic(sc, rng, 4, streams, long_share=0)
+    sc.reset(PORT_RESET, TRIGGER_TX_BEATS, beats=3, hold=2, assert_ps=200, release_ps=650)
+    traffic(sc, rng, 6, streams)
+
+    # MAC PAUSED IN A JUMBO
+    sc.wait()
+    sc.write_rule(1, correct=False, field=3, add=True, value=1)
+    sc.mac(MAC_PAUSE, after_beats=40, cycles=600)
+    sc.frame(stack("udp4"), 9216, 1)
+    traffic(sc, rng, 3, streams, long_share=0)
+    sc.reset(PORT_RESET, TRIGGER_TX_PAUSED, hold=6, assert_ps=300, release_ps=300, delay=10)
+    traffic(sc, rng, 5, streams)
+
+    # IN THE MIDDLE OF AN RX FRAME
+    sc.wait()
+    sc.write_rule(3, correct=True, field=6, add=True, value=3)
+    sc.frame(stack("udp4"), 300, 3)
+    sc.reset(PORT_RESET, TRIGGER_RX_BEATS, beats=8, hold=6, assert_ps=450, release_ps=550)
+    lookalike = config_lookalike(3, encode_rule(realign=REALIGN_TRUNCATE, length=61), 40)
+    sc.packet(lookalike, 3, 505)
+    for _ in range(4):
+        sc.frame(stack("udp4"), rng.randrange(100, 600), 3)
+    sc.frame(stack("udp4"), 200, 3)
+    traffic(sc, rng, 4, streams)
+    return sc
+
+
+def config():
+    """Malformed and edge-case configuration packets, and rules that change between frames of one stream."""
+    sc = Scenario("config")
+    rng = random.Random(606)
+    probe = dict(correct=True, realign=REALIGN_DELETE, boundary=BOUNDARY_L4_PAYLOAD, count=6)
+    other = dict(correct=False, field=6, value=77)
+
+    def check(stream):
+        sc.frame(stack("udp4"), rng.randrange(80, 200), stream)
+
+    # BACK TO BACK WITH FRAMES OF THE SAME STREAM
+    check(5)
+    sc.write_rule(5, **probe)
+    check(5)
+    sc.write_rule(5, **other)
+    check(5)
+    check(5)
+    sc.config(OPCODE_CLEAR, 5)
+    check(5)
+    sc.write_rule(5, **probe)
+    sc.write_rule(5, **other)
+    check(5)
+
+    # MALFORMED
+    sc.write_rule(6, **probe)
+    for length in (14, 15, 39):
+        sc.config(OPCODE_WRITE, 6, encode_rule(**other), length=length)
+        check(6)
+    for length in (14, 15):
+        sc.config(OPCODE_CLEAR, 6, length=length)
+        check(6)
+    for opcode in (0x00, 0x03, 0x81, 0xFF):
+        sc.config(opcode, 6, encode_rule(**other), length=64)
+        check(6)
+    sc.packet(b"", 0, 0, keep=KEEP_EMPTY_LAST, tail=config_packet(OPCODE_CLEAR, 6))
+    check(6)
+
+    # SHORTEST VALID PACKETS, RESERVED BITS, EDGE INDICES, STREAM NOT READ
+    sc.config(OPCODE_CLEAR, 6, length=16, stream=6)
+    check(6)
+    sc.config(OPCODE_WRITE, 6, encode_rule(**probe, reserved=0x5A5A5), length=40, stream=200)
+    check(6)
+    sc.config(OPCODE_WRITE, 0, encode_rule(**probe), length=40, keep=KEEP_JUNK_ABOVE)
+    check(0)
+    sc.config(OPCODE_WRITE, 255, encode_rule(**other), length=64)
+    check(255)
+    sc.write_rule(7, enable=False, **probe)
+    check(7)
+    check(8)
+
+    # FRAMES THAT CARRY 0x88B5 AND ARE NOT CONFIGURATION PACKETS
+    sc.write_rule(9, correct=True, realign=REALIGN_TRUNCATE, length=80)
+    two_beats = config_packet(OPCODE_WRITE, 10, encode_rule(**probe), length=100)
+    sc.packet(two_beats, 9, 0)
+    empty_last = config_packet(OPCODE_WRITE, 10, encode_rule(**probe), length=64)
+    sc.packet(empty_last, 9, 0, keep=KEEP_EMPTY_LAST)
+    sc.packet(bytes(range(12)), 10, 0, tail=config_packet(OPCODE_WRITE, 10, encode_rule(**probe))[12:])
+    check(10)
+
+    # MANY RULES
+    for stream in range(20, 60):
+        sc.write_rule(stream, **random_rule(rng, 150))
+    for stream in range(20, 60):
+        sc.safe_frame(rng, STACKS[:12], 150, [stream])
+    for stream in range(20, 60, 2):
+        sc.config(OPCODE_CLEAR, stream)
+    for stream in range(20, 60):
+        sc.safe_frame(rng, ["udp4", "udp4_vlan", "llc", "arp"], 150, [stream])
+    return sc
+
+
+def stalls():
+    """Random MAC back-pressure and random gaps on rx, with edits that grow frames."""
+    sc = Scenario("stalls")
+    rng = random.Random(707)
+    sc.mac(MAC_RANDOM, ready_per_256=128)
+    for stream in range(8):
+        sc.write_rule(stream, **random_rule(rng, 400))
+    for index in range(260):
+        if index % 10 == 9:
+            stream = rng.randrange(8)
+            sc.write_rule(stream, gap=rng.randrange(3), **random_rule(rng, 400))
+            continue
+        length = rng.randrange(60, 700 if rng.random() < 0.95 else 9217)
+        sc.safe_frame(rng, STACKS, length, range(8), gap=rng.choice([0, 0, 1, 2, 5]), flags=FLAG_RX_GAPS,
+                      keep=rng.choice([KEEP_EXACT, KEEP_JUNK_ABOVE]))
+    return sc
+
+
+def linerate():
+    """A MAC paced at line rate, after a jumbo followed by short frames."""
+    sc = Scenario("linerate")
+    sc.mac(MAC_READY)
+    for phase_bin in range(16):
+        sc.wait(idle=3, phase_bin=phase_bin)
+        sc.frame(stack("udp4"), 60, 0, flags=FLAG_LATENCY)
+    sc.wait(idle=2)
+    sc.mac(MAC_LINE_RATE)
+    for _ in range(3):
+        sc.frame(stack("udp4"), 9216, 0, flags=FLAG_LINE_RATE)
+        for _ in range(20):
+            sc.frame(stack("udp4"), 60, 0, flags=FLAG_LINE_RATE)
+    return sc
+
+
+RUNS = [workload, latency, edits, header_deletes, review, gen_reset, port_reset, config, stalls, linerate]
+
+
+def describe(name, item):
+    scenario = next(run for run in RUNS if run.__name__ == name)()
+    if item not in scenario.packets:
+        print(f"item {item} of {name} is not a packet")
+        return
+    data, stream, beats, raw_rule, cut = scenario.packets[item]
+    result = fm.parse(data, scenario.block.header_bytes)
+    print(f"item {item}: {len(data)} bytes in {beats} beats, stream {stream}{', cut by a reset' if cut else ''}")
+    print(f"headers {result.headers}, boundaries {result.boundaries}, fields {sorted(result.fields)}")
+    print(f"rule {fm.Rule.decode(raw_rule) if raw_rule is not None else 'invalid'}")
+    print(f"in  {data[:192].hex()}")
+    if cut or (beats == 1 and fm.is_config(data)) or not 0 < len(data) <= fm.MAX_FRAME_BYTES:
+        print("out none")
+    else:
+        out = fm.edit_frame(data, raw_rule, scenario.block.header_bytes)
+        print(f"out {out[:192].hex()} ({len(out)} bytes)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench's stimulus and expected output.")
+    parser.add_argument("--out", default="tb/vectors", type=pathlib.Path)
+    parser.add_argument("--describe", nargs=2, metavar=("RUN", "ITEM"), help="print one packet of a run and stop")
+    args = parser.parse_args()
+    if args.describe:
+        describe(args.describe[0], int(args.describe[1]))
+        return
+    args.out.mkdir(parents=True, exist_ok=True)
+    for run in RUNS:
+        scenario = run()
+        scenario.write(args.out)
+        print(f"{scenario.name}: {len(scenario.items)} items, {len(scenario.expected)} frames out, "
+              f"{len(scenario.rx_beats) + len(scenario.expected_beats)} beats held, "
+              f"{scenario.deletes_into_header} deletes into a header")
+
+
+if __name__ == "__main__":
+    main()

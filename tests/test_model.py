@@ -1,0 +1,195 @@
+import importlib
+import pathlib
+import subprocess
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import fi_model  # noqa: E402
+import frames  # noqa: E402
+from fi_model import (BOUNDARY_L4, BOUNDARY_L4_PAYLOAD, BOUNDARY_TUNNEL_PAYLOAD, FIELD_UDP_LENGTH,
+                      FaultInjector, REALIGN_DELETE, REALIGN_INSERT, config_packet, encode_rule)  # noqa: E402
+
+
+# HAND-CHECKED CASES
+# Each case gives a frame, a rule and the bytes that a receiver must see, worked out by hand.
+
+def ipv4_udp_1234():
+    """Ethernet, IPv4 10.0.0.1 to 10.0.0.2, UDP 40000 to 9, payload 01 02 03 04."""
+    return bytes.fromhex("020000000001" "020000000002" "0800"
+                         "4500002012340000401154970a0000010a000002"
+                         "9c400009000c4b84" "01020304")
+
+
+def case_ipv4_header_checksum(model):
+    header = bytes.fromhex("450000730000400040110000c0a80001c0a800c7")
+    return model.checksum(header), 0xB861
+
+
+def case_odd_delete(model):
+    # Delete 1 byte at the L4 payload, correct mode: payload 02 03 04, UDP length 11, IPv4 total length 31.
+    # UDP sum: pseudo 0x141f + header 0x9c54 + data 0x0603 = 0xb676, sent as 0x4989.
+    # IPv4 sum 0xab67, sent as 0x5498.
+    frame = ipv4_udp_1234()
+    rule = encode_rule(correct=True, realign=REALIGN_DELETE, boundary=BOUNDARY_L4_PAYLOAD, count=1)
+    edited = model.edit_frame(frame, rule)
+    expected = bytes.fromhex("020000000001" "020000000002" "0800"
+                             "4500001f12340000401154980a0000010a000002"
+                             "9c400009000b4989" "020304")
+    return edited, expected
+
+
+def case_odd_delete_stale(model):
+    frame = ipv4_udp_1234()
+    rule = encode_rule(correct=False, realign=REALIGN_DELETE, boundary=BOUNDARY_L4_PAYLOAD, count=1)
+    return model.edit_frame(frame, rule), frame[:42] + bytes.fromhex("020304")
+
+
+def case_udp_zero_sent_as_ffff(model):
+    # Pseudo-header and header sum to 0xb071, so payload 4f 8e brings the sum to exactly 0xffff. The computed
+    # checksum is then 0x0000 and goes out as 0xffff. The received checksum is wrong but not zero.
+    frame = bytes.fromhex("020000000001" "020000000002" "0800"
+                          "4500001e12340000401100000a0000010a000002"
+                          "9c400009000a1234" "0000")
+    pseudo_and_header = 0x0A00 + 0x0001 + 0x0A00 + 0x0002 + 0x0011 + 0x000A + 0x9C40 + 0x0009 + 0x000A
+    word = 0xFFFF - (pseudo_and_header % 0xFFFF)
+    frame = frame[:42] + word.to_bytes(2, "big")
+    rule = encode_rule(correct=True, field=FIELD_UDP_LENGTH, add=True, value=0)
+    edited = model.edit_frame(frame, rule)
+    return edited[40:42], b"\xff\xff"
+
+
+def case_ipv6_zero_udp_checksum(model):
+    # IPv6, UDP checksum 0 (none computed); insert 20 bytes at the tunnel payload in correct mode.
+    frame = frames.build(frames.geneve_ipv6(zero_checksum=True), 200, seed=7)
+    rule = encode_rule(correct=True, realign=REALIGN_INSERT, boundary=BOUNDARY_TUNNEL_PAYLOAD, count=20)
+    edited = model.edit_frame(frame, rule)
+    return (edited[54 + 6:54 + 8], edited[54 + 4:54 + 6], edited[18:20]), \
+        (b"\x00\x00", (200 - 54 + 20).to_bytes(2, "big"), (200 - 54 + 20).to_bytes(2, "big"))
+
+
+def case_ipv6_insert_at_span_start(model):
+    # An insert exactly at S of the IPv6 payload length (the L4 start) is outside S < E <= S + length.
+    frame = frames.build([frames.Ethernet(), frames.IPv6(), frames.UDP()], 120, seed=3)
+    rule = encode_rule(correct=True, realign=REALIGN_INSERT, boundary=BOUNDARY_L4, count=8)
+    edited = model.edit_frame(frame, rule)
+    return (edited[18:20], edited[62 + 4:62 + 6]), ((120 - 54).to_bytes(2, "big"), (120 - 54).to_bytes(2, "big"))
+
+
+HAND_CHECKED = [case_ipv4_header_checksum, case_odd_delete, case_odd_delete_stale, case_udp_zero_sent_as_ffff,
+                case_ipv6_zero_udp_checksum, case_ipv6_insert_at_span_start]
+
+
+def failures(model):
+    result = []
+    for case in HAND_CHECKED:
+        seen, expected = case(model)
+        if seen != expected:
+            result.append(case.__name__)
+    return result
+
+
+def test_hand_checked_cases():
+    assert failures(fi_model) == []
+
+
+def sum_without_carry(data, total=0):
+    for i in range(0, len(data) - 1, 2):
+        total += (data[i] << 8) | data[i + 1]
+    if len(data) % 2:
+        total += data[-1] << 8
+    return total & 0xFFFF
+
+
+def sum_with_odd_tail_low(data, total=0):
+    for i in range(0, len(data) - 1, 2):
+        total += (data[i] << 8) | data[i + 1]
+    if len(data) % 2:
+        total += data[-1]
+    while total >> 16:
+        total = (total & 0xFFFF) + (total >> 16)
+    return total
+
+
+@pytest.mark.parametrize("wrong_sum, caught", [
+    (sum_without_carry, "case_ipv4_header_checksum"),
+    (sum_with_odd_tail_low, "case_odd_delete"),
+])
+def test_checker_fails_on_a_wrong_model(monkeypatch, wrong_sum, caught):
+    wrong = importlib.reload(fi_model)
+    monkeypatch.setattr(wrong, "ones_sum", wrong_sum)
+    found = failures(wrong)
+    monkeypatch.undo()
+    importlib.reload(fi_model)
+    assert caught in found
+
+
+def test_checker_fails_on_a_wrong_span_rule(monkeypatch):
+    wrong = importlib.reload(fi_model)
+    original = wrong._Realignment.span_change
+
+    def counts_insert_at_start(self, start, length, frame_length):
+        if self.kind == REALIGN_INSERT and start == self.position:
+            return self.count
+        return original(self, start, length, frame_length)
+
+    monkeypatch.setattr(wrong._Realignment, "span_change", counts_insert_at_start)
+    found = failures(wrong)
+    monkeypatch.undo()
+    importlib.reload(fi_model)
+    assert found == ["case_ipv6_insert_at_span_start"]
+
+
+# BUILDERS
+
+@pytest.mark.parametrize("stack", [
+    frames.udp_ipv4(), frames.tcp_ipv4(options=bytes(12), ip_options=bytes(8)), frames.vxlan_ipv4(),
+    frames.vxlan_ipv4(inner_tcp=True), frames.geneve_ipv6(options=bytes(8)),
+    [frames.Ethernet(vlans=[0x88A8, 0x8100], mpls=2), frames.IPv6(), frames.TCP()],
+])
+def test_builder_checksums_are_valid(stack):
+    frame = frames.build(stack, 300, seed=11)
+    assert fi_model.edit_frame(frame, encode_rule(correct=True)) == frame
+    result = fi_model.parse(frame)
+    for item in result.checksums:
+        if item.kind == "ipv4":
+            assert fi_model.ones_sum(frame[item.start:item.start + item.header_bytes]) == 0xFFFF
+
+
+def test_builder_tunes_udp_checksum_to_ffff():
+    frame = frames.build(frames.udp_ipv4(), 100, seed=4, tune=60)
+    assert frame[40:42] == b"\xff\xff"
+    pseudo = frame[26:34] + bytes([0, 17]) + frame[38:40]
+    assert fi_model.ones_sum(frame[34:], fi_model.ones_sum(pseudo)) == 0xFFFF
+
+
+# BLOCK
+
+def test_configuration_packets():
+    block = FaultInjector()
+    frame = ipv4_udp_1234()
+    rule = encode_rule(realign=REALIGN_DELETE, boundary=BOUNDARY_L4_PAYLOAD, count=2)
+    assert block.receive(config_packet(0x01, 9, rule), stream=0) is None
+    assert block.receive(frame, stream=9) == frame[:42] + frame[44:]
+    assert block.receive(config_packet(0x01, 9, rule, length=39), stream=0) is None
+    assert block.receive(config_packet(0x03, 9, rule), stream=0) is None
+    assert block.receive(frame, stream=9) == frame[:42] + frame[44:]
+    two_beats = config_packet(0x02, 9, length=100)
+    assert block.receive(two_beats, stream=1) == two_beats
+    assert block.receive(config_packet(0x02, 9, length=15), stream=0) is None
+    assert block.rules[9] is not None
+    assert block.receive(config_packet(0x02, 9), stream=0) is None
+    assert block.receive(frame, stream=9) == frame
+    assert block.receive(bytes(9217), stream=0) is None
+    assert block.receive(b"", stream=0, beats=1) is None
+
+
+def test_vectors_are_current(tmp_path):
+    subprocess.run([sys.executable, str(ROOT / "model" / "gen_vectors.py"), "--out", str(tmp_path)], check=True)
+    for path in sorted(tmp_path.iterdir()):
+        committed = ROOT / "tb" / "vectors" / path.name
+        assert committed.exists(), path.name
+        assert committed.read_bytes() == path.read_bytes(), path.name
