@@ -1,0 +1,152 @@
+include tools/flow.mk
+include tools/sim.mk
+
+TOP := fault_injector
+B := build/$(TOP)
+DESIGN := design.json
+SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+SIGNOFF := signoff/$(TOP).toml
+
+.PHONY: all synth floorplan macros pins power scan global stitch place cts groute route checks equivalence early \
+        check-floorplan check-floorplan-bad bench ci outline picture clean FORCE
+.DELETE_ON_ERROR:
+
+all: route checks equivalence check-floorplan
+
+# STAMPS
+# A stage is redone when the content of its inputs changes, not their dates: each stage depends on a stamp that
+# holds the hash of its inputs and is rewritten only when that hash changes.
+define stamp
+$(B)/stamps/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo "$(TOOL_VERSIONS) $(3)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_COMMON := flow/setup.tcl flow/outline.tcl constraints/func.sdc constraints/block.sdc tools/flow.mk
+RUN_LAYOUT = mkdir -p $(B)/logs && BUILD=$(B) SDC_FILE=constraints/func.sdc NETLIST=$(B)/synth.v TOP=$(TOP) \
+	$(LAYOUT) $(1) > $(B)/logs/$(2).log 2>&1 || { tail -20 $(B)/logs/$(2).log; exit 1; }
+
+# SYNTHESIS
+$(eval $(call stamp,synth,$(DESIGN) $(SOURCES) $(SYNTHESIS_SCRIPT) constraints/func.sdc constraints/block.sdc,$(TOP)))
+$(B)/synth.v: $(B)/stamps/synth
+	@mkdir -p $(B)/logs
+	$(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(B)/synthesis $(TOP) constraints/func.sdc $(SOURCES) > $(B)/logs/synth.log 2>&1 \
+		|| { tail -20 $(B)/logs/synth.log; exit 1; }
+	cp $(B)/synthesis/synth.v $@
+synth: $(B)/synth.v
+
+# The outline follows the synthesized area; it is rewritten on request and committed.
+outline: $(B)/synth.v
+	python3 flow/outline.py $< $(KIT_LEFS) -o flow/outline.tcl
+KIT_LEFS = $(addprefix /opt/orfs/flow/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and writes its own, with a DEF for the open tools.
+$(eval $(call stamp,floorplan,$(FLOW_COMMON) flow/floorplan.tcl $(B)/synth.v))
+$(B)/floorplan.odb: $(B)/stamps/floorplan
+	$(call RUN_LAYOUT,flow/floorplan.tcl,floorplan)
+
+$(eval $(call stamp,macros,$(FLOW_COMMON) flow/macros.tcl $(B)/floorplan.odb))
+$(B)/macros.odb: $(B)/stamps/macros
+	$(call RUN_LAYOUT,flow/macros.tcl,macros)
+
+$(eval $(call stamp,pins,$(FLOW_COMMON) flow/pins.tcl $(B)/macros.odb))
+$(B)/pins.odb: $(B)/stamps/pins
+	$(call RUN_LAYOUT,flow/pins.tcl,pins)
+
+$(eval $(call stamp,power,$(FLOW_COMMON) flow/rules.tcl flow/power.tcl $(B)/pins.odb))
+$(B)/power.odb: $(B)/stamps/power
+	$(call RUN_LAYOUT,flow/power.tcl,power)
+
+$(eval $(call stamp,scan,$(FLOW_COMMON) flow/rules.tcl flow/scan_swap.tcl $(B)/power.odb))
+$(B)/scan.odb: $(B)/stamps/scan
+	$(call RUN_LAYOUT,flow/scan_swap.tcl,scan_swap)
+
+$(eval $(call stamp,global,$(FLOW_COMMON) flow/rules.tcl flow/global_place.tcl $(B)/scan.odb))
+$(B)/global.odb: $(B)/stamps/global
+	$(call RUN_LAYOUT,flow/global_place.tcl,global_place)
+
+$(eval $(call stamp,stitch,$(FLOW_COMMON) flow/rules.tcl flow/scan_settings.tcl flow/stitch.tcl $(B)/global.odb))
+$(B)/stitched.odb: $(B)/stamps/stitch
+	$(call RUN_LAYOUT,flow/stitch.tcl,stitch)
+
+$(eval $(call stamp,place,$(FLOW_COMMON) flow/rules.tcl flow/detail_place.tcl $(B)/stitched.odb))
+$(B)/placed.odb: $(B)/stamps/place
+	$(call RUN_LAYOUT,flow/detail_place.tcl,detail_place)
+
+$(eval $(call stamp,cts,$(FLOW_COMMON) flow/rules.tcl flow/cts.tcl $(B)/placed.odb))
+$(B)/cts.odb: $(B)/stamps/cts
+	$(call RUN_LAYOUT,flow/cts.tcl,cts)
+
+$(eval $(call stamp,groute,$(FLOW_COMMON) flow/rules.tcl flow/global_route.tcl $(B)/cts.odb))
+$(B)/grouted.odb: $(B)/stamps/groute
+	$(call RUN_LAYOUT,flow/global_route.tcl,global_route)
+
+$(eval $(call stamp,route,$(FLOW_COMMON) flow/rules.tcl flow/detail_route.tcl $(B)/grouted.odb))
+$(B)/routed.odb: $(B)/stamps/route
+	$(call RUN_LAYOUT,flow/detail_route.tcl,detail_route)
+
+floorplan: $(B)/floorplan.odb
+macros: $(B)/macros.odb
+pins: $(B)/pins.odb
+power: $(B)/power.odb
+scan: $(B)/scan.odb
+global: $(B)/global.odb
+stitch: $(B)/stitched.odb
+place: $(B)/placed.odb
+cts: $(B)/cts.odb
+groute: $(B)/grouted.odb
+route: $(B)/routed.odb
+
+# CHECKS
+# Endpoints that no mode times, SDC names that match nothing, illegal macros and open supplies stop the flow.
+$(eval $(call stamp,checks,$(FLOW_COMMON) constraints/shift.sdc flow/checks.tcl $(B)/placed.odb))
+$(B)/checks/passed: $(B)/stamps/checks
+	@mkdir -p $(B)/logs $(B)/checks
+	for mode in func shift; do \
+		BUILD=$(B) SDC_FILE=constraints/$$mode.sdc SIGNOFF_MODE=$$mode CHECK_MODE=$$mode \
+			$(LAYOUT) flow/checks.tcl > $(B)/logs/checks_$$mode.log 2>&1 || { tail -20 $(B)/logs/checks_$$mode.log; exit 1; }; \
+		if grep -E '$(UNMATCHED)' $(B)/logs/checks_$$mode.log; then echo "$$mode: SDC names that match nothing"; exit 1; fi; \
+	done
+	sort $(B)/checks/unconstrained_func.txt > $(B)/checks/func.sorted
+	sort $(B)/checks/unconstrained_shift.txt > $(B)/checks/shift.sorted
+	comm -12 $(B)/checks/func.sorted $(B)/checks/shift.sorted > $(B)/checks/unconstrained.txt
+	@if [ -s $(B)/checks/unconstrained.txt ]; then \
+		echo "endpoints timed in no mode:"; head $(B)/checks/unconstrained.txt; exit 1; fi
+	touch $@
+checks: $(B)/checks/passed
+
+# EQUIVALENCE
+# The placed netlist against the RTL, with scan held off and the scan outputs, which the RTL ties low, left out.
+$(eval $(call stamp,equivalence,$(DESIGN) $(SOURCES) tools/equivalence.yaml tools/equivalence.mk scripts/drop_ports.py $(B)/placed.odb))
+include tools/equivalence.mk
+equivalence: $(B)/equivalence/passed
+
+# SIGN-OFF
+bench:
+	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/ci_bench
+
+early: $(B)/placed.odb
+	signoff run $(SIGNOFF) --early $(B)/placed.def --out build/signoff/ci_early
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: $(B)/placed.odb
+	$(OPEN_PYTHON) scripts/check_floorplan.py --def $(B)/placed.def --netlist $(B)/synth.v
+
+# The same check on outline settings that miss the targets, which it must refuse.
+check-floorplan-bad: $(B)/placed.odb
+	@if $(OPEN_PYTHON) scripts/check_floorplan.py --def $(B)/placed.def --netlist $(B)/synth.v \
+		--outline tests/cases/outline_square.tcl; then echo "the check passed a bad outline"; exit 1; \
+	else echo "the check refused the bad outline, as it must"; fi
+
+ci: bench synth place checks equivalence early check-floorplan
+
+picture: $(B)/placed.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(B)/placed.def IMAGE=$(B)/placed.png $(OPEN_LAYOUT) flow/picture.tcl > $(B)/logs/picture.log 2>&1
+
+clean:
+	rm -rf $(B)
+
+FORCE:
