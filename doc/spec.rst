@@ -29,12 +29,12 @@ Clocks and resets
 
 ``gen_clk`` and ``port_clk`` are asynchronous. Every crossing is a two-flop synchronizer on a Gray pointer, a handshake or a reset indication, or data held stable and qualified by a synchronized signal. The SDC bounds these paths with ``set_max_delay -ignore_clock_latency`` of 900 ps and ``set_false_path -hold``.
 
-No flip-flop has an asynchronous reset, because ASAP7's scan flip-flops have none. Each domain's reset pin passes through ``reset_sync``, which synchronizes both its assertion and its release, so that every register sees the reset change at a clock edge. A reset that is asserted just before an edge would otherwise reach the bits of a pointer at different times and leave a value that is neither the old nor the new one. In scan mode ``reset_sync`` passes the pin straight through. The raw pins act in only two places: ``rx_ready`` and ``tx_valid`` are ANDed after their flip-flops with their own domain's reset pin, so that no transfer completes once a reset is asserted.
+No flip-flop has an asynchronous reset, because ASAP7's scan flip-flops have none. Each domain's reset pin passes through ``reset_sync``, which synchronizes both its assertion and its release, so that every register sees the reset change at a clock edge. A reset that is asserted just before an edge would otherwise reach the bits of a pointer at different times and leave a value that is neither the old nor the new one. In scan mode ``reset_sync`` passes the pin straight through. The pins act directly in only two places: ``rx_ready`` and ``tx_valid`` are ANDed after their flip-flops with a link enable, which is the domain's reset pin ANDed with its own synchronized copy. The link therefore closes as soon as a reset is asserted, and opens again only once the synchronized reset has released, so that a reset of two cycles cannot reopen the link before the logic behind it has been reset.
 
 A reset of one domain alone flushes the crossing with a four-phase request and acknowledge. It never zeroes a crossing pointer, because a Gray pointer that jumps can be sampled as a value that it never held.
 
 - After a generator reset the generator side clears its pipeline and its rules and requests a flush. The port side finishes the frames it has already started, steps its descriptor and buffer read pointers up to the generator side's committed pointers, one step per cycle, and acknowledges. The committed buffer write pointer travels with the request as handshake-qualified data, because an oversize drop rewinds it and so it cannot cross in Gray code.
-- After a port reset the port side's own state is reset. The generator side stops admitting beats, lets its pipeline drain while the write side discards every frame, waits until the port reset is released, and then requests the same flush. Its frame-in-progress flag survives, so the rest of a frame that was open on ``rx`` is discarded up to ``rx_last``.
+- After a port reset the port side's own state is reset, and a port-side flag set by the reset is held until the next flush ends. The generator side sees that flag through a synchronizer, so that it cannot miss a short port reset, even while ``gen_clk`` is stopped. It stops admitting beats, lets its pipeline drain while the write side discards every frame, waits until the port reset is released, and then requests the same flush. Its frame-in-progress flag survives, so the rest of a frame that was open on ``rx`` is discarded up to ``rx_last``.
 - ``rx_ready`` rises, and the port side pops frames again, only after the acknowledge.
 - The crossing pointers are zeroed only while both domains are in reset. Each domain sees the other's reset through a synchronizer, so the two resets must overlap by a few cycles. The interface notes require 8 cycles of the slower clock at power-up.
 
@@ -66,6 +66,8 @@ E8     the MAC takes the beat                                                   
 ====== ======================================================================== ============
 
 The delay line holds each beat until the parse and the sums are done, so this latency does not depend on the parser's depth. The goal is 14.
+
+The generator side takes 17 ``gen_clk`` cycles from the edge that takes a beat on ``rx`` to the edge that writes it into the buffer: three ``rx_port`` stages, eight parser stages, three checksum stages and three builder stages. The pipeline never stalls, so the figure is fixed while the stores have room, and the bench counts latency from it.
 
 Timing budgets
 --------------

@@ -1,6 +1,7 @@
 from dataclasses import dataclass, field
 
 HEADER_BYTES = 96
+BEAT_BYTES = 64
 MAX_FRAME_BYTES = 9216
 MAX_COUNT = 64
 RULE_BYTES = 24
@@ -411,9 +412,12 @@ class _Realignment:
             return data + bytearray(self.length - len(data))
         return bytearray(data)
 
+    def deletes(self, offset):
+        return self.kind == REALIGN_DELETE and self.position <= offset < self.position + self.count
+
     def survives(self, offset):
         if self.kind == REALIGN_DELETE:
-            return not self.position <= offset < self.position + self.count
+            return not self.deletes(offset)
         if self.kind == REALIGN_TRUNCATE:
             return offset < self.length
         return True
@@ -464,8 +468,7 @@ def _realignment(rule, result, frame_length):
 
 
 def deletes_into_header(frame, raw_rule, header_bytes=HEADER_BYTES):
-    """True when the rule corrects and deletes bytes of an IP, UDP or TCP header, where this model takes the
-    header to start at the delete position."""
+    """True when the rule corrects and deletes bytes of an IP, UDP or TCP header."""
     if raw_rule is None:
         return False
     rule = Rule.decode(raw_rule)
@@ -487,27 +490,32 @@ def _window(data, start, size):
     return piece + bytes(size - len(piece)) if size > 0 else b""
 
 
-def _compute_checksum(edited, realignment, item):
+def _compute_checksum(frame, work, edited, realignment, item):
+    """Checksum of item over the edited frame. Lengths are read from work, the received frame after the field
+    writes and before the realignment, so that a length whose bytes were removed still counts."""
     for i in range(2):
         if realignment.survives(item.offset + i):
             edited[realignment.map(item.offset + i)] = 0
     start = realignment.map(item.start)
     if item.kind == "ipv4":
         return checksum(_window(edited, start, item.header_bytes))
-    ip_start = realignment.map(item.ip.start)
-    if item.ip.version == 4:
-        addresses = _window(edited, ip_start + 12, 8)
-        ip_end = ip_start + be16(_window(edited, ip_start + 2, 2), 0)
+
+    # PSEUDO-HEADER
+    # The addresses are taken as received, also where a delete has removed them.
+    ip = item.ip
+    if ip.version == 4:
+        addresses = bytes(frame[ip.start + 12:ip.start + 20])
+        ip_end = realignment.map(ip.start) + be16(work, ip.start + 2)
     else:
-        addresses = _window(edited, ip_start + 8, 32)
-        ip_end = ip_start + 40 + be16(_window(edited, ip_start + 4, 2), 0)
+        addresses = bytes(frame[ip.start + 8:ip.start + 40])
+        ip_end = realignment.map(ip.start) + 40 + be16(work, ip.start + 4)
     if item.kind == "udp":
-        l4_length = be16(_window(edited, start + 4, 2), 0)
+        l4_length = be16(work, item.start + 4)
         protocol = PROTO_UDP
     else:
         l4_length = max(0, ip_end - start)
         protocol = PROTO_TCP
-    if item.ip.version == 4:
+    if ip.version == 4:
         pseudo = addresses + bytes([0, protocol]) + (l4_length & 0xFFFF).to_bytes(2, "big")
     else:
         pseudo = addresses + l4_length.to_bytes(4, "big") + bytes([0, 0, 0, protocol])
@@ -553,10 +561,13 @@ def edit_frame(frame, raw_rule, header_bytes=HEADER_BYTES):
             Field(span.field_offset, 2, 0xFFFF).write(work, (received + change) & 0xFFFF)
 
     # REALIGN AND RECOMPUTE
+    # A checksum whose header lost its first byte to a delete keeps its received bytes.
     edited = realignment.apply(work)
     if rule.correct:
         for item in result.checksums:
-            _write_checksum(edited, realignment, item, _compute_checksum(edited, realignment, item))
+            if realignment.deletes(item.start):
+                continue
+            _write_checksum(edited, realignment, item, _compute_checksum(frame, work, edited, realignment, item))
     return bytes(edited)
 
 
@@ -585,14 +596,19 @@ class FaultInjector:
         return False
 
     def receive(self, packet, stream, beats=None):
-        """Take one packet; return the frame that leaves, or None."""
+        """Take one packet of len(packet) bytes in beats beats; return the frame that leaves, or None."""
         length = len(packet)
         if beats is None:
-            beats = max(1, -(-length // 64))
+            beats = max(1, -(-length // BEAT_BYTES))
+
+        # MALFORMED AND OVERSIZE
+        # Keep bit 0 low on the last beat leaves that beat with no byte, and the whole packet is dropped.
+        if length <= BEAT_BYTES * (beats - 1):
+            return None
         if beats == 1 and is_config(packet):
             self.config(packet)
             return None
-        if length == 0 or length > MAX_FRAME_BYTES:
+        if length > MAX_FRAME_BYTES:
             return None
         return edit_frame(packet, self.rules[stream], self.header_bytes)
 

@@ -36,6 +36,7 @@ FLAG_DELETES_INTO_HEADER = 0x20
 KEEP_EXACT = 0
 KEEP_JUNK_ABOVE = 1
 KEEP_EMPTY_LAST = 2
+KEEP_ALL_BUT_FIRST = 3
 
 # RESET TRIGGERS
 TRIGGER_NOW = 0
@@ -80,11 +81,13 @@ class Scenario:
     # STIMULUS
 
     def packet(self, data, stream=0, seed=0, keep=KEEP_EXACT, gap=0, flags=0, beats=None, tail=b""):
-        """Offer data as one packet; tail is junk placed after the last byte, in bytes that no keep bit enables."""
+        """Offer data as one packet; tail is junk placed after the last byte, in bytes that no keep bit enables.
+        With keep bit 0 low the packet ends in a beat that holds no byte."""
         length = len(data)
+        no_byte_last = keep in (KEEP_EMPTY_LAST, KEEP_ALL_BUT_FIRST)
         if beats is None:
-            beats = length // BEAT + 1 if keep == KEEP_EMPTY_LAST else max(1, -(-length // BEAT))
-        assert beats == (length // BEAT + 1 if keep == KEEP_EMPTY_LAST else max(1, -(-length // BEAT)))
+            beats = length // BEAT + 1 if no_byte_last else max(1, -(-length // BEAT))
+        assert beats == (length // BEAT + 1 if no_byte_last else max(1, -(-length // BEAT)))
         explicit = 1
         for i in range(length - 1, BEAT - 1, -1):
             if data[i] != payload_byte(seed, i):
@@ -191,6 +194,7 @@ def stack(name):
     stacks = {
         "udp4": lambda: [Ethernet(), IPv4(), UDP()],
         "udp4_vlan": lambda: [Ethernet(vlans=[0x8100]), IPv4(), UDP()],
+        "udp4_options": lambda: [Ethernet(), IPv4(options=bytes(range(1, 21))), UDP()],
         "tcp4": lambda: [Ethernet(), IPv4(), TCP()],
         "tcp4_options": lambda: [Ethernet(), IPv4(options=bytes(range(1, 9))), TCP(options=bytes([1]) * 12)],
         "udp6_qinq": lambda: [Ethernet(vlans=[0x88A8, 0x8100]), IPv6(), UDP()],
@@ -437,16 +441,43 @@ def edit_scenarios():
         sc.frame(stack("tcp4"), 64, stream, trailer=6)
 
     # LAST BEAT WITH NO BYTE
+    # Keep bit 0 is low on the last beat, so each of these is dropped whole. The frame after it comes out alone.
     for length in (64, 128):
         stream = streams.next()
         sc.write_rule(stream, correct=True, realign=REALIGN_DELETE, boundary=BOUNDARY_L4_PAYLOAD, count=3)
         sc.frame(stack("udp4"), length, stream, keep=KEEP_EMPTY_LAST)
+        sc.frame(stack("udp4"), 100, stream)
+    for length, tail in ((64, 64), (0, 60), (128, 1)):
+        stream = streams.next()
+        seed = sc.next_seed()
+        data = build(stack("udp4"), length + tail, seed)
+        sc.packet(data[:length], stream, seed, keep=KEEP_ALL_BUT_FIRST, tail=data[length:])
+        sc.frame(stack("udp4"), 100, stream)
 
     # RANDOM MIX
     for _ in range(250):
         name = rng.choice(STACKS)
         length = rng.randrange(max(header_length(name), 60), 420 if rng.random() < 0.9 else 1600)
         case(name, length, **random_rule(rng, length), **random_keep(rng))
+
+    # DELETES THAT REMOVE THE FIRST BYTE OF A HEADER
+    # These keep that header's checksum as received, take the pseudo-header addresses as received, and lose
+    # the writes that fall on removed bytes.
+    for name, boundary, count, edit in (
+            ("udp4_options", BOUNDARY_L3, 20, {}),
+            ("udp4_options", BOUNDARY_L3, 12, {}),
+            ("tcp4", BOUNDARY_L3, 1, {}),
+            ("tcp4", BOUNDARY_L3, 3, dict(field=3, value=1000)),
+            ("tcp6", BOUNDARY_L3, 5, {}),
+            ("tcp6", BOUNDARY_L3, 39, {}),
+            ("udp6_qinq", BOUNDARY_L3, 24, {}),
+            ("udp4", BOUNDARY_L4, 1, dict(field=6, value=500)),
+            ("udp4", BOUNDARY_L4, 5, dict(field=6, value=500)),
+            ("tcp4", BOUNDARY_L4, 17, dict(field=8, value=7)),
+            ("geneve6", BOUNDARY_L4, 8, {}),
+            ("vxlan_udp", BOUNDARY_INNER_L3, 1, {}),
+            ("vxlan_udp", BOUNDARY_INNER_L3, 20, dict(field=14, value=30))):
+        case(name, 200, correct=True, realign=REALIGN_DELETE, boundary=boundary, count=count, **edit)
     return sc, header
 
 
@@ -601,6 +632,20 @@ def gen_reset():
     sc.reset(GEN_RESET, TRIGGER_TX_BEATS, beats=10, hold=5, assert_ps=130, release_ps=870)
     sc.frame(stack("tcp4"), 500, 4)
     traffic(sc, rng, 6, streams)
+
+    # SHORTEST RESETS
+    # Two cycles and a little more, once in an rx frame and once from just before an edge to just after one.
+    for stream in streams:
+        sc.write_rule(stream, **random_rule(rng, 500))
+    traffic(sc, rng, 4, streams, long_share=0)
+    sc.reset(GEN_RESET, TRIGGER_RX_BEATS, beats=3, hold=2, assert_ps=400, release_ps=420)
+    sc.frame(stack("udp4"), 10 * BEAT, 1)
+    sc.frame(stack("udp4"), 150, 1)
+    traffic(sc, rng, 4, streams)
+    sc.reset(GEN_RESET, TRIGGER_NOW, hold=3, assert_ps=980, release_ps=30)
+    sc.write_rule(2, correct=True, field=6, add=True, value=9)
+    sc.frame(stack("udp4"), 250, 2)
+    traffic(sc, rng, 4, streams)
     return sc
 
 
@@ -640,6 +685,11 @@ def port_reset():
     traffic(sc, rng, 3, streams, long_share=0)
     sc.reset(PORT_RESET, TRIGGER_TX_PAUSED, hold=6, assert_ps=300, release_ps=300, delay=10)
     traffic(sc, rng, 5, streams)
+
+    # TWO CYCLES FROM JUST BEFORE AN EDGE
+    traffic(sc, rng, 4, streams, long_share=0)
+    sc.reset(PORT_RESET, TRIGGER_TX_BEATS, beats=2, hold=3, assert_ps=921, release_ps=20)
+    traffic(sc, rng, 4, streams)
 
     # IN THE MIDDLE OF AN RX FRAME
     sc.wait()
@@ -691,6 +741,8 @@ def config():
         check(6)
     sc.packet(b"", 0, 0, keep=KEEP_EMPTY_LAST, tail=config_packet(OPCODE_CLEAR, 6))
     check(6)
+    sc.packet(b"", 0, 0, keep=KEEP_ALL_BUT_FIRST, tail=config_packet(OPCODE_WRITE, 6, encode_rule(**other), 64))
+    check(6)
 
     # SHORTEST VALID PACKETS, RESERVED BITS, EDGE INDICES, STREAM NOT READ
     sc.config(OPCODE_CLEAR, 6, length=16, stream=6)
@@ -711,6 +763,7 @@ def config():
     sc.packet(two_beats, 9, 0)
     empty_last = config_packet(OPCODE_WRITE, 10, encode_rule(**probe), length=64)
     sc.packet(empty_last, 9, 0, keep=KEEP_EMPTY_LAST)
+    sc.packet(empty_last, 9, 0, keep=KEEP_ALL_BUT_FIRST, tail=config_packet(OPCODE_CLEAR, 10))
     sc.packet(bytes(range(12)), 10, 0, tail=config_packet(OPCODE_WRITE, 10, encode_rule(**probe))[12:])
     check(10)
 

@@ -23,43 +23,56 @@ module buffer_writer (
   // POINTERS
   input  logic [8:0]            read_pointer,           // port side, as last seen here
   output logic [8:0]            committed_pointer,
-  output logic [8:0]            buffer_used
+  output logic [8:0]            buffer_used             // one cycle old
 );
 
   logic [8:0] write_pointer;                            // next beat of the open frame
-  logic [8:0] write_next;
+  logic [8:0] write_pointer_next;
+  logic [7:0] frame_beats;                              // beats of the open frame, this one included
   logic       frame_end;
+  logic       rewind;
 
-  assign write_next = write_pointer + 9'd1;
   assign write_enable = beat_valid & ~beat_abort;
-  assign write_address = write_pointer[7:0];
   assign frame_end = beat_valid & beat_last;
   assign push = frame_end & ~beat_abort & ~discard;
+  assign rewind = frame_end & ~push;
 
   // POINTERS
   // A generator reset alone drops the open frame but keeps the committed frames, which the port side
   // still reads until the flush.
+  always_comb begin
+    write_pointer_next = write_pointer;
+    if (!rst_n || rewind) begin
+      write_pointer_next = committed_pointer;
+    end else if (write_enable) begin
+      write_pointer_next = write_pointer + 9'd1;
+    end
+  end
+
+  // The macros get their own copy of the address, which keeps their sixteen loads off the pointer arithmetic.
   always_ff @(posedge clk) begin
     if (!pointer_rst_n) begin
       write_pointer <= 9'd0;
+      write_address <= 8'd0;
       committed_pointer <= 9'd0;
-    end else if (!rst_n) begin
-      write_pointer <= committed_pointer;
-    end else if (frame_end && !push) begin
-      write_pointer <= committed_pointer;
-    end else if (push) begin
-      write_pointer <= write_next;
-      committed_pointer <= write_next;
+    end else begin
+      write_pointer <= write_pointer_next;
+      write_address <= write_pointer_next[7:0];
+      if (rst_n && push) begin
+        committed_pointer <= write_pointer_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_end) begin
+      frame_beats <= 8'd1;
     end else if (write_enable) begin
-      write_pointer <= write_next;
+      frame_beats <= frame_beats + 8'd1;
     end
   end
 
   // DESCRIPTOR
-  logic [7:0] frame_beats;
-
-  assign frame_beats = write_next[7:0] - committed_pointer[7:0];
-
   assign push_data = '{
     start:      committed_pointer[7:0],
     beats:      frame_beats,
@@ -67,6 +80,9 @@ module buffer_writer (
     edit:       edit
   };
 
-  assign buffer_used = write_pointer - read_pointer;
+  // The count is a cycle old, so the credit adds the beat written since.
+  always_ff @(posedge clk) begin
+    buffer_used <= write_pointer - read_pointer;
+  end
 
 endmodule

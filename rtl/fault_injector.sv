@@ -80,9 +80,10 @@ module fault_injector #(
   logic          admit;
   logic          drain;
   logic          drained;
+  logic          gen_link_enable;
 
-  // No beat is taken once the reset pin falls, whatever the flop holds until the next edge.
-  assign rx_ready = rx_ready_flop & gen_rst_n;
+  // No beat is taken from the fall of the reset pin until the logic has been reset, whatever the flop holds.
+  assign rx_ready = rx_ready_flop & gen_link_enable;
 
   rx_port u_rx_port (
     .clk              (gen_clk),
@@ -213,6 +214,7 @@ module fault_injector #(
   logic          port_flush_request;
   logic          flush_acknowledge;
   logic          descriptor_hold;
+  logic          port_link_enable;
   logic          desc_valid;
   descriptor_t   desc_data;
   logic          desc_pop;
@@ -276,7 +278,9 @@ module fault_injector #(
     .port_pointer_rst_n     (port_pointer_rst_n),
     .port_flush_request     (port_flush_request),
     .port_flush_acknowledge (flush_acknowledge),
-    .descriptor_hold        (descriptor_hold)
+    .descriptor_hold        (descriptor_hold),
+    .gen_link_enable        (gen_link_enable),
+    .port_link_enable       (port_link_enable)
   );
 
   // EGRESS CHAIN
@@ -364,7 +368,7 @@ module fault_injector #(
     .clk            (port_clk),
     .rst_n          (port_logic_rst_n),
     .scan_enable    (scan_enable),
-    .port_rst_n_pin (port_rst_n),
+    .port_rst_n_pin (port_link_enable),
     .in_valid       (aligned_valid),
     .in_data        (aligned_data),
     .in_bytes       (aligned_bytes),

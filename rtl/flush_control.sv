@@ -5,21 +5,48 @@ module flush_control (
   // GENERATOR SIDE
   input  logic       gen_clk,
   input  logic       gen_rst_n,                         // the domain's synchronized reset
-  input  logic       gen_reset_pin,                     // raw, seen by the port side
+  input  logic       gen_reset_pin,                     // raw
   output logic       gen_pointer_rst_n,
   input  logic       drained,
   output logic       admit,
   output logic       drain,
+  output logic       gen_link_enable,                   // gates rx_ready
 
   // PORT SIDE
   input  logic       port_clk,
   input  logic       port_rst_n,
-  input  logic       port_reset_pin,                    // raw, seen by the generator side
+  input  logic       port_reset_pin,                    // raw
   output logic       port_pointer_rst_n,
   output logic       port_flush_request,                // synchronized, to the egress reader
   input  logic       port_flush_acknowledge,            // from the egress reader
-  output logic       descriptor_hold
+  output logic       descriptor_hold,
+  output logic       port_link_enable                   // gates tx_valid
 );
+
+  // LINK GATES
+  // The pin stops transfers at once, and its synchronized copy keeps them stopped until the logic has been
+  // reset. A reset of two cycles can end before the logic sees it, and the pin alone would then reopen the
+  // link for one edge with the old state. Each gate has its own synchronizer, which asserts on the same edge
+  // as the domain's, because the domain's reset net is too heavily loaded for the output budgets.
+  logic gen_link_open;
+  logic port_link_open;
+
+  reset_sync u_gen_link_sync (
+    .clk       (gen_clk),
+    .rst_n_in  (gen_reset_pin),
+    .scan_mode (scan_mode),
+    .rst_n_out (gen_link_open)
+  );
+
+  reset_sync u_port_link_sync (
+    .clk       (port_clk),
+    .rst_n_in  (port_reset_pin),
+    .scan_mode (scan_mode),
+    .rst_n_out (port_link_open)
+  );
+
+  assign gen_link_enable = gen_reset_pin & gen_link_open;
+  assign port_link_enable = port_reset_pin & port_link_open;
 
   // OTHER DOMAIN'S RESET
   logic port_alive;                                     // port reset released, as seen by the generator side
@@ -57,6 +84,8 @@ module flush_control (
   logic         flush_request;                          // the committed write pointer is held while high
   logic         port_acknowledge;
   logic         acknowledge_seen;
+  logic         port_reset_held;                        // port reset not yet answered by a flush
+  logic         port_reset_held_seen;
 
   sync_cell u_acknowledge_sync (
     .clk      (gen_clk),
@@ -64,11 +93,19 @@ module flush_control (
     .data_out (acknowledge_seen)
   );
 
+  // The pin's synchronizer is the fast path, and this level is the one that cannot be missed, even with
+  // gen_clk stopped through the whole port reset.
+  sync_cell u_port_reset_held_sync (
+    .clk      (gen_clk),
+    .data_in  (port_reset_held),
+    .data_out (port_reset_held_seen)
+  );
+
   always_comb begin
     state_next = state;
     case (state)
       RUN: begin
-        if (!port_alive) begin
+        if (!port_alive || port_reset_held_seen) begin
           state_next = DRAIN;
         end
       end
@@ -104,7 +141,7 @@ module flush_control (
     end
   end
 
-  assign admit = (state == RUN) & port_alive;
+  assign admit = (state == RUN) & port_alive & ~port_reset_held_seen;
   assign drain = state == DRAIN;
 
   // PORT SIDE
@@ -119,6 +156,16 @@ module flush_control (
     .data_in  (flush_request),
     .data_out (request_seen)
   );
+
+  // The held level falls once the acknowledge has risen, long before the acknowledge falls, so the generator
+  // side has seen it low by the time it returns to RUN.
+  always_ff @(posedge port_clk) begin
+    if (!port_rst_n) begin
+      port_reset_held <= 1'b1;
+    end else if (port_acknowledge) begin
+      port_reset_held <= 1'b0;
+    end
+  end
 
   always_ff @(posedge port_clk) begin
     if (!port_rst_n || !gen_alive) begin

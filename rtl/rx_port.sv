@@ -31,7 +31,7 @@ module rx_port (
   output fi_pkg::ingress_beat_t out_beat,
 
   // CREDITS
-  input  logic [8:0]            buffer_used,            // written or uncommitted beats not yet read
+  input  logic [8:0]            buffer_used,            // beats written and not yet read, a cycle old
   input  logic [4:0]            descriptors_used,
   input  logic                  exit_beat,              // a data beat reaches the buffer write
   input  logic                  exit_frame,             // a last or abort beat reaches the buffer write
@@ -117,6 +117,7 @@ module rx_port (
   // CREDITS
   // The sums are registered for timing, with and without one more beat and frame. Only the beat and the
   // frame that entered at the last edge can have raised them since, and the first stage shows whether they did.
+  logic        exit_beat_seen;                          // the beat that buffer_used does not count yet
   logic [8:0]  flight_beats;
   logic [4:0]  flight_frames;
   logic [9:0]  beats_reserved;
@@ -129,10 +130,11 @@ module rx_port (
   logic        stage_abort;
   logic        credit;
 
-  assign beats_reserved = {1'b0, buffer_used} + {1'b0, flight_beats};
+  assign beats_reserved = {1'b0, buffer_used} + {1'b0, flight_beats} + {9'd0, exit_beat_seen};
   assign frames_reserved = {1'b0, descriptors_used} + {1'b0, flight_frames};
 
   always_ff @(posedge clk) begin
+    exit_beat_seen <= exit_beat;
     beat_room_one <= beats_reserved < 10'(fi_pkg::BUFFER_BEATS);
     beat_room_two <= beats_reserved < 10'(fi_pkg::BUFFER_BEATS - 1);
     frame_room_one <= frames_reserved < 6'(fi_pkg::DESCRIPTOR_ENTRIES);

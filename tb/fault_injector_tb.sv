@@ -14,6 +14,13 @@ module fault_injector_tb;
   localparam int LINE_CREDIT_PER_CYCLE = 800;// 50 GB/s at 1.0625 GHz is 800/17 bytes a cycle
   localparam int LINE_CREDIT_PER_BYTE = 17;
 
+  // LATENCY
+  // INGRESS_CYCLES is the plan's figure of that name: gen_clk cycles from the edge that takes a frame's last
+  // beat on rx to the edge that writes it into the buffer.
+  localparam int INGRESS_CYCLES = 17;
+  localparam int LATENCY_LIMIT = 11;         // port cycles from the buffer write, no delete in beat 0
+  localparam int LATENCY_LIMIT_DELETE = 12;  // with a delete in beat 0
+
   // ITEM KINDS
   localparam int PACKET = 1;
   localparam int GEN_RESET = 2;
@@ -33,6 +40,7 @@ module fault_injector_tb;
   localparam int KEEP_EXACT = 0;
   localparam int KEEP_JUNK_ABOVE = 1;
   localparam int KEEP_EMPTY_LAST = 2;
+  localparam int KEEP_ALL_BUT_FIRST = 3;
 
   // RESET TRIGGERS
   localparam int TRIGGER_NOW = 0;
@@ -148,6 +156,11 @@ module fault_injector_tb;
   function automatic longint port_edges_until(longint t);
     if (t < port_first_edge_ps) return 0;
     return (t - port_first_edge_ps) / PORT_PERIOD_PS + 1;
+  endfunction
+
+  // The gen_clk edge that writes a frame's last beat into the buffer, from the edge that took it on rx
+  function automatic longint write_edge_ps(longint rx_edge_ps);
+    return rx_edge_ps + INGRESS_CYCLES * gen_period_ps;
   endfunction
 
   // PAYLOAD AND HASH (as the reference model forms them)
@@ -277,6 +290,7 @@ module fault_injector_tb;
       KEEP_EXACT: return exact;
       KEEP_JUNK_ABOVE: return (bytes >= 63) ? exact : (exact | (junk & ~((64'd1 << (bytes + 1)) - 64'd1)));
       KEEP_EMPTY_LAST: return junk & ~64'd1;
+      KEEP_ALL_BUT_FIRST: return ~64'd1;
       default: begin
         fail($sformatf("unknown keep style %0d", style));
         return exact;
@@ -314,7 +328,7 @@ module fault_injector_tb;
     #(assert_ps * 1ps);
     was_busy = (tx_valid === 1'b1) && (tx_ready === 1'b1);
     port_rst_n = 1'b0;
-    note_port_reset(hold);
+    note_port_reset();
     #0.001;
     if (tx_valid !== 1'b0) fail("tx_valid did not fall at once on port_rst_n");
     if (!was_busy) $display("NOTE port_rst_n fell with no transfer under way");
@@ -333,10 +347,10 @@ module fault_injector_tb;
   bit     gen_flush_pending = 1'b0;
   int     gen_flush_idle_cycles = 0;
   longint port_release_ps = -1;
-  int     port_reset_hold = 0;
   bit     port_reset_active = 1'b0;
   bit     port_flush_pending = 1'b0;
   int     port_reset_samples = 0;
+  bit     port_rx_ready_fell = 1'b0;
   bit     rx_ready_release_failed = 1'b0;
 
   function automatic void note_gen_reset();
@@ -356,15 +370,15 @@ module fault_injector_tb;
     gen_flush_idle_cycles = 0;
   endfunction
 
-  function automatic void note_port_reset(int hold);
+  function automatic void note_port_reset();
     for (int index = next_expected; index < expected_count; index++) begin
       int source = int'(records[1 + item_count + index][111:96]);
       if (item_done[source] || item_started[source]) expected_absent[index] = 1'b1;
     end
-    port_reset_hold = hold;
     port_reset_active = 1'b1;
     port_flush_pending = 1'b1;
     port_reset_samples = 0;
+    port_rx_ready_fell = 1'b0;
     rx_ready_release_failed = 1'b0;
     tx_discard_open_frame();
   endfunction
@@ -540,8 +554,9 @@ module fault_injector_tb;
     if (expected_before_gen_reset[index] && out_first_ps > gen_assert_ps) kept_after_gen_reset++;
     if ((flags & FLAG_LATENCY) != 0) begin
       int group = ((flags & FLAG_DELETE_IN_BEAT0) != 0) ? 1 : 0;
-      int cycles = int'(port_edges_until(out_first_ps) - port_edges_until(item_last_ps[source]));
-      longint phase = (item_last_ps[source] - port_first_edge_ps) % PORT_PERIOD_PS;
+      longint written_ps = write_edge_ps(item_last_ps[source]);
+      int cycles = int'(port_edges_until(out_first_ps) - port_edges_until(written_ps));
+      longint phase = (written_ps - port_first_edge_ps) % PORT_PERIOD_PS;
       if (phase < 0) phase += PORT_PERIOD_PS;
       latency_phase_seen[group][int'(phase * 16 / PORT_PERIOD_PS)] = 1'b1;
       latency_count[group]++;
@@ -572,9 +587,9 @@ module fault_injector_tb;
     if (index < expected_count) begin
       int source = int'(records[1 + item_count + index][111:96]);
       if (item_done[source]) begin
-        longint waited = port_edges_until(edge_ps) - port_edges_until(item_last_ps[source]);
+        longint waited = port_edges_until(edge_ps) - port_edges_until(write_edge_ps(item_last_ps[source]));
         if (waited > longint'(starve_bound)) begin
-          fail($sformatf("MAC ready and idle while expected frame %0d (item %0d) was taken %0d port cycles ago",
+          fail($sformatf("MAC ready and idle while expected frame %0d (item %0d) was stored %0d port cycles ago",
                          index, source, waited));
         end
       end
@@ -699,11 +714,17 @@ module fault_injector_tb;
       end
 
       // PORT RESET: RX_READY LOW WITHIN 4 CYCLES, BACK WITHIN 300 PORT CYCLES OF THE RELEASE
+      // A reset of 2 port cycles ends before the 4 gen_clk cycles do, so rx_ready is only required to have
+      // been low once in them.
       if (port_flush_pending) begin
         port_reset_samples++;
-        if (port_reset_active && port_reset_hold >= 4 && port_reset_samples >= 5 && rx_ready !== 1'b0)
+        if (rx_ready !== 1'b1) port_rx_ready_fell = 1'b1;
+        else if (port_rx_ready_fell && port_reset_active) fail("rx_ready rose again while port_rst_n is low");
+        if (!port_rx_ready_fell && port_reset_samples >= 5) begin
           fail("rx_ready still high 4 gen_clk cycles after port_rst_n fell");
-        if (!port_reset_active && rx_ready === 1'b1) port_flush_pending = 1'b0;
+          port_rx_ready_fell = 1'b1;
+        end
+        if (port_rx_ready_fell && !port_reset_active && rx_ready === 1'b1) port_flush_pending = 1'b0;
         else if (!port_reset_active && !rx_ready_release_failed
                  && now_ps() - port_release_ps > 300 * PORT_PERIOD_PS) begin
           fail("rx_ready still low 300 port cycles after port_rst_n rose");
@@ -725,7 +746,8 @@ module fault_injector_tb;
     int pointer = int'(record[63:48]);
     int explicit_beats = int'(record[47:40]);
     logic [31:0] payload_seed = record[31:0];
-    int beat_count = (keep_style == KEEP_EMPTY_LAST) ? length / 64 + 1 : ((length == 0) ? 1 : (length + 63) / 64);
+    int beat_count = (keep_style == KEEP_EMPTY_LAST || keep_style == KEEP_ALL_BUT_FIRST) ? length / 64 + 1
+                   : ((length == 0) ? 1 : (length + 63) / 64);
     longint edge_ps;
 
     current_item = item;
@@ -834,11 +856,12 @@ module fault_injector_tb;
     wait_drained(item);
     repeat (idle) gen_drive_point();
     if (phase_bin != 255 && item + 1 < item_count) begin
-      // Start when the edge that will take the next frame's last beat falls in the wanted phase bin.
+      // Start when the edge that will write the next frame's last beat into the buffer falls in the wanted
+      // phase bin.
       logic [127:0] next = records[2 + item];
       int next_beats = (int'(next[119:104]) + 63) / 64;
       for (int tries = 0; tries < 400; tries++) begin
-        longint edge_ps = now_ps() - longint'(gen_drive_ns * 1000.0) + gen_period_ps * next_beats;
+        longint edge_ps = write_edge_ps(now_ps() - longint'(gen_drive_ns * 1000.0) + gen_period_ps * next_beats);
         longint phase = (edge_ps - port_first_edge_ps) % PORT_PERIOD_PS;
         if (phase < 0) phase += PORT_PERIOD_PS;
         if (int'(phase * bin_count / PORT_PERIOD_PS) == phase_bin) break;
@@ -934,13 +957,22 @@ module fault_injector_tb;
       $display("FIGURE rx_beats_per_kcycle %0d", (rx_valid_cycles > 0) ? rx_taken_cycles * 1000 / rx_valid_cycles : 0);
     end
     for (int group = 0; group < 2; group++) begin
-      if (latency_count[group] > 0) begin
-        int phases = 0;
-        for (int bin = 0; bin < 16; bin++) phases += latency_phase_seen[group][bin];
-        $display("INFO first-beat latency%s: %0d to %0d port cycles after the rx edge of the last beat, %0d frames, %0d of 16 phase bins",
-                 (group == 1) ? " with a delete in beat 0" : "", latency_best[group], latency_worst[group],
-                 latency_count[group], phases);
+      int phases = 0;
+      int limit = LATENCY_LIMIT;
+      string kind = "";
+      if (group == 1) begin
+        limit = LATENCY_LIMIT_DELETE;
+        kind = " with a delete in beat 0";
       end
+      for (int bin = 0; bin < 16; bin++) phases += latency_phase_seen[group][bin];
+      if (latency_count[group] > 0) begin
+        $display("INFO first-beat latency%s: %0d to %0d port cycles after the buffer write of the last beat, %0d frames, %0d of 16 phase bins",
+                 kind, latency_best[group], latency_worst[group], latency_count[group], phases);
+      end
+      if (test_name == "latency" && phases < 16)
+        fail($sformatf("first-beat latency%s seen in %0d of 16 phase bins", kind, phases));
+      if (test_name == "latency" && latency_worst[group] > limit)
+        fail($sformatf("first-beat latency%s is %0d port cycles, more than %0d", kind, latency_worst[group], limit));
     end
     if (test_name == "latency") begin
       $display("FIGURE egress_latency_cycles %0d",

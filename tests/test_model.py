@@ -10,7 +10,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import fi_model  # noqa: E402
 import frames  # noqa: E402
-from fi_model import (BOUNDARY_L4, BOUNDARY_L4_PAYLOAD, BOUNDARY_TUNNEL_PAYLOAD, FIELD_UDP_LENGTH,
+from fi_model import (BOUNDARY_L3, BOUNDARY_L4, BOUNDARY_L4_PAYLOAD, BOUNDARY_TUNNEL_PAYLOAD, FIELD_UDP_LENGTH,
                       FaultInjector, REALIGN_DELETE, REALIGN_INSERT, config_packet, encode_rule)  # noqa: E402
 
 
@@ -79,8 +79,44 @@ def case_ipv6_insert_at_span_start(model):
     return (edited[18:20], edited[62 + 4:62 + 6]), ((120 - 54).to_bytes(2, "big"), (120 - 54).to_bytes(2, "big"))
 
 
+def case_last_beat_without_byte(model):
+    # 64 bytes in two beats whose second has keep bit 0 low are dropped, also when they carry 0x88B5.
+    block = model.FaultInjector()
+    frame = ipv4_udp_1234() + bytes(18)
+    packet = model.config_packet(0x01, 4, model.encode_rule(field=FIELD_UDP_LENGTH, value=7), length=64)
+    seen = (block.receive(frame, 0, beats=2), block.receive(packet, 0, beats=2), block.rules[4],
+            block.receive(frame, 0, beats=1), block.receive(b"", 0, beats=1))
+    return seen, (None, None, None, frame, None)
+
+
+def case_delete_takes_ipv4_first_byte(model):
+    # Delete 1 byte at L3 in correct mode. The IPv4 total length is corrected to 31 and moves up one byte, the
+    # IPv4 checksum is left as received (0x5497), and the UDP checksum is computed with the addresses as
+    # received: pseudo 0x1420 + header 0x9c55 + data 0x0406 = 0xb47b, sent as 0x4b84.
+    frame = ipv4_udp_1234()
+    rule = encode_rule(correct=True, realign=REALIGN_DELETE, boundary=BOUNDARY_L3, count=1)
+    expected = bytes.fromhex("020000000001" "020000000002" "0800"
+                             "00001f12340000401154970a0000010a000002"
+                             "9c400009000c4b84" "01020304")
+    return model.edit_frame(frame, rule), expected
+
+
+def case_pseudo_addresses_removed(model):
+    # IPv4 with 20 option bytes, delete 20 at L3 in correct mode: the addresses and the total length go, the
+    # options stay, and the UDP checksum (received wrong as 0x1111) is computed with the addresses as received,
+    # which gives 0x4b84 as above.
+    options = bytes(range(1, 21))
+    frame = bytes.fromhex("020000000001" "020000000002" "0800" "4a00003412340000401100000a0000010a000002") \
+        + options + bytes.fromhex("9c400009000c1111" "01020304")
+    rule = encode_rule(correct=True, realign=REALIGN_DELETE, boundary=BOUNDARY_L3, count=20)
+    expected = bytes.fromhex("020000000001" "020000000002" "0800") + options \
+        + bytes.fromhex("9c400009000c4b84" "01020304")
+    return model.edit_frame(frame, rule), expected
+
+
 HAND_CHECKED = [case_ipv4_header_checksum, case_odd_delete, case_odd_delete_stale, case_udp_zero_sent_as_ffff,
-                case_ipv6_zero_udp_checksum, case_ipv6_insert_at_span_start]
+                case_ipv6_zero_udp_checksum, case_ipv6_insert_at_span_start, case_last_beat_without_byte,
+                case_delete_takes_ipv4_first_byte, case_pseudo_addresses_removed]
 
 
 def failures(model):
@@ -141,6 +177,53 @@ def test_checker_fails_on_a_wrong_span_rule(monkeypatch):
     monkeypatch.undo()
     importlib.reload(fi_model)
     assert found == ["case_ipv6_insert_at_span_start"]
+
+
+def test_checker_fails_on_a_kept_empty_last_beat(monkeypatch):
+    wrong = importlib.reload(fi_model)
+
+    def receive_by_length(self, packet, stream, beats=None):
+        if beats == 1 and wrong.is_config(packet):
+            self.config(packet)
+            return None
+        if not 0 < len(packet) <= wrong.MAX_FRAME_BYTES:
+            return None
+        return wrong.edit_frame(packet, self.rules[stream], self.header_bytes)
+
+    monkeypatch.setattr(wrong.FaultInjector, "receive", receive_by_length)
+    found = failures(wrong)
+    monkeypatch.undo()
+    importlib.reload(fi_model)
+    assert found == ["case_last_beat_without_byte"]
+
+
+def test_checker_fails_on_a_recomputed_deleted_header(monkeypatch):
+    wrong = importlib.reload(fi_model)
+    monkeypatch.setattr(wrong._Realignment, "deletes", lambda self, offset: False)
+    found = failures(wrong)
+    monkeypatch.undo()
+    importlib.reload(fi_model)
+    assert "case_delete_takes_ipv4_first_byte" in found
+
+
+def test_checker_fails_on_moved_pseudo_addresses(monkeypatch):
+    wrong = importlib.reload(fi_model)
+    original = wrong._compute_checksum
+
+    def addresses_at_moved_place(frame, work, edited, realignment, item):
+        moved = bytearray(frame)
+        if item.ip is not None:
+            first, size = (12, 8) if item.ip.version == 4 else (8, 32)
+            place = realignment.map(item.ip.start) + first
+            found = bytes(edited[place:place + size]).ljust(size, b"\0")
+            moved[item.ip.start + first:item.ip.start + first + size] = found
+        return original(bytes(moved), work, edited, realignment, item)
+
+    monkeypatch.setattr(wrong, "_compute_checksum", addresses_at_moved_place)
+    found = failures(wrong)
+    monkeypatch.undo()
+    importlib.reload(fi_model)
+    assert found == ["case_delete_takes_ipv4_first_byte", "case_pseudo_addresses_removed"]
 
 
 # BUILDERS
