@@ -176,7 +176,7 @@ Frames leave in the order in which they arrived. Configuration packets and dropp
 
 With the MAC always ready, frames that do not grow keep ``rx_ready`` high under any mix of lengths from 64 to 9,216 bytes, as long as no more than 16 frames wait at once. Behind a 9,216-byte frame, about 140 one-beat frames can arrive while it drains, so a run of short frames after a jumbo fills the 16 frame entries and ``rx_ready`` falls until they leave. With a MAC paced at line rate, the MAC is never left idle while a complete frame is stored.
 
-Latency. With no frame ahead, the first beat of a frame is taken by an always-ready MAC within 11 ``port_clk`` cycles of the ``gen_clk`` edge that writes its last beat into the buffer, at the worst clock phase, and within 12 when a delete lies inside the first beat. While the buffer and the frame entries have room, the write takes place exactly 17 ``gen_clk`` cycles after the edge at which the last beat is taken on ``rx``, because the generator-side pipeline never stalls. When a store is full, an accepted beat can wait in the input skid buffer, and the write comes later.
+Latency. With no frame ahead, the first beat of a frame is taken by an always-ready MAC within 11 ``port_clk`` cycles of the ``gen_clk`` edge that writes its last beat into the buffer, at the worst clock phase, and within 12 when the frame has a delete. While the buffer and the frame entries have room, the write takes place exactly 17 ``gen_clk`` cycles after the edge at which the last beat is taken on ``rx``, because the generator-side pipeline never stalls. When a store is full, an accepted beat can wait in the input skid buffer, and the write comes later.
 
 An insert adds up to 64 bytes, so a frame can need one more beat on ``tx`` than on ``rx``, and a pad can add many. Such edits use ``port_clk`` cycles that are not available to the next frame.
 

@@ -62,7 +62,7 @@ E3, E4 rewrite, two stages                                                      
 E5, E6 realigner rotation, two stages                                           9
 E7     tx register, ``tx_valid`` rises                                          10
 E8     the MAC takes the beat                                                   11
-\      a delete inside beat 0 needs beat 1 first                                12
+\      a delete needs one beat of lead, so beat 1 must arrive first             12
 ====== ======================================================================== ============
 
 The delay line holds each beat until the parse and the sums are done, so this latency does not depend on the parser's depth. The goal is 14.

@@ -41,6 +41,11 @@ module realigner
   // delete needs a lead of one from the beat that holds its position on, an insert never
   // allows more than zero, and the rest take zero or one. Once a frame's last real beat is
   // in, one more step, which may carry the next frame's first beat, lets the tail leave.
+  //
+  // The lead can only grow while an output beat is held back, which inside a frame would
+  // leave tx_valid low. A delete frame therefore keeps the lead from its first output beat
+  // on, wherever its position lies, and one that starts with an empty window waits for its
+  // second beat.
   frame_layout_t frame;
   logic          frame_loaded;
   logic [7:0]    input_left;       // beats of the frame still to enter the window
@@ -52,7 +57,6 @@ module realigner
   logic          output_done;
   logic          output_last;
   logic [7:0]    output_beat;
-  logic          past_edit;        // the next output beat is at or past the edit's beat
   logic [1:0]    next_index;
   logic          early_started;    // the next frame's first beat has entered the window
 
@@ -63,7 +67,6 @@ module realigner
   logic       step;
   logic [1:0] lead_after;
   logic       window_after;
-  logic       need_ahead;
   logic       emit;
   logic       finished;
   logic       load;
@@ -78,9 +81,8 @@ module realigner
 
   assign lead_after = (step && (lead != LEAD_AHEAD)) ? lead + 2'd1 : lead;
   assign window_after = window_done || step_virtual;
-  assign need_ahead = frame.deletes && past_edit;
   assign emit = frame_loaded && advance && !output_done
-                && (window_after || (lead_after == LEAD_AHEAD) || ((lead_after == LEAD_LEVEL) && !need_ahead));
+                && (window_after || (lead_after == LEAD_AHEAD) || ((lead_after == LEAD_LEVEL) && !frame.deletes));
 
   assign finished = frame_loaded
                     && (output_done || (output_last && emit))
@@ -106,7 +108,6 @@ module realigner
       output_done <= 1'b1;
       output_last <= 1'b0;
       output_beat <= '0;
-      past_edit <= 1'b0;
       next_index <= '0;
       early_started <= 1'b0;
     end else if (load) begin
@@ -120,7 +121,6 @@ module realigner
       output_done <= 1'b0;
       output_last <= frame_params.output_beats == 8'd1;
       output_beat <= '0;
-      past_edit <= frame_params.layout.edit_start[7:6] == 2'd0;
       next_index <= started ? 2'd1 : 2'd0;
       early_started <= 1'b0;
     end else begin
@@ -142,7 +142,6 @@ module realigner
         output_done <= output_last;
         output_last <= output_left == 8'd2;
         output_beat <= output_beat + 8'd1;
-        past_edit <= past_edit || (output_beat + 8'd1 >= {6'd0, frame.edit_start[7:6]});
       end else begin
         lead <= lead_after;
       end
