@@ -1,0 +1,44 @@
+set platform /opt/orfs/flow/platforms/asap7
+set build $::env(BUILD)
+set sdc_file $::env(SDC_FILE)
+source flow/outline.tcl
+
+proc read_kit {} {
+    read_lef $::platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} { read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+    read_lef $::platform/lef/fakeram_256x64.lef
+    read_lef $::platform/lef/fakeregfile_128x64.lef
+}
+
+# CORNERS
+# Setup is closed at the slow corner, hold at both. The macros have a typical view only.
+define_corners ss ff
+foreach {corner tag} {ss SS ff FF} {
+    foreach vt {L R SL} {
+        foreach group [list INVBUF_${vt}VT_${tag}_nldm_220122 AO_${vt}VT_${tag}_nldm_211120 OA_${vt}VT_${tag}_nldm_211120] {
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$group.lib.gz
+        }
+        read_liberty -corner $corner [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_*.lib.gz] 0]
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+    read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
+}
+
+# CELL CHOICE
+# Repairs add no registers, latches or clock gates, and none of the thinnest cells.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
+
+# PLACEMENT
+# Target density of the placer, and the cap on the northwest quadrant in percent.
+set placement_density 0.55
+set northwest_density 50
+
+proc load_design {odb} {
+    read_db $odb
+    read_sdc $::sdc_file
+    source $::platform/setRC.tcl
+    # The platform gives M8 and M9 no resistance, which the grid checks need.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
