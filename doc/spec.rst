@@ -91,3 +91,40 @@ Scan and clock gating
 ---------------------
 
 Full scan with 16 chains, split between the domains by flip-flop count. Chain lengths are within 10% of each other within a domain, no chain mixes clocks, and none ends on a synchronizer's first stage. The flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after a first global placement. Every pipeline stage and FIFO entry of 16 bits or more is loaded through ``clock_gate``, which wraps ASAP7's integrated clock gate with its test enable on ``scan_enable``.
+
+Floorplan
+---------
+
+The outline is derived from the synthesized netlist by ``flow/outline.py``, which writes ``flow/outline.tcl``. The first synthesis at ``HEADER_BYTES`` = 96 gave 17,883 um2 of standard cells with every register counted as its scan flip-flop, and 6,601 um2 of macros. At 48% starting utilization, padding not counted, the L-shaped core needs 51,008 um2. A rectangle of 1.1:1 less a northeast notch of a quarter of its area gives:
+
+======================= =====================
+Item                    Size (um)
+======================= =====================
+Die (bounding box)      277.83 x 252.99
+Notch (northeast)       136.728 x 124.2
+Core margin             2.16
+======================= =====================
+
+The die is the L-shaped polygon itself. The outline is fixed at RTL freeze.
+
+- West band, the lower two thirds of the west edge: the ``rx_`` pins, ``gen_clk`` at the middle of the west edge, ``rx_port``, ``config_decoder``, ``header_parser``, ``checksum_unit``, the delay line and ``descriptor_builder``.
+- The three rule macros stand unrotated in a row at the west end of the south edge, with a 4 um channel at each pin edge, opening north. The 512-bit write bus to the buffer passes north of them.
+- Southeast quadrant, under the notch: the frame buffer as eight columns of two macros, one column per 64-bit slice, pin edges facing west, with channels of at least 4 um. The bank mux and read register sit in the strip between the macros and the notch's horizontal edge.
+- Northwest quadrant: ``descriptor_fifo`` on its south side, at the domain boundary, then ``egress_reader``, ``rewrite_unit``, ``realigner`` and ``tx_port`` against the notch's inner vertical edge, where the ``tx_`` pins, ``port_clk`` and ``port_rst_n`` are.
+- South edge: the ``scan_`` pins.
+- The parser's extractors and the realigner's rotator are wire-bound, so their cells get two sites of spacing instead of one. The northwest quadrant has its own density budget below the placer's target.
+
+Manufacturing rules
+-------------------
+
+Our lower metals are double-patterned. ``flow/rules.tcl`` reads the installed kit and only tightens it:
+
+- One placement site of padding on each side of every cell with six or more signal pins. The separation keeps each cell's split between the two masks independent of its neighbours ("Double-patterning design challenges", section "Separators, violations and cuts").
+- Clock nets above the leaf buffers route on M6 and M7 only, at double width and double spacing. On the double-patterned layers the overlay between the masks spreads a wire's RC, and on a clock trunk that spread becomes skew (the SPIE paper on cost-effective double patterning for the 20 nm node, Proc. SPIE Vol. 7641, section 3.5 "Double-Patterning aware Timing").
+- Every fourth M7 track and every eighth M6 track, counted from the first track of the block's grid, are routing blockages. They carry the chip's SerDes control and telemetry routes over the port.
+- Signals route on M1 to M7. M8 and M9 carry power.
+
+Power
+-----
+
+M8 and M9 carry the grid. M1 and M2 carry the rails, joined to M8 and M9 by via stacks that sit off the reserved tracks, and the macros' M4 supply pins join the grid through the same stacks. The static IR drop limit is 2.5% on each rail, with 3 mW for each buffer macro and 2 mW for each rule macro, because neither has characterized power.
