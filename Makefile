@@ -126,7 +126,10 @@ equivalence: $(B)/equivalence/passed
 
 # SIGN-OFF
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/ci_bench
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci_bench
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
 
 early: $(B)/placed.odb
 	signoff run $(SIGNOFF) --early $(B)/placed.def --out build/signoff/ci_early
@@ -141,7 +144,7 @@ check-floorplan-bad: $(B)/placed.odb
 		--outline tests/cases/outline_square.tcl; then echo "the check passed a bad outline"; exit 1; \
 	else echo "the check refused the bad outline, as it must"; fi
 
-ci: bench synth place checks equivalence early check-floorplan
+ci: model-test bench synth place checks equivalence early check-floorplan check-floorplan-bad
 
 picture: $(B)/placed.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(B)/placed.def IMAGE=$(B)/placed.png $(OPEN_LAYOUT) flow/picture.tcl > $(B)/logs/picture.log 2>&1
