@@ -1,0 +1,26 @@
+# SCAN SHIFT AND RESET RUNS
+# Both run in the simulator, in four states. SCAN_CASE names a file of edits that derives a faulty netlist from
+# the placed one, and RESET_CASE an RTL file that stands in for the design source holding the same module.
+SCAN_MODELS = macros/fakeram_256x64.sv macros/fakeregfile_128x64.sv
+SCAN_BAD_CASES = tests/cases/scan_chains_miswired.txt tests/cases/scan_gate_test_enable_low.txt
+RESET_BAD_CASE = tests/cases/tx_port_no_reset.sv
+DFT_THREADS ?= 4
+SCAN_RUN = python3 tools/dft_sim.py scan --netlist $(B)/placed.v --chains $(B)/scan_chains.txt --models $(SCAN_MODELS) \
+	--threads $(DFT_THREADS)
+RESET_RUN = python3 tools/dft_sim.py reset --sources $(SOURCES) --models $(SIM_MODELS) --threads $(DFT_THREADS) \
+	--out $(SIM_OUT)/reset
+
+.PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad
+
+scan-sim: $(B)/placed.odb
+	$(SCAN_RUN) --out $(B)/scan_sim $(if $(SCAN_CASE),--cases $(SCAN_CASE))
+
+# The bad netlists run side by side, and the target passes only if the testbench refuses each of them.
+scan-sim-bad: $(B)/placed.odb
+	$(SCAN_RUN) --out $(B)/scan_sim --cases $(SCAN_BAD_CASES) --expect-fail
+
+reset-sim:
+	$(RESET_RUN) $(if $(RESET_CASE),--replace $(RESET_CASE))
+
+reset-sim-bad:
+	$(RESET_RUN) --replace $(RESET_BAD_CASE) --expect-fail
