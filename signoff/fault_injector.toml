@@ -1,9 +1,13 @@
 include = "signoff/fault_injector.limits.toml"
 design = "design.json"
 
+# The layout under judgement: the final database, or an earlier stage's DEF given as -D layout=placed.def.
+[vars]
+layout = "final/fault_injector.def"
+
 [files]
 synth = "build/fault_injector/synth.v"
-def = "build/fault_injector/placed.def"
+def = "build/fault_injector/$layout"
 gds = "build/fault_injector/final/fault_injector.gds"
 
 # MODES
@@ -30,3 +34,33 @@ hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every register for its scan twin and stitches 16 chains by location; scan_out is tied low in the RTL"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_descriptor_fifo.read_gray", "u_descriptor_fifo.write_gray", "u_frame_buffer.read_gray", "u_flush_control.flush_request", "u_flush_control.port_acknowledge", "u_flush_control.port_reset_held"]
+reason = "Gray pointers of the descriptor FIFO and the buffer read pointer, each moving one step at a time; the flush request and acknowledge and the port's held reset flag are levels of a four-phase handshake"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["gen_rst_n"]
+to = ["u_gen_reset.stage1", "u_flush_control.u_gen_link_sync.stage1", "u_flush_control.u_gen_reset_seen.stage1"]
+reason = "the generator reset pin, synchronized on both edges for the generator logic and the rx link gate, and seen by the port side through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["port_rst_n"]
+to = ["u_port_reset.stage1", "u_flush_control.u_port_link_sync.stage1", "u_flush_control.u_port_reset_seen.stage1"]
+reason = "the port reset pin, synchronized on both edges for the port logic and the tx link gate, and seen by the generator side through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frame_buffer.u_buffer_writer.committed_pointer"]
+reason = "held stable while the flush request is high; the port side loads it only after the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_descriptor_fifo.g_entry[*].word"]
+reason = "an entry is written one edge before the Gray write pointer that covers it moves, and is read only once the synchronized pointer shows it"
