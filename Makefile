@@ -122,6 +122,7 @@ checks: $(B)/checks/passed
 # The placed netlist against the RTL, with scan held off and the scan outputs, which the RTL ties low, left out.
 $(eval $(call stamp,equivalence,$(DESIGN) $(SOURCES) tools/equivalence.yaml tools/equivalence.mk scripts/drop_ports.py $(B)/placed.odb))
 include tools/equivalence.mk
+include tools/dft.mk
 equivalence: $(B)/equivalence/passed
 
 # SIGN-OFF
