@@ -6,14 +6,22 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
+# FILL
+# Every row gap is filled before the router runs, so that its wires keep their spacing to the fill and decap
+# cells; cells added after routing can break it.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
 # DETAILED ROUTE
 # Signals on M2 to M7 as the rule script sets them; the reserved tracks are blockages the router keeps off.
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
-# FILL
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
-global_connect
-check_placement -verbose
+# ANTENNAS
+# The kit's technology LEF states no antenna rules, so the check finds nothing today. It still runs, and any
+# violation it reports stops the stage.
+set antennas [check_antennas -report_file $build/antenna.rpt]
+if {$antennas} { error "$antennas antenna violations after routing" }
 
 write_db $build/routed.odb
 write_def $build/routed.def

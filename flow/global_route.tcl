@@ -12,11 +12,13 @@ global_route -congestion_report_file $build/congestion.rpt
 # REPAIR ON ROUTED ESTIMATES
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $build/congestion.rpt
+global_route -end_incremental -verbose -congestion_report_file $build/congestion.rpt
 
 estimate_parasitics -global_routing
 foreach clock {gen_clk port_clk} {

@@ -36,9 +36,11 @@ proc clock_trunk_nets {} {
         if {[$net getSigType] ne "CLOCK"} continue
         set leaf 0
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" && ![[[$iterm getInst] getMaster] isBlock]} {
-                set master [[$iterm getInst] getMaster]
-                if {![string match ICG* [$master getName]]} { set leaf 1; break }
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || ([[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* [$master getName]])} {
+                set leaf 1
+                break
             }
         }
         if {!$leaf} { lappend trunks $net }

@@ -28,6 +28,16 @@ foreach {corner tag} {ss SS ff FF} {
 # CELL CHOICE
 # Repairs add no registers, latches or clock gates, and none of the thinnest cells.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
+set hold_cells {HB*xp67_ASAP7*}
+
+# HOLD
+# Slack that hold repair keeps on top of the constraints' 8 ps uncertainty and the derates (ps).
+set hold_margin 4
+
+# FILL
+# The filler beside a cell takes that cell's threshold voltage, so each flavour has its own.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # PLACEMENT
 # Target density of the placer, and the cap on the northwest quadrant in percent.

@@ -1,0 +1,206 @@
+# Sourced twice by the clock tree stage. Every input of both macro types needs 50 ps of hold. Left to the tree
+# builder, the macros' clock pins joined clusters of registers up to 200 um away and came 60 to 100 ps after the
+# registers, and hold repair put delay cells on nearly every data pin. The pins are taken off the clock before
+# the tree is built. Afterwards each group of macros (the rule table, the frame buffer's write and read sides)
+# gets a small tree of its own: a chain of buffers from the nearest branch of the register tree, a driver above
+# the group and a leaf buffer for each macro in the row above it. The chain is made as long as it takes to bring
+# the pins macro_lead ps ahead of the registers' mean at the slow corner. The frame buffer's lower bank is
+# reached down a 37 um pin channel, so the leaves of the upper bank get one more buffer to match. The data
+# inputs keep hundreds of ps of setup, and the read data gains the same time.
+set macro_lead 45
+set chain_buffer BUFx6f_ASAP7_75t_R
+set group_driver BUFx12f_ASAP7_75t_R
+set leaf_buffer BUFx4f_ASAP7_75t_R
+
+if {![info exists macro_groups]} {
+    # BEFORE THE TREE
+    set macro_groups [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} continue
+            set group "[[$iterm getNet] getName] [[$inst getMaster] getName]"
+            dict lappend macro_groups $group $iterm
+            $iterm disconnect
+        }
+    }
+    puts "macro clock pins taken off the clock: [llength [concat {*}[dict values $macro_groups]]]"
+    return
+}
+
+# AFTER THE TREE
+proc pin_of {iterm} {
+    get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+# Nets of the tree that carry the clock uninverted, with the late arrival and place of their driver. Gated
+# branches are left out.
+proc tree_branches {root} {
+    set found {}
+    set waiting [list $root 0]
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting net inverted]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|INV|CKINV)} $master]} continue
+            set output [[$inst findITerm Y] getNet]
+            set flip [expr {[string match BUF* $master] ? $inverted : !$inverted}]
+            if {!$flip} {
+                lappend found [list $output [get_property [pin_of [$inst findITerm Y]] arrival_max_rise] {*}[$inst getLocation]]
+            }
+            lappend waiting $output $flip
+        }
+    }
+    return $found
+}
+
+proc register_mean {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+proc new_buffer {master name input x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    return $net
+}
+
+# A chain of length buffers from the source to the group's driver, spread evenly between them, and a leaf
+# buffer for each pin in the row above its macro.
+proc build_group {name source source_x source_y pins x y length} {
+    set net $source
+    for {set step 1} {$step <= $length} {incr step} {
+        set share [expr {double($step) / ($length + 1)}]
+        set net [new_buffer $::chain_buffer ${name}_chain$step $net \
+                     [expr {$source_x + $share * ($x - $source_x)}] [expr {$source_y + $share * ($y - $source_y)}]]
+    }
+    set net [new_buffer $::group_driver ${name}_driver $net $x $y]
+    set leaf 0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        $iterm connect [new_buffer $::leaf_buffer ${name}_leaf$leaf $net $pin_x $y]
+        incr leaf
+    }
+}
+
+# One more buffer in front of each leaf whose pin comes over margin ps before the group's latest.
+proc balance_group {name pins margin} {
+    set block [ord::get_db_block]
+    set latest [tcl::mathfunc::max {*}[lmap iterm $pins { get_property [pin_of $iterm] arrival_max_rise }]]
+    set added 0
+    foreach iterm $pins {
+        if {[get_property [pin_of $iterm] arrival_max_rise] > $latest - $margin} continue
+        set leaf [[driver_of [$iterm getNet]] getInst]
+        set input [[$leaf findITerm A] getNet]
+        [$leaf findITerm A] disconnect
+        lassign [$leaf getLocation] x y
+        set net [new_buffer $::leaf_buffer [$leaf getName]_early $input $x $y]
+        [$leaf findITerm A] connect $net
+        incr added
+    }
+    return $added
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc remove_group {name} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {![string match ${name}_* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { $iterm disconnect } }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+}
+
+proc group_arrival {pins} {
+    set total 0.0
+    foreach iterm $pins { set total [expr {$total + [get_property [pin_of $iterm] arrival_max_rise]}] }
+    expr {$total / [llength $pins]}
+}
+
+estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+set row [expr {round(0.27 * $dbu)}]
+set index 0
+dict for {group pins} $macro_groups {
+    lassign $group clock master
+    set target [expr {[register_mean $clock] - $macro_lead}]
+
+    # The driver stands just north of the group's highest clock pin, above the macros, at the pins' mean x.
+    set x 0.0
+    set y 0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        set x [expr {$x + double($pin_x) / [llength $pins]}]
+        set y [expr {max($y, [[[$iterm getInst] getBBox] yMax])}]
+    }
+    set y [expr {($y / $row + 2) * $row}]
+
+    # The source is the nearest branch that leaves room for the driver, the leaves and their wires. Where even a
+    # chain of none comes late, the next source must arrive earlier by the miss. The chain is then lengthened
+    # until the pins come within 12 ps of the target, or pass it.
+    set branches [tree_branches [$block findNet $clock]]
+    set name macro_clock$index
+    set limit [expr {$target - 110}]
+    set length -1
+    for {set round 0} {$round < 12} {incr round} {
+        if {$length < 0} {
+            set source ""
+            set best Inf
+            foreach branch $branches {
+                lassign $branch net arrival branch_x branch_y
+                if {$arrival > $limit} continue
+                set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
+                if {$distance < $best} { set source $branch; set best $distance }
+            }
+            if {$source eq ""} { error "no branch of $clock arrives by $limit ps" }
+            lassign $source net arrival source_x source_y
+            set length 0
+        }
+        build_group $name $net $source_x $source_y $pins $x $y $length
+        estimate_parasitics -placement
+        if {[balance_group $name $pins 15]} { estimate_parasitics -placement }
+        set reached [group_arrival $pins]
+        if {abs($reached - $target) <= 12} break
+        remove_group $name
+        if {$reached < $target} {
+            incr length
+        } elseif {$length > 0} {
+            incr length -1
+            if {$reached - $target < 22} break
+        } else {
+            set limit [expr {$arrival - ($reached - $target)}]
+            set length -1
+        }
+    }
+    if {[$block findInst ${name}_driver] eq "NULL"} { build_group $name $net $source_x $source_y $pins $x $y $length }
+    estimate_parasitics -placement
+    set reached [group_arrival $pins]
+    set arrivals [lmap iterm $pins { get_property [pin_of $iterm] arrival_max_rise }]
+    puts [format "macro group %s: %d pins at %.1f to %.1f ps, mean %.1f, target %.1f, chain of %d" $group [llength $pins] \
+              [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $reached $target $length]
+    incr index
+}
+global_connect
+unset macro_groups
