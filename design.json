@@ -76,6 +76,7 @@
       "+test=config",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2 +port_phase_ps=611",
+      "+test=buffer_full",
       "+test=linerate"
     ]
   },

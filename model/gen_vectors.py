@@ -142,9 +142,13 @@ class Scenario:
     def write_rule(self, index, gap=0, **rule):
         self.config(OPCODE_WRITE, index, encode_rule(**rule), gap=gap)
 
-    def reset(self, kind, trigger=TRIGGER_NOW, beats=0, hold=6, assert_ps=450, release_ps=600, delay=0):
+    def reset(self, kind, trigger=TRIGGER_NOW, beats=0, hold=6, assert_ps=450, release_ps=600, delay=0,
+              gen_clock_stopped=0):
+        """With gen_clock_stopped set, a port reset falls while gen_clk is stopped, and gen_clk restarts that
+        many port cycles after the release."""
+        assert kind == PORT_RESET or gen_clock_stopped == 0
         self.items.append(kind << 120 | trigger << 112 | beats << 96 | hold << 80 | assert_ps << 64
-                          | release_ps << 48 | delay << 32)
+                          | release_ps << 48 | delay << 32 | gen_clock_stopped << 16)
         if kind == GEN_RESET:
             self.block.generator_reset()
         if trigger == TRIGGER_RX_BEATS:
@@ -702,6 +706,19 @@ def port_reset():
         sc.frame(stack("udp4"), rng.randrange(100, 600), 3)
     sc.frame(stack("udp4"), 200, 3)
     traffic(sc, rng, 4, streams)
+
+    # GEN_CLK STOPPED THROUGH THE WHOLE RESET
+    # Only the port clock runs through these resets, so the generator side can learn of them only after gen_clk
+    # restarts. One falls during a transfer on tx with frames stored, the other in the middle of an rx frame.
+    traffic(sc, rng, 6, streams, long_share=0)
+    sc.reset(PORT_RESET, TRIGGER_TX_BEATS, beats=4, hold=2, assert_ps=350, release_ps=500, gen_clock_stopped=12)
+    traffic(sc, rng, 6, streams)
+    sc.wait()
+    sc.frame(stack("udp4"), 200, 3)
+    sc.reset(PORT_RESET, TRIGGER_RX_BEATS, beats=6, hold=3, assert_ps=150, release_ps=700, gen_clock_stopped=40)
+    sc.frame(stack("udp4"), 30 * BEAT, 3)
+    sc.frame(stack("udp4"), 300, 3)
+    traffic(sc, rng, 4, streams)
     return sc
 
 
@@ -797,6 +814,22 @@ def stalls():
     return sc
 
 
+def buffer_full():
+    """Back-to-back frames that fill the frame buffer to its last beat while the MAC is paused."""
+    sc = Scenario("buffer_full")
+    sc.write_rule(1, correct=True, field=fm.FIELD_UDP_LENGTH, add=True, value=0)
+    sc.write_rule(2, correct=True, realign=REALIGN_DELETE, boundary=BOUNDARY_L4_PAYLOAD, count=5)
+    sc.write_rule(3, correct=True, realign=REALIGN_INSERT, boundary=BOUNDARY_L4_PAYLOAD, count=64)
+    cases = (([9216, 9216], 1, 0), ([6400, 6400, 6400], 2, 0), ([9216, 4000, 3000, 2000], 0, 0),
+             ([4096] * 5, 3, 0), ([9216] + [500] * 20, 0, 0), ([9216, 9216, 9216], 1, 40), ([1000] * 24, 2, 7))
+    for lengths, stream, after_beats in cases:
+        sc.wait()
+        sc.mac(MAC_PAUSE, after_beats=after_beats, cycles=700)
+        for length in lengths:
+            sc.frame(stack("udp4"), length, stream)
+    return sc
+
+
 def linerate():
     """A MAC paced at line rate, after a jumbo followed by short frames."""
     sc = Scenario("linerate")
@@ -813,7 +846,8 @@ def linerate():
     return sc
 
 
-RUNS = [workload, latency, edits, header_deletes, review, gen_reset, port_reset, config, stalls, linerate]
+RUNS = [workload, latency, edits, header_deletes, review, gen_reset, port_reset, config, stalls, buffer_full,
+        linerate]
 
 
 def describe(name, item):

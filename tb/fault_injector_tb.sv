@@ -219,11 +219,14 @@ module fault_injector_tb;
   // CLOCKS
   // Periods of 1,000 ps and 941 ps share no factor, so the phase between the clocks walks through every
   // value in 1 ps steps over the run.
+  bit gen_clock_stop = 1'b0;                 // gen_clk is held low from its next falling edge
+
   initial begin : gen_clock
     real half;
     wait (gen_period_ps > 0);
     half = gen_period_ns / 2.0;
     forever begin
+      if (gen_clock_stop) wait (!gen_clock_stop);
       #(half - SAMPLE_NS);
       -> gen_sample;
       #(SAMPLE_NS);
@@ -336,6 +339,25 @@ module fault_injector_tb;
     #(release_ps * 1ps);
     port_rst_n = 1'b1;
     note_port_release();
+  endtask
+
+  // Only a domain's own clock has to run through its reset, so a port reset may begin and end while gen_clk is
+  // stopped. The flush needs gen_clk, so its time limit counts from the restart.
+  task automatic port_reset_clock_stopped(int assert_ps, int hold, int release_ps, int stopped_cycles);
+    gen_clock_stop = 1'b1;
+    @(negedge gen_clk);
+    port_reset_pulse(assert_ps, hold, release_ps);
+    repeat (stopped_cycles) @(posedge port_clk);
+    gen_clock_stop = 1'b0;
+    port_release_ps = now_ps();
+  endtask
+
+  task automatic port_reset_item(logic [127:0] record);
+    int stopped_cycles = int'(record[31:16]);
+    if (stopped_cycles > 0)
+      port_reset_clock_stopped(int'(record[79:64]), int'(record[95:80]), int'(record[63:48]), stopped_cycles);
+    else
+      port_reset_pulse(int'(record[79:64]), int'(record[95:80]), int'(record[63:48]));
   endtask
 
   // RESET BOOKKEEPING
@@ -786,7 +808,7 @@ module fault_injector_tb;
       end
       if (trigger_kind == TRIGGER_RX_BEATS && beat + 1 == trigger_beats && int'(reset_item[127:120]) == PORT_RESET) begin
         fork
-          port_reset_pulse(int'(reset_item[79:64]), int'(reset_item[95:80]), int'(reset_item[63:48]));
+          port_reset_item(reset_item);
         join_none
       end
     end
@@ -827,7 +849,7 @@ module fault_injector_tb;
     endcase
     if (waited >= 20000) fail($sformatf("item %0d: the tx event that starts the reset never came", current_item));
     if (kind == GEN_RESET) gen_reset_pulse(assert_ps, hold, release_ps, 1'b0);
-    else port_reset_pulse(assert_ps, hold, release_ps);
+    else port_reset_item(record);
     if (kind == PORT_RESET) gen_drive_point();
   endtask
 
@@ -952,10 +974,9 @@ module fault_injector_tb;
     $display("FIGURE cycles %0d", gen_cycles);
     if (gen_assert_ps >= 0)
       $display("INFO frames taken before a generator reset that started on tx after it: %0d", kept_after_gen_reset);
-    if (test_name == "workload") begin
-      $display("INFO rx beats taken %0d in %0d cycles with rx_valid high", rx_taken_cycles, rx_valid_cycles);
+    $display("INFO rx beats taken %0d in %0d cycles with rx_valid high", rx_taken_cycles, rx_valid_cycles);
+    if (test_name == "workload")
       $display("FIGURE rx_beats_per_kcycle %0d", (rx_valid_cycles > 0) ? rx_taken_cycles * 1000 / rx_valid_cycles : 0);
-    end
     for (int group = 0; group < 2; group++) begin
       int phases = 0;
       int limit = LATENCY_LIMIT;
