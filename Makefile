@@ -123,6 +123,7 @@ checks: $(B)/checks/passed
 $(eval $(call stamp,equivalence,$(DESIGN) $(SOURCES) tools/equivalence.yaml tools/equivalence.mk scripts/drop_ports.py $(B)/placed.odb))
 include tools/equivalence.mk
 include tools/dft.mk
+include flow/handoff.mk
 equivalence: $(B)/equivalence/passed
 
 # SIGN-OFF
@@ -154,3 +155,5 @@ clean:
 	rm -rf $(B)
 
 FORCE:
+
+include checks.mk
