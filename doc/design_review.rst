@@ -81,7 +81,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A port reset during a jumbo loses the remaining beat count, so 143 buffer beats stay allocated and the next jumbo never fits.
      - high
      - The committed buffer write pointer crosses as handshake-qualified data in every flush, and the port side steps its read pointer up to it.
-     - Bench run ``port_reset``: port reset while a jumbo is being sent, then jumbos
+     - Bench run ``port_reset``: port reset after two tx beats of a jumbo, then four jumbos back to back
    * - R2-3
      - A reset asserted just before an edge reaches pointer bits at different times and corrupts a pointer that must survive the reset.
      - high
@@ -91,7 +91,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - After a generator reset in mid-frame, a generator that restarts with a new packet loses it to the surviving frame-in-progress flag.
      - medium
      - The generator restarts at a frame's first beat after ``gen_rst_n``. The flag is cleared by a generator reset and kept only through the flush after a port reset.
-     - Bench run ``gen_reset``: a configuration packet as the first packet after a generator reset in mid-frame
+     - Bench run ``gen_reset``: generator reset in mid-frame, then a configuration packet whose rule must edit the next frame of its stream
    * - R2-5
      - VXLAN over IPv6 with a zero outer UDP checksum and an insert in correct mode: the checksum becomes 0xFFD7.
      - medium

@@ -650,6 +650,17 @@ def gen_reset():
     sc.write_rule(2, correct=True, field=6, add=True, value=9)
     sc.frame(stack("udp4"), 250, 2)
     traffic(sc, rng, 4, streams)
+
+    # CONFIGURATION PACKET FIRST AFTER A RESET IN MID FRAME
+    # The rule written by the first packet after the reset must edit the next frame of its stream, so the packet
+    # must not be taken for the rest of the frame that the reset cut.
+    sc.write_rule(3, correct=True, field=6, value=77)
+    sc.frame(stack("udp4"), 200, 3)
+    sc.reset(GEN_RESET, TRIGGER_RX_BEATS, beats=12, hold=4, assert_ps=350, release_ps=500)
+    sc.frame(stack("udp4"), 40 * BEAT, 3)
+    sc.write_rule(3, correct=True, realign=REALIGN_DELETE, boundary=BOUNDARY_L4_PAYLOAD, count=6)
+    sc.frame(stack("udp4"), 300, 3)
+    sc.frame(stack("udp4"), 150, 1)
     return sc
 
 
@@ -719,6 +730,17 @@ def port_reset():
     sc.frame(stack("udp4"), 30 * BEAT, 3)
     sc.frame(stack("udp4"), 300, 3)
     traffic(sc, rng, 4, streams)
+
+    # IN A JUMBO ON TX, THEN JUMBOS BACK TO BACK
+    # The reset falls after the jumbo's descriptor has been popped and two beats sent, so most of its beats are
+    # still allocated. Each later jumbo fits only if the flush frees all of them.
+    sc.wait()
+    sc.write_rule(2, correct=True, field=fm.FIELD_UDP_LENGTH, add=True, value=0)
+    sc.frame(stack("udp4"), 9216, 2)
+    sc.reset(PORT_RESET, TRIGGER_TX_BEATS, beats=2, hold=4, assert_ps=250, release_ps=400)
+    for _ in range(4):
+        sc.frame(stack("udp4"), 9216, 2)
+    sc.frame(stack("tcp4"), 100, 2)
     return sc
 
 
