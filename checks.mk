@@ -1,0 +1,66 @@
+# LAYOUT CHECKS
+# The manufacturability rules and block targets on the final routed layout, and skew in each domain. Each check
+# is also run on a bad input of its own, which it must refuse.
+FINAL_DEF ?= $(B)/final/$(TOP).def
+
+# The ECO stage writes the final layout. Until its rule exists, the routed stage is built and a missing final
+# layout fails the checks that read it.
+$(FINAL_DEF): $(B)/routed.odb
+
+LAYOUT_CHECKS_OUT := $(B)/layout_checks
+LAYOUT_CHECK = $(OPEN_PYTHON) scripts/check_layout.py
+SKEW_RUN = $(LAYOUT) scripts/clock_skew.tcl
+
+.PHONY: layout-checks layout-checks-bad skew skew-bad signoff
+
+skew skew-bad: THREADS = 4
+
+layout-checks: $(FINAL_DEF) $(B)/synth.v
+	@mkdir -p $(LAYOUT_CHECKS_OUT)
+	$(LAYOUT_CHECK) --def $(FINAL_DEF) --netlist $(B)/synth.v --routed > $(LAYOUT_CHECKS_OUT)/layout.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|SKIP)' $(LAYOUT_CHECKS_OUT)/layout.log; exit $$status
+
+# Each bad case names the check that must refuse it, its layout and any other arguments. A check that could
+# not run does not count as a refusal.
+LAYOUT_BAD_CASES = \
+	reserved:tests/cases/layout_reserved_track.def \
+	clock_layers:tests/cases/layout_clock_trunk_low.def:--sdc:tests/cases/layout_clock_trunk_low.sdc \
+	padding:tests/cases/layout_padding_abutted.def \
+	slvt:tests/cases/layout_slvt_heavy.def \
+	utilization:tests/cases/layout_utilization_full.def:--outline:tests/cases/layout_outline_memory.tcl:--netlist:tests/cases/layout_utilization_full.v \
+	utilization:tests/cases/layout_utilization_full.def:--outline:tests/cases/layout_outline_small.tcl:--netlist:tests/cases/layout_utilization_full.v
+
+layout-checks-bad:
+	@mkdir -p $(LAYOUT_CHECKS_OUT)
+	@for entry in $(LAYOUT_BAD_CASES); do \
+		set -- $$(echo $$entry | tr ':' ' '); check=$$1; layout=$$2; shift 2; \
+		$(LAYOUT_CHECK) --def $$layout --routed --only $$check "$$@" > $(LAYOUT_CHECKS_OUT)/bad.log 2>&1; status=$$?; \
+		grep -E '^(PASS|FAIL|SKIP)' $(LAYOUT_CHECKS_OUT)/bad.log; \
+		if [ $$status -ne 1 ] || ! grep -q "^FAIL  $$check: " $(LAYOUT_CHECKS_OUT)/bad.log \
+			|| grep -q "could not run" $(LAYOUT_CHECKS_OUT)/bad.log; then \
+			echo "$$check passed the bad layout $$layout"; exit 1; fi; \
+		echo "$$check refused $$layout, as it must"; \
+	done
+
+# Skew is measured at the slow corner on the extracted final layout, over every register and macro clock pin.
+skew: $(FINAL_DEF)
+	@mkdir -p $(LAYOUT_CHECKS_OUT)
+	DEF=$(FINAL_DEF) SDC_FILE=constraints/func.sdc REQUIRE_ROUTED=1 $(SKEW_RUN) > $(LAYOUT_CHECKS_OUT)/skew.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|      )' $(LAYOUT_CHECKS_OUT)/skew.log; exit $$status
+
+# A small layout in which one gen_clk register gets its clock through eight extra buffers.
+skew-bad:
+	@mkdir -p $(LAYOUT_CHECKS_OUT)
+	@DEF=tests/cases/skew_late_register.def SDC_FILE=tests/cases/skew_two_clocks.sdc $(SKEW_RUN) \
+		> $(LAYOUT_CHECKS_OUT)/skew_bad.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' $(LAYOUT_CHECKS_OUT)/skew_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL  skew gen_clk: ' $(LAYOUT_CHECKS_OUT)/skew_bad.log \
+		|| ! grep -q '^PASS  skew port_clk: ' $(LAYOUT_CHECKS_OUT)/skew_bad.log; then \
+		echo "the skew check passed the late register"; exit 1; fi; \
+	echo "the skew check refused the late register, as it must"
+
+# SIGN-OFF
+# Our own checks and their bad cases first, then the sign-off command on the whole design.
+signoff: layout-checks layout-checks-bad skew skew-bad check-floorplan check-floorplan-bad \
+		scan-sim scan-sim-bad reset-sim reset-sim-bad
+	signoff run $(SIGNOFF) --out build/signoff/$(TOP)
