@@ -1,11 +1,9 @@
 # LAYOUT CHECKS
 # The manufacturability rules and block targets on the final routed layout, and skew in each domain. Each check
 # is also run on a bad input of its own, which it must refuse.
+# The checks read the final layout and the synthesized netlist but never build them, so that a run does not start
+# layout stages in a shared build folder. A missing file fails the check.
 FINAL_DEF ?= $(B)/final/$(TOP).def
-
-# The ECO stage writes the final layout. Until its rule exists, the routed stage is built and a missing final
-# layout fails the checks that read it.
-$(FINAL_DEF): $(B)/routed.odb
 
 LAYOUT_CHECKS_OUT := $(B)/layout_checks
 LAYOUT_CHECK = $(OPEN_PYTHON) scripts/check_layout.py
@@ -15,7 +13,7 @@ SKEW_RUN = $(LAYOUT) scripts/clock_skew.tcl
 
 skew skew-bad: THREADS = 4
 
-layout-checks: $(FINAL_DEF) $(B)/synth.v
+layout-checks:
 	@mkdir -p $(LAYOUT_CHECKS_OUT)
 	$(LAYOUT_CHECK) --def $(FINAL_DEF) --netlist $(B)/synth.v --routed > $(LAYOUT_CHECKS_OUT)/layout.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|SKIP)' $(LAYOUT_CHECKS_OUT)/layout.log; exit $$status
@@ -43,7 +41,7 @@ layout-checks-bad:
 	done
 
 # Skew is measured at the slow corner on the extracted final layout, over every register and macro clock pin.
-skew: $(FINAL_DEF)
+skew:
 	@mkdir -p $(LAYOUT_CHECKS_OUT)
 	DEF=$(FINAL_DEF) SDC_FILE=constraints/func.sdc REQUIRE_ROUTED=1 $(SKEW_RUN) > $(LAYOUT_CHECKS_OUT)/skew.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|      )' $(LAYOUT_CHECKS_OUT)/skew.log; exit $$status
