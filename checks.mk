@@ -44,7 +44,7 @@ layout-checks-bad:
 skew:
 	@mkdir -p $(LAYOUT_CHECKS_OUT)
 	DEF=$(FINAL_DEF) SDC_FILE=constraints/func.sdc REQUIRE_ROUTED=1 $(SKEW_RUN) > $(LAYOUT_CHECKS_OUT)/skew.log 2>&1; \
-		status=$$?; grep -E '^(PASS|FAIL|      )' $(LAYOUT_CHECKS_OUT)/skew.log; exit $$status
+		status=$$?; grep -E '^(PASS|FAIL|      )|ERROR|^Error' $(LAYOUT_CHECKS_OUT)/skew.log; exit $$status
 
 # A small layout in which one gen_clk register gets its clock through eight extra buffers.
 skew-bad:
