@@ -7,11 +7,11 @@ DESIGN := design.json
 SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 SIGNOFF := signoff/$(TOP).toml
 
-.PHONY: all synth floorplan macros pins power scan global stitch place cts groute route checks equivalence early \
+.PHONY: all synth floorplan macros pins power scan global stitch place cts groute route eco final checks equivalence early \
         check-floorplan check-floorplan-bad bench ci outline picture clean FORCE
 .DELETE_ON_ERROR:
 
-all: route checks equivalence check-floorplan
+all: final checks equivalence check-floorplan
 
 # STAMPS
 # A stage is redone when the content of its inputs changes, not their dates: each stage depends on a stamp that
@@ -88,6 +88,14 @@ $(eval $(call stamp,route,$(FLOW_COMMON) flow/rules.tcl flow/detail_route.tcl $(
 $(B)/routed.odb: $(B)/stamps/route
 	$(call RUN_LAYOUT,flow/detail_route.tcl,detail_route)
 
+# ECO
+# Incremental repair on the routed database and incremental global and detailed route; writes the final
+# database and the DEF that sign-off reads.
+$(eval $(call stamp,eco,$(FLOW_COMMON) flow/rules.tcl flow/eco.tcl $(B)/routed.odb))
+$(B)/final.odb: $(B)/stamps/eco
+	@mkdir -p $(B)/eco
+	$(call RUN_LAYOUT,flow/eco.tcl,eco)
+
 floorplan: $(B)/floorplan.odb
 macros: $(B)/macros.odb
 pins: $(B)/pins.odb
@@ -99,6 +107,8 @@ place: $(B)/placed.odb
 cts: $(B)/cts.odb
 groute: $(B)/grouted.odb
 route: $(B)/routed.odb
+eco: $(B)/final.odb
+final: eco
 
 # CHECKS
 # Endpoints that no mode times, SDC names that match nothing, illegal macros and open supplies stop the flow.
