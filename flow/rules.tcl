@@ -23,7 +23,8 @@ set_placement_padding -masters $dense -left 1 -right 1
 # ROUTING LAYERS
 # Signals route on M2 to M7, and M8 and M9 carry power only. Clock nets above the leaf buffers route on M6 and M7
 # alone: on the double-patterned layers below, the overlay between the two masks spreads a wire's RC, which a
-# clock trunk turns into skew (Proc. SPIE 7641, 764105, section 3.5, "Double-Patterning aware Timing").
+# clock trunk turns into skew (the paper on design-technology co-optimization
+# for cost-effective double-patterning at the 20nm node, section 3.5 "Double-Patterning aware Timing").
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Trunk rule: double width and double spacing on M6 and M7, given to the trunk nets once the tree is built.
