@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import functools
 import pathlib
 import random
@@ -250,16 +251,19 @@ _HEADER_LENGTHS = {}
 def header_length(name):
     """Bytes of headers in a frame of the named stack."""
     if name not in _HEADER_LENGTHS:
-        size = 0
-        layers = stack(name)
-        while True:
-            try:
-                build(layers, size, 1)
-                break
-            except ValueError:
-                size += 1
-        _HEADER_LENGTHS[name] = size
+        _HEADER_LENGTHS[name] = stack_bytes(stack(name))
     return _HEADER_LENGTHS[name]
+
+
+def stack_bytes(layers):
+    """Bytes of headers in a frame of the given layers."""
+    size = 0
+    while True:
+        try:
+            build(layers, size, 1)
+            return size
+        except ValueError:
+            size += 1
 
 
 # Field codes and a stack on which each is present at a 96-byte window. Inner IPv6 and inner TCP end past
@@ -270,6 +274,85 @@ FIELD_HOMES = {1: "llc", 2: "udp4", 3: "tcp4_options", 4: "udp4_vlan", 5: "udp6_
 FIELD_ABSENT = {1: "udp4", 2: "udp6_qinq", 3: "ihl4", 4: "tcp6", 5: "tcp4", 6: "fragment_more", 7: "tcp_offset4",
                 8: "long_headers", 9: "vxlan_udp", 10: "geneve_not_ethernet", 11: "geneve4_ipv6", 12: "vxlan_frag",
                 13: "geneve4_ipv6", 14: "geneve4_vlan_options", 15: "vxlan_tcp", 16: "vxlan_tcp"}
+
+
+# RANDOM TUNNEL HEADERS
+TUNNEL_KINDS = ["vxlan4", "vxlan6", "geneve4", "geneve6"]
+
+
+def random_tunnel(rng, kind):
+    """A tunnel stack of the given kind with random tags, option words and inner headers.
+
+    Every header is a whole number of 4-byte words past the 14-byte Ethernet header, so the inner IP header
+    starts at 64 (outer IPv4) or 84 (outer IPv6) plus 4 bytes for each word of tags and options. Behind outer
+    IPv4, two frames in three put it at 64 to 76, where an inner IPv4 header still ends inside the 96-byte
+    window, and the rest at 80 to 96. Behind outer IPv6 the inner Ethernet header starts at 70 to 82, and
+    about one frame in six pushes it past the window's end."""
+    outer_ipv6 = kind.endswith("6")
+    geneve = kind.startswith("geneve")
+    if outer_ipv6:
+        words = rng.randrange(4, 9) if rng.random() < 0.17 else rng.randrange(4)
+    else:
+        words = rng.choice([0, 0, 1, 1, 2, 2, 3, 3, 4, 5, 6, 8])
+
+    # WORDS SHARED OUT
+    room = {"outer_vlans": 2, "inner_vlans": 1, "ip_options": 0 if outer_ipv6 else 10,
+            "geneve_options": 20 if geneve else 0}
+    taken = dict.fromkeys(room, 0)
+    for _ in range(words):
+        free = [name for name in room if taken[name] < room[name]]
+        if not free:
+            break
+        taken[rng.choice(free)] += 1
+
+    # OUTER
+    layers = [Ethernet(vlans=[rng.choice([0x8100, 0x88A8]) for _ in range(taken["outer_vlans"])])]
+    if outer_ipv6:
+        layers.append(IPv6())
+    else:
+        layers.append(IPv4(options=bytes(rng.randrange(256) for _ in range(4 * taken["ip_options"]))))
+    port = fm.PORT_GENEVE if geneve else fm.PORT_VXLAN
+    layers.append(UDP(source_port=rng.randrange(49152, 65536), destination_port=port,
+                      zero_checksum=rng.random() < 0.2))
+    if geneve:
+        layers.append(Geneve(options=bytes(rng.randrange(256) for _ in range(4 * taken["geneve_options"]))))
+    else:
+        layers.append(VXLAN(vni=rng.randrange(1 << 24)))
+
+    # INNER
+    layers.append(Ethernet(destination=bytes.fromhex("0200000000a1"), source=bytes.fromhex("0200000000a2"),
+                           vlans=[0x8100] * taken["inner_vlans"]))
+    if rng.random() < 0.75:
+        inner_ip = IPv4(source=bytes([192, 168, 1, rng.randrange(1, 255)]), destination=bytes([192, 168, 2, 9]),
+                        options=bytes(4) if rng.random() < 0.2 else b"", identification=rng.randrange(1 << 16))
+    else:
+        inner_ip = IPv6(source=bytes(15) + b"\x0a", destination=bytes(15) + b"\x0b")
+    layers.append(inner_ip)
+    if rng.random() < 0.5:
+        layers.append(UDP(source_port=rng.randrange(1024, 65536), destination_port=rng.randrange(1, 1024)))
+    else:
+        layers.append(TCP(options=bytes([1]) * (4 * rng.randrange(3)), urgent=rng.randrange(1 << 16)))
+    return layers
+
+
+def random_tunnel_rule(rng, field, correct, length):
+    """A rule on field in the given mode, with a realignment drawn from every kind and with insert and delete
+    weighted towards the tunnel and inner boundaries."""
+    add = rng.random() < 0.4
+    value = rng.choice([1, 2, 0xFFFF, 0xFFE0, rng.randrange(0x10000)]) if add \
+        else rng.choice([0, 5, 64, 1500, rng.randrange(0x10000), rng.randrange(0x800)])
+    realign = rng.choice([REALIGN_NONE, REALIGN_INSERT, REALIGN_INSERT, REALIGN_INSERT, REALIGN_DELETE,
+                          REALIGN_DELETE, REALIGN_DELETE, REALIGN_TRUNCATE, REALIGN_PAD, rng.choice([5, 6, 7])])
+    boundary = rng.choice([0, 1, 2, 3, 3, 4, 4, 5, 5, 6, 6, 7])
+    count = rng.choice([1, 2, 3, 7, 30, 63, 64, 100, rng.randrange(1, 65)])
+    if realign == REALIGN_TRUNCATE:
+        limit = rng.choice([rng.randrange(1, length + 1), rng.randrange(50, 110), length + 5])
+    elif realign == REALIGN_PAD:
+        limit = rng.choice([length + 1, length + 63, rng.randrange(length, length + 300), 9300])
+    else:
+        limit = rng.randrange(0x10000)
+    return dict(correct=correct, add=add, field=field, value=value, realign=realign, boundary=boundary,
+                count=count, length=limit)
 
 
 def random_rule(rng, length, grow=True):
@@ -369,8 +452,9 @@ def latency():
 
 @functools.lru_cache(maxsize=None)
 def edit_scenarios():
-    """Every field code in both modes with set and add, and every realignment, against the model. Cases whose
-    rule corrects and deletes into an IP, UDP or TCP header go to a run of their own."""
+    """Every field code in both modes with set and add, every realignment, and tunnel frames with random tags
+    and option words, against the model. Cases whose rule corrects and deletes into an IP, UDP or TCP header
+    go to a run of their own."""
     sc = Scenario("edits")
     header = Scenario("header_deletes", deletes_into_headers=True)
     rng = random.Random(202)
@@ -482,6 +566,40 @@ def edit_scenarios():
             ("vxlan_udp", BOUNDARY_INNER_L3, 1, {}),
             ("vxlan_udp", BOUNDARY_INNER_L3, 20, dict(field=14, value=30))):
         case(name, 200, correct=True, realign=REALIGN_DELETE, boundary=boundary, count=count, **edit)
+
+    # RANDOM TUNNEL HEADERS
+    # Tags and option words of random number move the inner headers across the first beat boundary and the
+    # header window's end. Four rules in five edit a field that the parse finds, the least used so far and an
+    # inner one where it can. A correct-mode delete into an IP, UDP or TCP header gets a new boundary and count,
+    # so that every one of these frames stays in this run.
+    rng = random.Random(209)
+    modes = [True] * 28 + [False] * 20
+    rng.shuffle(modes)
+    used = collections.Counter()
+    for index, correct in enumerate(modes):
+        layers = random_tunnel(rng, TUNNEL_KINDS[index % len(TUNNEL_KINDS)])
+        headers = stack_bytes(layers)
+        length = rng.randrange(headers, headers + 400 if rng.random() < 0.85 else headers + 1500)
+        seed = sc.next_seed()
+        data = build(layers, length, seed)
+        present = sorted(fm.parse(data).fields)
+        inner = [code for code in present if code > fm.FIELD_GENEVE_OPTION_LENGTH]
+        choices = inner if inner and rng.random() < 0.7 else present
+        if rng.random() < 0.2:
+            code = rng.randrange(32)
+        else:
+            code = min(choices, key=lambda candidate: (used[candidate], rng.random()))
+        used[code] += 1
+        rule = random_tunnel_rule(rng, code, correct, length)
+        for _ in range(100):
+            if not fm.deletes_into_header(data, encode_rule(**rule)):
+                break
+            rule.update(boundary=rng.choice([2, 3, 4, 6]), count=rng.choice([1, 2, 3, 7, rng.randrange(1, 30)]))
+        else:
+            raise RuntimeError("no random tunnel rule avoids deleting into a header")
+        stream = streams.next()
+        sc.write_rule(stream, **rule)
+        sc.packet(data, stream, seed, **random_keep(rng))
     return sc, header
 
 
