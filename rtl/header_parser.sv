@@ -447,8 +447,9 @@ module header_parser
                  & (l3 + {3'd0, ihl, 2'b00} <= {1'b0, stage4.limit});
     walk_iip.iv6 = stage4.il3_ok & stage4.itype_v6 & (ip[0][7:4] == 4'd6) & (l3 + 9'd40 <= {1'b0, stage4.limit});
     walk_iip.iip_first = ip[0];
-    walk_iip.iip_total = {ip[2], ip[3]};
+    // Written after iip_payload on purpose: Verilator 5.046 spills the next field's write into iip_total[4:0].
     walk_iip.iip_payload = {ip[4], ip[5]};
+    walk_iip.iip_total = {ip[2], ip[3]};
     walk_iip.iip_fragment = {ip[6], ip[7]};
     walk_iip.il4_quad = stage4.il3_quad + (walk_iip.iv4 ? {2'b00, ihl} : 6'd10);
     protocol = walk_iip.iv4 ? ip[9] : ip[6];
