@@ -10,14 +10,17 @@ comma = ,
 # the macros whose outputs nothing reads yet.
 MODELLED_MACROS = $(foreach macro,fakeram_256x64 fakeregfile_128x64,$(if $(shell grep -lE 'module\s+$(macro)\b' $(SOURCES)),--blackbox $(macro)))
 
-$(EQUIVALENCE_DIR)/passed: $(B)/stamps/equivalence
-	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in $(B)/logs
+# One proof for each netlist: $(1) names it, $(2) is the netlist.
+define equivalence_proof
+$(B)/$(1)/passed: $(B)/stamps/$(1)
+	rm -rf $(B)/$(1) && mkdir -p $(B)/$(1)/in $(B)/logs
 	$(REFERENCE) --top $(TOP) $(addprefix --lib ,$(KIT_LIBERTY)) $(MODELLED_MACROS) --all-boxes --remove-port scan_out \
-		--findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v $(SOURCES) > $(B)/logs/reference.log 2>&1 \
-		|| { tail -20 $(B)/logs/reference.log; exit 1; }
-	python3 scripts/drop_ports.py $(B)/placed.v scan_out > $(EQUIVALENCE_DIR)/in/net.v
-	cp -r $(B)/synthesis/stages $(EQUIVALENCE_DIR)/in/stages
-	sed 's|LIBERTY|$(subst $() ,$(comma) ,$(KIT_LIBERTY))|' tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
-	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) --config job.yaml > $(abspath $(B))/logs/equivalence.log 2>&1 \
-		|| { tail -30 $(abspath $(B))/logs/equivalence.log; exit 1; }
-	touch $@
+		--findings $(B)/$(1)/in/ref.findings -o $(B)/$(1)/in/ref.v $(SOURCES) > $(B)/logs/$(1)_reference.log 2>&1 \
+		|| { tail -20 $(B)/logs/$(1)_reference.log; exit 1; }
+	python3 scripts/drop_ports.py $(2) scan_out > $(B)/$(1)/in/net.v
+	cp -r $(B)/synthesis/stages $(B)/$(1)/in/stages
+	sed 's|LIBERTY|$$(subst $$() ,$$(comma) ,$$(KIT_LIBERTY))|' tools/equivalence.yaml > $(B)/$(1)/job.yaml
+	cd $$$$(realpath $(B)/$(1)) && $(EQUIVALENCE) --config job.yaml > $$(abspath $(B))/logs/$(1).log 2>&1 \
+		|| { tail -30 $$(abspath $(B))/logs/$(1).log; exit 1; }
+	touch $$@
+endef
