@@ -8,10 +8,10 @@ SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("$
 SIGNOFF := signoff/$(TOP).toml
 
 .PHONY: all synth floorplan macros pins power scan global stitch place cts groute route eco final checks equivalence early \
-        check-floorplan check-floorplan-bad bench ci outline picture clean FORCE
+        check-floorplan check-floorplan-bad bench ci outline picture clean equivalence-final FORCE
 .DELETE_ON_ERROR:
 
-all: final checks equivalence check-floorplan
+all: final checks equivalence equivalence-final check-floorplan
 
 # STAMPS
 # A stage is redone when the content of its inputs changes, not their dates: each stage depends on a stamp that
@@ -129,12 +129,18 @@ $(B)/checks/passed: $(B)/stamps/checks
 checks: $(B)/checks/passed
 
 # EQUIVALENCE
-# The placed netlist against the RTL, with scan held off and the scan outputs, which the RTL ties low, left out.
-$(eval $(call stamp,equivalence,$(DESIGN) $(SOURCES) tools/equivalence.yaml tools/equivalence.mk scripts/drop_ports.py $(B)/placed.odb))
+# The placed and the final netlist against the RTL, with scan held off and the scan outputs, which the RTL ties
+# low, left out. The final proof also covers what the clock tree stage does to the scan chains.
 include tools/equivalence.mk
+EQUIVALENCE_INPUTS := $(DESIGN) $(SOURCES) tools/equivalence.yaml tools/equivalence.mk scripts/drop_ports.py
+$(eval $(call stamp,equivalence,$(EQUIVALENCE_INPUTS) $(B)/placed.odb))
+$(eval $(call equivalence_proof,equivalence,$(B)/placed.v))
+$(eval $(call stamp,equivalence_final,$(EQUIVALENCE_INPUTS) $(B)/final.odb))
+$(eval $(call equivalence_proof,equivalence_final,$(B)/final.v))
 include tools/dft.mk
 include flow/handoff.mk
 equivalence: $(B)/equivalence/passed
+equivalence-final: $(B)/equivalence_final/passed
 
 # SIGN-OFF
 bench:
