@@ -39,17 +39,19 @@ proc chain_loads {net} {
     list $registers $buffers $ports
 }
 
-# The iterm or port on the last register's QN net that leads to the chain's scan output.
-proc chain_exit {net port} {
+# The pin that takes a chain out to its scan output: the input of the buffer that drives the port alone, or else
+# the port itself. A buffer nearer the last register can also drive that register's logic, and moving its input
+# to another register would change the function.
+proc chain_exit {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set net [$bterm getNet]
+    set driver ""
+    set loads 0
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} continue
-        lassign [chain_loads [[[$iterm getInst] findITerm Y] getNet]] registers buffers ports
-        if {$port in $ports} { return $iterm }
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
     }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq $port} { return $bterm }
-    }
-    error "no way from [$net getName] to $port"
+    if {$driver ne "" && !$loads && [is_buffer $driver]} { return [$driver findITerm A] }
+    return $bterm
 }
 
 proc chain_order {index} {
@@ -153,7 +155,7 @@ set leaf_links_after 0
 set report {}
 for {set index 0} {$index < $chains} {incr index} {
     lassign [chain_order $index] head order
-    set exit [chain_exit [[[lindex $order end] findITerm QN] getNet] "scan_out\[$index\]"]
+    set exit [chain_exit "scan_out\[$index\]"]
     set new [leaf_order $order]
 
     foreach list [list $order $new] counter {leaf_links_before leaf_links_after} {
