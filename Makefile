@@ -91,7 +91,16 @@ $(B)/routed.odb: $(B)/stamps/route
 # ECO
 # Incremental repair on the routed database and incremental global and detailed route; writes the final
 # database and the DEF that sign-off reads.
-$(eval $(call stamp,eco,$(FLOW_COMMON) flow/rules.tcl flow/eco.tcl $(B)/routed.odb))
+# The layout tool's extractor refuses the routed database over the router's markers at the notch, so OpenROAD
+# extracts its DEF for the repair.
+$(eval $(call stamp,extract,flow/setup.tcl flow/outline.tcl flow/extract.tcl $(B)/routed.odb))
+$(B)/eco/routed.spef: $(B)/stamps/extract
+	@mkdir -p $(B)/logs $(B)/eco
+	BUILD=$(B) SDC_FILE=constraints/func.sdc $(OPEN_LAYOUT) -threads $(THREADS) flow/extract.tcl > $(B)/logs/extract.log 2>&1 \
+		|| { tail -20 $(B)/logs/extract.log; exit 1; }
+
+$(eval $(call stamp,eco,$(FLOW_COMMON) flow/rules.tcl flow/eco.tcl $(B)/routed.odb $(B)/eco/routed.spef))
+$(B)/final.odb: export ECO_SPEF = $(B)/eco/routed.spef
 $(B)/final.odb: $(B)/stamps/eco
 	@mkdir -p $(B)/eco
 	$(call RUN_LAYOUT,flow/eco.tcl,eco)

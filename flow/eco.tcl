@@ -7,14 +7,10 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 
 # PARASITICS
-# Sign-off's SPEF of the routed database, one for each corner, is read where its folder is given (ECO_SPEF_DIR
-# holding SS.spef and FF.spef). Otherwise the nets are estimated from the routes, because the extractor refuses
-# a database that still holds router markers.
-if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
-    foreach {corner file} {ss SS.spef ff FF.spef} { read_spef -corner $corner $::env(ECO_SPEF_DIR)/$file }
-} else {
-    estimate_parasitics -global_routing
-}
+# The routed layout as extracted by the stage before, for both corners: the kit has one set of extraction rules.
+# Nets that the repair changes fall back on the estimate from their routes, which is made first.
+estimate_parasitics -global_routing
+foreach corner {ss ff} { read_spef -corner $corner $::env(ECO_SPEF) }
 report_worst_slack -max
 report_worst_slack -min
 
@@ -24,10 +20,52 @@ global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
+# PORT BUFFERS
+# Every input port must meet only buffers or inverters, and every output port be driven by one. The repairs left
+# the reset pins, rx_ready and the scan inputs without one; each such port gets a buffer beside its pin.
+source constraints/scan_ports.tcl
+proc is_buffer {inst} { regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] }
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {gen_clk port_clk}} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$bterm getIoType] eq "INPUT"} {
+            if {![is_buffer $inst]} { set bare 1 }
+        } elseif {[$iterm isOutputSignal] && ![is_buffer $inst]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -net [get_nets [escaped [$net getName]]] \
+        -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_buffer_net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr port_buffers
+}
+puts "eco: $port_buffers port buffers"
+
 repair_design
 repair_timing -setup
+
+# Ends that miss hold are aimed a few ps past the margin: their nets are routed anew after the repair, and in
+# one run the frame buffer's write data lost up to 10 ps to the new wires.
+set hold_beyond 6
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin -hold_beyond $hold_beyond -hold_missed_only
+
+# SHIFT HOLD
+# The chain inputs are timed in the shift mode alone, where the first register of a chain can sit on a late
+# leaf. They get their shift hold budget here, and no setup budget, before one more hold repair.
+foreach port [get_ports {scan_in[*]}] {
+    set clock [chain_clock $port]
+    if {$clock eq ""} continue
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 $port
+}
+repair_timing -hold -hold_margin $hold_margin -hold_beyond $hold_beyond -hold_missed_only
 set_dont_use $hold_cells
 
 # Cells that the repair left as they were are locked, so that only new and resized cells move.
@@ -70,7 +108,22 @@ global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
 # repair changed nothing.
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $build/eco/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+# The router stops once its count of violations no longer falls, and a further call goes on from its wires. It is
+# called again while the count still falls; the markers between the notch's pins and the notch stay in any case.
+proc violation_count {report} {
+    set file [open $report]
+    set count [regexp -all -line {violation type} [read $file]]
+    close $file
+    return $count
+}
+set last Inf
+for {set call 0} {$call < 4} {incr call} {
+    detailed_route -output_drc $build/eco/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+    set count [violation_count $build/eco/route_drc.rpt]
+    puts "eco: route call [expr {$call + 1}] leaves $count violations"
+    if {$count >= $last} break
+    set last $count
+}
 set antennas [check_antennas -report_file $build/eco/antenna.rpt]
 if {$antennas} { error "$antennas antenna violations after the ECO route" }
 

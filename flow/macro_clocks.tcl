@@ -7,7 +7,7 @@
 # the pins macro_lead ps ahead of the registers' mean at the slow corner. The frame buffer's lower bank is
 # reached down a 37 um pin channel, so the leaves of the upper bank get one more buffer to match. The data
 # inputs keep hundreds of ps of setup, and the read data gains the same time.
-set macro_lead 45
+set macro_lead 25
 set chain_buffer BUFx6f_ASAP7_75t_R
 set group_driver BUFx12f_ASAP7_75t_R
 set leaf_buffer BUFx4f_ASAP7_75t_R
