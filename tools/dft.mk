@@ -10,10 +10,15 @@ SCAN_RUN = python3 tools/dft_sim.py scan --netlist $(B)/placed.v --chains $(B)/s
 RESET_RUN = python3 tools/dft_sim.py reset --sources $(SOURCES) --models $(SIM_MODELS) --threads $(DFT_THREADS) \
 	--out $(SIM_OUT)/reset
 
-.PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad
+.PHONY: scan-sim scan-sim-final scan-sim-bad reset-sim reset-sim-bad
 
 scan-sim: $(B)/placed.odb
 	$(SCAN_RUN) --out $(B)/scan_sim $(if $(SCAN_CASE),--cases $(SCAN_CASE))
+
+# The final netlist, with the chains in the order that the clock tree stage gave them.
+scan-sim-final: $(B)/final.odb
+	python3 tools/dft_sim.py scan --netlist $(B)/final.v --chains $(B)/scan_chains_cts.txt --models $(SCAN_MODELS) \
+		--threads $(DFT_THREADS) --out $(B)/scan_sim_final
 
 # The bad netlists run side by side, and the target passes only if the testbench refuses each of them.
 scan-sim-bad: $(B)/placed.odb
