@@ -8,7 +8,7 @@ SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("$
 SIGNOFF := signoff/$(TOP).toml
 
 .PHONY: all synth floorplan macros pins power scan global stitch place cts groute route eco final checks equivalence early \
-        check-floorplan check-floorplan-bad bench ci outline picture clean equivalence-final FORCE
+        check-floorplan check-floorplan-bad bench ci outline picture picture-final clean equivalence-final FORCE
 .DELETE_ON_ERROR:
 
 all: final checks equivalence equivalence-final check-floorplan
@@ -175,6 +175,11 @@ ci: model-test bench synth place checks equivalence early check-floorplan check-
 
 picture: $(B)/placed.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(B)/placed.def IMAGE=$(B)/placed.png $(OPEN_LAYOUT) flow/picture.tcl > $(B)/logs/picture.log 2>&1
+
+# The final layout with its upper signal layers, where the clock trunks run, and the grid.
+picture-final:
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$(B)/final.png LAYERS="M6 M7 M8 M9" WIDTH=640 $(OPEN_LAYOUT) flow/picture.tcl \
+		> $(B)/logs/picture_final.log 2>&1
 
 clean:
 	rm -rf $(B)

@@ -1,4 +1,5 @@
-# Usage: openroad -exit flow/picture.tcl, with DEF, IMAGE and QT_QPA_PLATFORM=offscreen in the environment.
+# Usage: openroad -exit flow/picture.tcl, with DEF, IMAGE and QT_QPA_PLATFORM=offscreen in the environment, and
+# LAYERS naming the metal layers to show (M8 and M9 by default) and WIDTH in pixels (1200 by default).
 set platform /opt/orfs/flow/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
@@ -6,19 +7,19 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(DEF)
 
-# Cells and macros under the M8 and M9 grid. The lower layers stay hidden: rails and reserved-track blockages
+# Cells and macros under the chosen layers. The lower layers stay hidden: rails and reserved-track blockages
 # would cover the picture.
+set layers [expr {[info exists ::env(LAYERS)] ? $::env(LAYERS) : "M8 M9"}]
 proc draw {} {
     gui::fit
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Layers/*" visible false
-    gui::set_display_controls "Layers/M8" visible true
-    gui::set_display_controls "Layers/M9" visible true
+    foreach layer $::layers { gui::set_display_controls "Layers/$layer" visible true }
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Nets/*" visible true
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -width 1200 $::env(IMAGE)
+    save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1200}] $::env(IMAGE)
 }
 gui::show draw false
