@@ -24,6 +24,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.136 -pitch 5.376 -offset 0.288
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.472 -pitch 20.48 -offset 0.672
+# The stacks from M5 cannot stand under the wide M8 straps: each spans three reserved M6 tracks. Narrow M8
+# straps midway between the wide pairs, 0.288 um wide and centred between two reserved M6 tracks, carry them.
+add_pdn_stripe -grid core -layer M8 -width 0.288 -spacing 2.784 -pitch 20.48 -offset 10.912
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.472 -pitch 20.48 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -35,7 +38,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeregfile_128x64} -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid macros -layers {M4 M5}
 
-pdngen
+pdngen -failed_via_report $build/failed_vias.rpt
 
 # CHECKS
 check_power_grid -net VDD
