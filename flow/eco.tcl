@@ -52,8 +52,10 @@ repair_design
 repair_timing -setup
 
 # Ends that miss hold are aimed a few ps past the margin: their nets are routed anew after the repair, and in
-# one run the frame buffer's write data lost up to 10 ps to the new wires.
+# one run the frame buffer's write data lost up to 10 ps to the new wires. The margin itself is wider than the
+# earlier stages' as well, since seven ends that the repair had left at 4 ps missed by up to 2.6 ps once routed.
 set hold_beyond 6
+set hold_margin 8
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -hold_beyond $hold_beyond -hold_missed_only
 
