@@ -128,3 +128,8 @@ Power
 -----
 
 M8 and M9 carry the grid. M1 and M2 carry the rails, joined to M8 and M9 by via stacks that sit off the reserved tracks, and the macros' M4 supply pins join the grid through the same stacks. The static IR drop limit is 2.5% on each rail, with 3 mW for each buffer macro and 2 mW for each rule macro, because neither has characterized power.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4f827d2. Its last change wrote two fields of the parser's stage record in the other order, to avoid a Verilator fault that the bench's random tunnel frames showed, and left the netlist unchanged. A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and is recorded in ``runs/`` with that reason. The outline above is fixed from the same commit.

@@ -42,3 +42,30 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - not routed
      - 21,907 hold buffers added
+   * - `r04 <r04_routed_layout.rst>`_
+     - 6279c54
+     - detailed route, ECO
+     - +33.7 (routed, sign-off)
+     - 0
+     - -5.9 (FF), -49 (shift)
+     - 0
+     - 1,162 notch markers
+     - 109,542 cells
+   * - `r05 <r05_eco_closure.rst>`_
+     - e9d3e73, 251d95c
+     - whole sign-off (stopped), ECO on extracted parasitics
+     - +37.4 (before the last ECO)
+     - 0
+     - -8.9 (FF)
+     - 0
+     - 1,162 notch markers
+     - 111,403 cells
+   * - `r06 <r06_whole_signoff.rst>`_
+     - 251d95c
+     - whole sign-off, both modes, every corner
+     - +37.4
+     - 0
+     - -2.6 (FF, 7 ends)
+     - 0
+     - routing and DRC pass
+     - 96,324 cells after synthesis
