@@ -68,6 +68,11 @@ foreach port [get_ports {scan_in[*]}] {
     set_input_delay {*}[at_mean_arrival $clock] -min 0 $port
 }
 repair_timing -hold -hold_margin $hold_margin -hold_beyond $hold_beyond -hold_missed_only
+
+# The delay cells that hold repair adds are weak, and a few drove long wires past the slew limit. Slew is
+# repaired once more with some margin, and hold after it.
+repair_design -slew_margin 10
+repair_timing -hold -hold_margin $hold_margin -hold_beyond $hold_beyond -hold_missed_only
 set_dont_use $hold_cells
 
 # Cells that the repair left as they were are locked, so that only new and resized cells move.
