@@ -171,7 +171,8 @@ check-floorplan-bad: $(B)/placed.odb
 		--outline tests/cases/outline_square.tcl; then echo "the check passed a bad outline"; exit 1; \
 	else echo "the check refused the bad outline, as it must"; fi
 
-ci: model-test bench synth place checks equivalence early check-floorplan check-floorplan-bad
+ci: model-test bench synth place checks equivalence early check-floorplan check-floorplan-bad reset-sim reset-sim-bad \
+	final equivalence-final skew skew-bad layout-checks-bad
 
 picture: $(B)/placed.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(B)/placed.def IMAGE=$(B)/placed.png $(OPEN_LAYOUT) flow/picture.tcl > $(B)/logs/picture.log 2>&1
