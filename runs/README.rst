@@ -69,3 +69,21 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - routing and DRC pass
      - 96,324 cells after synthesis
+   * - `r07 <r07_grid_and_eco.rst>`_
+     - 7792909
+     - whole sign-off, both modes, every corner
+     - +42.0
+     - 0
+     - -0.6 (FF, 1 end)
+     - 0
+     - routing and DRC pass
+     - 96,324 cells after synthesis
+   * - `r08 <r07_grid_and_eco.rst>`_
+     - 20b9265
+     - slack and electrical
+     - +42.0
+     - 0
+     - -0.67 (FF, 2 ends)
+     - 0
+     - not run
+     - n/a
