@@ -20,17 +20,22 @@ layout-checks:
 	$(LAYOUT_CHECK) --def $(FINAL_DEF) --netlist $(B)/synth.v --routed > $(LAYOUT_CHECKS_OUT)/layout.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|SKIP)' $(LAYOUT_CHECKS_OUT)/layout.log; exit $$status
 
-# Each bad case names the check that must refuse it, its layout and any other arguments. A check that could
-# not run does not count as a refusal.
-LAYOUT_BAD_CASES = \
-	reserved:tests/cases/layout_reserved_track.def \
-	clock_layers:tests/cases/layout_clock_trunk_low.def:--sdc:tests/cases/layout_clock_trunk_low.sdc \
-	padding:tests/cases/layout_padding_abutted.def \
-	slvt:tests/cases/layout_slvt_heavy.def \
-	utilization:tests/cases/layout_utilization_full.def:--outline:tests/cases/layout_outline_memory.tcl:--netlist:tests/cases/layout_utilization_full.v \
-	utilization:tests/cases/layout_utilization_full.def:--outline:tests/cases/layout_outline_small.tcl:--netlist:tests/cases/layout_utilization_full.v
+# The bad layouts are written by scripts/bad_layouts.py. Each bad case names the check that must refuse it, its
+# layout and any other arguments. A check that could not run does not count as a refusal.
+BAD_LAYOUTS := $(B)/bad_layouts
+$(BAD_LAYOUTS)/written: scripts/bad_layouts.py
+	python3 scripts/bad_layouts.py --out $(BAD_LAYOUTS)
+	touch $@
 
-layout-checks-bad:
+LAYOUT_BAD_CASES = \
+	reserved:$(BAD_LAYOUTS)/layout_reserved_track.def \
+	clock_layers:$(BAD_LAYOUTS)/layout_clock_trunk_low.def:--sdc:tests/cases/layout_clock_trunk_low.sdc \
+	padding:$(BAD_LAYOUTS)/layout_padding_abutted.def \
+	slvt:$(BAD_LAYOUTS)/layout_slvt_heavy.def \
+	utilization:$(BAD_LAYOUTS)/layout_utilization_full.def:--outline:tests/cases/layout_outline_memory.tcl:--netlist:tests/cases/layout_utilization_full.v \
+	utilization:$(BAD_LAYOUTS)/layout_utilization_full.def:--outline:tests/cases/layout_outline_small.tcl:--netlist:tests/cases/layout_utilization_full.v
+
+layout-checks-bad: $(BAD_LAYOUTS)/written
 	@mkdir -p $(LAYOUT_CHECKS_OUT)
 	@for entry in $(LAYOUT_BAD_CASES); do \
 		set -- $$(echo $$entry | tr ':' ' '); check=$$1; layout=$$2; shift 2; \
@@ -49,9 +54,9 @@ skew:
 		status=$$?; grep -E '^(PASS|FAIL|      )|ERROR|^Error' $(LAYOUT_CHECKS_OUT)/skew.log; exit $$status
 
 # A small layout in which one gen_clk register gets its clock through eight extra buffers.
-skew-bad:
+skew-bad: $(BAD_LAYOUTS)/written
 	@mkdir -p $(LAYOUT_CHECKS_OUT)
-	@DEF=tests/cases/skew_late_register.def SDC_FILE=tests/cases/skew_two_clocks.sdc $(SKEW_RUN) \
+	@DEF=$(BAD_LAYOUTS)/skew_late_register.def SDC_FILE=tests/cases/skew_two_clocks.sdc $(SKEW_RUN) \
 		> $(LAYOUT_CHECKS_OUT)/skew_bad.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL)' $(LAYOUT_CHECKS_OUT)/skew_bad.log; \
 	if [ $$status -ne 1 ] || ! grep -q '^FAIL  skew gen_clk: ' $(LAYOUT_CHECKS_OUT)/skew_bad.log \
