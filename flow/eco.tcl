@@ -22,7 +22,8 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMast
 
 # PORT BUFFERS
 # Every input port must meet only buffers or inverters, and every output port be driven by one. The repairs left
-# the reset pins, rx_ready and the scan inputs without one; each such port gets a buffer beside its pin.
+# the reset pins, the handshake ports, a few rx_data bits and most scan inputs without one; each such port gets
+# a buffer beside its pin.
 source constraints/scan_ports.tcl
 proc is_buffer {inst} { regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] }
 set dbu [$block getDbUnitsPerMicron]
