@@ -60,7 +60,7 @@ Floorplan and scan             PASS, 9 of 9
 Equivalence, final netlist     PASS
 Scan shift, final netlist      PASS, 16 chains, 4,304 shifts each
 Reset run (four states)        PASS, and its bad case refused
-Bad cases                      every check refused its bad input
+Bad cases                      layout checks, skew, floorplan and reset run each refused theirs
 ============================== ======================================================================
 
 What failed or was not checked
