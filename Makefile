@@ -153,7 +153,7 @@ equivalence-final: $(B)/equivalence_final/passed
 
 # SIGN-OFF
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci_bench
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench
 
 model-test:
 	python3 -m pytest -q tests/test_model.py

@@ -83,3 +83,10 @@ min = 1000
 [[goal]]
 figure = "bench_egress_latency_cycles"
 max = 14
+
+# OUTLINE
+# Fixed at RTL freeze: 277.83 x 252.99 um less the 136.728 x 124.2 um notch, 48% utilization at the start.
+# The command measures the bounding rectangle.
+[[goal]]
+figure = "die_area_um2"
+max = 70300
