@@ -89,21 +89,46 @@ $(B)/routed.odb: $(B)/stamps/route
 	$(call RUN_LAYOUT,flow/detail_route.tcl,detail_route)
 
 # ECO
-# Incremental repair on the routed database and incremental global and detailed route; writes the final
+# Two rounds of incremental repair on the routed database, each on the extraction of the database before it, with
+# incremental global and detailed route. The first round's new wires are repaired on estimates, so the second
+# round repairs slew and hold again on the first round's own extraction. The second round writes the final
 # database and the DEF that sign-off reads.
 # The layout tool's extractor refuses the routed database over the router's markers at the notch, so OpenROAD
-# extracts its DEF for the repair.
-$(eval $(call stamp,extract,flow/setup.tcl flow/outline.tcl flow/extract.tcl $(B)/routed.odb))
-$(B)/eco/routed.spef: $(B)/stamps/extract
+# extracts each DEF for the repair.
+define extraction
+$(eval $(call stamp,extract_$(1),flow/setup.tcl flow/outline.tcl flow/extract.tcl $(2)))
+$(B)/eco/$(1).spef: export EXTRACT_DEF = $(3)
+$(B)/eco/$(1).spef: export EXTRACT_SPEF = $(B)/eco/$(1).spef
+$(B)/eco/$(1).spef: $(B)/stamps/extract_$(1)
 	@mkdir -p $(B)/logs $(B)/eco
-	BUILD=$(B) SDC_FILE=constraints/func.sdc $(OPEN_LAYOUT) -threads $(THREADS) flow/extract.tcl > $(B)/logs/extract.log 2>&1 \
-		|| { tail -20 $(B)/logs/extract.log; exit 1; }
-
-$(eval $(call stamp,eco,$(FLOW_COMMON) flow/rules.tcl flow/eco.tcl $(B)/routed.odb $(B)/eco/routed.spef))
-$(B)/final.odb: export ECO_SPEF = $(B)/eco/routed.spef
-$(B)/final.odb: $(B)/stamps/eco
+	BUILD=$(B) SDC_FILE=constraints/func.sdc $(OPEN_LAYOUT) -threads $(THREADS) flow/extract.tcl > $(B)/logs/extract_$(1).log 2>&1 \
+		|| { tail -20 $(B)/logs/extract_$(1).log; exit 1; }
+endef
+define eco_round
+$(eval $(call stamp,$(1),$(FLOW_COMMON) flow/rules.tcl flow/eco.tcl $(2) $(3)))
+$(4): export ECO_INPUT = $(2)
+$(4): export ECO_SPEF = $(3)
+$(4): export ECO_OUTPUT = $(4)
+$(4): export ECO_DEF = $(5)
+$(4): export ECO_NETLIST = $(6)
+$(4): export ECO_REPORTS = $(B)/eco/$(1)
+$(4): $(B)/stamps/$(1)
 	@mkdir -p $(B)/eco
-	$(call RUN_LAYOUT,flow/eco.tcl,eco)
+	$$(call RUN_LAYOUT,flow/eco.tcl,$(1))
+endef
+$(eval $(call extraction,routed,$(B)/routed.odb,$(B)/routed.def))
+$(eval $(call eco_round,eco,$(B)/routed.odb,$(B)/eco/routed.spef,$(B)/eco/round1.odb,$(B)/eco/round1.def,$(B)/eco/round1.v))
+$(eval $(call extraction,round1,$(B)/eco/round1.odb,$(B)/eco/round1.def))
+$(eval $(call eco_round,eco2,$(B)/eco/round1.odb,$(B)/eco/round1.spef,$(B)/final.odb,$(B)/final/$(TOP).def,$(B)/final.v))
+
+# The final layout's slack, slew and load on its own extraction, as a record of what the ECO left.
+$(eval $(call extraction,final,$(B)/final.odb,$(B)/final/$(TOP).def))
+$(eval $(call stamp,final_timing,$(FLOW_COMMON) flow/timing_report.tcl $(B)/final.odb $(B)/eco/final.spef))
+$(B)/eco/final_timing.rpt: export REPORT_ODB = $(B)/final.odb
+$(B)/eco/final_timing.rpt: export REPORT_SPEF = $(B)/eco/final.spef
+$(B)/eco/final_timing.rpt: $(B)/stamps/final_timing
+	$(call RUN_LAYOUT,flow/timing_report.tcl,final_timing)
+	grep -E '^worst slack|^tns|^max slew|^max cap|^max fanout' $(B)/logs/final_timing.log | tee $@
 
 floorplan: $(B)/floorplan.odb
 macros: $(B)/macros.odb
@@ -117,7 +142,7 @@ cts: $(B)/cts.odb
 groute: $(B)/grouted.odb
 route: $(B)/routed.odb
 eco: $(B)/final.odb
-final: eco
+final: eco $(B)/eco/final_timing.rpt
 
 # CHECKS
 # Endpoints that no mode times, SDC names that match nothing, illegal macros and open supplies stop the flow.

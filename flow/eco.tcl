@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_design $build/routed.odb
+load_design $::env(ECO_INPUT)
 source flow/rules.tcl
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
@@ -109,7 +109,7 @@ foreach inst $changed {
     }
 }
 puts "eco: wires of $rerouted nets taken up"
-global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)_congestion.rpt
 
 # ROUTE AND FILL
 # The router also goes on from the routed database's own leftover markers, so this call runs even where the
@@ -126,13 +126,13 @@ proc violation_count {report} {
 }
 set last Inf
 for {set call 0} {$call < 4} {incr call} {
-    detailed_route -output_drc $build/eco/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-    set count [violation_count $build/eco/route_drc.rpt]
+    detailed_route -output_drc $::env(ECO_REPORTS)_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+    set count [violation_count $::env(ECO_REPORTS)_route_drc.rpt]
     puts "eco: route call [expr {$call + 1}] leaves $count violations"
     if {$count >= $last} break
     set last $count
 }
-set antennas [check_antennas -report_file $build/eco/antenna.rpt]
+set antennas [check_antennas -report_file $::env(ECO_REPORTS)_antenna.rpt]
 if {$antennas} { error "$antennas antenna violations after the ECO route" }
 
 estimate_parasitics -global_routing
@@ -145,7 +145,7 @@ foreach corner {ss ff} {
 report_worst_slack -max
 report_worst_slack -min
 
-write_db $build/final.odb
-file mkdir $build/final
-write_def $build/final/fault_injector.def
-write_verilog $build/final.v
+write_db $::env(ECO_OUTPUT)
+file mkdir [file dirname $::env(ECO_DEF)]
+write_def $::env(ECO_DEF)
+write_verilog $::env(ECO_NETLIST)
