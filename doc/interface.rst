@@ -65,7 +65,7 @@ A write stores the rule and marks it valid. A clear marks the rule invalid. A ru
 Rules
 -----
 
-A frame's rule is the one whose number equals ``rx_stream`` on the frame's first beat. A frame whose rule is invalid, or whose rule has the enable bit low, leaves unchanged.
+A frame's rule is the one whose number equals ``rx_stream`` on the frame's first beat. A frame leaves unchanged when its rule is invalid, has the enable bit low or a reserved bit set, or does not select the frame (see frame selection below).
 
 ====== ====== ========== ==================================================================
 Byte   Bits   Name       Meaning
@@ -79,9 +79,23 @@ Byte   Bits   Name       Meaning
 5      2:0    boundary   Insert or delete position, from the table below
 6      6:0    count      Bytes to insert or delete, 0 to 64; a larger count acts as 64
 8-9           length     Truncate or pad length in bytes, byte 8 the most significant
+10-11         min_length Smallest received length to which the rule applies, 0 for no limit
+12-13         max_length Largest received length to which the rule applies, 0 for no limit
+14-15         offset     Byte offset in the frame of the first of the four matched bytes
+16-19         match      Four bytes compared with frame bytes ``offset`` to ``offset`` + 3
+20-23         mask       Bits of ``match`` that are compared, 0 for none
 ====== ====== ========== ==================================================================
 
-All other bits (bits 7:3 of byte 0, 7:5 of byte 1, 7:3 of bytes 4 and 5, bit 7 of byte 6, and bytes 7 and 10 to 23) are reserved. They are stored but have no effect.
+Multi-byte values are big-endian, so byte 10 is the most significant byte of ``min_length``, byte 16 is compared with frame byte ``offset`` and byte 20 is its mask.
+
+The remaining bits (bits 7:3 of byte 0, 7:5 of byte 1, 7:3 of bytes 4 and 5, bit 7 of byte 6, and byte 7) are reserved and must be zero. A rule with any reserved bit set is not applied, so that a later use of these bits cannot change what an older rule does.
+
+Frame selection. An enabled rule applies only to the frames that pass both of its filters. A frame that fails either leaves unchanged, exactly as when the enable bit is low.
+
+- Length window. Let L be the received length in bytes. The frame passes when ``min_length`` <= L and, unless ``max_length`` is 0, L <= ``max_length``. A ``min_length`` above a nonzero ``max_length`` passes no frame.
+- Header match. For k from 0 to 3, match byte k passes when its mask byte is 0, or when frame byte ``offset`` + k lies inside the header window and inside the frame (``offset`` + k < ``HEADER_BYTES`` and ``offset`` + k < L) and agrees with match byte k in every bit that the mask byte sets. The frame passes when all four match bytes pass. Frame bytes are taken as received. A rule whose mask is all zero therefore matches every frame, and one whose masked bytes lie beyond the window matches none.
+
+With bytes 10 to 23 all zero a rule applies to every frame, as a rule did before these fields were defined.
 
 Field codes. Outer headers are the first IPv4 or IPv6 header of the frame and the UDP or TCP header after it. Inner headers follow a VXLAN or GENEVE tunnel header.
 

@@ -349,6 +349,9 @@ def parse(frame, header_bytes=HEADER_BYTES):
 
 
 # RULES
+RESERVED_BITS = bytes([0xF8, 0xE0, 0x00, 0x00, 0xF8, 0xF8, 0x80, 0xFF])    # rule bytes 0 to 7
+MATCH_BYTES = 4
+
 
 @dataclass
 class Rule:
@@ -361,18 +364,53 @@ class Rule:
     boundary: int
     count: int
     length: int
+    min_length: int = 0
+    max_length: int = 0                     # 0 for no upper limit
+    offset: int = 0
+    match: int = 0                          # byte 16 of the rule in bits 31:24
+    mask: int = 0
+    reserved: bool = False
 
     @classmethod
     def decode(cls, raw):
         assert len(raw) == RULE_BYTES
+        reserved = any(raw[i] & bits for i, bits in enumerate(RESERVED_BITS))
         return cls(enable=bool(raw[0] & 1), correct=bool(raw[0] & 2), add=bool(raw[0] & 4),
                    field=raw[1] & 0x1F, value=be16(raw, 2), realign=raw[4] & 7,
-                   boundary=raw[5] & 7, count=min(raw[6] & 0x7F, MAX_COUNT), length=be16(raw, 8))
+                   boundary=raw[5] & 7, count=min(raw[6] & 0x7F, MAX_COUNT), length=be16(raw, 8),
+                   min_length=be16(raw, 10), max_length=be16(raw, 12), offset=be16(raw, 14),
+                   match=int.from_bytes(raw[16:20], "big"), mask=int.from_bytes(raw[20:24], "big"),
+                   reserved=reserved)
+
+    def in_window(self, length):
+        return self.min_length <= length and (self.max_length == 0 or length <= self.max_length)
+
+    def matches(self, frame, header_bytes=HEADER_BYTES):
+        """Header match on the frame as received."""
+        match = self.match.to_bytes(MATCH_BYTES, "big")
+        mask = self.mask.to_bytes(MATCH_BYTES, "big")
+        for k in range(MATCH_BYTES):
+            if mask[k] == 0:
+                continue
+            position = self.offset + k
+            if position >= header_bytes or position >= len(frame):
+                return False
+            if (frame[position] ^ match[k]) & mask[k]:
+                return False
+        return True
+
+    def applies(self, frame, header_bytes=HEADER_BYTES):
+        return (self.enable and not self.reserved and self.in_window(len(frame))
+                and self.matches(frame, header_bytes))
 
 
 def encode_rule(enable=True, correct=False, add=False, field=0, value=0, realign=0, boundary=7,
-                count=0, length=0, reserved=0):
-    """Rule bytes; reserved, when given, is a seed for junk in the reserved bits and bytes."""
+                count=0, length=0, min_length=0, max_length=0, offset=0, match=0, mask=0, reserved_bits=0):
+    """Rule bytes. reserved_bits is laid over bytes 0 to 7 (byte 0 in bits 63:56) and may set only reserved
+    bits."""
+    reserved = reserved_bits.to_bytes(8, "big")
+    if any(byte & ~bits & 0xFF for byte, bits in zip(reserved, RESERVED_BITS)):
+        raise ValueError(f"reserved_bits {reserved_bits:#x} sets a bit that is not reserved")
     raw = bytearray(RULE_BYTES)
     raw[0] = int(enable) | (int(correct) << 1) | (int(add) << 2)
     raw[1] = field & 0x1F
@@ -381,15 +419,13 @@ def encode_rule(enable=True, correct=False, add=False, field=0, value=0, realign
     raw[5] = boundary & 7
     raw[6] = count & 0x7F
     raw[8], raw[9] = (length >> 8) & 0xFF, length & 0xFF
-    if reserved:
-        junk = [(reserved * 0x9E3779B1 >> (3 * i)) & 0xFF for i in range(RULE_BYTES)]
-        raw[0] |= junk[0] & 0xF8
-        raw[1] |= junk[1] & 0xE0
-        raw[4] |= junk[4] & 0xF8
-        raw[5] |= junk[5] & 0xF8
-        raw[6] |= junk[6] & 0x80
-        raw[7] = junk[7]
-        raw[10:] = bytes(junk[10:])
+    for i, byte in enumerate(reserved):
+        raw[i] |= byte
+    raw[10:12] = min_length.to_bytes(2, "big")
+    raw[12:14] = max_length.to_bytes(2, "big")
+    raw[14:16] = offset.to_bytes(2, "big")
+    raw[16:20] = match.to_bytes(MATCH_BYTES, "big")
+    raw[20:24] = mask.to_bytes(MATCH_BYTES, "big")
     return bytes(raw)
 
 
@@ -472,7 +508,7 @@ def deletes_into_header(frame, raw_rule, header_bytes=HEADER_BYTES):
     if raw_rule is None:
         return False
     rule = Rule.decode(raw_rule)
-    if not (rule.enable and rule.correct):
+    if not (rule.correct and rule.applies(frame, header_bytes)):
         return False
     result = parse(frame, header_bytes)
     realignment = _realignment(rule, result, len(frame))
@@ -538,7 +574,7 @@ def edit_frame(frame, raw_rule, header_bytes=HEADER_BYTES):
     if raw_rule is None:
         return bytes(frame)
     rule = Rule.decode(raw_rule)
-    if not rule.enable:
+    if not rule.applies(frame, header_bytes):
         return bytes(frame)
     result = parse(frame, header_bytes)
     work = bytearray(frame)

@@ -8,9 +8,9 @@ import zlib
 
 import fi_model as fm
 from fi_model import (BOUNDARY_INNER_L3, BOUNDARY_INNER_L4, BOUNDARY_INNER_L4_PAYLOAD, BOUNDARY_L3, BOUNDARY_L4,
-                      BOUNDARY_L4_PAYLOAD, BOUNDARY_TUNNEL_PAYLOAD, OPCODE_CLEAR, OPCODE_WRITE,
-                      REALIGN_DELETE, REALIGN_INSERT, REALIGN_NONE, REALIGN_PAD, REALIGN_TRUNCATE, config_packet,
-                      encode_rule)
+                      BOUNDARY_L4_PAYLOAD, BOUNDARY_TUNNEL_PAYLOAD, FIELD_UDP_LENGTH, OPCODE_CLEAR, OPCODE_WRITE,
+                      REALIGN_DELETE, REALIGN_INSERT, REALIGN_NONE, REALIGN_PAD, REALIGN_TRUNCATE, RESERVED_BITS,
+                      config_packet, encode_rule)
 from frames import (Ethernet, Geneve, IPv4, IPv6, TCP, UDP, VXLAN, build, geneve_ipv6, payload_byte, vxlan_ipv4)
 
 BEAT = 64
@@ -78,6 +78,8 @@ class Scenario:
         self.seeds = 0
         self.packets = {}
         self.deletes_into_header = 0
+        self.selected = 0                   # frames under an enabled rule that it applies to
+        self.passed_over = 0                # frames under an enabled rule that it does not apply to
 
     # STIMULUS
 
@@ -113,6 +115,12 @@ class Scenario:
             return None
         rule = self.block.rules[stream]
         out = self.block.receive(bytes(data), stream, beats)
+        decoded = fm.Rule.decode(rule) if rule is not None else None
+        if out is not None and decoded is not None and decoded.enable:
+            if decoded.applies(bytes(data), self.block.header_bytes):
+                self.selected += 1
+            else:
+                self.passed_over += 1
         if out is not None:
             if fm.deletes_into_header(bytes(data), rule, self.block.header_bytes):
                 assert self.allow_deletes_into_headers, f"{self.name} item {index} deletes into a header"
@@ -355,7 +363,45 @@ def random_tunnel_rule(rng, field, correct, length):
                 count=count, length=limit)
 
 
-def random_rule(rng, length, grow=True):
+# Bytes 0 to 11 of every stack here: the outer Ethernet destination and source.
+ADDRESSES = bytes.fromhex("020000000001" "020000000002")
+
+
+def random_selection(rng, length):
+    """Frame-selection fields for a random rule on frames of about length bytes. Half the rules have none. Of
+    the rest, most pass such frames, with a wide length window, a match on the outer Ethernet addresses or
+    both, and one in six passes none of them."""
+    draw = rng.random()
+    if draw < 0.5:
+        return {}
+    if draw > 0.92:
+        kind = rng.randrange(4)
+        if kind == 0:
+            return dict(min_length=rng.randrange(fm.MAX_FRAME_BYTES + 1, 0x10000))
+        if kind == 1:
+            minimum = rng.randrange(2, 0x10000)
+            return dict(min_length=minimum, max_length=rng.randrange(1, minimum))
+        if kind == 2:
+            return dict(offset=rng.randrange(fm.HEADER_BYTES, 0x10000), mask=rng.randrange(1, 1 << 32))
+        offset = rng.randrange(len(ADDRESSES) - 3)
+        bit = rng.randrange(32)
+        match = int.from_bytes(ADDRESSES[offset:offset + 4], "big") ^ (1 << bit)
+        return dict(offset=offset, match=match, mask=(1 << bit) | rng.getrandbits(32))
+
+    # PASSING
+    fields = {}
+    if rng.random() < 0.6:
+        fields.update(min_length=rng.choice([0, 1, 14, 60, rng.randrange(length // 2 + 1)]),
+                      max_length=rng.choice([0, fm.MAX_FRAME_BYTES, 0xFFFF, rng.randrange(2 * length, 0x10000)]))
+    if not fields or rng.random() < 0.4:
+        offset = rng.randrange(len(ADDRESSES) - 3)
+        mask = rng.choice([0xFFFFFFFF, 0xFF000000, 0x0000FFFF, 1 << rng.randrange(32), rng.getrandbits(32)])
+        match = int.from_bytes(ADDRESSES[offset:offset + 4], "big") & mask | rng.getrandbits(32) & ~mask
+        fields.update(offset=offset, match=match, mask=mask)
+    return fields
+
+
+def random_rule(rng, length, grow=True, selection=True):
     realigns = [REALIGN_NONE, REALIGN_DELETE, REALIGN_TRUNCATE, 5, 6, 7]
     if grow:
         realigns += [REALIGN_INSERT, REALIGN_PAD]
@@ -373,8 +419,8 @@ def random_rule(rng, length, grow=True):
                                      0xFFFF, rng.randrange(length, length + 300)])
     else:
         rule["length"] = rng.randrange(0x10000)
-    if rng.random() < 0.3:
-        rule["reserved"] = rng.randrange(1, 1 << 30)
+    if selection:
+        rule.update(random_selection(rng, length))
     return rule
 
 
@@ -636,7 +682,9 @@ def udp_checksum_ffff_case(sc, stream, layers, length, rule, position):
 def _rule_fields(raw):
     rule = fm.Rule.decode(raw)
     return dict(enable=rule.enable, correct=rule.correct, add=rule.add, field=rule.field, value=rule.value,
-                realign=rule.realign, boundary=rule.boundary, count=rule.count, length=rule.length)
+                realign=rule.realign, boundary=rule.boundary, count=rule.count, length=rule.length,
+                min_length=rule.min_length, max_length=rule.max_length, offset=rule.offset, match=rule.match,
+                mask=rule.mask)
 
 
 def review():
@@ -901,10 +949,10 @@ def config():
     sc.packet(b"", 0, 0, keep=KEEP_ALL_BUT_FIRST, tail=config_packet(OPCODE_WRITE, 6, encode_rule(**other), 64))
     check(6)
 
-    # SHORTEST VALID PACKETS, RESERVED BITS, EDGE INDICES, STREAM NOT READ
+    # SHORTEST VALID PACKETS, EDGE INDICES, STREAM NOT READ
     sc.config(OPCODE_CLEAR, 6, length=16, stream=6)
     check(6)
-    sc.config(OPCODE_WRITE, 6, encode_rule(**probe, reserved=0x5A5A5), length=40, stream=200)
+    sc.config(OPCODE_WRITE, 6, encode_rule(**probe), length=40, stream=200)
     check(6)
     sc.config(OPCODE_WRITE, 0, encode_rule(**probe), length=40, keep=KEEP_JUNK_ABOVE)
     check(0)
@@ -933,6 +981,192 @@ def config():
         sc.config(OPCODE_CLEAR, stream)
     for stream in range(20, 60):
         sc.safe_frame(rng, ["udp4", "udp4_vlan", "llc", "arp"], 150, [stream])
+    return sc
+
+
+def selection():
+    """Frame selection at its limits: the length window, the header match at the ends of the header window
+    and of the frame, reserved bits, and rule writes directly ahead of frames of their stream."""
+    sc = Scenario("selection")
+    rng = random.Random(808)
+    streams = Streams()
+
+    def visible(length):
+        """An edit that shows on any frame of this length."""
+        if length >= 42:
+            return dict(correct=True, field=FIELD_UDP_LENGTH, add=True, value=0x0100)
+        return dict(realign=REALIGN_PAD, length=70)
+
+    def udp_frame(length):
+        """A UDP frame cut to length bytes, its seed and the uncut frame. Past the cut the bus carries the
+        payload bytes of the uncut frame, so a match that reads past the frame end sees agreeing bytes."""
+        seed = sc.next_seed()
+        return build(stack("udp4"), max(length, 300), seed)[:length], seed, build(stack("udp4"), 300, seed)
+
+    def match_at(source, offset, flip=0):
+        word = 0
+        for k in range(4):
+            position = (offset + k) & 0xFFFF
+            word = word << 8 | (source[position] if position < len(source) else 0)
+        return word ^ flip
+
+    def match_case(length, offset, mask, flip=0, keep=KEEP_EXACT, **window):
+        data, seed, uncut = udp_frame(length)
+        stream = streams.next()
+        sc.write_rule(stream, offset=offset, mask=mask, match=match_at(uncut, offset, flip), **window,
+                      **visible(length))
+        sc.packet(data, stream, seed, keep=keep)
+
+    # ALL FIELDS CLEAR AND ALL SET
+    stream = streams.next()
+    sc.write_rule(stream, **visible(60))
+    for length in (60, 200, 9216):
+        sc.frame(stack("udp4"), length, stream)
+    stream = streams.next()
+    raw = bytearray(encode_rule(**visible(60)))
+    raw[10:24] = b"\xff" * 14
+    sc.config(OPCODE_WRITE, stream, bytes(raw))
+    for length in (60, 200, 9216):
+        sc.frame(stack("udp4"), length, stream)
+    stream = streams.next()
+    sc.config(OPCODE_WRITE, stream, b"\xff" * fm.RULE_BYTES)
+    sc.frame(stack("udp4"), 200, stream)
+
+    # LENGTH WINDOW
+    for minimum, maximum, lengths in ((100, 200, (99, 100, 200, 201)), (64, 64, (63, 64, 65)),
+                                      (65, 128, (64, 65, 128, 129)), (100, 0, (99, 100, 9216)),
+                                      (9216, 0, (9215, 9216)), (9216, 9216, (9215, 9216)), (0, 1, (1, 2)),
+                                      (1, 0, (1, 2)), (2, 0, (1, 2)), (0, 0xFFFF, (9216,)), (0xFFFF, 0, (9216,)),
+                                      (201, 200, (200, 201))):
+        stream = streams.next()
+        sc.write_rule(stream, min_length=minimum, max_length=maximum, **visible(min(lengths)))
+        for length in lengths:
+            data, seed, _ = udp_frame(length)
+            sc.packet(data, stream, seed)
+
+    # HEADER MATCH
+    match_case(200, 0, 0xFFFFFFFF)
+    match_case(200, 0, 0xFFFFFFFF, flip=0x01000000)
+    match_case(200, 92, 0xFFFFFFFF)
+    match_case(200, 92, 0xFFFFFFFF, flip=0x00000080)
+    match_case(200, 93, 0xFFFFFFFF)
+    match_case(200, 93, 0xFFFFFF00, flip=0x000000FF)
+    match_case(200, 95, 0xFF000000, flip=0x00FFFFFF)
+    match_case(200, 95, 0xFF00FF00)
+    match_case(200, 96, 0, flip=0xFFFFFFFF)
+    match_case(200, 96, 0x00000001)
+    match_case(96, 92, 0xFFFFFFFF)
+    match_case(95, 92, 0xFFFFFFFF)
+    match_case(95, 92, 0xFFFFFF00)
+    match_case(50, 48, 0xFFFF0000)
+    match_case(50, 48, 0xFFFFFF00)
+    match_case(50, 48, 0x0000FF00, keep=KEEP_JUNK_ABOVE)
+    match_case(50, 46, 0x00FFFFFF, keep=KEEP_JUNK_ABOVE)
+    match_case(64, 62, 0xFFFF0000)
+    match_case(64, 62, 0xFFFFFF00)
+    match_case(65, 62, 0xFFFFFF00)
+    match_case(200, 62, 0xFFFFFFFF)
+    match_case(200, 62, 0xFFFFFFFF, flip=0x00000200)
+    match_case(200, 0xFFFE, 0x0000FFFF)
+    match_case(200, 0xFFFF, 0, flip=0x5A5A5A5A)
+    for k in range(4):
+        for bit in (0, 7):
+            single = 1 << (8 * (3 - k) + bit)
+            match_case(200, 30, single, flip=0xFFFFFFFF ^ single)
+            match_case(200, 30, single, flip=single)
+
+    # WINDOW AND MATCH TOGETHER
+    for window, flip in ((dict(min_length=200, max_length=200), 0), (dict(min_length=201), 0),
+                         (dict(max_length=200), 0x00010000), (dict(max_length=199), 0x00010000)):
+        match_case(200, 6, 0xFFFFFFFF, flip=flip, **window)
+
+    # MATCH ON BYTES AS RECEIVED
+    # The UDP length is compared and written by the same rule, and an insert at L3 moves the compared bytes.
+    data, seed, _ = udp_frame(200)
+    for match in (match_at(data, 38), 0x0BAD0000):
+        stream = streams.next()
+        sc.write_rule(stream, field=FIELD_UDP_LENGTH, value=0x0BAD, offset=38, mask=0xFFFF0000, match=match)
+        sc.packet(data, stream, seed)
+    data, seed, _ = udp_frame(200)
+    stream = streams.next()
+    sc.write_rule(stream, correct=True, realign=REALIGN_INSERT, boundary=BOUNDARY_L3, count=8, offset=40,
+                  match=match_at(data, 40), mask=0xFFFFFFFF)
+    sc.packet(data, stream, seed)
+
+    # RESERVED BITS
+    for index, bits in enumerate(RESERVED_BITS):
+        for bit in range(8):
+            if bits >> bit & 1:
+                stream = streams.next()
+                sc.write_rule(stream, reserved_bits=1 << (8 * (7 - index) + bit), **visible(100))
+                sc.frame(stack("udp4"), 100, stream)
+    stream = streams.next()
+    sc.write_rule(stream, reserved_bits=int.from_bytes(RESERVED_BITS, "big"), **visible(100))
+    sc.frame(stack("udp4"), 100, stream)
+    sc.write_rule(stream, **visible(100))
+    sc.frame(stack("udp4"), 100, stream)
+
+    # SHORTEST WRITE
+    # Rule byte 23, the last byte of a 40-byte write, is the mask of frame byte 3, which is zero.
+    stream = streams.next()
+    sc.config(OPCODE_WRITE, stream, encode_rule(match=0x5A, mask=0xFF, **visible(100)), length=40)
+    sc.frame(stack("udp4"), 100, stream)
+    sc.config(OPCODE_WRITE, stream, encode_rule(match=0x5A, **visible(100)), length=40)
+    sc.frame(stack("udp4"), 100, stream)
+
+    # WRITES DIRECTLY AHEAD OF FRAMES
+    # No gap on rx: each frame's first beat is taken in the cycle after the write that it must see.
+    sc.wait()
+    stream = streams.next()
+    edit = visible(60)
+    for length, fields in ((60, {}), (61, dict(max_length=60)), (62, dict(min_length=63)),
+                           (63, dict(mask=0x02000000)), (64, dict(reserved_bits=0x80 << 8)), (65, {}),
+                           (300, dict(offset=0, match=0x02000000, mask=0xFF000000))):
+        sc.write_rule(stream, **fields, **edit)
+        sc.frame(stack("udp4"), length, stream)
+    sc.write_rule(stream, max_length=299, **edit)
+    sc.frame(stack("udp4"), 300, stream)
+    sc.write_rule(stream, **edit)
+    sc.write_rule(stream, min_length=61, **edit)
+    sc.frame(stack("udp4"), 60, stream)
+    sc.write_rule(stream, min_length=61, **edit)
+    sc.write_rule(stream, **edit)
+    sc.frame(stack("udp4"), 60, stream)
+    sc.config(OPCODE_CLEAR, stream)
+    sc.frame(stack("udp4"), 60, stream)
+    sc.write_rule(stream, **edit)
+    sc.frame(stack("udp4"), 60, stream)
+    other = streams.next()
+    sc.write_rule(other, min_length=100, **edit)
+    for index in range(8):
+        sc.frame(stack("udp4"), 60 + index, (stream, other)[index % 2])
+
+    # RANDOM WINDOWS AND MATCHES NEAR THEIR LIMITS
+    sc.wait()
+    for _ in range(150):
+        name = rng.choice(["udp4", "udp4_vlan", "tcp4", "udp6_qinq", "vxlan_udp", "llc"])
+        length = rng.choice([rng.randrange(1, 100), rng.randrange(60, 400), rng.randrange(400, 2000)])
+        seed = sc.next_seed()
+        uncut = build(stack(name), max(length, header_length(name), 300), seed)
+        data = uncut[:length]
+        rule = random_rule(rng, length, selection=False)
+        if rng.random() < 0.5 and length > 1:
+            rule.update(realign=REALIGN_TRUNCATE, length=rng.randrange(1, length))
+        if fm.deletes_into_header(data, encode_rule(**rule)):
+            rule["realign"] = REALIGN_NONE
+        if rng.random() < 0.5:
+            rule.update(min_length=max(0, length + rng.choice([-1, 0, 0, 1, -rng.randrange(200)])),
+                        max_length=rng.choice([0, length - 1, length, length, length + 1, length + rng.randrange(200)]))
+        offset = rng.choice([0, rng.randrange(96), rng.randrange(88, 100), max(0, length - rng.randrange(6)),
+                             rng.randrange(0xFFF9, 0x10000)])
+        mask = rng.choice([0, 0xFFFFFFFF, 1 << rng.randrange(32), rng.getrandbits(32),
+                           rng.getrandbits(32) & rng.choice([0xFF000000, 0x00FF0000, 0x0000FF00, 0x000000FF])])
+        flip = 1 << rng.randrange(32) if rng.random() < 0.3 else 0
+        rule.update(offset=offset, match=match_at(uncut, offset, flip) & mask | rng.getrandbits(32) & ~mask,
+                    mask=mask)
+        stream = streams.next()
+        sc.write_rule(stream, gap=rng.choice([0, 0, 1]), **rule)
+        sc.packet(data, stream, seed, **random_keep(rng))
     return sc
 
 
@@ -986,8 +1220,8 @@ def linerate():
     return sc
 
 
-RUNS = [workload, latency, edits, header_deletes, review, gen_reset, port_reset, config, stalls, buffer_full,
-        linerate]
+RUNS = [workload, latency, edits, header_deletes, review, gen_reset, port_reset, config, selection, stalls,
+        buffer_full, linerate]
 
 
 def describe(name, item):
@@ -1022,7 +1256,9 @@ def main():
         scenario.write(args.out)
         print(f"{scenario.name}: {len(scenario.items)} items, {len(scenario.expected)} frames out, "
               f"{len(scenario.rx_beats) + len(scenario.expected_beats)} beats held, "
-              f"{scenario.deletes_into_header} deletes into a header")
+              f"{scenario.deletes_into_header} deletes into a header, "
+              f"{scenario.selected} of {scenario.selected + scenario.passed_over} frames under an enabled rule "
+              f"selected by it")
 
 
 if __name__ == "__main__":

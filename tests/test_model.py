@@ -11,7 +11,8 @@ sys.path.insert(0, str(ROOT / "model"))
 import fi_model  # noqa: E402
 import frames  # noqa: E402
 from fi_model import (BOUNDARY_L3, BOUNDARY_L4, BOUNDARY_L4_PAYLOAD, BOUNDARY_TUNNEL_PAYLOAD, FIELD_UDP_LENGTH,
-                      FaultInjector, REALIGN_DELETE, REALIGN_INSERT, config_packet, encode_rule)  # noqa: E402
+                      FaultInjector, REALIGN_DELETE, REALIGN_INSERT, REALIGN_PAD, REALIGN_TRUNCATE, RESERVED_BITS,
+                      config_packet, encode_rule)  # noqa: E402
 
 
 # HAND-CHECKED CASES
@@ -268,6 +269,213 @@ def test_configuration_packets():
     assert block.receive(frame, stream=9) == frame
     assert block.receive(bytes(9217), stream=0) is None
     assert block.receive(b"", stream=0, beats=1) is None
+
+
+# FRAME SELECTION
+# The edit is a truncation to one byte (a pad for a one-byte frame), which shows on any frame.
+
+def udp_frame(length, seed=21):
+    return frames.build(frames.udp_ipv4(), max(length, 300), seed=seed)[:length]
+
+
+def visible(length):
+    return dict(realign=REALIGN_TRUNCATE, length=1) if length > 1 else dict(realign=REALIGN_PAD, length=2)
+
+
+def match_at(source, offset, flip=0):
+    """Match word from the bytes of source at offset to offset + 3, 0 past its end, with flip applied."""
+    word = 0
+    for k in range(4):
+        position = (offset + k) & 0xFFFF
+        word = word << 8 | (source[position] if position < len(source) else 0)
+    return word ^ flip
+
+
+WINDOW_CASES = [
+    # min_length, max_length, L, applied
+    (100, 200, 99, False), (100, 200, 100, True), (100, 200, 200, True), (100, 200, 201, False),
+    (64, 64, 63, False), (64, 64, 64, True), (64, 64, 65, False),
+    (100, 0, 99, False), (100, 0, 100, True), (100, 0, 9216, True), (9216, 0, 9216, True),
+    (0, 0, 1, True), (1, 0, 1, True), (2, 0, 1, False), (0, 1, 1, True), (0, 1, 2, False),
+    (0, 0xFFFF, 9216, True), (0xFFFF, 0, 9216, False), (0xFFFF, 0xFFFF, 9216, False),
+    (201, 200, 200, False), (201, 200, 201, False),
+]
+
+MATCH_CASES = [
+    # name, L, offset, mask, flip, header bytes, applied
+    ("first byte", 200, 0, 0xFFFFFFFF, 0, 96, True),
+    ("first byte differs", 200, 0, 0xFFFFFFFF, 0x01000000, 96, False),
+    ("last window bytes", 200, 92, 0xFFFFFFFF, 0, 96, True),
+    ("last window byte differs", 200, 92, 0xFFFFFFFF, 0x00000080, 96, False),
+    ("byte 96 masked", 200, 93, 0xFFFFFFFF, 0, 96, False),
+    ("byte 96 unmasked", 200, 93, 0xFFFFFF00, 0x000000FF, 96, True),
+    ("byte 96 in a wider window", 200, 93, 0xFFFFFFFF, 0, 128, True),
+    ("byte 95 alone", 200, 95, 0xFF000000, 0x00FFFFFF, 96, True),
+    ("byte 97 masked", 200, 95, 0xFF00FF00, 0, 96, False),
+    ("beyond the window unmasked", 200, 96, 0, 0xFFFFFFFF, 96, True),
+    ("beyond the window, one bit", 200, 96, 0x00000001, 0, 96, False),
+    ("window end at frame end", 96, 92, 0xFFFFFFFF, 0, 96, True),
+    ("byte past the frame end", 95, 92, 0xFFFFFFFF, 0, 96, False),
+    ("bytes before the frame end", 95, 92, 0xFFFFFF00, 0, 96, True),
+    ("short frame, last two bytes", 50, 48, 0xFFFF0000, 0, 96, True),
+    ("short frame, byte past its end", 50, 48, 0xFFFFFF00, 0, 96, False),
+    ("short frame, only past its end", 50, 48, 0x0000FF00, 0, 96, False),
+    ("across the beat, one beat", 64, 62, 0xFFFF0000, 0, 96, True),
+    ("across the beat, byte 64 past the end", 64, 62, 0xFFFFFF00, 0, 96, False),
+    ("across the beat, byte 64 present", 65, 62, 0xFFFFFF00, 0, 96, True),
+    ("across the beat, byte 64 differs", 200, 62, 0xFFFFFFFF, 0x00000200, 96, False),
+    ("single bit, others differ", 200, 30, 0x00100000, 0xFFEFFFFF, 96, True),
+    ("single bit differs", 200, 30, 0x00100000, 0x00100000, 96, False),
+    ("single bit of byte 3", 200, 33, 0x00000080, 0x0000007F, 96, True),
+    ("offset does not wrap", 200, 0xFFFE, 0x0000FFFF, 0, 96, False),
+    ("last offset unmasked", 200, 0xFFFF, 0, 0, 96, True),
+    ("window of 64", 200, 62, 0xFFFF0000, 0, 64, True),
+    ("byte 64 past a window of 64", 200, 62, 0xFFFFFF00, 0, 64, False),
+]
+
+
+def selection_cases():
+    """(name, frame, rule bytes, header bytes, applied) for the window and match limits."""
+    cases = []
+    for minimum, maximum, length, applied in WINDOW_CASES:
+        frame = udp_frame(length)
+        rule = encode_rule(min_length=minimum, max_length=maximum, **visible(length))
+        cases.append((f"window {minimum} to {maximum}, L {length}", frame, rule, 96, applied))
+    source = udp_frame(300)
+    for name, length, offset, mask, flip, header_bytes, applied in MATCH_CASES:
+        rule = encode_rule(offset=offset, match=match_at(source, offset, flip), mask=mask, **visible(length))
+        cases.append((name, source[:length], rule, header_bytes, applied))
+    for index, bits in enumerate(RESERVED_BITS):
+        for bit in range(8):
+            if bits >> bit & 1:
+                rule = encode_rule(reserved_bits=1 << (8 * (7 - index) + bit), **visible(200))
+                cases.append((f"reserved byte {index} bit {bit}", source[:200], rule, 96, False))
+    return cases
+
+
+def selection_failures(model):
+    return [name for name, frame, rule, header_bytes, applied in selection_cases()
+            if (model.edit_frame(frame, rule, header_bytes) != frame) != applied]
+
+
+def test_selection_limits():
+    assert selection_failures(fi_model) == []
+
+
+def test_rule_layout():
+    raw = encode_rule(enable=False, boundary=0, min_length=0x0102, max_length=0x0304, offset=0x0506,
+                      match=0x0708090A, mask=0x0B0C0D0E)
+    assert raw == bytes(10) + bytes(range(1, 15))
+    rule = fi_model.Rule.decode(raw)
+    assert (rule.min_length, rule.max_length, rule.offset, rule.match, rule.mask, rule.reserved) == \
+        (0x0102, 0x0304, 0x0506, 0x0708090A, 0x0B0C0D0E, False)
+    assert fi_model.Rule.decode(encode_rule(reserved_bits=0xF8E00000F8F880FF)).reserved
+    assert encode_rule(reserved_bits=0xF8E00000F8F880FF)[:8] == bytes([0xF9, 0xE0, 0, 0, 0xF8, 0xFF, 0x80, 0xFF])
+    for outside in (1 << 56, 1 << 48, 1 << 40, 1 << 38):
+        with pytest.raises(ValueError):
+            encode_rule(reserved_bits=outside)
+
+
+def test_all_new_bits_set_and_clear():
+    raw = bytearray(encode_rule(correct=True, field=FIELD_UDP_LENGTH, value=0x0777))
+    frame = udp_frame(200)
+    assert fi_model.edit_frame(frame, bytes(raw)) != frame
+    raw[10:24] = b"\xff" * 14
+    for length in (1, 60, 200, 9216):
+        assert fi_model.edit_frame(udp_frame(length), bytes(raw)) == udp_frame(length)
+    raw[0:8] = bytes(a | b for a, b in zip(raw[0:8], RESERVED_BITS))
+    raw[10:24] = bytes(14)
+    assert fi_model.edit_frame(frame, bytes(raw)) == frame
+
+
+def test_enable_low_with_selecting_fields():
+    frame = udp_frame(200)
+    fields = dict(min_length=200, max_length=200, offset=0, match=match_at(frame, 0), mask=0xFFFFFFFF, **visible(200))
+    assert fi_model.edit_frame(frame, encode_rule(**fields)) != frame
+    assert fi_model.edit_frame(frame, encode_rule(enable=False, **fields)) == frame
+
+
+def test_window_takes_received_length():
+    frame = udp_frame(200)
+    truncated = encode_rule(max_length=200, realign=REALIGN_TRUNCATE, length=50)
+    assert fi_model.edit_frame(frame, truncated) == frame[:50]
+    padded = encode_rule(min_length=201, realign=REALIGN_PAD, length=300)
+    assert fi_model.edit_frame(frame, padded) == frame
+    assert fi_model.edit_frame(frame, encode_rule(min_length=200, realign=REALIGN_PAD, length=300)) \
+        == frame + bytes(100)
+
+
+def test_match_takes_received_bytes():
+    # The UDP length (bytes 38 and 39) is both compared and written, and an insert at L3 moves byte 40 to 48.
+    frame = udp_frame(200)
+    edit = dict(field=FIELD_UDP_LENGTH, value=0x0BAD, offset=38, mask=0xFFFF0000)
+    edited = fi_model.edit_frame(frame, encode_rule(match=match_at(frame, 38), **edit))
+    assert edited[38:40] == b"\x0b\xad"
+    assert fi_model.edit_frame(frame, encode_rule(match=0x0BAD0000, **edit)) == frame
+    insert = encode_rule(realign=REALIGN_INSERT, boundary=BOUNDARY_L3, count=8, offset=40,
+                         match=match_at(frame, 40), mask=0xFFFFFFFF)
+    assert fi_model.edit_frame(frame, insert) == frame[:14] + bytes(8) + frame[14:]
+
+
+def test_window_and_match_together():
+    frame = udp_frame(200)
+    match = dict(offset=6, match=match_at(frame, 6), mask=0xFFFFFFFF)
+    wrong = dict(match, match=match_at(frame, 6, 0x00010000))
+    for window, fields, applied in ((dict(min_length=200), match, True), (dict(min_length=201), match, False),
+                                    (dict(max_length=200), wrong, False), (dict(max_length=199), wrong, False)):
+        rule = encode_rule(**window, **fields, **visible(200))
+        assert (fi_model.edit_frame(frame, rule) != frame) == applied
+
+
+def test_selection_in_block():
+    # A write applies from the next frame on; a rule with a reserved bit or a failing filter leaves frames as
+    # they are, and a later write restores the edit.
+    block = FaultInjector()
+    frame = udp_frame(200)
+    edit = visible(200)
+    for fields, applied in ((dict(), True), (dict(max_length=199), False), (dict(reserved_bits=1), False),
+                            (dict(offset=0, match=match_at(frame, 0), mask=0xFF000000), True),
+                            (dict(offset=0, match=match_at(frame, 0, 0x01000000), mask=0xFF000000), False)):
+        assert block.receive(config_packet(0x01, 3, encode_rule(**fields, **edit)), stream=0) is None
+        assert (block.receive(frame, stream=3) != frame) == applied
+
+
+def wrong_matches(window=True, wrap=False):
+    def matches(self, frame, header_bytes=fi_model.HEADER_BYTES):
+        limit = min(header_bytes, len(frame)) if window else len(frame)
+        match, mask = self.match.to_bytes(4, "big"), self.mask.to_bytes(4, "big")
+        for k in range(4):
+            position = (self.offset + k) & 0xFFFF if wrap else self.offset + k
+            if mask[k] and (position >= limit or (frame[position] ^ match[k]) & mask[k]):
+                return False
+        return True
+    return matches
+
+
+def wrong_unlimited_maximum(self, length):
+    return self.min_length <= length <= self.max_length
+
+
+def wrong_inclusive_minimum(self, length):
+    return self.min_length < length and (self.max_length == 0 or length <= self.max_length)
+
+
+def wrong_reserved_ignored(self, frame, header_bytes=fi_model.HEADER_BYTES):
+    return self.enable and self.in_window(len(frame)) and self.matches(frame, header_bytes)
+
+
+@pytest.mark.parametrize("name, replacement, caught", [
+    ("matches", wrong_matches(window=False), "byte 96 masked"),
+    ("matches", wrong_matches(wrap=True), "offset does not wrap"),
+    ("in_window", wrong_unlimited_maximum, "window 100 to 0, L 9216"),
+    ("in_window", wrong_inclusive_minimum, "window 100 to 200, L 100"),
+    ("applies", wrong_reserved_ignored, "reserved byte 7 bit 0"),
+])
+def test_checker_fails_on_a_wrong_selection(monkeypatch, name, replacement, caught):
+    monkeypatch.setattr(fi_model.Rule, name, replacement)
+    found = selection_failures(fi_model)
+    monkeypatch.undo()
+    assert caught in found
 
 
 def test_vectors_are_current(tmp_path):

@@ -140,8 +140,7 @@ def random_rule(rng, frame):
     length = rng.choice([rng.randrange(1, len(frame) + 1), len(frame) + rng.randrange(1, 200),
                          rng.randrange(65536), 0, 9216, 9300])
     return fi_model.encode_rule(enable=rng.random() < 0.95, correct=rng.random() < 0.75, add=add, field=field,
-                                value=value, realign=realign, boundary=boundary, count=count, length=length,
-                                reserved=rng.randrange(4))
+                                value=value, realign=realign, boundary=boundary, count=count, length=length)
 
 
 # STIMULUS
