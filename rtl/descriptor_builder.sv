@@ -35,6 +35,7 @@ module descriptor_builder
 
   // STATE CARRIED ALONG THE BUILD
   typedef struct packed {
+    logic                         cancel;           // length outside the rule's window
     logic [13:0]                  frame_bytes;
     realign_t                     realign;
     logic [7:0]                   cut_finish;       // end of the removed range
@@ -55,6 +56,8 @@ module descriptor_builder
   } build_t;
 
   typedef struct packed {
+    logic                         cancel;
+    logic [13:0]                  frame_bytes;
     realign_t                     realign;
     logic [13:0]                  out_bytes;
     field_write_t                 chosen;
@@ -97,6 +100,8 @@ module descriptor_builder
     frame = parse_context;
     length = frame_length;
     build_next = '0;
+    build_next.cancel = ({2'b00, length} < frame.min_length)
+                      | ((frame.max_length != 16'd0) & ({2'b00, length} > frame.max_length));
     build_next.frame_bytes = length;
     build_next.realign = frame.realign;
     build_next.cut_finish = frame.delete_finish;
@@ -217,10 +222,10 @@ module descriptor_builder
   parse_stage #(.WIDTH ($bits(build_t) + 64 + 14)) u_stage2 (
     .clk (clk), .rst_n (rst_n), .scan_enable (scan_enable),
     .valid_in (build_valid),
-    .data_in ({build.frame_bytes, realign_next, build.cut_finish, build.pad_bytes, build.chosen, build.span_write,
-               build.span_chosen, build.span_grows, build.span_pad, build.span_offset, build.span_length,
-               build.span_low, build.span_high, build.checksum, build.pseudo, build.covered, build.term_swap,
-               length_next, bytes_next}),
+    .data_in ({build.cancel, build.frame_bytes, realign_next, build.cut_finish, build.pad_bytes, build.chosen,
+               build.span_write, build.span_chosen, build.span_grows, build.span_pad, build.span_offset,
+               build.span_length, build.span_low, build.span_high, build.checksum, build.pseudo, build.covered,
+               build.term_swap, length_next, bytes_next}),
     .valid_out (length_valid), .data_out ({length_build, length_value, length_bytes})
   );
 
@@ -280,6 +285,8 @@ module descriptor_builder
   finish_t  finish_next;
 
   always_comb begin
+    finish_next.cancel = length_build.cancel;
+    finish_next.frame_bytes = length_build.frame_bytes;
     finish_next.realign = length_build.realign;
     finish_next.out_bytes = length_bytes;
     finish_next.chosen = length_build.chosen;
@@ -333,6 +340,8 @@ module descriptor_builder
   );
 
   // STAGE 5: OUTER L4 CHECKSUM AND EDIT
+  // A frame outside the rule's length window leaves as received. Its length is known only at the last beat,
+  // after the parser has built the edit, so the whole edit is dropped at this one point.
   edit_t  edit_next;
 
   always_comb begin
@@ -367,6 +376,13 @@ module descriptor_builder
       if (!edit_next.writes[slot].valid) begin
         edit_next.writes[slot] = '0;
       end
+    end
+
+    // length window
+    if (inner_build.cancel) begin
+      edit_next.realign = '0;
+      edit_next.out_bytes = inner_build.frame_bytes;
+      edit_next.writes = '0;
     end
   end
 

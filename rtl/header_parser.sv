@@ -9,9 +9,7 @@ module header_parser
   input  logic              rst_n,
   input  logic              scan_enable,
   input  ingress_beat_t     in_beat,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [191:0]      in_rule,          // reserved rule bits are not read
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [191:0]      in_rule,
   input  logic              in_rule_valid,
   output ingress_beat_t     parse_beat,       // in_beat delayed by PARSE_DEPTH
   output logic [511:0]      parse_first,      // first beat of a longer frame, for the tap of the next cycle
@@ -102,6 +100,8 @@ module header_parser
     logic [3:0][7:0] sum_offset;
     logic [7:0]     header_finish_outer;
     logic [7:0]     header_finish_inner;
+    logic [15:0]    min_length;
+    logic [15:0]    max_length;
     logic [1:0]     tcp;
     logic [1:0]     ipv6;
     logic [1:0][7:0] ip_start;
@@ -110,6 +110,16 @@ module header_parser
     logic [1:0][7:0] cover_start;
     logic [1:0][15:0] cover_length;
   } prep_t;
+
+  // Header match fields, carried only to stage 2
+  typedef struct packed {
+    logic [15:0]      offset;
+    logic [3:0][7:0]  match;            // [k] compared with frame byte offset + k
+    logic [3:0][7:0]  mask;
+  } select_t;
+
+  // Bits 7:3 of byte 0, 7:5 of byte 1, 7:3 of bytes 4 and 5, bit 7 of byte 6 and byte 7
+  localparam logic [63:0] RESERVED_BITS = 64'hFF80_F8F8_0000_E0F8;
 
   function automatic logic is_vlan(input logic [15:0] value);
     return value == 16'h8100 || value == 16'h88A8;
@@ -155,9 +165,10 @@ module header_parser
 
   // RULE FIELDS
   rule_fields_t rule_now;
+  select_t      select_now;
 
   always_comb begin
-    rule_now.apply = in_rule_valid & in_rule[0];
+    rule_now.apply = in_rule_valid & in_rule[0] & ~|(in_rule[63:0] & RESERVED_BITS);
     rule_now.correct = in_rule[1];
     rule_now.add = in_rule[2];
     rule_now.field = in_rule[12:8];
@@ -166,6 +177,13 @@ module header_parser
     rule_now.boundary = in_rule[42:40];
     rule_now.count = in_rule[54:48];
     rule_now.length = {in_rule[71:64], in_rule[79:72]};
+    rule_now.min_length = {in_rule[87:80], in_rule[95:88]};
+    rule_now.max_length = {in_rule[103:96], in_rule[111:104]};
+    select_now.offset = {in_rule[119:112], in_rule[127:120]};
+    for (int index = 0; index < 4; index++) begin
+      select_now.match[index] = in_rule[8*(16+index) +: 8];
+      select_now.mask[index] = in_rule[8*(20+index) +: 8];
+    end
   end
 
   // FIRST BEAT HOLD
@@ -174,6 +192,7 @@ module header_parser
   logic           expect_second;
   logic [511:0]   held_first;
   rule_fields_t   held_rule;
+  select_t        held_select;
   logic           hold_enable;
   logic           hold_clk;
 
@@ -197,6 +216,7 @@ module header_parser
   always_ff @(posedge hold_clk) begin
     held_first <= in_beat.data;
     held_rule <= rule_now;
+    held_select <= select_now;
   end
 
   // LAUNCH AND ETHERNET
@@ -206,11 +226,13 @@ module header_parser
   logic [8:0]     frame_bytes;
   logic [6:0]     beat_bytes;
   walk_t          walk_launch;
+  select_t        select_launch;
 
   always_comb begin
     from_hold = TWO_BEATS & expect_second;
     launch = in_beat.valid & (TWO_BEATS ? (from_hold | (in_beat.first & in_beat.last)) : in_beat.first);
     first_now = from_hold ? held_first : in_beat.data;
+    select_launch = from_hold ? held_select : select_now;
     beat_bytes = in_beat.abort ? 7'd0 : in_beat.bytes;
     if (!in_beat.last) begin
       frame_bytes = 9'd256;
@@ -282,13 +304,14 @@ module header_parser
   // STAGE 1: OUTER IP
   logic           stage1_valid;
   walk_t          stage1;
+  select_t        stage1_select;
   logic [511:0]   stage1_first;
   walk_t          walk_ip;
 
-  parse_stage #(.WIDTH ($bits(walk_t) + 512)) u_stage1 (
+  parse_stage #(.WIDTH ($bits(walk_t) + $bits(select_t) + 512)) u_stage1 (
     .clk (clk), .rst_n (rst_n), .scan_enable (scan_enable),
-    .valid_in (launch), .data_in ({walk_launch, first_now}),
-    .valid_out (stage1_valid), .data_out ({stage1, stage1_first})
+    .valid_in (launch), .data_in ({walk_launch, select_launch, first_now}),
+    .valid_out (stage1_valid), .data_out ({stage1, stage1_select, stage1_first})
   );
 
   always_comb begin
@@ -324,16 +347,51 @@ module header_parser
     walk_ip.try_tcp = (walk_ip.v4 | walk_ip.v6) & fragment_free & (protocol == 8'd6);
   end
 
+  // HEADER MATCH, BYTE COMPARE
+  // Bytes 64 and up reach the parser one cycle after launch, so the compare starts in stage 1 and its result
+  // is reduced and folded into apply in stage 2.
+  logic [3:0][7:0] differ_next;      // masked bits that disagree
+  logic [3:0]     outside_next;       // masked byte beyond the window or the frame
+
+  always_comb begin
+    logic [1023:0]  window;
+    logic [1023:0]  shifted;
+    logic [7:0]     reach;
+
+    // A plain shift builds all 1024 bits, so the window is shifted one offset bit at a time and only the bytes
+    // that later steps can still bring down are kept.
+    window = window_of(stage1_first, delay[0].data);
+    shifted = window;
+    for (int step = 6; step >= 0; step--) begin
+      for (int place = 0; place < 128; place++) begin
+        if (place >= 3 + (1 << step)) begin
+          shifted[8*place +: 8] = 8'h00;
+        end else if (stage1_select.offset[step] && place + (1 << step) < 128) begin
+          shifted[8*place +: 8] = shifted[8*(place+(1<<step)) +: 8];
+        end
+      end
+    end
+    // offset + index >= limit, with the subtraction on the limit side, away from the offset's fan-out
+    for (int index = 0; index < 4; index++) begin
+      reach = stage1.limit - 8'(index);
+      differ_next[index] = (shifted[8*index +: 8] ^ stage1_select.match[index]) & stage1_select.mask[index];
+      outside_next[index] = (stage1_select.mask[index] != 8'h00)
+                          & ((stage1.limit < 8'(index)) | (stage1_select.offset >= {8'd0, reach}));
+    end
+  end
+
   // STAGE 2: OUTER UDP OR TCP AND TUNNEL
   logic           stage2_valid;
   walk_t          stage2;
   logic [511:0]   stage2_first;
+  logic [3:0][7:0] stage2_differ;
+  logic [3:0]     stage2_outside;
   walk_t          walk_l4;
 
-  parse_stage #(.WIDTH ($bits(walk_t) + 512)) u_stage2 (
+  parse_stage #(.WIDTH ($bits(walk_t) + 36 + 512)) u_stage2 (
     .clk (clk), .rst_n (rst_n), .scan_enable (scan_enable),
-    .valid_in (stage1_valid), .data_in ({walk_ip, stage1_first}),
-    .valid_out (stage2_valid), .data_out ({stage2, stage2_first})
+    .valid_in (stage1_valid), .data_in ({walk_ip, differ_next, outside_next, stage1_first}),
+    .valid_out (stage2_valid), .data_out ({stage2, stage2_differ, stage2_outside, stage2_first})
   );
 
   always_comb begin
@@ -348,6 +406,7 @@ module header_parser
 
     window = window_of(stage2_first, delay[1].data);
     walk_l4 = stage2;
+    walk_l4.rule.apply = stage2.rule.apply & ~|stage2_differ & ~|stage2_outside;
     for (int index = 0; index < 20; index++) begin
       l4[index] = pick(window, 14 + index, 4, 5, 21, {2'd0, stage2.l4_quad});
     end
@@ -566,6 +625,9 @@ module header_parser
     prep_next.apply = rule.apply;
     prep_next.correct = rule.correct;
     prep_next.add = rule.add;
+    // Zero unless the rule applies, so that the bytes of an unwritten rule never reach the length check.
+    prep_next.min_length = rule.apply ? rule.min_length : 16'd0;
+    prep_next.max_length = rule.apply ? rule.max_length : 16'd0;
 
     // realignment before the length is known
     prep_next.realign.op = REALIGN_NONE;
@@ -776,6 +838,8 @@ module header_parser
     result_next.swap = (insert | delete) & stage7.realign.count[0];
     result_next.delete_finish = stage7.delete_finish;
     result_next.chosen = stage7.chosen;
+    result_next.min_length = stage7.min_length;
+    result_next.max_length = stage7.max_length;
 
     for (int index = 0; index < 4; index++) begin
       result_next.span[index] = stage7.span[index];

@@ -11,7 +11,7 @@ package ingress_pkg;
 
   // RULE FIELDS THE CHAIN READS
   typedef struct packed {
-    logic         apply;                // rule valid and enabled
+    logic         apply;                // rule valid, enabled and free of reserved bits
     logic         correct;
     logic         add;
     logic [4:0]   field;
@@ -20,6 +20,8 @@ package ingress_pkg;
     logic [2:0]   boundary;
     logic [6:0]   count;
     logic [15:0]  length;
+    logic [15:0]  min_length;
+    logic [15:0]  max_length;           // 0 for no upper limit
   } rule_fields_t;
 
   // SPAN LENGTH IN WRITE SLOTS 1 TO 4
@@ -64,6 +66,8 @@ package ingress_pkg;
     span_t [3:0]      span;             // outer length, outer UDP, inner length, inner UDP
     checksum_t [3:0]  checksum;         // outer IPv4, outer L4, inner IPv4, inner L4
     pseudo_t [1:0]    pseudo;           // outer L4, inner L4
+    logic [15:0]      min_length;       // length window, checked once the length is known
+    logic [15:0]      max_length;
   } parse_result_t;
 
   // ONE'S COMPLEMENT ARITHMETIC
