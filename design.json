@@ -74,7 +74,6 @@
       "+test=gen_reset",
       "+test=port_reset",
       "+test=config",
-      "+test=selection",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2 +port_phase_ps=611",
       "+test=buffer_full",

@@ -981,13 +981,15 @@ def config():
         sc.config(OPCODE_CLEAR, stream)
     for stream in range(20, 60):
         sc.safe_frame(rng, ["udp4", "udp4_vlan", "llc", "arp"], 150, [stream])
+
+    # FRAME SELECTION
+    selection(sc)
     return sc
 
 
-def selection():
+def selection(sc):
     """Frame selection at its limits: the length window, the header match at the ends of the header window
     and of the frame, reserved bits, and rule writes directly ahead of frames of their stream."""
-    sc = Scenario("selection")
     rng = random.Random(808)
     streams = Streams()
 
@@ -1167,7 +1169,6 @@ def selection():
         stream = streams.next()
         sc.write_rule(stream, gap=rng.choice([0, 0, 1]), **rule)
         sc.packet(data, stream, seed, **random_keep(rng))
-    return sc
 
 
 def stalls():
@@ -1220,7 +1221,7 @@ def linerate():
     return sc
 
 
-RUNS = [workload, latency, edits, header_deletes, review, gen_reset, port_reset, config, selection, stalls,
+RUNS = [workload, latency, edits, header_deletes, review, gen_reset, port_reset, config, stalls,
         buffer_full, linerate]
 
 
