@@ -69,6 +69,56 @@ The delay line holds each beat until the parse and the sums are done, so this la
 
 The generator side takes 17 ``gen_clk`` cycles from the edge that takes a beat on ``rx`` to the edge that writes it into the buffer: three ``rx_port`` stages, eight parser stages, three checksum stages and three builder stages. The pipeline never stalls, so the figure is fixed while the stores have room, and the bench counts latency from it.
 
+Planned size
+------------
+
+The RTL synthesizes to 97,301 cells, 33,374 of them registers, in 22,290 um2. Of that area 6,467 um2 is the 19 macros and 15,823 um2 is standard cells, counted before the flip-flops are swapped for scan flip-flops. We plan on about 97,300 cells, which replaces the requirements' estimate of about 50,000. The count includes the rule's frame selection, which added 977 cells to the 96,324 of the RTL before it. The header window does not set the size. Across 64 to 128 bytes it moved the count by less than 2.5% (run record "r01: first synthesis and the header window").
+
+The flat netlist names every register after its unit but not the combinational cells. To split the count by unit we synthesized each unit as its own top with the same script, libraries and register policy. A unit run has only its own clocks, and its ports are timed against one full cycle.
+
+======================== ========== ======== =======
+Unit                     Registers  Cells    Share
+======================== ========== ======== =======
+``rx_port``              2,317      4,326    4.4%
+``config_decoder``       0          235      0.2%
+``rule_table``           257        798      0.8%
+``header_parser``        11,572     28,658   29.0%
+``checksum_unit``        3,276      16,932   17.2%
+``descriptor_builder``   3,277      10,942   11.1%
+``frame_buffer``         593        2,124    2.2%
+``descriptor_fifo``      4,877      7,478    7.6%
+``flush_control``        20         60       0.1%
+``reset_sync`` (two)     4          10       <0.1%
+``egress_reader``        2,558      5,229    5.3%
+``rewrite_unit``         1,489      7,596    7.7%
+``realigner``            2,152      10,323   10.5%
+``tx_port``              1,623      3,952    4.0%
+Sum of the units         34,015     98,663   100%
+Flat synthesis           33,374     97,301
+======================== ========== ======== =======
+
+The cells include the macros (three in ``rule_table``, sixteen in ``frame_buffer``). The share is of the sum of the units.
+
+The flat run is 1,362 cells (1.4%) and 641 registers smaller than the sum. The difference is optimization across unit boundaries, net of the glue at the top level, which is only the gate on ``rx_ready`` and the constant scan outputs. A register whose output no later unit reads is removed in the flat run but kept in a unit run, where it drives a port. This accounts for 496 registers in ``descriptor_fifo`` (31 bits of each entry that the port side never reads), 107 in ``descriptor_builder``, 27 in ``egress_reader``, 6 in ``checksum_unit`` and 5 in ``header_parser``. Their logic goes with them. Because the unit runs time their ports against a whole cycle, logic next to a unit boundary can also be sized a little differently from the flat run.
+
+Most registers hold beat-wide data and do no logic:
+
+- Delay lines hold every beat (512 data bits with a byte count and flags, about 520 bits) until the parse, the sums and the edit are known. There are eight stages in ``header_parser`` (4,176 flip-flops), three in ``checksum_unit`` (1,560) and three in ``descriptor_builder`` (1,560).
+- ``descriptor_fifo`` holds 16 entries of 302 bits, since the descriptors cross the clock boundary in flip-flops, plus the Gray pointers and their synchronizers.
+- The skid buffers hold two entries of 585 bits in ``rx_port`` (1,170) and two of 520 bits in ``tx_port`` (1,040). The prefetch FIFO of ``egress_reader`` holds three beats (1,536).
+- The parser's eight stage records carry the fields found so far (6,194 flip-flops in the flat run), next to a held copy of beat 0 (512) and the parse context (499).
+- Single 512-bit pipeline registers stand at the ``rx_port`` input and output, after the buffer's bank mux, in the two rewrite stages, in the realigner's window, rotation and output stages, and at the ``tx_port`` output.
+
+The delay lines, descriptor entries, skid buffers and prefetch FIFO alone hold 15,378 of the flat run's registers (46%).
+
+Such a datapath lands near 97,000 cells on ASAP7 for three reasons:
+
+- Registers are 34% of all cells.
+- Synthesis maps every register to ``DFFHQN``, whose only output is inverted, and keeps each register's polarity so that the equivalence and RTL checks can pair registers by name. Where the next cell cannot absorb the inversion an inverter follows, and 20,568 inverters sit directly on a register output. Most of them are in the delay lines, FIFOs and skid buffers, where one register feeds the next with no logic between. A register that only moves data therefore costs two cells. Buffers and inverters make up 26,738 cells (27%).
+- The other 37,076 cells (38%) are logic. ``checksum_unit`` spends 3,072 full adders on its carry-save trees and reaches 5.2 cells per register. The byte-lane merges of ``rewrite_unit`` and the rotator of ``realigner`` reach 5.1 and 4.8. Every selection across a 512-bit beat costs at least one cell per bit at each level, so these units scale with the beat width and not with the header window.
+
+The remaining cells are 92 clock gates, the 19 macros and two tie cells. Layout adds buffers, the clock tree and hold repair on top of the synthesized count. The unit runs are not part of the build, and the flat count is the one that the flow reproduces.
+
 Timing budgets
 --------------
 
