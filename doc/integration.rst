@@ -1,68 +1,193 @@
 Integration notes
 =================
 
-The fault injector is hardened flat and delivered as a GDS, a netlist, a LEF abstract, Liberty models for the slow and fast corners, SPEF and the functional SDC. ``make gds`` and ``make views`` build them under ``build/fault_injector/final/``. This note lists what the chip around the block must provide and what it must expect.
+The fault injector is hardened flat, in an L-shaped outline of 277.83 x 252.99 um less a northeast notch of 136.728 x 124.2 um, into which the MAC and PCS hard block fits. The generator link enters on the west edge, the MAC link leaves on the notch's inner vertical edge, and the scan ports are on the south edge. These notes give what the chip around the block must provide and what it may rely on. The behaviour at the ports is specified in the interface notes, and the hand-off views are listed at the end.
 
-Neighbours
-----------
+Clocks
+------
 
-- The frame generator drives the ``rx_`` link on the west edge, and the MAC abuts the notch's inner vertical edge, where the ``tx_`` pins, ``port_clk`` and ``port_rst_n`` are. The ``scan_`` pins are on the south edge.
-- The generator must restart with the first beat of a new frame after ``gen_rst_n``. The block clears its frame-in-progress state on a generator reset, so the remainder of an old frame would be taken as a new frame.
-- The MAC must drop an open frame when ``port_rst_n`` is asserted. ``tx_valid`` falls at once and the rest of that frame never comes.
-- At power-up both resets must be asserted together for at least 8 cycles of the slower clock, with both clocks running. Overlapping resets that are shorter than that, in mid-traffic, are outside the specification, because each side decides from its own synchronizers whether both are in reset.
-- ``scan_enable`` and ``scan_mode`` must be tied low in functional use.
+=============== ========= ========================================= ====================================
+Clock           Period    Source                                    Registers
+=============== ========= ========================================= ====================================
+``gen_clk``     1.000 ns  the core, as for the frame generator      generator side, up to the buffer write
+``port_clk``    0.941 ns  the port's 400GbE line rate (1.0625 GHz)  buffer read side, to the MAC link
+=============== ========= ========================================= ====================================
 
-Timing at the boundary
-----------------------
+- The two clocks are asynchronous, and no phase or frequency relation between them is assumed. Every path between them ends in a two-flop synchronizer or carries data that a synchronized signal qualifies, and each is bounded to 900 ps inside the block.
+- Each clock has its own tree inside the block, so the chip delivers each one to a single pin and balances nothing inside. The tree's insertion delay is part of every arc of the timing models.
+- A clock must run while its domain's reset is asserted.
+- In scan shift both clocks run at 200 MHz (5.0 ns).
 
-=================== =========================================================================
-Path                Budget outside the block
-=================== =========================================================================
-``rx_`` inputs      450 ps of the ``gen_clk`` period, from the mean clock arrival
-``rx_ready``        500 ps
-``tx_`` outputs     330 ps of the ``port_clk`` period
-``tx_ready``        330 ps
-``scan_`` ports     2.0 ns of the 5.0 ns shift period
-=================== =========================================================================
+Resets
+------
 
-``gen_clk`` and ``port_clk`` are asynchronous. Inside the block every crossing is bounded to 900 ps.
+Both resets are active low, and may be asserted and released at any time without regard to their clocks. The block synchronizes both edges, and a reset must stay asserted for at least 2 cycles of its own clock. The details are in the interface notes, section Resets.
+
+- Power-up. Both resets must be asserted together for at least 8 cycles of the slower clock (8 ns of ``gen_clk``), with both clocks running. The pointers that cross between the clocks are zeroed only while both resets are asserted, and each side sees the other's reset through a synchronizer. We recommend the same overlap whenever the chip resets both domains to clear all state.
+- Generator reset alone. ``rx_ready`` falls before the next edge, all 256 rules become invalid, and every accepted frame is dropped except the one the port side is sending or has started to read. After ``gen_rst_n`` rises, ``rx_ready`` stays low for at most 300 ``port_clk`` cycles plus the time the MAC takes to accept the frame in progress. The generator must then restart with the first beat of a new frame, because the block has cleared its frame-in-progress state.
+- Port reset alone. ``tx_valid`` falls before the next edge and the frame being sent is cut, so the MAC must drop an open frame when ``port_rst_n`` is asserted. ``rx_ready`` falls within 4 ``gen_clk`` cycles and every frame not yet sent is dropped, the rest of an open ``rx`` frame included. The rules are kept. ``rx_ready`` rises again within 300 ``port_clk`` cycles of ``port_rst_n`` rising.
+- In scan mode the reset synchronizers pass the pins straight through.
+
+Pins
+----
+
+Every signal pin is a 0.5 um long stub on M4 (west and notch edges) or M5 (south edge), and touches the die edge. The MAC abuts the notch's inner vertical edge at x = 141.102 um, where the ``tx_`` pins, ``port_clk`` and ``port_rst_n`` are. Positions run along the edge from the die origin, y on the vertical edges and x on the south edge.
+
+The table below is written by ``flow/pin_table.py`` (``make pin-table``) from the final DEF.
+
+============== ================== ===== ===== ========= =======
+Edge           Pins               Count Layer From (um) To (um)
+============== ================== ===== ===== ========= =======
+west           ``rx_data[511:0]`` 512   M4    17.628    152.412
+west           ``gen_clk``        1     M4    126.492   126.492
+west           ``rx_keep[63:0]``  64    M4    130.908   151.068
+west           ``rx_stream[7:0]`` 8     M4    149.148   152.508
+west           ``rx_last``        1     M4    151.260   151.260
+west           ``rx_valid``       1     M4    153.948   153.948
+west           ``rx_ready``       1     M4    159.132   159.132
+west           ``gen_rst_n``      1     M4    159.516   159.516
+south          ``scan_in[15:0]``  16    M5    65.532    174.300
+south          ``scan_enable``    1     M5    72.636    72.636
+south          ``scan_out[15:0]`` 16    M5    103.932   105.372
+south          ``scan_mode``      1     M5    108.156   108.156
+notch vertical ``tx_data[511:0]`` 512   M4    135.228   246.396
+notch vertical ``tx_keep[63:0]``  64    M4    136.764   246.588
+notch vertical ``port_rst_n``     1     M4    190.524   190.524
+notch vertical ``tx_valid``       1     M4    190.716   190.716
+notch vertical ``port_clk``       1     M4    190.908   190.908
+notch vertical ``tx_ready``       1     M4    191.100   191.100
+notch vertical ``tx_last``        1     M4    191.292   191.292
+============== ================== ===== ===== ========= =======
+
+The buses are interleaved along their edges, so a range gives the extent of a bus and not its order.
 
 Routing over the block
 ----------------------
 
-Every fourth M7 track and every eighth M6 track, counted from the first track of the block's grid, are left free for the chip's SerDes control and telemetry routes. The LEF abstract leaves those tracks open and blocks the rest of M1 to M7. M8 and M9 carry the block's power grid.
+The block routes signals on M1 to M7 and leaves two sets of tracks free for the chip's SerDes control and telemetry routes over the port:
 
-Hand-off views
---------------
+- every fourth M7 track (vertical, x = 0.016 + 0.256 k um, 1,086 tracks over the die),
+- every eighth M6 track (horizontal, y = 0.016 + 0.512 k um, 495 tracks).
 
-Every view is written from the final routed database, ``build/fault_injector/final.odb``, and checked against the DEF that the ECO stage writes beside it (``final/fault_injector.def``). A target fails, and the GDS is deleted, when a check finds a view missing, empty or short of something.
-
-======================================== ================================================ ==========================================================
-File in ``final/``                       Made by                                          Holds, and what is checked
-======================================== ================================================ ==========================================================
-``fault_injector.gds``                   the layout tool, streaming the database with     every cell instance of the DEF, every via cut on V1 to V9
-                                         the kit's standard-cell layouts                  (counted by layer against the DEF), a label on every pin
-``fault_injector.lef``                   the layout tool's abstract, whose obstructions   pins on M4, M5 and M9; obstructions over the L-shape only,
-                                         are redrawn over the L-shaped outline            with the reserved M6 and M7 tracks open
-``fault_injector_ss.lib``, ``_ff.lib``   one layout session for each corner, from the     setup and hold at the inputs, clock to output, clock
-                                         wires extracted in that session                  insertion and pin loads; both clocks' pins have arcs, and
-                                                                                          every fast clock-to-output arc is faster than the slow one
-``fault_injector_ss.spef``, ``_ff.spef`` the extraction in each corner's session          parasitics of every routed net of the DEF
-``fault_injector.v``                     the layout tool's netlist                        every logic cell; fill, tap and decap cells are left out
-``fault_injector.sdc``                   the layout tool, from the functional constraints both clocks, the port delays and the crossings' bounds
-======================================== ================================================ ==========================================================
-
-The abstract can't carry the L-shape as an outline, because the kit's technology LEF has no OVERLAP layer. Its ``SIZE`` is the bounding rectangle, and the notch is the part of that rectangle with no obstruction on any layer. On M6 and M7 each reserved track is open over the width of a minimum wire plus the minimum spacing on each side, which is exactly how far the block's own metal stays from it. M8 and M9 are blocked over the whole L-shape, and the supply pins are the M9 straps.
-
-The timing models are written without the constraints' driving cells, because a driving cell on a clock port is counted into every arc. Each corner is loaded in a session of its own, because with both corners loaded the fast model can take the slow corner's clock-to-output times. The models leave out the path exceptions that use ``-through`` or ``-to``, so they can be tighter than the block itself. The kit has one set of extraction rules, so the two SPEF files hold the same wires and the corners differ only in their cells.
-
-Note the following limits of the views:
-
-- The kit has no layout for ``fakeram_256x64`` or ``fakeregfile_128x64``, so both are empty cells in the GDS and their content must come from the memory supplier.
-- The scan ports are not held by case analysis in the timing models, so the models also contain the shift paths.
-- ``make views-bad`` runs the same checks on damaged copies (a GDS without its V1 vias, the tool's rectangular abstract, the corners' models swapped, a SPEF short of one net) and fails if any of them passes.
+The tracks are counted from the first track of the block's grid, at 0.016 um from the die origin. Each reserved track is open over the width of a minimum wire plus the minimum spacing on each side (0.048 um each way from its centre), and the block's own metal keeps that distance. The chip may route on these tracks at minimum width and nowhere else over the block below M8. Clock trunks of the block also run on M6 and M7, so the chip's routes pass beside them.
 
 Power
 -----
 
-The block is fed on its M9 straps. Its static IR drop, measured with the workload's activity, is part of the chip's budget of 2.5% on each rail, so the chip's own drop down to the block's straps must leave room for it.
+The supply pins are the block's M9 straps, 1.6 um wide and vertical, 14 for each rail at a pitch of 20.48 um:
+
+====== ======================= ============================================================
+Rail   Left edges (um)         Extent
+====== ======================= ============================================================
+VDD    8.432 + 20.48 k         k = 0 to 6 from y = 2.151 to 250.839 um, k = 7 to 13 to 127.79 um
+VSS    5.36 + 20.48 k          k = 0 to 6 from y = 2.032 to 250.839 um, k = 7 to 13 to 127.79 um
+====== ======================= ============================================================
+
+Inside the block the straps sit on an M8 mesh of the same pitch, which reaches the M5 straps and the M1 and M2 rails through single-cut stacks between the reserved tracks. The abstract blocks M8 and M9 over the whole outline apart from the pins, so the chip's grid, on M8 and M9 like the block's, joins the block at the M9 straps alone:
+
+- the chip's M8 stops at the outline and reaches the block through the chip's own M9 outside it,
+- the chip's M9 straps run on the block's strap positions (a chip grid of 20.48 um pitch at the same offset continues straight across) and join the block's straps at their ends, at the south edge and at the north ends of the west part and of the part under the notch,
+- a connection from above lands through V9 on the straps themselves.
+
+Note that the straps stop 2.03 to 2.15 um inside the die edge, in the core margin, and the abstract blocks that margin. A chip M9 strap can't reach them from the edge without crossing the blockage, so either the abstract must open the strap ends to the edge or the chip must join through V9. Neither has been tried in a chip layout.
+
+The static IR-drop limit is 2.5% of the supply on each rail, from the chip's bumps to every cell. The block's drop below its M9 pins and the chip's drop above them add, so the chip may take at most 2.5% less the block's share. The block's share is given in the README's targets table, and is an estimate, because the macros' power is taken as 3 mW for each buffer macro and 2 mW for each rule macro. The block's grid is being redesigned, and the figure will change with it.
+
+Port timing
+-----------
+
+The budgets below are the time outside the block, measured from the clock's mean arrival at the block's registers. The hand-off SDC writes them against a register whose clock arrival is nearest that mean (``-reference_pin``). The drivers and loads are those the block was closed with, and the chip must not exceed them.
+
+=================== ================ ============ ===================== ===========
+Port                Clock            Budget       Driver outside        Load (fF)
+=================== ================ ============ ===================== ===========
+``rx_`` inputs      ``gen_clk``      450 ps       ``BUFx2_ASAP7_75t_L`` 10
+``rx_ready``        ``gen_clk``      500 ps                             10
+``tx_`` outputs     ``port_clk``     330 ps                             5
+``tx_ready``        ``port_clk``     330 ps       ``BUFx2_ASAP7_75t_L`` 5
+clocks                                            ``BUFx4_ASAP7_75t_L`` 2
+resets                               (see below)  ``BUFx2_ASAP7_75t_L`` 2
+``scan_`` ports     both, in shift   2.0 ns       ``BUFx2_ASAP7_75t_L`` 10
+=================== ================ ============ ===================== ===========
+
+The minimum delays are zero, so an input may change, and an output be taken, no earlier than the clock's mean arrival. The reset pins are bounded to 900 ps like the crossings, because they are asserted asynchronously and released through synchronizers. The clocks are uncertain by 30 ps for setup and 8 ps for hold, and every path is derated by 5% (10% on the macros).
+
+The Liberty models give the same boundary from the clock edge at the block's pin, with the insertion delay included. The view check reads these arcs at zero slew and at the loads above, and compares them with the block's own timing at 18 ports. The figures (ps) are:
+
+====== ================== ================== ================ ================ ======================== =========================
+Corner ``rx_`` setup, max ``rx_`` hold, max  ``tx_ready``     ``rx_ready``     ``tx_`` clock to output, ``tx_`` clock to output,
+                                             setup, hold      clock to output  late, max                early, min
+====== ================== ================== ================ ================ ======================== =========================
+SS     60.6               291.9              172.1, 148.8     487.2 to 526.5   565.0                    385.9
+TT     35.2               211.1              113.9, 107.2     342.6 to 370.6   385.7                    274.1
+FF     23.3               170.9              83.1, 86.8       260.9 to 283.6   284.0                    210.7
+====== ================== ================== ================ ================ ======================== =========================
+
+Note that the setup and hold arcs carry the block's derates and no uncertainty, and the clock-to-output arcs carry neither. The chip must apply its own uncertainty and its own 5% derate to the model's delays, as it does to any cell. None of these paths passes through a macro.
+
+Scan
+----
+
+The block has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]`` and each on one clock. A chain may invert the data it shifts, because the scan flip-flops have only an inverted output.
+
+========================================= ============ ================= ==========
+Chains                                    Clock        Registers a chain Registers
+========================================= ============ ================= ==========
+0, 1, 2, 3, 4, 6, 7, 11, 12, 13, 14, 15   ``gen_clk``  2,038 to 2,039    24,463
+5, 8, 9, 10                               ``port_clk`` 2,087 to 2,088    8,349
+========================================= ============ ================= ==========
+
+- In functional use ``scan_enable`` and ``scan_mode`` must be tied low.
+- In shift both are high and both clocks run at 5.0 ns. The link inputs are held during shift (``rx_valid`` and ``tx_ready`` high, the others low), and the link outputs are not timed.
+- ``scan_enable`` and ``scan_mode`` have 2.0 ns outside the block on both clocks, and each ``scan_in[i]`` and ``scan_out[i]`` has 2.0 ns on its chain's clock.
+- The chain order, register by register, is written by the layout flow after the clock tree (``scan_chains_cts.txt`` in the build folder).
+
+Hand-off views
+--------------
+
+``make gds views`` writes the views into ``build/fault_injector/final/`` from the final routed database, and checks each against the DEF that the ECO stage writes beside it. A target fails when a check finds a view missing, short of something or off the layout, and a GDS that fails its check is deleted.
+
+================================================ =============================================== ===================================================================
+File                                             Made by                                         Checked against the layout
+================================================ =============================================== ===================================================================
+``fault_injector.gds``                           the layout tool, streaming the database with    every cell instance, every via cut on V1 to V9 counted by layer, a
+                                                 the kit's standard-cell layouts                 label on every pin
+``fault_injector.lef``                           the layout tool's abstract, its obstructions    every pin on the DEF's layer and touching its own edge of the die
+                                                 redrawn over the L-shaped outline               (the notch edge included); obstructions inside the L-shape and
+                                                                                                 over all of it, with every reserved M6 and M7 track open; supply
+                                                                                                 pins on M9 alone
+``fault_injector_ss.lib``, ``_tt.lib``,          one layout session for each corner, loading     every port and both clock pins; clock to output faster at each
+``_ff.lib``                                      that corner's libraries alone                   faster corner; setup, hold and clock to output at 18 ports within
+                                                                                                 2 ps of the block's own timing in the same session
+``fault_injector_ss.spef``, ``_tt.spef``,        the extraction in each corner's session         every routed net of the DEF
+``_ff.spef``
+``fault_injector.v``                             the layout tool's netlist, without fill, tap    every logic instance of the DEF, and proved equal to the final
+                                                 and decap cells                                 netlist by the equivalence checker, register by register
+``fault_injector_func.sdc``, ``_shift.sdc``      one layout session for each mode, from the      the mode's clocks and periods, the ports held by case analysis as
+                                                 constraints of that mode                        in the mode's constraints, every other port delayed or bounded
+``fault_injector_rules.tcl``                     a copy of the manufacturing rule script         equal to the script, with the reserved tracks the abstract leaves
+                                                                                                 open
+================================================ =============================================== ===================================================================
+
+The 2 ps tolerance of the model check covers the model's linear interpolation between its load points and the four significant digits of the timing report, which together came to 0.6 ps at most. A model of another corner, or one with derates in its output arcs, is off by 20 ps or more. ``make views-bad`` runs each check on a damaged copy and fails if any copy passes:
+
+- a GDS without its V1 vias,
+- the layout tool's own abstract, rectangular with every track blocked,
+- an abstract with ``port_clk`` moved to the bounding box's east edge, inside the notch,
+- the slow and fast models swapped, and the slow model against the typical corner's port timing,
+- a SPEF short of one net,
+- a netlist short of one instance, and a netlist with one AND gate turned into an OR, which the equivalence checker must report as a difference,
+- the functional constraints given as the shift mode's,
+- a rule script that reserves every fourth M6 track.
+
+The abstract can't carry the L-shape as an outline, because the kit's technology LEF has no OVERLAP layer. Its ``SIZE`` is the bounding rectangle, and the notch is the part of that rectangle with no obstruction on any layer. The rule script expects the notch's size in ``notch_width`` and ``notch_height``, as the block's outline script sets them.
+
+Limits
+------
+
+- The design is not signed off. The open items, among them hold by 0.67 ps at FF on two ends, one slew violation and the static IR drop, stand in the README's status.
+- The macros have typical timing only, and the kit has no layout for them. They are empty cells in the GDS, and their content must come from the memory supplier. Every figure that rests on their timing is an estimate: the models' minimum periods (963.3 ps and 831.0 ps for ``gen_clk`` and ``port_clk`` at SS, 548.3 ps and 487.6 ps at FF) and every internal path through a macro.
+- The models are written from the functional constraints without case analysis on the scan ports, so they also contain the shift paths. They leave out path exceptions that use ``-through`` or ``-to``, and can be tighter than the block.
+- The kit has one set of extraction rules, so the three SPEF files hold the same wires and the corners differ only in their cells.
+- The model check covers 18 ports of the two links (the single-bit ports and the first, middle and last bit of each bus). The scan ports and the resets are not compared with the models.
+- The netlist proof pairs registers one to one and checks no clock crossing. The crossings are covered by the sign-off's own check.
