@@ -93,16 +93,12 @@ $(B)/routed.odb: $(B)/stamps/route
 # incremental global and detailed route. The first round's new wires are repaired on estimates, so the second
 # round repairs slew and hold again on the first round's own extraction. The second round writes the final
 # database and the DEF that sign-off reads.
-# The layout tool's extractor refuses the routed database over the router's markers at the notch, so OpenROAD
-# extracts each DEF for the repair.
 define extraction
 $(eval $(call stamp,extract_$(1),flow/setup.tcl flow/outline.tcl flow/extract.tcl $(2)))
-$(B)/eco/$(1).spef: export EXTRACT_DEF = $(3)
+$(B)/eco/$(1).spef: export EXTRACT_DB = $(2)
 $(B)/eco/$(1).spef: export EXTRACT_SPEF = $(B)/eco/$(1).spef
 $(B)/eco/$(1).spef: $(B)/stamps/extract_$(1)
-	@mkdir -p $(B)/logs $(B)/eco
-	BUILD=$(B) SDC_FILE=constraints/func.sdc $(OPEN_LAYOUT) -threads $(THREADS) flow/extract.tcl > $(B)/logs/extract_$(1).log 2>&1 \
-		|| { tail -20 $(B)/logs/extract_$(1).log; exit 1; }
+	$$(call RUN_LAYOUT,flow/extract.tcl,extract_$(1))
 endef
 define eco_round
 $(eval $(call stamp,$(1),$(FLOW_COMMON) flow/rules.tcl flow/eco.tcl $(2) $(3)))
@@ -116,13 +112,13 @@ $(4): $(B)/stamps/$(1)
 	@mkdir -p $(B)/eco
 	$$(call RUN_LAYOUT,flow/eco.tcl,$(1))
 endef
-$(eval $(call extraction,routed,$(B)/routed.odb,$(B)/routed.def))
+$(eval $(call extraction,routed,$(B)/routed.odb))
 $(eval $(call eco_round,eco,$(B)/routed.odb,$(B)/eco/routed.spef,$(B)/eco/round1.odb,$(B)/eco/round1.def,$(B)/eco/round1.v))
-$(eval $(call extraction,round1,$(B)/eco/round1.odb,$(B)/eco/round1.def))
+$(eval $(call extraction,round1,$(B)/eco/round1.odb))
 $(eval $(call eco_round,eco2,$(B)/eco/round1.odb,$(B)/eco/round1.spef,$(B)/final.odb,$(B)/final/$(TOP).def,$(B)/final.v))
 
 # The final layout's slack, slew and load on its own extraction, as a record of what the ECO left.
-$(eval $(call extraction,final,$(B)/final.odb,$(B)/final/$(TOP).def))
+$(eval $(call extraction,final,$(B)/final.odb))
 $(eval $(call stamp,final_timing,$(FLOW_COMMON) flow/timing_report.tcl $(B)/final.odb $(B)/eco/final.spef))
 $(B)/eco/final_timing.rpt: export REPORT_ODB = $(B)/final.odb
 $(B)/eco/final_timing.rpt: export REPORT_SPEF = $(B)/eco/final.spef

@@ -7,9 +7,7 @@ FINAL_DEF ?= $(B)/final/$(TOP).def
 
 LAYOUT_CHECKS_OUT := $(B)/layout_checks
 LAYOUT_CHECK = $(OPEN_PYTHON) scripts/check_layout.py
-# Skew is timed in OpenROAD: the layout tool's own extractor refuses the final layout over a few dozen nets that
-# it takes to touch, where the router and the sign-off routing check find no short.
-SKEW_RUN = $(OPEN_LAYOUT) -threads $(THREADS) scripts/clock_skew.tcl
+SKEW_RUN = $(LAYOUT) scripts/clock_skew.tcl
 
 .PHONY: layout-checks layout-checks-bad skew skew-bad signoff
 

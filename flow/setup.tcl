@@ -52,3 +52,45 @@ proc load_design {odb} {
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
+
+# NOTCH PINS
+# The router takes the area outside the die polygon as an obstruction of wide metal, also where a pin on the
+# notch's inner edge meets it, and leaves a short and an end-of-line marker at each such pin that no wire can
+# mend. While it runs, the pins' notch ends are held back by the M4 spacing to wide metal (72 nm), and they are
+# put back afterwards, so that every pin still reaches the edge where the MAC's pins abut. The router keeps its
+# own wires that far from the notch, so the restored ends meet no other net.
+set notch_hold_back 72
+proc notch_pin_boxes {edge} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box xMax] == $edge} { lappend found $bpin $box }
+            }
+        }
+    }
+    return $found
+}
+proc move_notch_pin_ends {from to} {
+    set moved 0
+    foreach {bpin box} [notch_pin_boxes $from] {
+        set layer [$box getTechLayer]
+        set corners [list [$box xMin] [$box yMin] $to [$box yMax]]
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $layer {*}$corners
+        incr moved
+    }
+    return $moved
+}
+proc notch_edge_dbu {} {
+    set block [ord::get_db_block]
+    return [expr {[[$block getDieArea] xMax] - round($::notch_width * [$block getDbUnitsPerMicron])}]
+}
+proc hold_back_notch_pins {} {
+    set edge [notch_edge_dbu]
+    puts "notch pins held back: [move_notch_pin_ends $edge [expr {$edge - $::notch_hold_back}]]"
+}
+proc restore_notch_pins {} {
+    set edge [notch_edge_dbu]
+    puts "notch pins restored: [move_notch_pin_ends [expr {$edge - $::notch_hold_back}] $edge]"
+}
