@@ -7,7 +7,7 @@ FINAL_DEF ?= $(B)/final/$(TOP).def
 
 LAYOUT_CHECKS_OUT := $(B)/layout_checks
 LAYOUT_CHECK = $(OPEN_PYTHON) scripts/check_layout.py
-SKEW_RUN = $(LAYOUT) scripts/clock_skew.tcl
+SKEW_RUN = SKEW_WORK=$(LAYOUT_CHECKS_OUT) $(LAYOUT) scripts/clock_skew.tcl
 
 .PHONY: layout-checks layout-checks-bad skew skew-bad signoff
 

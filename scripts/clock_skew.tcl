@@ -24,7 +24,12 @@ foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
+    # The extraction reaches the timer through a SPEF file, which every extractor in use writes and reads.
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file join [expr {[info exists ::env(SKEW_WORK)] ? $::env(SKEW_WORK) : "/tmp"}] skew_[pid].spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
     set parasitics "extracted from the routing"
 } elseif {[info exists ::env(REQUIRE_ROUTED)] && $::env(REQUIRE_ROUTED)} {
     puts "FAIL  skew: $::env(DEF) holds no signal routing"
