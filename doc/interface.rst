@@ -95,7 +95,7 @@ Frame selection. An enabled rule applies only to the frames that pass both of it
 - Length window. Let L be the received length in bytes. The frame passes when ``min_length`` <= L and, unless ``max_length`` is 0, L <= ``max_length``. A ``min_length`` above a nonzero ``max_length`` passes no frame.
 - Header match. For k from 0 to 3, match byte k passes when its mask byte is 0, or when frame byte ``offset`` + k lies inside the header window and inside the frame (``offset`` + k < ``HEADER_BYTES`` and ``offset`` + k < L) and agrees with match byte k in every bit that the mask byte sets. The frame passes when all four match bytes pass. Frame bytes are taken as received. A rule whose mask is all zero therefore matches every frame, and one whose masked bytes lie beyond the window matches none.
 
-With bytes 10 to 23 all zero a rule applies to every frame, as a rule did before these fields were defined.
+With the reserved bits and bytes 10 to 23 all zero an enabled rule applies to every frame. Before these fields were defined, bytes 10 to 23 and the reserved bits could hold any value, so a rule written for that earlier definition with any of them nonzero now selects fewer frames or none.
 
 Field codes. Outer headers are the first IPv4 or IPv6 header of the frame and the UDP or TCP header after it. Inner headers follow a VXLAN or GENEVE tunnel header.
 
@@ -156,7 +156,7 @@ Four checksums are known to the block: the outer and inner IPv4 header checksums
 Edits
 -----
 
-An enabled rule makes one field edit and one realignment, each of which may be empty. Both are defined on the frame as received.
+An enabled rule that selects the frame makes one field edit and one realignment, each of which may be empty. Both are defined on the frame as received.
 
 Field edit. With ``add`` clear the field is set to the low bits of ``value``. With ``add`` set, ``value`` is added to the field modulo 2 to the power of its width. Bits of the same bytes outside the field keep their received values.
 

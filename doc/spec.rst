@@ -10,9 +10,9 @@ Generator domain (``gen_clk``, 1.000 ns):
 
 - ``rx_port`` registers the link and holds a skid buffer, so that ``rx_ready`` leaves a flip-flop and the 450 ps input budget meets only a register. It admits a beat only while the buffer and the frame entries both have room for it after everything in flight. It drops oversize and malformed frames, hands configuration packets to ``config_decoder``, and keeps the frame-in-progress flag.
 - ``config_decoder`` writes or clears a rule. ``rule_table`` holds 256 rules of 192 bits in three ``fakeram_256x64`` macros, with 256 valid flip-flops. The rule is read on a frame's first beat through the same port that configuration writes use, in a different cycle.
-- ``header_parser`` walks the first ``HEADER_BYTES`` bytes and records the offset and value of every length, offset and count field and checksum, and every header boundary. Its delay line holds the beats until the parse and the rule are known.
+- ``header_parser`` walks the first ``HEADER_BYTES`` bytes and records the offset and value of every length, offset and count field and checksum, and every header boundary. Its delay line holds the beats until the parse and the rule are known. The rule's header match is compared in parser stage 1, where the window's second beat arrives, and folded into the rule's apply bit in stage 2. A reserved rule bit clears that bit at the rule read.
 - ``checksum_unit`` taps the delay line after the parser and sums each beat by 16-bit words under masks from the known boundaries and edit.
-- ``descriptor_builder`` turns the parse, the sums and the rule into the edit: up to nine 16-bit field writes, the realignment command and the edited length.
+- ``descriptor_builder`` turns the parse, the sums and the rule into the edit: up to nine 16-bit field writes, the realignment command and the edited length. It checks the received length against the rule's length window at the last beat, and a frame outside the window leaves with an empty edit from its stage 5.
 - The write side of ``frame_buffer`` writes one beat per cycle at the end of the delay line and pushes the descriptor on the edge that writes the last beat.
 
 Crossing. ``frame_buffer`` holds 256 beats in sixteen two-clock ``fakeregfile_128x64`` macros, two banks of eight. Column ``c`` holds bytes ``8c`` to ``8c+7`` of a beat, and address bit 7 selects the bank. Frame data crosses in the macros. Descriptors cross in ``descriptor_fifo``, 16 entries of flip-flops with Gray pointers and two-flop synchronizers. The buffer's read pointer returns to the generator domain in Gray code for the free-space count.
@@ -182,4 +182,4 @@ M8 and M9 carry the grid. M1 and M2 carry the rails, joined to M8 and M9 by via 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4f827d2. Its last change wrote two fields of the parser's stage record in the other order, to avoid a Verilator fault that the bench's random tunnel frames showed, and left the netlist unchanged. A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and is recorded in ``runs/`` with that reason. The outline above is fixed from the same commit.
+The RTL is frozen at commit 8060104. That change gave the rule's reserved bytes 10 to 23 a function (the frame selection of the interface notes), because sign-off's RTL synthesis dropped the third rule macro, whose bits nothing read (run r07); it is recorded in run r09. The freeze before it, at commit 4f827d2, wrote two fields of the parser's stage record in the other order, to avoid a Verilator fault that the bench's random tunnel frames showed, and left the netlist unchanged. A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and is recorded in ``runs/`` with that reason. The outline above is fixed from the first freeze and is unchanged by the second.
