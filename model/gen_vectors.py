@@ -1077,6 +1077,45 @@ def selection(sc):
             match_case(200, 30, single, flip=0xFFFFFFFF ^ single)
             match_case(200, 30, single, flip=single)
 
+    # MASKED BYTES PAST SHORT FRAMES
+    # Each match word equals what the bus offers, masked bytes past the frame included, so a rule fails only
+    # where the frame-end check fails it. A frame of 1 or 2 bytes is shorter than a masked byte's index, and the
+    # end check must catch that on its own.
+    def bus_word(data, seed, offset, mask, tail):
+        padded = bytes(data) + bytes(tail)
+        word = 0
+        for k in range(4):
+            position = offset + k
+            if not mask >> (8 * (3 - k)) & 0xFF or position >= sc.block.header_bytes:
+                byte = 0
+            elif position < len(padded):
+                byte = padded[position]
+            else:
+                assert position < BEAT
+                byte = payload_byte(seed, position)
+            word = word << 8 | byte
+        return word
+
+    def short_case(length, offset, mask, match=None, tail=b""):
+        data, seed, _ = udp_frame(length)
+        if match is None:
+            match = bus_word(data, seed, offset, mask, tail)
+        stream = streams.next()
+        sc.write_rule(stream, offset=offset, mask=mask, match=match, **visible(length))
+        sc.packet(data, stream, seed, tail=tail)
+
+    short_case(1, 96, 0x0000FF00, match=0)
+    short_case(1, 250, 0x000000FF)
+    short_case(1, 0, 0x0000FF00)
+    short_case(1, 0, 0x000000FF, tail=bytes(3))
+    short_case(1, 0, 0xFF00FFFF)
+    short_case(2, 0, 0x000000FF)
+    short_case(2, 0, 0x000000FF, tail=bytes(2))
+    short_case(2, 93, 0x000000FF)
+    short_case(3, 0, 0x000000FF)
+    short_case(1, 0, 0xFF000000)
+    short_case(3, 0, 0xFFFFFF00)
+
     # WINDOW AND MATCH TOGETHER
     for window, flip in ((dict(min_length=200, max_length=200), 0), (dict(min_length=201), 0),
                          (dict(max_length=200), 0x00010000), (dict(max_length=199), 0x00010000)):

@@ -333,6 +333,18 @@ MATCH_CASES = [
     ("byte 64 past a window of 64", 200, 62, 0xFFFFFF00, 0, 64, False),
 ]
 
+SHORT_FRAME_CASES = [
+    # name, L, offset, mask, applied; the match is 0 wherever the frame has no byte
+    ("1-byte frame, byte 98 masked", 1, 96, 0x0000FF00, False),
+    ("1-byte frame, byte 2 masked", 1, 0, 0x0000FF00, False),
+    ("1-byte frame, byte 3 masked", 1, 0, 0x000000FF, False),
+    ("2-byte frame, byte 3 masked", 2, 0, 0x000000FF, False),
+    ("2-byte frame, byte 96 masked", 2, 93, 0x000000FF, False),
+    ("3-byte frame, byte 3 masked", 3, 0, 0x000000FF, False),
+    ("1-byte frame, its own byte", 1, 0, 0xFF000000, True),
+    ("3-byte frame, its bytes", 3, 0, 0xFFFFFF00, True),
+]
+
 
 def selection_cases():
     """(name, frame, rule bytes, header bytes, applied) for the window and match limits."""
@@ -345,6 +357,9 @@ def selection_cases():
     for name, length, offset, mask, flip, header_bytes, applied in MATCH_CASES:
         rule = encode_rule(offset=offset, match=match_at(source, offset, flip), mask=mask, **visible(length))
         cases.append((name, source[:length], rule, header_bytes, applied))
+    for name, length, offset, mask, applied in SHORT_FRAME_CASES:
+        rule = encode_rule(offset=offset, match=match_at(source[:length], offset), mask=mask, **visible(length))
+        cases.append((name, source[:length], rule, 96, applied))
     for index, bits in enumerate(RESERVED_BITS):
         for bit in range(8):
             if bits >> bit & 1:
@@ -452,6 +467,21 @@ def wrong_matches(window=True, wrap=False):
     return matches
 
 
+def wrong_end_check_wraps(self, frame, header_bytes=fi_model.HEADER_BYTES):
+    """Frame end taken as offset >= limit - k in eight bits, with the bus reading zero past the frame."""
+    limit = min(header_bytes, len(frame))
+    match, mask = self.match.to_bytes(4, "big"), self.mask.to_bytes(4, "big")
+    for k in range(4):
+        if not mask[k]:
+            continue
+        if self.offset >= (limit - k) % 256:
+            return False
+        position = self.offset + k
+        if ((frame[position] if position < limit else 0) ^ match[k]) & mask[k]:
+            return False
+    return True
+
+
 def wrong_unlimited_maximum(self, length):
     return self.min_length <= length <= self.max_length
 
@@ -467,6 +497,8 @@ def wrong_reserved_ignored(self, frame, header_bytes=fi_model.HEADER_BYTES):
 @pytest.mark.parametrize("name, replacement, caught", [
     ("matches", wrong_matches(window=False), "byte 96 masked"),
     ("matches", wrong_matches(wrap=True), "offset does not wrap"),
+    ("matches", wrong_end_check_wraps, "1-byte frame, byte 98 masked"),
+    ("matches", wrong_end_check_wraps, "2-byte frame, byte 3 masked"),
     ("in_window", wrong_unlimited_maximum, "window 100 to 0, L 9216"),
     ("in_window", wrong_inclusive_minimum, "window 100 to 200, L 100"),
     ("applies", wrong_reserved_ignored, "reserved byte 7 bit 0"),

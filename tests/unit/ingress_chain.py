@@ -140,7 +140,34 @@ def random_rule(rng, frame):
     length = rng.choice([rng.randrange(1, len(frame) + 1), len(frame) + rng.randrange(1, 200),
                          rng.randrange(65536), 0, 9216, 9300])
     return fi_model.encode_rule(enable=rng.random() < 0.95, correct=rng.random() < 0.75, add=add, field=field,
-                                value=value, realign=realign, boundary=boundary, count=count, length=length)
+                                value=value, realign=realign, boundary=boundary, count=count, length=length,
+                                **random_selection(rng, frame))
+
+
+def random_selection(rng, frame):
+    """Length window, header match and reserved bits, mostly near the limits of the frame and the window."""
+    fields = {}
+    length = len(frame)
+    if rng.random() < 0.5:
+        near = [0, length, length + 1, max(0, length - 1), rng.randrange(65536)]
+        fields.update(min_length=rng.choice(near), max_length=rng.choice(near))
+    if rng.random() < 0.8:
+        offset = rng.choice([rng.randrange(132), length - rng.randrange(5), HEADER_BYTES - rng.randrange(5),
+                             rng.randrange(60, 68), rng.randrange(0xFFF8, 0x10000), rng.randrange(65536),
+                             128 + rng.randrange(8), 256 + rng.randrange(-4, 4)]) & 0xFFFF
+        mask = rng.choice([0xFFFFFFFF, 0xFF000000, 0x000000FF, 0x00FF00FF, rng.getrandbits(32),
+                           1 << rng.randrange(32), 0])
+        match = 0
+        for k in range(4):
+            position = offset + k
+            match = match << 8 | (frame[position] if position < length else rng.randrange(256))
+        if rng.random() < 0.3:
+            match ^= 1 << rng.randrange(32)
+        fields.update(offset=offset, match=match, mask=mask)
+    if rng.random() < 0.05:
+        reserved = int.from_bytes(fi_model.RESERVED_BITS, "big")
+        fields["reserved_bits"] = 1 << rng.choice([bit for bit in range(64) if reserved >> bit & 1])
+    return fields
 
 
 # STIMULUS
