@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below is a concrete case worked through the plan, with the fix that the plan took and the test or run that covers it. A second reading of the plan and the requirements raised six more cases (R2-1 to R2-6), which were worked through the design and are entered here as well.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below is a concrete case worked through the plan, with the fix that the plan took and the test or run that covers it. A second reading of the plan and the requirements raised six more cases (R2-1 to R2-6), which were worked through the design and are entered here as well. The rule's frame selection, added at the second RTL freeze, was read once more against the requirements and the interface notes by a reviewer who had no part in it (R3-1 to R3-6).
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,33 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - The checksum unit keeps the sums before and after the edit point apart and byte-swaps the latter when the shift is odd.
      - Bench runs ``edits`` and ``review``: odd inserts and deletes with UDP and TCP checksums corrected
+   * - R3-1
+     - A 1-byte frame under a rule that pads to 70 bytes, with offset 96 and mask 0x0000FF00: a design that checks only the window limit and not the frame's end compares a zeroed byte, matches, and pads the frame. No bench run told the two apart.
+     - medium
+     - The design was right. The config run gained eleven frames of 1 to 3 bytes with masked bytes past their end, two of them controls that must be edited.
+     - Bench run ``config``; the mutant that drops the frame-end term now fails it in both simulators
+   * - R3-2
+     - The parser's held copy of the match fields, used between a frame's first and second beat, can be replaced by the live rule output without any bench run failing.
+     - low
+     - None needed at the top: the rule macros change only on a read or a write, and neither can happen while a frame is open. The ingress unit bench's random rules now carry selection fields, so the unit bench catches it.
+     - Ingress unit bench (574 of 3,886 frames fail on the mutant); the argument in ``tb/mutants.rst``
+   * - R3-3
+     - An enabled rule with byte 7 set to 0x01 and bytes 10 to 23 zero: one sentence of the interface notes said it applies, the reserved-bit rule said it does not.
+     - low
+     - The sentence now names the reserved bits too, and says that a rule written for the earlier definition with junk in those bits selects fewer frames or none.
+     - Model unit tests of each reserved bit; bench run ``config``
+   * - R3-4
+     - The edit section said that every enabled rule makes its edit, also on a frame that its filters do not select.
+     - low
+     - Reworded to an enabled rule that selects the frame.
+     - Model unit tests of the length window and the match
+   * - R3-5
+     - The RTL freeze, the data flow and the run records did not show the new selection logic or the reason for the change.
+     - low
+     - The specification names the freeze commit and where selection happens; run r09 records the change with the reason from sign-off's report.
+     - Run record r09
+   * - R3-6
+     - The ingress unit bench fails under Verilator with a delay line mismatch, before and after the change, and passes in the other simulator.
+     - low
+     - Verilator takes the stimulus that the bench writes at a gated clock's edge a cycle late. The unit bench runs in the other simulator only, as the tools notes state.
+     - Tools notes, section Unit testbenches; the top-level bench drives its inputs away from the edge and runs in both

@@ -1,4 +1,5 @@
 // Unit testbench of the ingress chain: drives recorded cycles and writes each edit.
+// Runs in one simulator only, as given in Tools, section Unit testbenches.
 module ingress_chain_tb;
 
   import fi_pkg::*;
