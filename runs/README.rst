@@ -87,3 +87,12 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - not run
      - n/a
+   * - `r09 <r09_frame_selection.rst>`_
+     - 8060104, 8a521cb
+     - RTL change, bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 97,301 cells after synthesis
