@@ -170,7 +170,7 @@ Manufacturing rules
 Our lower metals are double-patterned. ``flow/rules.tcl`` reads the installed kit and only tightens it:
 
 - One placement site of padding on each side of every cell with six or more signal pins. The separation keeps each cell's split between the two masks independent of its neighbours ("Double-patterning design challenges", section "Separators, violations and cuts").
-- Clock nets above the leaf buffers route on M6 and M7 only, at double width and double spacing. On the double-patterned layers the overlay between the masks spreads a wire's RC, and on a clock trunk that spread becomes skew (the paper on design-technology co-optimization for cost-effective double-patterning at the 20nm node, section 3.5 "Double-Patterning aware Timing").
+- Clock nets above the leaf buffers route on M6 and M7 only. They take no wide rule: the router kept no double width there, and double spacing left room for one trunk wire where three plain wires fit between reserved M7 tracks, so the trunks that did not fit went down to M4 and M5. On the double-patterned layers the overlay between the masks spreads a wire's RC, and on a clock trunk that spread becomes skew (the paper on design-technology co-optimization for cost-effective double-patterning at the 20nm node, section 3.5 "Double-Patterning aware Timing").
 - Every fourth M7 track and every eighth M6 track, counted from the first track of the block's grid, are routing blockages. They carry the chip's SerDes control and telemetry routes over the port.
 - Signals route on M1 to M7. M8 and M9 carry power.
 

@@ -15,9 +15,7 @@ check_placement -verbose
 
 # DETAILED ROUTE
 # Signals on M2 to M7 as the rule script sets them; the reserved tracks are blockages the router keeps off.
-hold_back_notch_pins
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-restore_notch_pins
+route_until_settled $build/route_drc.rpt
 
 # ANTENNAS
 # The kit's technology LEF states no antenna rules, so the check finds nothing today. It still runs, and any

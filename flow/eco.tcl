@@ -116,24 +116,7 @@ global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)_conges
 # repair changed nothing.
 filler_placement $fill_cells
 global_connect
-# The router stops once its count of violations no longer falls, and a further call goes on from its wires. It is
-# called again while the count still falls.
-proc violation_count {report} {
-    set file [open $report]
-    set count [regexp -all -line {violation type} [read $file]]
-    close $file
-    return $count
-}
-hold_back_notch_pins
-set last Inf
-for {set call 0} {$call < 4} {incr call} {
-    detailed_route -output_drc $::env(ECO_REPORTS)_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-    set count [violation_count $::env(ECO_REPORTS)_route_drc.rpt]
-    puts "eco: route call [expr {$call + 1}] leaves $count violations"
-    if {$count == 0 || $count >= $last} break
-    set last $count
-}
-restore_notch_pins
+route_until_settled $::env(ECO_REPORTS)_route_drc.rpt
 set antennas [check_antennas -report_file $::env(ECO_REPORTS)_antenna.rpt]
 if {$antennas} { error "$antennas antenna violations after the ECO route" }
 

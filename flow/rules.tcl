@@ -27,10 +27,7 @@ set_placement_padding -masters $dense -left 1 -right 1
 # for cost-effective double-patterning at the 20nm node, section 3.5 "Double-Patterning aware Timing").
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# Trunk rule: double width and double spacing on M6 and M7, given to the trunk nets once the tree is built.
-if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
-    create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-}
+# Clock nets above the leaf buffers, found by their loads once the tree is built.
 proc clock_trunk_nets {} {
     set trunks {}
     foreach net [[ord::get_db_block] getNets] {

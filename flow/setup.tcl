@@ -94,3 +94,21 @@ proc restore_notch_pins {} {
     set edge [notch_edge_dbu]
     puts "notch pins restored: [move_notch_pin_ends [expr {$edge - $::notch_hold_back}] $edge]"
 }
+
+# DETAILED ROUTE
+# The router stops once its count of violations no longer falls, and a further call goes on from its wires, so
+# it is called again while the count still falls. The notch pins are held back throughout.
+proc route_until_settled {report} {
+    hold_back_notch_pins
+    set last Inf
+    for {set call 1} {$call <= 4} {incr call} {
+        detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7
+        set file [open $report]
+        set count [regexp -all -line {violation type} [read $file]]
+        close $file
+        puts "route call $call leaves $count violations"
+        if {$count == 0 || $count >= $last} break
+        set last $count
+    }
+    restore_notch_pins
+}
