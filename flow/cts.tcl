@@ -132,6 +132,66 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use $hold_cells
 detailed_placement
+
+# SHORT CLOCK SPANS
+# A trunk net's load that stands one to three microns from its driver is wired on M2 or M3 beside the cells, whatever
+# the net's layers, and that wire reaches further from the pins than the trunk layers allow. Each such load, or
+# else a single-load driver, is moved to the row next to the other cell, with its pin over the other's pin, and
+# kept there: the later stages' legalisation had moved some back.
+proc place_beside {inst pin} {
+    set block [ord::get_db_block]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set other [[$pin getInst] getBBox]
+    set own_pin ""
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && $net eq [$pin getNet]} { set own_pin [$iterm getMTerm] }
+    }
+    set offset [expr {([[$own_pin getBBox] xMin] + [[$own_pin getBBox] xMax]) / 2}]
+    set height [expr {[$other yMax] - [$other yMin]}]
+    foreach y [list [expr {[$other yMax]}] [expr {[$other yMin] - $height}]] {
+        foreach row [$block getRows] {
+            if {[[$row getBBox] yMin] != $y} continue
+            $inst setOrient [$row getOrient]
+            $inst setLocation [expr {$pin_x - $offset}] $y
+            $inst setPlacementStatus PLACED
+            return 1
+        }
+    }
+    return 0
+}
+proc short_clock_spans {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set spans {}
+    foreach net [clock_trunk_nets] {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {$driver eq ""} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        foreach load $loads {
+            lassign [$load getAvgXY] found load_x load_y
+            set span [expr {abs($driver_x - $load_x) + abs($driver_y - $load_y)}]
+            if {$span > 0.8 * $dbu && $span < 3 * $dbu} { lappend spans $driver $load [llength $loads] }
+        }
+    }
+    return $spans
+}
+set kept {}
+foreach {driver load count} [short_clock_spans] {
+    set load_inst [$load getInst]
+    set driver_inst [$driver getInst]
+    if {[regexp {^(BUF|INV|CKINV)} [[$load_inst getMaster] getName]] && ![$load_inst isFixed]} {
+        if {[place_beside $load_inst $driver]} { lappend kept $load_inst }
+    } elseif {$count == 1 && [regexp {^(BUF|INV|CKINV)} [[$driver_inst getMaster] getName]] && ![$driver_inst isFixed]} {
+        if {[place_beside $driver_inst $load]} { lappend kept $driver_inst }
+    }
+}
+detailed_placement
+foreach inst $kept { $inst setPlacementStatus FIRM }
+puts "short clock spans: [llength $kept] cells moved and fixed, [expr {[llength [short_clock_spans]] / 3}] spans left"
 check_placement -verbose
 
 estimate_parasitics -placement
