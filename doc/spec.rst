@@ -177,7 +177,149 @@ Our lower metals are double-patterned. ``flow/rules.tcl`` reads the installed ki
 Power
 -----
 
-M8 and M9 carry the grid. M1 and M2 carry the rails, joined to M8 and M9 by via stacks that sit off the reserved tracks, and the macros' M4 supply pins join the grid through the same stacks. The static IR drop limit is 2.5% on each rail, with 3 mW for each buffer macro and 2 mW for each rule macro, because neither has characterized power.
+M8 and M9 carry the grid, M1 and M2 the rails, and via stacks that stand off the reserved tracks join them. The macros' M4 supply pins join the grid through M5 straps of their own. The static IR drop limit is 2.5% on each rail, with 3 mW for each buffer macro and 2 mW for each rule macro, because neither has characterized power.
+
+The grid is sized for the frame buffer. Sign-off's power check gives each buffer macro 8.7 mW (its Liberty power
+on the workload plus the 3 mW that the requirements set) and each rule macro 4.8 mW, against 56.6 mW for all the
+cells together, out of 210.4 mW. At 0.7 V that is 12.4 mA on each rail for a buffer macro, 6.9 mA for a rule
+macro and 81 mA for the cells, or 1.8 uA/um2 of core on average. The sixteen buffer macros draw 199 mA in about
+100 by 68 um at the southeast corner, twenty times the current density of the cells around them.
+
+The limit is 2.5% of 0.7 V, or 17.5 mV on each rail. Sign-off feeds the grid at the block's M9 pins, so the
+drop on the chip's grid down to those pins is not part of it.
+
+Resistances
+~~~~~~~~~~~
+
+The figures are the kit's extraction rules, as sign-off uses them. The kit gives M8 and M9 no resistance, and
+sign-off takes M7's sheet resistance for both, as we do here.
+
+======== ================ ====================================== ===============
+Layer    Kit figure       Shape in the grid                      Resistance
+======== ================ ====================================== ===============
+M1       1.268 ohm/sq     rail, 0.018 um                         70.4 ohm/um
+M2       0.832 ohm/sq     rail, 0.018 um                         46.2 ohm/um
+M5       0.463 ohm/sq     strap, 0.12 um                         3.86 ohm/um
+M8       0.401 ohm/sq     strap, 0.288 um                        1.39 ohm/um
+M9       0.401 ohm/sq     strap, 1.6 um                          0.25 ohm/um
+V4       11.8 ohm/cut     2 cuts, M4 or M2 stack to M5           5.9 ohm
+V5       11.8 ohm/cut     4 cuts in one column                   2.95 ohm
+V6       8.2 ohm/cut      4 cuts in one column                   2.05 ohm
+V7       8.2 ohm/cut      4 cuts in one column                   2.05 ohm
+V8       6.3 ohm/cut      28 cuts, M8 strap under M9 strap       0.23 ohm
+======== ================ ====================================== ===============
+
+A via stack from M5 to M8 is therefore 7.05 ohm. The single-cut stacks of the earlier grid were 28.2 ohm.
+
+Where the stacks can stand
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every stack crosses M6 and M7, and its pads must clear the reserved tracks. Reserved M7 tracks are 0.256 um
+apart, which leaves 0.164 um for an M7 pad once spacing is kept, and reserved M6 tracks are 0.512 um apart,
+which leaves 0.416 um for an M6 pad. The pads span the cut arrays, so:
+
+- M5 straps are 0.12 um wide and centred midway between two reserved M7 tracks.
+- M8 straps are 0.288 um wide and centred midway between two reserved M6 tracks. A 1.6 um M8 strap spans three
+  reserved M6 tracks and gets no stacks at all, which is why the earlier grid had only 460 stacks a net.
+- Each stack holds one column of four cuts. Its M7 pad is then 0.032 um wide and stays on the middle track
+  between two reserved M7 tracks, and its M6 pad is 0.054 um long. A second column gives 4.55 ohm but an M7
+  pad 0.12 um wide, which closes all three free tracks of that space to signals.
+- The grid builder refuses any via that would touch a reserved track, and its failed-via report is empty.
+
+The macros do not sit on the 0.256 um step of the reserved M7 tracks, so each macro has a grid of its own whose
+straps are placed from that step rather than from the macro's edge.
+
+The grid
+~~~~~~~~
+
+=============================== ========================= ==================================================
+Level                           Width, pitch of one net   Joins
+=============================== ========================= ==================================================
+M1 and M2 rails                 0.018 um, every row       M5 straps through V1 to V4
+M5 straps, core                 0.12 um, 5.376 um         M8 straps through M5 to M8 stacks
+M5 straps, over each macro      0.12 um, 2.048 um         the macro's M4 bars, and M8 straps through stacks
+M8 straps                       0.288 um, 5.12 um         M9 straps
+M9 straps and pins              1.6 um, 10.24 um          the chip
+=============================== ========================= ==================================================
+
+The two nets alternate on every level, 1.024 um apart on the M5 straps over the macros and 2.56 um apart on M8.
+M8 and M9 carry no signals, so their denser straps cost no routing. The stacks and the M5 straps over the
+macros do cost routing on M5 to M7.
+
+Budget
+~~~~~~
+
+We share the 17.5 mV between the levels as below, and check each share against a buffer macro (12.4 mA) and
+against cells at twice the average current density (3.6 uA/um2). A strap fed at both ends of a span L with a
+uniform current i per unit length drops i r L²/8 at the middle.
+
+=================================== ========= ======== ====================== ======================
+Part                                Budget    Budget   Buffer macro estimate  Cells estimate
+=================================== ========= ======== ====================== ======================
+Rails and pins (M1, M2, V1 to V4)   2.0 mV    0.29%    0.5 mV                 0.2 mV
+M5 straps                           2.0 mV    0.29%    1.2 mV                 0.3 mV
+M5 to M8 stacks                     4.5 mV    0.64%    3.3 mV                 0.7 mV
+Mesh (M8, V8, M9)                   4.5 mV    0.64%    3.1 mV                 0.4 mV
+Margin                              4.5 mV    0.64%
+Total                               17.5 mV   2.5%     8.1 mV                 1.6 mV
+=================================== ========= ======== ====================== ======================
+
+For a buffer macro:
+
+- Pins. The macro has 44 M4 bars on each net and four straps of each net cross them, so 176 two-cut V4 vias
+  (0.034 ohm) pass 12.4 mA for 0.4 mV. The analysis ties the bars of a pin together, and the current crowds
+  towards the stacks, so we allow 0.5 mV.
+- M5 straps. Each of the four straps carries 3.1 mA spread over 33.6 um, 92 uA/um, between stacks 5.12 um
+  apart: 92 uA/um x 3.86 ohm/um x 5.12² um² / 8 = 1.2 mV.
+- Stacks. Four straps under 6.6 M8 straps of the net give 26 stacks, 0.47 mA each, and 0.47 mA x 7.05 ohm =
+  3.3 mV.
+- Mesh. An M8 strap over the buffer row takes four stacks of each macro in every 12.53 um column, 151 uA/um,
+  between M9 straps 10.24 um apart: 151 uA/um x 1.39 ohm/um x 10.24² um² / 8 = 2.8 mV. Each V8 array then
+  passes 1.55 mA for 0.35 mV. M9 is the source.
+
+For the cells at 3.6 uA/um2:
+
+- A rail takes 0.97 uA/um and M1 and M2 in parallel are 27.9 ohm/um, so a 5.376 um span drops 0.1 mV, and the
+  V1 to V4 stack under each M5 strap (about 20 ohm, 5 uA) 0.1 mV.
+- A core M5 strap takes 19.4 uA/um, 0.25 mV over a 5.12 um span, and each of its stacks 99 uA, 0.7 mV.
+- An M8 strap takes 18.5 uA/um, 0.34 mV over a 10.24 um span, and V8 adds 0.04 mV.
+
+The margin covers the local peaks of cell current, the cells that share M8 straps with the macros, and the
+macros of the rule table, whose current density is a third of a buffer macro's.
+
+Results
+~~~~~~~
+
+We compared grids with OpenROAD's analyze_power_grid on the placed database, with the instance powers of run
+r07's sign-off and its layer resistances, fed at the M9 pins as sign-off feeds them.
+
+=================================================== ============= ============= ==========================
+Grid                                                VDD worst     VSS worst     Worst node
+=================================================== ============= ============= ==========================
+Run r07: single-cut stacks, M8 every 20.48 um       244.9 mV      220.0 mV      g_bank[0] macros
+Two-column stacks, M8 every 2.56 um, M9 10.24 um    9.6 mV        9.7 mV        g_bank[0].g_col[7], [1]
+As above, with M5 straps over each macro            4.3 mV        4.3 mV        g_bank[0].g_col[2], [1]
+As above, M8 every 5.12 um                          7.9 mV        7.0 mV        g_bank[0].g_col[2], [1]
+As above, core M5 every 10.752 um                   7.9 mV        7.5 mV        cells at a row end, x 69 um
+M8 every 5.12 um, one-column stacks (chosen)        9.2 mV        8.1 mV        g_bank[0].g_col[2], [1]
+=================================================== ============= ============= ==========================
+
+M8 every 2.56 um halves the drop but doubles the stacks, to about 4,500 a net, each a pad on M6 and M7 in the
+way of signals. Core M5 straps every 10.752 um leave the rail ends beside the rule table 10 um from a strap.
+
+Sign-off's ``ir`` check alone, on trial layouts of each grid before the second RTL freeze, gave the following figures; run r10 has the figure of the final layout. It feeds each net over its 27 M9 pin
+shapes.
+
+=================================== ================= =================
+Trial layout                        VDD               VSS
+=================================== ================= =================
+Two-column stacks                   7.94 mV (1.13%)   8.16 mV (1.17%)
+One-column stacks (chosen)          9.25 mV (1.32%)   8.11 mV (1.16%)
+=================================== ================= =================
+
+The worst nodes of the chosen grid are the pins of g_bank[0].g_col[2] on VDD and of g_bank[1].g_col[1] on VSS.
+The worst cell is 5.5 mV on VDD and 7.9 mV on VSS, at clock buffers just above the buffer macros (y 71.6 um),
+which share their M8 straps with the macros. The average drop is 0.8 mV.
 
 RTL freeze
 ----------
