@@ -64,6 +64,6 @@ skew-bad: $(BAD_LAYOUTS)/written
 
 # SIGN-OFF
 # Our own checks and their bad cases first, then the sign-off command on the whole design.
-signoff: layout-checks layout-checks-bad skew skew-bad check-floorplan check-floorplan-bad equivalence-final \
+signoff: gds views layout-checks layout-checks-bad skew skew-bad check-floorplan check-floorplan-bad equivalence-final \
 		scan-sim scan-sim-final scan-sim-bad reset-sim reset-sim-bad
 	signoff run $(SIGNOFF) --out build/signoff/$(TOP)

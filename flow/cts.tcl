@@ -35,6 +35,30 @@ proc place_against {inst pin} {
     $inst setPlacementStatus PLACED
 }
 
+# A cell is placed in the row next to another cell, with its pin on their shared net over the other's pin.
+proc place_beside {inst pin} {
+    set block [ord::get_db_block]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set other [[$pin getInst] getBBox]
+    set own_pin ""
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && $net eq [$pin getNet]} { set own_pin [$iterm getMTerm] }
+    }
+    set offset [expr {([[$own_pin getBBox] xMin] + [[$own_pin getBBox] xMax]) / 2}]
+    set height [expr {[$other yMax] - [$other yMin]}]
+    foreach y [list [expr {[$other yMax]}] [expr {[$other yMin] - $height}]] {
+        foreach row [$block getRows] {
+            if {[[$row getBBox] yMin] != $y} continue
+            $inst setOrient [$row getOrient]
+            $inst setLocation [expr {$pin_x - $offset}] $y
+            $inst setPlacementStatus PLACED
+            return 1
+        }
+    }
+    return 0
+}
+
 # CLOCK GATE DRIVERS
 # The router holds a clock net to M6 and M7 only where it reaches no register clock pin, and it counts the clock
 # pin of a clock gate as one, so the tree nets that end at the gates were routed on M2 to M5. Each gate on such a
@@ -44,6 +68,7 @@ proc place_against {inst pin} {
 # level rather than behind it, so the gated branches keep their latency. The repairs are kept off them.
 set gate_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set copies 0
+set gate_buffers {}
 foreach net [clock_trunk_nets] {
     set driver ""
     set gates {}
@@ -71,7 +96,8 @@ foreach net [clock_trunk_nets] {
         [$copy findITerm A] connect $input
         [$copy findITerm Y] connect $copy_net
         $pin connect $copy_net
-        place_against $copy $pin
+        place_beside $copy $pin
+        lappend gate_buffers $copy
         set_dont_touch [get_cells clock_gate_buffer$copies]
         incr copies
     }
@@ -138,28 +164,6 @@ detailed_placement
 # the net's layers, and that wire reaches further from the pins than the trunk layers allow. Each such load, or
 # else a single-load driver, is moved to the row next to the other cell, with its pin over the other's pin, and
 # kept there: the later stages' legalisation had moved some back.
-proc place_beside {inst pin} {
-    set block [ord::get_db_block]
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set other [[$pin getInst] getBBox]
-    set own_pin ""
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && $net eq [$pin getNet]} { set own_pin [$iterm getMTerm] }
-    }
-    set offset [expr {([[$own_pin getBBox] xMin] + [[$own_pin getBBox] xMax]) / 2}]
-    set height [expr {[$other yMax] - [$other yMin]}]
-    foreach y [list [expr {[$other yMax]}] [expr {[$other yMin] - $height}]] {
-        foreach row [$block getRows] {
-            if {[[$row getBBox] yMin] != $y} continue
-            $inst setOrient [$row getOrient]
-            $inst setLocation [expr {$pin_x - $offset}] $y
-            $inst setPlacementStatus PLACED
-            return 1
-        }
-    }
-    return 0
-}
 proc short_clock_spans {} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set spans {}

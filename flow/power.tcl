@@ -36,7 +36,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The macros' supply pins are M4 bars across their width. Each macro gets M5 straps of its own, one net every
 # 1.024 um, that take its current to the core's M8 straps through their own stacks. The macros do not sit on the
 # 0.256 um step of the reserved M7 tracks, so each macro has a grid with its own offset. The first strap stays
-# 0.5 um clear of the signal pins on the west edge.
+# 2 um clear of the signal pins on the west edge, where the router needs M5 to reach them: at 0.5 um the ECO route
+# left violations at the west edge of the lowest buffer macro.
 set dbu [$block getDbUnitsPerMicron]
 set track_step [expr {4 * double([[$tech findLayer M7] getPitch]) / $dbu}]
 set gap_centre [expr {double([lindex [reserved_tracks M7 4] 0]) / $dbu + $track_step / 2}]
@@ -44,7 +45,7 @@ set index 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set left [expr {double([[$inst getBBox] xMin]) / $dbu}]
-    set first [expr {$gap_centre + ceil(($left + 0.5 - $gap_centre) / $track_step) * $track_step}]
+    set first [expr {$gap_centre + ceil(($left + 2.0 - $gap_centre) / $track_step) * $track_step}]
     set grid macro_[incr index]
     # The option takes a regular expression, so the escapes and brackets of the name become wildcards.
     define_pdn_grid -name $grid -macro -instances "^[string map {\\ . [ . ] .} [$inst getName]]\$" -voltage_domains CORE \

@@ -97,18 +97,24 @@ proc restore_notch_pins {} {
 
 # DETAILED ROUTE
 # The router stops once its count of violations no longer falls, and a further call goes on from its wires, so
-# it is called again while the count still falls. The notch pins are held back throughout.
+# it is called again until the count has failed to fall twice running. The notch pins are held back throughout.
 proc route_until_settled {report} {
     hold_back_notch_pins
     set last Inf
-    for {set call 1} {$call <= 4} {incr call} {
+    set stalled 0
+    for {set call 1} {$call <= 6} {incr call} {
         detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7
         set file [open $report]
         set count [regexp -all -line {violation type} [read $file]]
         close $file
         puts "route call $call leaves $count violations"
-        if {$count == 0 || $count >= $last} break
-        set last $count
+        if {$count == 0} break
+        if {$count >= $last} {
+            if {[incr stalled] == 2} break
+        } else {
+            set stalled 0
+        }
+        set last [expr {min($last, $count)}]
     }
     restore_notch_pins
 }
