@@ -55,8 +55,11 @@ repair_timing -setup
 # Ends that miss hold are aimed a few ps past the margin: their nets are routed anew after the repair, and in
 # one run the frame buffer's write data lost up to 10 ps to the new wires. The margin itself is wider than the
 # earlier stages' as well, since seven ends that the repair had left at 4 ps missed by up to 2.6 ps once routed.
+# Sign-off times hold between the gated branches of a clock up to 8.5 ps worse than this stage does on the same
+# layout, with the same extraction (run r10: -0.16 ps where this stage saw +8.37 ps, the capture branch's leaf
+# buffer slower there), so the margin covers that gap on top of the 8 ps of the earlier ECO.
 set hold_beyond 6
-set hold_margin 8
+set hold_margin 12
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -hold_beyond $hold_beyond -hold_missed_only
 
