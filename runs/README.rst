@@ -96,3 +96,12 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - n/a
      - n/a
      - 97,301 cells after synthesis
+   * - `r10 <r10_trunks_grid.rst>`_
+     - d9ec2ed
+     - whole sign-off (DRC and LVS on a stale GDS)
+     - +44.2
+     - 0
+     - -0.16 (FF, 1 end)
+     - 0
+     - router 0 markers; sign-off DRC not judged
+     - 97,282 cells after synthesis
