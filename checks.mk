@@ -63,7 +63,8 @@ skew-bad: $(BAD_LAYOUTS)/written
 	echo "the skew check refused the late register, as it must"
 
 # SIGN-OFF
-# Our own checks and their bad cases first, then the sign-off command on the whole design.
+# Our own checks and their bad cases first, then the sign-off command on the whole design. The run writes its main
+# figures to runs/signoff.csv, which is committed with the run's record; the release run compares against it.
 signoff: gds views layout-checks layout-checks-bad skew skew-bad check-floorplan check-floorplan-bad equivalence-final \
 		scan-sim scan-sim-final scan-sim-bad reset-sim reset-sim-bad
-	signoff run $(SIGNOFF) --out build/signoff/$(TOP)
+	signoff run $(SIGNOFF) --record --out build/signoff/$(TOP)
