@@ -65,6 +65,8 @@ skew-bad: $(BAD_LAYOUTS)/written
 # SIGN-OFF
 # Our own checks and their bad cases first, then the sign-off command on the whole design. The run writes its main
 # figures to runs/signoff.csv, which is committed with the run's record; the release run compares against it.
-signoff: gds views layout-checks layout-checks-bad skew skew-bad check-floorplan check-floorplan-bad equivalence-final \
+# The layout is built first, as its own goal: built as a prerequisite of the views, it would take their thread
+# count, and the layout depends on the thread count.
+signoff: final gds views layout-checks layout-checks-bad skew skew-bad check-floorplan check-floorplan-bad equivalence-final \
 		scan-sim scan-sim-final scan-sim-bad reset-sim reset-sim-bad
 	signoff run $(SIGNOFF) --record --out build/signoff/$(TOP)
