@@ -66,7 +66,8 @@ skew-bad: $(BAD_LAYOUTS)/written
 # Our own checks and their bad cases first, then the sign-off command on the whole design. The run writes its main
 # figures to runs/signoff.csv, which is committed with the run's record; the release run compares against it.
 # The layout is built first, as its own goal: built as a prerequisite of the views, it would take their thread
-# count, and the layout depends on the thread count.
+# count, and the layout depends on the thread count. Four cores keep a whole run near 36 GB.
+SIGNOFF_CORES ?= 4
 signoff: final gds views layout-checks layout-checks-bad skew skew-bad check-floorplan check-floorplan-bad equivalence-final \
 		scan-sim scan-sim-final scan-sim-bad reset-sim reset-sim-bad
-	signoff run $(SIGNOFF) --record --out build/signoff/$(TOP)
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --record --out build/signoff/$(TOP)
