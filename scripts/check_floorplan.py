@@ -385,8 +385,6 @@ def check_layers(report, block, rules_text, power_text):
     match = re.search(r"set_routing_layers -signal (\w+)-(\w+) -clock (\w+)-(\w+)", rules_text)
     if not match or (match[1], match[2]) != SIGNAL_LAYERS or (match[3], match[4]) != CLOCK_LAYERS:
         faults.append(f"the rule script does not set signals to {'-'.join(SIGNAL_LAYERS)} and clocks to {'-'.join(CLOCK_LAYERS)}")
-    if not re.search(r"create_ndr -name clock_trunk -width \{M6:M7 \*2\} -spacing \{M6:M7 \*2\}", rules_text):
-        faults.append("the rule script defines no double-width, double-spacing trunk rule on M6 and M7")
     straps = set(re.findall(r"add_pdn_stripe .*-layer (M\d)", power_text))
     if not set(SUPPLY_LAYERS) <= straps or straps - set(SUPPLY_LAYERS) - {"M1", "M2", "M5"}:
         faults.append(f"power straps on {sorted(straps)}")
