@@ -67,7 +67,11 @@ skew-bad: $(BAD_LAYOUTS)/written
 # figures to runs/signoff.csv, which is committed with the run's record; the release run compares against it.
 # The layout is built first, as its own goal: built as a prerequisite of the views, it would take their thread
 # count, and the layout depends on the thread count. Four cores keep a whole run near 36 GB.
+# Every own check runs even where one fails, and the command runs after them; the target fails if any of them
+# did.
 SIGNOFF_CORES ?= 4
-signoff: final gds views layout-checks layout-checks-bad skew skew-bad check-floorplan check-floorplan-bad equivalence-final \
-		scan-sim scan-sim-final scan-sim-bad reset-sim reset-sim-bad
-	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --record --out build/signoff/$(TOP)
+OWN_CHECKS := layout-checks layout-checks-bad skew skew-bad check-floorplan check-floorplan-bad equivalence-final \
+	scan-sim scan-sim-final scan-sim-bad reset-sim reset-sim-bad
+signoff: final gds views
+	@status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS) || { status=1; echo "an own check failed"; }; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --record --out build/signoff/$(TOP) || status=1; exit $$status
