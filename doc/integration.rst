@@ -74,24 +74,24 @@ The tracks are counted from the first track of the block's grid, at 0.016 um fro
 Power
 -----
 
-The supply pins are the block's M9 straps, 1.6 um wide and vertical, 14 for each rail at a pitch of 20.48 um:
+The supply pins are the block's M9 straps, 1.6 um wide and vertical, 27 for each rail at a pitch of 10.24 um:
 
 ====== ======================= ============================================================
 Rail   Left edges (um)         Extent
 ====== ======================= ============================================================
-VDD    8.432 + 20.48 k         k = 0 to 6 from y = 2.151 to 250.839 um, k = 7 to 13 to 127.79 um
-VSS    5.36 + 20.48 k          k = 0 to 6 from y = 2.032 to 250.839 um, k = 7 to 13 to 127.79 um
+VDD    8.432 + 10.24 k         k = 0 to 12 from y = 2.151 to 250.839 um, k = 13 to 26 to 127.79 um
+VSS    5.36 + 10.24 k          k = 0 to 13 from y = 2.151 to 250.839 um, k = 14 to 26 to 127.79 um
 ====== ======================= ============================================================
 
-Inside the block the straps sit on an M8 mesh of the same pitch, which reaches the M5 straps and the M1 and M2 rails through single-cut stacks between the reserved tracks. The abstract blocks M8 and M9 over the whole outline apart from the pins, so the chip's grid, on M8 and M9 like the block's, joins the block at the M9 straps alone:
+Each strap is 1.6 um wide. Inside the block the straps sit on an M8 mesh of 0.288 um straps every 5.12 um for each net, which reaches the M5 straps and the M1 and M2 rails through four-cut stacks between the reserved tracks; each macro has M5 straps of its own over it. The abstract blocks M8 and M9 over the whole outline apart from the pins, so the chip's grid, on M8 and M9 like the block's, joins the block at the M9 straps alone:
 
 - the chip's M8 stops at the outline and reaches the block through the chip's own M9 outside it,
-- the chip's M9 straps run on the block's strap positions (a chip grid of 20.48 um pitch at the same offset continues straight across) and join the block's straps at their ends, at the south edge and at the north ends of the west part and of the part under the notch,
+- the chip's M9 straps run on the block's strap positions (a chip grid of 10.24 um pitch at the same offset continues straight across) and join the block's straps at their ends, at the south edge and at the north ends of the west part and of the part under the notch,
 - a connection from above lands through V9 on the straps themselves.
 
-Note that the straps stop 2.03 to 2.15 um inside the die edge, in the core margin, and the abstract blocks that margin. A chip M9 strap can't reach them from the edge without crossing the blockage, so either the abstract must open the strap ends to the edge or the chip must join through V9. Neither has been tried in a chip layout.
+Note that the straps stop 2.03 to 2.15 um inside the die edge, in the core margin, and the abstract blocks that margin. A chip M9 strap can't reach them from the edge without crossing the blockage, so either the abstract must open the strap ends to the edge or the chip must join through V9. Neither has been tried in a chip layout. One VDD M8 strap of the part under the notch runs 0.1 um below the notch's bottom edge (y = 128.4 to 128.69 um), so the MAC's own M8 must keep its spacing from that edge.
 
-The static IR-drop limit is 2.5% of the supply on each rail, from the chip's bumps to every cell. The block's drop below its M9 pins and the chip's drop above them add, so the chip may take at most 2.5% less the block's share. The block's share is given in the README's targets table, and is an estimate, because the macros' power is taken as 3 mW for each buffer macro and 2 mW for each rule macro. The block's grid is being redesigned, and the figure will change with it.
+The static IR-drop limit is 2.5% of the supply on each rail, from the chip's bumps to every cell. The block's drop below its M9 pins and the chip's drop above them add, so the chip may take at most 2.5% less the block's share. The block takes 1.71% on VDD and 1.15% on VSS (run r11), which leaves the chip 0.79% and 1.35%. The figures are estimates, because the macros have no characterized power: sign-off counts each buffer macro at 8.7 mW and each rule macro at 4.8 mW, their Liberty power with 3 mW and 2 mW added as the requirements set.
 
 Port timing
 -----------
