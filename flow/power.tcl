@@ -18,8 +18,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # stands where both of its pads fit between reserved tracks. Strap offsets count from the core's corner to the
 # strap's centre line: the M5 straps fall midway between reserved M7 tracks (a step of 0.256 um) and the M8
 # straps midway between reserved M6 tracks (0.512 um). An M8 strap is 0.288 um wide so that the M6 pad of its
-# stacks keeps its spacing to the reserved M6 tracks on both sides. A stack holds a single column of four cuts
-# on each of V5, V6 and V7, so its M7 pad takes one track and leaves the other two of its space to signals.
+# stacks keeps its spacing to the reserved M6 tracks on both sides. A stack holds a single column of cuts on each
+# of V5, V6 and V7, so its M7 pad takes one track and leaves the other two of its space to signals. The cuts
+# stand 0.08 um apart: at the grid builder's own pitch the V6 cuts broke the deck's 45 nm spacing (run r11b).
 # M9 straps of this width need 1 um of spacing.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -29,7 +30,7 @@ add_pdn_stripe -grid core -layer M8 -width 0.288 -spacing 2.272 -pitch 5.12 -off
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.472 -pitch 10.24 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -max_columns 1
+add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
@@ -52,7 +53,7 @@ foreach inst [$block getInsts] {
         -halo {0 0 0 0}
     add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.904 -pitch 2.048 -offset [expr {$first - $left}]
     add_pdn_connect -grid $grid -layers {M4 M5}
-    add_pdn_connect -grid $grid -layers {M5 M8} -max_columns 1
+    add_pdn_connect -grid $grid -layers {M5 M8} -max_columns 1 -cut_pitch {0.08 0.08}
 }
 
 file delete $build/failed_vias.rpt
