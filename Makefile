@@ -89,10 +89,11 @@ $(B)/routed.odb: $(B)/stamps/route
 	$(call RUN_LAYOUT,flow/detail_route.tcl,detail_route)
 
 # ECO
-# Two rounds of incremental repair on the routed database, each on the extraction of the database before it, with
-# incremental global and detailed route. The first round's new wires are repaired on estimates, so the second
-# round repairs slew and hold again on the first round's own extraction. The second round writes the final
-# database and the DEF that sign-off reads.
+# Three rounds of incremental repair on the routed database, each on the extraction of the database before it,
+# with incremental global and detailed route. A round's new wires are repaired on estimates, so the next round
+# repairs slew and hold again on the round's own extraction: in one run the second round's route left a delay cell
+# driving 0.376 ns against the 0.32 ns limit. The third round writes the final database and the DEF that sign-off
+# reads.
 define extraction
 $(eval $(call stamp,extract_$(1),flow/setup.tcl flow/outline.tcl flow/extract.tcl $(2)))
 $(B)/eco/$(1).spef: export EXTRACT_DB = $(2)
@@ -115,7 +116,9 @@ endef
 $(eval $(call extraction,routed,$(B)/routed.odb))
 $(eval $(call eco_round,eco,$(B)/routed.odb,$(B)/eco/routed.spef,$(B)/eco/round1.odb,$(B)/eco/round1.def,$(B)/eco/round1.v))
 $(eval $(call extraction,round1,$(B)/eco/round1.odb))
-$(eval $(call eco_round,eco2,$(B)/eco/round1.odb,$(B)/eco/round1.spef,$(B)/final.odb,$(B)/final/$(TOP).def,$(B)/final.v))
+$(eval $(call eco_round,eco2,$(B)/eco/round1.odb,$(B)/eco/round1.spef,$(B)/eco/round2.odb,$(B)/eco/round2.def,$(B)/eco/round2.v))
+$(eval $(call extraction,round2,$(B)/eco/round2.odb))
+$(eval $(call eco_round,eco3,$(B)/eco/round2.odb,$(B)/eco/round2.spef,$(B)/final.odb,$(B)/final/$(TOP).def,$(B)/final.v))
 
 # The final layout's slack, slew and load on its own extraction, as a record of what the ECO left.
 $(eval $(call extraction,final,$(B)/final.odb))
