@@ -105,3 +105,30 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - router 0 markers; sign-off DRC not judged
      - 97,282 cells after synthesis
+   * - `r11 <r11_closure.rst>`_
+     - 9f0ea76
+     - whole sign-off (DRC and LVS on a stale GDS), own checks on a clean checkout
+     - +31.1
+     - 0
+     - +6.1 (FF)
+     - 0
+     - router 0 markers; sign-off routing passes
+     - 114,074 cells placed
+   * - `r11b <r11_closure.rst>`_
+     - 9f0ea76
+     - DRC and LVS on the layout's own GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - LVS passes; DRC 3,234 V6 spacing markers in the grid
+     - n/a
+   * - `r12 <r12_via_spacing.rst>`_
+     - d7c7033
+     - DRC, LVS, routing, IR, slack, electrical and clocks
+     - +32.7
+     - 0
+     - +4.8 (FF)
+     - 0
+     - DRC and LVS pass; slew 1 pin over
+     - 114,016 cells placed
