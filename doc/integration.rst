@@ -83,7 +83,7 @@ VDD    8.432 + 10.24 k         k = 0 to 12 from y = 2.151 to 250.839 um, k = 13 
 VSS    5.36 + 10.24 k          k = 0 to 13 from y = 2.151 to 250.839 um, k = 14 to 26 to 127.79 um
 ====== ======================= ============================================================
 
-Each strap is 1.6 um wide. Inside the block the straps sit on an M8 mesh of 0.288 um straps every 5.12 um for each net, which reaches the M5 straps and the M1 and M2 rails through four-cut stacks between the reserved tracks; each macro has M5 straps of its own over it. The abstract blocks M8 and M9 over the whole outline apart from the pins, so the chip's grid, on M8 and M9 like the block's, joins the block at the M9 straps alone:
+Each strap is 1.6 um wide. Inside the block the straps sit on an M8 mesh of 0.288 um straps every 5.12 um for each net, which reaches the M5 straps and the M1 and M2 rails through stacks of three and four cuts between the reserved tracks; each macro has M5 straps of its own over it. The abstract blocks M8 and M9 over the whole outline apart from the pins, so the chip's grid, on M8 and M9 like the block's, joins the block at the M9 straps alone:
 
 - the chip's M8 stops at the outline and reaches the block through the chip's own M9 outside it,
 - the chip's M9 straps run on the block's strap positions (a chip grid of 10.24 um pitch at the same offset continues straight across) and join the block's straps at their ends, at the south edge and at the north ends of the west part and of the part under the notch,

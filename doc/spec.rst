@@ -203,13 +203,13 @@ M5       0.463 ohm/sq     strap, 0.12 um                         3.86 ohm/um
 M8       0.401 ohm/sq     strap, 0.288 um                        1.39 ohm/um
 M9       0.401 ohm/sq     strap, 1.6 um                          0.25 ohm/um
 V4       11.8 ohm/cut     2 cuts, M4 or M2 stack to M5           5.9 ohm
-V5       11.8 ohm/cut     4 cuts in one column                   2.95 ohm
-V6       8.2 ohm/cut      4 cuts in one column                   2.05 ohm
+V5       11.8 ohm/cut     3 cuts in one column                   3.93 ohm
+V6       8.2 ohm/cut      3 cuts in one column                   2.73 ohm
 V7       8.2 ohm/cut      4 cuts in one column                   2.05 ohm
 V8       6.3 ohm/cut      28 cuts, M8 strap under M9 strap       0.23 ohm
 ======== ================ ====================================== ===============
 
-A via stack from M5 to M8 is therefore 7.05 ohm. The single-cut stacks of the earlier grid were 28.2 ohm.
+A via stack from M5 to M8 is therefore 8.71 ohm. The single-cut stacks of the earlier grid were 28.2 ohm. The cuts stand 0.08 um apart: at the grid builder's own pitch the stacks held four cuts on V5 and V6 as well (7.05 ohm), but the V6 cuts then broke the deck's 45 nm spacing (run r11b).
 
 Where the stacks can stand
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -221,10 +221,12 @@ which leaves 0.416 um for an M6 pad. The pads span the cut arrays, so:
 - M5 straps are 0.12 um wide and centred midway between two reserved M7 tracks.
 - M8 straps are 0.288 um wide and centred midway between two reserved M6 tracks. A 1.6 um M8 strap spans three
   reserved M6 tracks and gets no stacks at all, which is why the earlier grid had only 460 stacks a net.
-- Each stack holds one column of four cuts. Its M7 pad is then 0.032 um wide and stays on the middle track
+- Each stack holds one column of cuts. Its M7 pad is then 0.032 um wide and stays on the middle track
   between two reserved M7 tracks, and its M6 pad is 0.054 um long. A second column gives 4.55 ohm but an M7
   pad 0.12 um wide, which closes all three free tracks of that space to signals.
-- The grid builder refuses any via that would touch a reserved track, and its failed-via report is empty.
+- The grid builder refuses any via that would touch a reserved track. Its failed-via report lists only 88 M4-to-M5 vias
+  of the last VSS strap over the two east-most buffer macros (x = 275.3 um), which meets the core's edge; the
+  macros' other straps join those bars.
 
 The macros do not sit on the 0.256 um step of the reserved M7 tracks, so each macro has a grid of its own whose
 straps are placed from that step rather than from the macro's edge.
@@ -258,10 +260,10 @@ Part                                Budget    Budget   Buffer macro estimate  Ce
 =================================== ========= ======== ====================== ======================
 Rails and pins (M1, M2, V1 to V4)   2.0 mV    0.29%    0.5 mV                 0.2 mV
 M5 straps                           2.0 mV    0.29%    1.2 mV                 0.3 mV
-M5 to M8 stacks                     4.5 mV    0.64%    3.3 mV                 0.7 mV
+M5 to M8 stacks                     4.5 mV    0.64%    4.1 mV                 0.9 mV
 Mesh (M8, V8, M9)                   4.5 mV    0.64%    3.1 mV                 0.4 mV
 Margin                              4.5 mV    0.64%
-Total                               17.5 mV   2.5%     8.1 mV                 1.6 mV
+Total                               17.5 mV   2.5%     8.9 mV                 1.8 mV
 =================================== ========= ======== ====================== ======================
 
 For a buffer macro:
@@ -271,8 +273,8 @@ For a buffer macro:
   towards the stacks, so we allow 0.5 mV.
 - M5 straps. Each of the four straps carries 3.1 mA spread over 33.6 um, 92 uA/um, between stacks 5.12 um
   apart: 92 uA/um x 3.86 ohm/um x 5.12² um² / 8 = 1.2 mV.
-- Stacks. Four straps under 6.6 M8 straps of the net give 26 stacks, 0.47 mA each, and 0.47 mA x 7.05 ohm =
-  3.3 mV.
+- Stacks. Four straps under 6.6 M8 straps of the net give 26 stacks, 0.47 mA each, and 0.47 mA x 8.71 ohm =
+  4.1 mV.
 - Mesh. An M8 strap over the buffer row takes four stacks of each macro in every 12.53 um column, 151 uA/um,
   between M9 straps 10.24 um apart: 151 uA/um x 1.39 ohm/um x 10.24² um² / 8 = 2.8 mV. Each V8 array then
   passes 1.55 mA for 0.35 mV. M9 is the source.
@@ -281,7 +283,7 @@ For the cells at 3.6 uA/um2:
 
 - A rail takes 0.97 uA/um and M1 and M2 in parallel are 27.9 ohm/um, so a 5.376 um span drops 0.1 mV, and the
   V1 to V4 stack under each M5 strap (about 20 ohm, 5 uA) 0.1 mV.
-- A core M5 strap takes 19.4 uA/um, 0.25 mV over a 5.12 um span, and each of its stacks 99 uA, 0.7 mV.
+- A core M5 strap takes 19.4 uA/um, 0.25 mV over a 5.12 um span, and each of its stacks 99 uA, 0.9 mV.
 - An M8 strap takes 18.5 uA/um, 0.34 mV over a 10.24 um span, and V8 adds 0.04 mV.
 
 The margin covers the local peaks of cell current, the cells that share M8 straps with the macros, and the
@@ -307,7 +309,7 @@ M8 every 5.12 um, one-column stacks (chosen)        9.2 mV        8.1 mV        
 M8 every 2.56 um halves the drop but doubles the stacks, to about 4,500 a net, each a pad on M6 and M7 in the
 way of signals. Core M5 straps every 10.752 um leave the rail ends beside the rule table 10 um from a strap.
 
-Sign-off's ``ir`` check alone, on trial layouts of each grid before the second RTL freeze, gave the following figures; run r10 has the figure of the final layout. It feeds each net over its 27 M9 pin
+Sign-off's ``ir`` check alone, on trial layouts of each grid before the second RTL freeze, gave the following figures; runs r10 to r12 give the figures of later layouts. It feeds each net over its 27 M9 pin
 shapes.
 
 =================================== ================= =================
@@ -320,6 +322,10 @@ One-column stacks (chosen)          9.25 mV (1.32%)   8.11 mV (1.16%)
 The worst nodes of the chosen grid are the pins of g_bank[0].g_col[2] on VDD and of g_bank[1].g_col[1] on VSS.
 The worst cell is 5.5 mV on VDD and 7.9 mV on VSS, at clock buffers just above the buffer macros (y 71.6 um),
 which share their M8 straps with the macros. The average drop is 0.8 mV.
+
+On the final layout (run r12, commit d7c7033), with three-cut stacks and the macros' first strap 2 um from
+their west pins (a strap fewer on some macros, so that the ECO route closes at those pins), the voltage files of
+sign-off's IR check give 13.1 mV (1.88%) on VDD and 8.8 mV (1.25%) on VSS, at the frame buffer.
 
 RTL freeze
 ----------
