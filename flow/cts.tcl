@@ -68,7 +68,6 @@ proc place_beside {inst pin} {
 # level rather than behind it, so the gated branches keep their latency. The repairs are kept off them.
 set gate_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set copies 0
-set gate_buffers {}
 foreach net [clock_trunk_nets] {
     set driver ""
     set gates {}
@@ -97,7 +96,6 @@ foreach net [clock_trunk_nets] {
         [$copy findITerm Y] connect $copy_net
         $pin connect $copy_net
         place_beside $copy $pin
-        lappend gate_buffers $copy
         set_dont_touch [get_cells clock_gate_buffer$copies]
         incr copies
     }
