@@ -8,7 +8,7 @@ SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("$
 SIGNOFF := signoff/$(TOP).toml
 
 .PHONY: all synth floorplan macros pins power scan global stitch place cts groute route eco final checks equivalence early \
-        check-floorplan check-floorplan-bad bench ci outline picture picture-final clean equivalence-final FORCE
+        check-floorplan check-floorplan-bad final-timing-bad bench ci outline picture picture-final clean equivalence-final FORCE
 .DELETE_ON_ERROR:
 
 all: final checks equivalence equivalence-final check-floorplan
@@ -92,8 +92,7 @@ $(B)/routed.odb: $(B)/stamps/route
 # Three rounds of incremental repair on the routed database, each on the extraction of the database before it,
 # with incremental global and detailed route. A round's new wires are repaired on estimates, so the next round
 # repairs slew and hold again on the round's own extraction: in one run the second round's route left a delay cell
-# driving 0.376 ns against the 0.32 ns limit. The third round writes the final database and the DEF that sign-off
-# reads.
+# driving 0.376 ns against the 0.32 ns limit. The slew round below follows the third.
 define extraction
 $(eval $(call stamp,extract_$(1),flow/setup.tcl flow/outline.tcl flow/extract.tcl $(2)))
 $(B)/eco/$(1).spef: export EXTRACT_DB = $(2)
@@ -118,16 +117,35 @@ $(eval $(call eco_round,eco,$(B)/routed.odb,$(B)/eco/routed.spef,$(B)/eco/round1
 $(eval $(call extraction,round1,$(B)/eco/round1.odb))
 $(eval $(call eco_round,eco2,$(B)/eco/round1.odb,$(B)/eco/round1.spef,$(B)/eco/round2.odb,$(B)/eco/round2.def,$(B)/eco/round2.v))
 $(eval $(call extraction,round2,$(B)/eco/round2.odb))
-$(eval $(call eco_round,eco3,$(B)/eco/round2.odb,$(B)/eco/round2.spef,$(B)/final.odb,$(B)/final/$(TOP).def,$(B)/final.v))
+$(eval $(call eco_round,eco3,$(B)/eco/round2.odb,$(B)/eco/round2.spef,$(B)/eco/round3.odb,$(B)/eco/round3.def,$(B)/eco/round3.v))
+$(eval $(call extraction,round3,$(B)/eco/round3.odb))
 
-# The final layout's slack, slew and load on its own extraction, as a record of what the ECO left.
+# SLEW ROUND
+# On the third round's extraction, each driver over the slew limit is resized and only its nets are routed
+# again; it adds no cell (flow/slew.tcl). This round writes the final database and the DEF that sign-off reads.
+$(eval $(call stamp,slew,$(FLOW_COMMON) flow/rules.tcl flow/slew.tcl $(B)/eco/round3.odb $(B)/eco/round3.spef))
+$(B)/final.odb: export ECO_INPUT = $(B)/eco/round3.odb
+$(B)/final.odb: export ECO_SPEF = $(B)/eco/round3.spef
+$(B)/final.odb: export ECO_OUTPUT = $(B)/final.odb
+$(B)/final.odb: export ECO_DEF = $(B)/final/$(TOP).def
+$(B)/final.odb: export ECO_NETLIST = $(B)/final.v
+$(B)/final.odb: export ECO_REPORTS = $(B)/eco/slew
+$(B)/final.odb: $(B)/stamps/slew
+	$(call RUN_LAYOUT,flow/slew.tcl,slew)
+
+# The final layout's slack, slew and load on its own extraction. The stage fails on a negative worst slack or
+# on any slew, capacitance or fanout violation.
 $(eval $(call extraction,final,$(B)/final.odb))
 $(eval $(call stamp,final_timing,$(FLOW_COMMON) flow/timing_report.tcl $(B)/final.odb $(B)/eco/final.spef))
 $(B)/eco/final_timing.rpt: export REPORT_ODB = $(B)/final.odb
 $(B)/eco/final_timing.rpt: export REPORT_SPEF = $(B)/eco/final.spef
 $(B)/eco/final_timing.rpt: $(B)/stamps/final_timing
 	$(call RUN_LAYOUT,flow/timing_report.tcl,final_timing)
-	grep -E '^worst slack|^tns|^max slew|^max cap|^max fanout' $(B)/logs/final_timing.log | tee $@
+	grep -E '^worst slack|^tns|^max slew|^max cap|^max fanout' $(B)/logs/final_timing.log > $@.new || true
+	grep -A1000 -E '^max slew|^max cap|^max fanout' $(B)/logs/final_timing.log | grep VIOLATED >> $@.new || true
+	cat $@.new
+	python3 scripts/check_final_timing.py $@.new
+	mv $@.new $@
 
 floorplan: $(B)/floorplan.odb
 macros: $(B)/macros.odb
@@ -195,8 +213,14 @@ check-floorplan-bad: $(B)/placed.odb
 		--outline tests/cases/outline_square.tcl; then echo "the check passed a bad outline"; exit 1; \
 	else echo "the check refused the bad outline, as it must"; fi
 
+# The final timing check on a report with the slew violation of run r12, which it must refuse.
+final-timing-bad:
+	@if python3 scripts/check_final_timing.py tests/cases/final_timing_slew.rpt; then \
+		echo "the check passed a report with a slew violation"; exit 1; \
+	else echo "the check refused the report with a slew violation, as it must"; fi
+
 ci: model-test bench synth place checks equivalence early check-floorplan check-floorplan-bad reset-sim reset-sim-bad \
-	final equivalence-final skew skew-bad layout-checks-bad
+	final-timing-bad final equivalence-final skew skew-bad layout-checks-bad
 
 picture: $(B)/placed.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(B)/placed.def IMAGE=$(B)/placed.png $(OPEN_LAYOUT) flow/picture.tcl > $(B)/logs/picture.log 2>&1

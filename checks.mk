@@ -70,7 +70,7 @@ skew-bad: $(BAD_LAYOUTS)/written
 # Every own check runs even where one fails, and the command runs after them; the target fails if any of them
 # did.
 SIGNOFF_CORES ?= 4
-OWN_CHECKS := layout-checks layout-checks-bad skew skew-bad check-floorplan check-floorplan-bad equivalence-final \
+OWN_CHECKS := layout-checks layout-checks-bad skew skew-bad check-floorplan check-floorplan-bad final-timing-bad equivalence-final \
 	scan-sim scan-sim-final scan-sim-bad reset-sim reset-sim-bad
 signoff: final gds views
 	@status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS) || { status=1; echo "an own check failed"; }; \
