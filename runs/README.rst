@@ -132,3 +132,12 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - DRC and LVS pass; slew 1 pin over
      - 114,016 cells placed
+   * - `r13 <r13_slew_round.rst>`_
+     - f51e5a6
+     - slew round; slack and electrical
+     - +32.7
+     - 0
+     - +4.8 (FF)
+     - 0
+     - router 0 markers; slew passes (0.297 ns)
+     - n/a
