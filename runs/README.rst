@@ -141,3 +141,12 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - router 0 markers; slew passes (0.297 ns)
      - n/a
+   * - `r14 <r14_signoff.rst>`_
+     - 126111a
+     - whole sign-off from a clean checkout, recorded
+     - +32.7
+     - 0
+     - +4.8 (FF)
+     - 0
+     - SIGNOFF PASS; DRC, LVS and routing pass
+     - 114,016 cells placed
