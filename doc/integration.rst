@@ -38,18 +38,18 @@ The table below is written by ``flow/pin_table.py`` (``make pin-table``) from th
 ============== ================== ===== ===== ========= =======
 Edge           Pins               Count Layer From (um) To (um)
 ============== ================== ===== ===== ========= =======
-west           ``rx_data[511:0]`` 512   M4    17.628    152.412
+west           ``rx_data[511:0]`` 512   M4    22.332    144.732
+west           ``rx_keep[63:0]``  64    M4    122.460   140.124
 west           ``gen_clk``        1     M4    126.492   126.492
-west           ``rx_keep[63:0]``  64    M4    130.908   151.068
-west           ``rx_stream[7:0]`` 8     M4    149.148   152.508
-west           ``rx_last``        1     M4    151.260   151.260
-west           ``rx_valid``       1     M4    153.948   153.948
-west           ``rx_ready``       1     M4    159.132   159.132
-west           ``gen_rst_n``      1     M4    159.516   159.516
+west           ``rx_last``        1     M4    130.236   130.236
+west           ``rx_valid``       1     M4    138.204   138.204
+west           ``rx_stream[7:0]`` 8     M4    140.988   145.116
+west           ``rx_ready``       1     M4    166.140   166.140
+west           ``gen_rst_n``      1     M4    166.716   166.716
 south          ``scan_in[15:0]``  16    M5    65.532    174.300
-south          ``scan_enable``    1     M5    72.636    72.636
-south          ``scan_out[15:0]`` 16    M5    103.932   105.372
-south          ``scan_mode``      1     M5    108.156   108.156
+south          ``scan_enable``    1     M5    68.988    68.988
+south          ``scan_mode``      1     M5    84.636    84.636
+south          ``scan_out[15:0]`` 16    M5    92.796    94.236
 notch vertical ``tx_data[511:0]`` 512   M4    135.228   246.396
 notch vertical ``tx_keep[63:0]``  64    M4    136.764   246.588
 notch vertical ``port_rst_n``     1     M4    190.524   190.524
@@ -118,10 +118,21 @@ The Liberty models give the same boundary from the clock edge at the block's pin
 Corner ``rx_`` setup, max ``rx_`` hold, max  ``tx_ready``     ``rx_ready``     ``tx_`` clock to output, ``tx_`` clock to output,
                                              setup, hold      clock to output  late, max                early, min
 ====== ================== ================== ================ ================ ======================== =========================
-SS     60.6               291.9              172.1, 148.8     487.2 to 526.5   565.0                    385.9
-TT     35.2               211.1              113.9, 107.2     342.6 to 370.6   385.7                    274.1
-FF     23.3               170.9              83.1, 86.8       260.9 to 283.6   284.0                    210.7
+SS     4.8                301.3              194.8, 176.4     498.1 to 566.2   576.2                    407.5
+TT     3.5                215.7              135.3, 130.0     351.8 to 401.9   391.6                    288.2
+FF     3.3                170.3              103.8, 104.2     269.3 to 307.6   287.7                    219.5
 ====== ================== ================== ================ ================ ======================== =========================
+
+The table is taken over the 18 ports that the check compares. Over every port of the links the models reach further:
+
+====== ================================= ======================== =========================
+Corner ``rx_`` hold, max                 ``tx_`` clock to output, ``tx_`` clock to output,
+                                         late, max                early, min
+====== ================================= ======================== =========================
+SS     328.9 (``rx_data[24]``)           576.2                    392.1 (``tx_data[396]``)
+TT     232.5                             394.4                    277.2
+FF     180.2                             293.7                    211.5
+====== ================================= ======================== =========================
 
 Note that the setup and hold arcs carry the block's derates and no uncertainty, and the clock-to-output arcs carry neither. The chip must apply its own uncertainty and its own 5% derate to the model's delays, as it does to any cell. None of these paths passes through a macro.
 
@@ -133,7 +144,7 @@ The block has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]`` and each on
 ========================================= ============ ================= ==========
 Chains                                    Clock        Registers a chain Registers
 ========================================= ============ ================= ==========
-0, 1, 2, 3, 4, 6, 7, 11, 12, 13, 14, 15   ``gen_clk``  2,038 to 2,039    24,463
+0, 1, 2, 3, 4, 6, 7, 11, 12, 13, 14, 15   ``gen_clk``  2,085 to 2,086    25,025
 5, 8, 9, 10                               ``port_clk`` 2,087 to 2,088    8,349
 ========================================= ============ ================= ==========
 
@@ -169,7 +180,7 @@ File                                             Made by                        
                                                                                                  open
 ================================================ =============================================== ===================================================================
 
-The 2 ps tolerance of the model check covers the model's linear interpolation between its load points and the four significant digits of the timing report, which together came to 0.6 ps at most. A model of another corner, or one with derates in its output arcs, is off by 20 ps or more. ``make views-bad`` runs each check on a damaged copy and fails if any copy passes:
+The 2 ps tolerance of the model check covers the model's linear interpolation between its load points and the four significant digits of the timing report, which together came to 0.52 ps at most. The slow model read against the typical corner's port timing is off by up to 184.8 ps. ``make views-bad`` runs each check on a damaged copy and fails if any copy passes:
 
 - a GDS without its V1 vias,
 - the layout tool's own abstract, rectangular with every track blocked,
@@ -185,8 +196,8 @@ The abstract can't carry the L-shape as an outline, because the kit's technology
 Limits
 ------
 
-- The design is not signed off. The open items, among them hold by 0.67 ps at FF on two ends, one slew violation and the static IR drop, stand in the README's status.
-- The macros have typical timing only, and the kit has no layout for them. They are empty cells in the GDS, and their content must come from the memory supplier. Every figure that rests on their timing is an estimate: the models' minimum periods (963.3 ps and 831.0 ps for ``gen_clk`` and ``port_clk`` at SS, 548.3 ps and 487.6 ps at FF) and every internal path through a macro.
+- The sign-off state and the open items stand in the README's status.
+- The macros have typical timing only, and the kit has no layout for them. They are empty cells in the GDS, and their content must come from the memory supplier. Every figure that rests on their timing is an estimate: the models' minimum periods (975.3 ps and 844.8 ps for ``gen_clk`` and ``port_clk`` at SS, 548.6 ps and 492.2 ps at FF) and every internal path through a macro.
 - The models are written from the functional constraints without case analysis on the scan ports, so they also contain the shift paths. They leave out path exceptions that use ``-through`` or ``-to``, and can be tighter than the block.
 - The kit has one set of extraction rules, so the three SPEF files hold the same wires and the corners differ only in their cells.
 - The model check covers 18 ports of the two links (the single-bit ports and the first, middle and last bit of each bus). The scan ports and the resets are not compared with the models.
