@@ -150,3 +150,12 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - SIGNOFF PASS; DRC, LVS and routing pass
      - 114,016 cells placed
+   * - `r15 <r15_release.rst>`_
+     - 74be927
+     - release run (``--release``)
+     - +32.7
+     - 0
+     - +4.8 (FF)
+     - 0
+     - SIGNOFF PASS; record equal to r14's
+     - 114,016 cells placed
