@@ -101,7 +101,7 @@ $(B)/eco/$(1).spef: $(B)/stamps/extract_$(1)
 	$$(call RUN_LAYOUT,flow/extract.tcl,extract_$(1))
 endef
 define eco_round
-$(eval $(call stamp,$(1),$(FLOW_COMMON) flow/rules.tcl flow/eco.tcl $(2) $(3)))
+$(eval $(call stamp,$(1),$(FLOW_COMMON) flow/rules.tcl flow/eco_place.tcl $(7) $(2) $(3)))
 $(4): export ECO_INPUT = $(2)
 $(4): export ECO_SPEF = $(3)
 $(4): export ECO_OUTPUT = $(4)
@@ -110,28 +110,20 @@ $(4): export ECO_NETLIST = $(6)
 $(4): export ECO_REPORTS = $(B)/eco/$(1)
 $(4): $(B)/stamps/$(1)
 	@mkdir -p $(B)/eco
-	$$(call RUN_LAYOUT,flow/eco.tcl,$(1))
+	$$(call RUN_LAYOUT,$(7),$(1))
 endef
 $(eval $(call extraction,routed,$(B)/routed.odb))
-$(eval $(call eco_round,eco,$(B)/routed.odb,$(B)/eco/routed.spef,$(B)/eco/round1.odb,$(B)/eco/round1.def,$(B)/eco/round1.v))
+$(eval $(call eco_round,eco,$(B)/routed.odb,$(B)/eco/routed.spef,$(B)/eco/round1.odb,$(B)/eco/round1.def,$(B)/eco/round1.v,flow/eco.tcl))
 $(eval $(call extraction,round1,$(B)/eco/round1.odb))
-$(eval $(call eco_round,eco2,$(B)/eco/round1.odb,$(B)/eco/round1.spef,$(B)/eco/round2.odb,$(B)/eco/round2.def,$(B)/eco/round2.v))
+$(eval $(call eco_round,eco2,$(B)/eco/round1.odb,$(B)/eco/round1.spef,$(B)/eco/round2.odb,$(B)/eco/round2.def,$(B)/eco/round2.v,flow/eco.tcl))
 $(eval $(call extraction,round2,$(B)/eco/round2.odb))
-$(eval $(call eco_round,eco3,$(B)/eco/round2.odb,$(B)/eco/round2.spef,$(B)/eco/round3.odb,$(B)/eco/round3.def,$(B)/eco/round3.v))
+$(eval $(call eco_round,eco3,$(B)/eco/round2.odb,$(B)/eco/round2.spef,$(B)/eco/round3.odb,$(B)/eco/round3.def,$(B)/eco/round3.v,flow/eco.tcl))
 $(eval $(call extraction,round3,$(B)/eco/round3.odb))
 
 # SLEW ROUND
 # On the third round's extraction, each driver over the slew limit is resized and only its nets are routed
 # again; it adds no cell (flow/slew.tcl). This round writes the final database and the DEF that sign-off reads.
-$(eval $(call stamp,slew,$(FLOW_COMMON) flow/rules.tcl flow/slew.tcl $(B)/eco/round3.odb $(B)/eco/round3.spef))
-$(B)/final.odb: export ECO_INPUT = $(B)/eco/round3.odb
-$(B)/final.odb: export ECO_SPEF = $(B)/eco/round3.spef
-$(B)/final.odb: export ECO_OUTPUT = $(B)/final.odb
-$(B)/final.odb: export ECO_DEF = $(B)/final/$(TOP).def
-$(B)/final.odb: export ECO_NETLIST = $(B)/final.v
-$(B)/final.odb: export ECO_REPORTS = $(B)/eco/slew
-$(B)/final.odb: $(B)/stamps/slew
-	$(call RUN_LAYOUT,flow/slew.tcl,slew)
+$(eval $(call eco_round,slew,$(B)/eco/round3.odb,$(B)/eco/round3.spef,$(B)/final.odb,$(B)/final/$(TOP).def,$(B)/final.v,flow/slew.tcl))
 
 # The final layout's slack, slew and load on its own extraction. The stage fails on a negative worst slack or
 # on any slew, capacitance or fanout violation.

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 load_design $::env(ECO_INPUT)
 source flow/rules.tcl
+source flow/eco_place.tcl
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -79,38 +80,17 @@ repair_design -slew_margin 10
 repair_timing -hold -hold_margin $hold_margin -hold_beyond $hold_beyond -hold_missed_only
 set_dont_use $hold_cells
 
-# Cells that the repair left as they were are locked, so that only new and resized cells move.
+# Cells that the repair left as they were stay where they are; new and resized cells are placed and their
+# nets routed again.
 set changed {}
-set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    } else {
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
         lappend changed $inst
     }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+set rerouted [place_changed_cells $changed]
 puts "eco: [llength $changed] new or resized cells"
-
-# The wires of every net on a new, resized or moved cell are taken up and routed again.
-set rerouted 0
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-        }
-    }
-}
 puts "eco: wires of $rerouted nets taken up"
 global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)_congestion.rpt
 

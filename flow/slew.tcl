@@ -1,6 +1,7 @@
 source flow/setup.tcl
 load_design $::env(ECO_INPUT)
 source flow/rules.tcl
+source flow/eco_place.tcl
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -78,28 +79,7 @@ foreach name $violators {
 if {[llength $changed]} {
     remove_fillers
     global_route -start_incremental
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    check_placement -verbose
-    set rerouted 0
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr rerouted
-            }
-        }
-    }
+    set rerouted [place_changed_cells $changed]
     puts "slew: [llength $changed] cells resized, wires of $rerouted nets taken up"
     global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)_congestion.rpt
     filler_placement $fill_cells
