@@ -3,8 +3,8 @@ r15: the release run
 
 Run r15 is ``signoff run signoff/fault_injector.toml --release -j 4`` on the clean checkout of run r14, moved on
 to commit 74be927. That commit holds r14's recorded figures in ``runs/signoff.csv``, and from 126111a it changes
-only documents and the record, so the build of r14 stood for it unchanged (every stage's inputs hashed the
-same, and the final DEF is byte-identical to the working build's). The release bars passed::
+only files under ``doc/`` and ``runs/`` and the README, which no stage of the build reads, so the build of r14
+stood for it and was not run again. Its final DEF is byte-identical to that of the working build. The release bars passed::
 
     PASS  slack        36 of 36 items passed
     PASS  electrical   13 of 13 items passed
