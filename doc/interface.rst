@@ -3,6 +3,8 @@ Fault injector interface
 
 The fault injector takes frames and in-band configuration packets from the frame generator on a 512-bit valid/ready link clocked by ``gen_clk`` (1.0 GHz), stores each frame whole, and sends it to the MAC on a second valid/ready link clocked by ``port_clk`` (1.0625 GHz). Each frame leaves with at most one length-related field changed, with the dependent lengths and checksums either corrected or left stale, and optionally grown, shrunk, truncated or padded. The change is chosen by a rule, one for each stream ID, loaded by configuration packets on the generator link. The block has no register interface. Everything that verification needs is stated here.
 
+These notes describe release 1.1, which adds the suspend and resume opcode to release 1.0. Each place where release 1.0 behaves differently says so.
+
 Ports
 -----
 
@@ -53,19 +55,24 @@ Byte  Name         Meaning
 ===== ============ ==========================================================
 0-11  addresses    Not read
 12-13 EtherType    0x88B5
-14    opcode       0x01 writes a rule, 0x02 clears a rule
-15    index        Rule number, 0 to 255
+14    opcode       0x01 writes a rule, 0x02 clears a rule, 0x03 suspends or resumes every rule (release 1.1)
+15    index        Rule number, 0 to 255; not read for opcode 0x03
 16-39 rule         The 24 rule bytes for opcode 0x01, rule byte 0 first
+16    suspend      For opcode 0x03: bit 0 set suspends every rule, clear resumes them; bits 7:1 reserved (release 1.1)
 ===== ============ ==========================================================
 
-A write needs at least 40 bytes and a clear at least 16. A packet with another opcode, or shorter than its opcode needs, is malformed. A malformed configuration packet is discarded and changes nothing. A packet of two beats or more whose bytes 12 and 13 hold 0x88B5 is an ordinary frame, and it is edited and sent like any other.
+A write needs at least 40 bytes, a clear at least 16 and a suspend or resume at least 17. A packet with another opcode, or shorter than its opcode needs, is malformed. A suspend or resume packet with any of bits 7:1 of byte 16 set is malformed too, so that a later use of these bits cannot change what a packet written today does. A malformed configuration packet is discarded and changes nothing. Bytes after the last one that an opcode reads are not read. A packet of two beats or more whose bytes 12 and 13 hold 0x88B5 is an ordinary frame, and it is edited and sent like any other.
 
 A write stores the rule and marks it valid. A clear marks the rule invalid. A rule written or cleared by a packet applies to every frame whose first beat follows that packet on the link, and to no frame before it. When two packets address the same rule, the later one wins. A generator reset marks all 256 rules invalid. A port reset leaves them as they are.
+
+Suspend and resume (release 1.1). A suspend packet (opcode 0x03, byte 16 = 0x01) suspends every rule at once and a resume packet (opcode 0x03, byte 16 = 0x00) resumes them, with the rules kept as they are. Like a rule write, a suspend or resume applies to every frame whose first beat follows the packet on the link, and to no frame before it, so all streams change together at one frame boundary. While the rules are suspended every frame leaves unchanged, exactly as when its rule's enable bit is low. Rules can be written and cleared while the rules are suspended; nothing of them shows until the rules are resumed, and then each applies as it was last written, or not at all if it was cleared. A suspend while suspended, and a resume while not suspended, change nothing. A generator reset resumes the rules; a port reset leaves them suspended or not, as they were (see resets).
+
+Release 1.0 has no opcode 0x03: there a packet with opcode 0x03 is malformed and discarded, whatever its length and byte 16. A generator that never sends opcode 0x03 therefore sees the same behaviour from both releases.
 
 Rules
 -----
 
-A frame's rule is the one whose number equals ``rx_stream`` on the frame's first beat. A frame leaves unchanged when its rule is invalid, has the enable bit low or a reserved bit set, or does not select the frame (see frame selection below).
+A frame's rule is the one whose number equals ``rx_stream`` on the frame's first beat. A frame leaves unchanged when its rule is invalid, has the enable bit low or a reserved bit set, or does not select the frame (see frame selection below), and in release 1.1 also when the rules are suspended.
 
 ====== ====== ========== ==================================================================
 Byte   Bits   Name       Meaning
@@ -202,7 +209,7 @@ Both resets may be asserted and released at any time, without regard to their cl
 Generator reset alone (``gen_rst_n`` low, ``port_rst_n`` high):
 
 - ``rx_ready`` falls as soon as ``gen_rst_n`` falls, before the next edge.
-- All 256 rules become invalid.
+- All 256 rules become invalid, and in release 1.1 the rules are resumed: after the reset, a rule that is written applies to the next frame of its stream, with no resume packet.
 - The frame that the port side is sending, and any frame that it has already started to read, leave whole. Every other frame that was accepted is dropped.
 - After ``gen_rst_n`` rises, ``rx_ready`` stays low until the port side has dropped the stored frames, and then rises. This takes at most 300 ``port_clk`` cycles plus the time that the MAC needs to take the frame being sent.
 - The generator must restart with the first beat of a new frame. A beat offered in the first cycle after ``gen_rst_n`` rises waits for ``rx_ready`` and is then taken as such.
@@ -211,10 +218,10 @@ Port reset alone (``port_rst_n`` low, ``gen_rst_n`` high):
 
 - ``tx_valid`` falls as soon as ``port_rst_n`` falls. The frame being sent is cut, and the MAC must drop an open frame on ``port_rst_n``.
 - ``rx_ready`` falls within 4 ``gen_clk`` cycles. Every frame accepted and not yet sent is dropped. A frame that is open on ``rx`` is dropped too: once ``rx_ready`` rises again, its remaining beats are taken and discarded up to ``rx_last``, and none of them is parsed or read as a configuration packet.
-- Configuration packets that were accepted before ``rx_ready`` fell take effect, and the rules are kept.
+- Configuration packets that were accepted before ``rx_ready`` fell take effect, and the rules are kept. In release 1.1 the rules also stay suspended or not, as the last suspend or resume packet accepted before ``rx_ready`` fell left them, so frames accepted after the port reset are still left unchanged while suspended.
 - ``tx_valid`` stays low until frames accepted after the reset are ready. ``rx_ready`` rises again after ``port_rst_n`` rises and the flush ends, within 300 ``port_clk`` cycles.
 
-Both resets together clear all state. A reset of one domain alone never zeroes the pointers that cross between the clocks. Those are zeroed only while both resets are asserted.
+Both resets together clear all state, and in release 1.1 resume the rules. A reset of one domain alone never zeroes the pointers that cross between the clocks. Those are zeroed only while both resets are asserted.
 
 Scan
 ----
