@@ -327,6 +327,21 @@ On the final layout (run r12, commit d7c7033), with three-cut stacks and the mac
 their west pins (a strap fewer on some macros, so that the ECO route closes at those pins), the voltage files of
 sign-off's IR check give 13.1 mV (1.88%) on VDD and 8.8 mV (1.25%) on VSS, at the frame buffer.
 
+Release 1.1: suspend and resume
+-------------------------------
+
+Release 1.1 adds the suspend and resume opcode of the interface notes as a functional ECO on the routed database of release 1.0. The change is the patch ``eco/suspend.patch`` to the RTL and the testbench, which the build applies to a copy of ``rtl/`` and ``tb/``, so that release 1.0 still builds from the unchanged sources.
+
+State. The suspended state is one flip-flop, ``u_rule_table.rules_suspended``, in the generator domain beside the rules' valid flags. ``config_decoder`` decodes opcode 0x03 in the first stage of ``rx_port``, in the same cycle as a rule write or clear, and the flag is written at the edge that ends that cycle. A generator reset clears it through the domain's synchronized reset, and a port reset does not reach it. No new clock crossing is needed.
+
+Read point. The flag is read in the cycle after the rule read, in the parser's rule decode, where the rule's valid flag, enable bit and reserved bits form the rule's apply bit (``rule_now.apply``). A suspended rule has its apply bit cleared there, so every later stage treats the frame as one whose rule is not enabled.
+
+Order. A frame's rule is read when its first beat is in the first stage, and the parser decodes it one cycle later. A configuration packet and a first beat are never in the first stage in the same cycle. For a suspend packet in cycle t, the flag changes at the edge that ends cycle t. A frame whose first beat was in the first stage in cycle t - 1 is decoded in cycle t and reads the old value. A frame in cycle t + 1 or later is decoded in cycle t + 2 or later and reads the new one. The frame right before the packet and the frame right after it are therefore ordered as they are on the link, as rule writes are.
+
+Cone. Synthesis of the patched RTL gives one new register and changes the next state of two: the apply bit held with a frame's first beat (``u_header_parser.held_rule[84]``) and the apply bit of parser stage 1 (``u_header_parser.u_stage1.data_out[963]``). ``scripts/eco_patch.py`` copies the fan-in cones of these three registers from that netlist into the routed database. Where a cone's net equals a net of the released layout on 4,096 random input words, and does not read the new register, the layout's net is used instead of a copy, and the equivalence proof of the ECO's netlist decides whether these matches hold. The cone is then eight gates (four OR5, two AO32, a NOR2 and an inverter) and the new scan flip-flop. It leaves eight gates of the old cone with no load (three OR5, an OR4, an AO32, a NOR2 and two inverters), which are removed. The cone's cells touch 27 nets, which are routed again with every other cell locked in place.
+
+Scan. The new flip-flop takes the clock leaf, scan enable and chain position of the nearest register on an ungated ``gen_clk`` leaf, and is stitched just before it, so its chain grows by one register. The chain lengths are in the integration notes.
+
 RTL freeze
 ----------
 
