@@ -7,7 +7,8 @@ RESET_BAD_CASE = tests/cases/tx_port_no_reset.sv
 DFT_THREADS ?= 4
 SCAN_RUN = python3 tools/dft_sim.py scan --netlist $(B)/placed.v --chains $(B)/scan_chains.txt --models $(SCAN_MODELS) \
 	--threads $(DFT_THREADS)
-RESET_RUN = python3 tools/dft_sim.py reset --sources $(SOURCES) --models $(SIM_MODELS) --threads $(DFT_THREADS) \
+RESET_SOURCES ?= $(SOURCES)
+RESET_RUN = python3 tools/dft_sim.py reset --sources $(RESET_SOURCES) --models $(SIM_MODELS) --threads $(DFT_THREADS) \
 	--out $(SIM_OUT)/reset
 
 .PHONY: scan-sim scan-sim-final scan-sim-bad reset-sim reset-sim-bad
@@ -15,10 +16,15 @@ RESET_RUN = python3 tools/dft_sim.py reset --sources $(SOURCES) --models $(SIM_M
 scan-sim: $(B)/placed.odb
 	$(SCAN_RUN) --out $(B)/scan_sim $(if $(SCAN_CASE),--cases $(SCAN_CASE))
 
-# The final netlist, with the chains in the order that the clock tree stage gave them.
-scan-sim-final: $(B)/final.odb
-	python3 tools/dft_sim.py scan --netlist $(B)/final.v --chains $(B)/scan_chains_cts.txt --models $(SCAN_MODELS) \
-		--threads $(DFT_THREADS) --out $(B)/scan_sim_final
+# The final netlist, with the chains in the order that the clock tree stage gave them. Another level gives its
+# own netlist, chain file and folder.
+SCAN_FINAL_ODB ?= $(B)/final.odb
+SCAN_FINAL_NETLIST ?= $(B)/final.v
+SCAN_FINAL_CHAINS ?= $(B)/scan_chains_cts.txt
+SCAN_FINAL_OUT ?= $(B)/scan_sim_final
+scan-sim-final: $(SCAN_FINAL_ODB)
+	python3 tools/dft_sim.py scan --netlist $(SCAN_FINAL_NETLIST) --chains $(SCAN_FINAL_CHAINS) --models $(SCAN_MODELS) \
+		--threads $(DFT_THREADS) --out $(SCAN_FINAL_OUT)
 
 # The bad netlists run side by side, and the target passes only if the testbench refuses each of them.
 scan-sim-bad: $(B)/placed.odb
