@@ -228,3 +228,4 @@ clean:
 FORCE:
 
 include checks.mk
+include eco/eco.mk

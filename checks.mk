@@ -5,7 +5,8 @@
 # layout stages in a shared build folder. A missing file fails the check.
 FINAL_DEF ?= $(B)/final/$(TOP).def
 
-LAYOUT_CHECKS_OUT := $(B)/layout_checks
+LAYOUT_CHECKS_OUT ?= $(B)/layout_checks
+LAYOUT_NETLIST ?= $(B)/synth.v
 LAYOUT_CHECK = $(OPEN_PYTHON) scripts/check_layout.py
 SKEW_RUN = SKEW_WORK=$(LAYOUT_CHECKS_OUT) $(LAYOUT) scripts/clock_skew.tcl
 
@@ -15,7 +16,7 @@ skew skew-bad: THREADS = 4
 
 layout-checks:
 	@mkdir -p $(LAYOUT_CHECKS_OUT)
-	$(LAYOUT_CHECK) --def $(FINAL_DEF) --netlist $(B)/synth.v --routed > $(LAYOUT_CHECKS_OUT)/layout.log 2>&1; \
+	$(LAYOUT_CHECK) --def $(FINAL_DEF) --netlist $(LAYOUT_NETLIST) --routed > $(LAYOUT_CHECKS_OUT)/layout.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|SKIP)' $(LAYOUT_CHECKS_OUT)/layout.log; exit $$status
 
 # The bad layouts are written by scripts/bad_layouts.py. Each bad case names the check that must refuse it, its

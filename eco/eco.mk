@@ -1,0 +1,116 @@
+# FUNCTIONAL ECO 1
+# The released layout (release 1.0) is changed by the patch in eco/suspend.patch, which adds the suspend and
+# resume opcode. The patch is applied to a copy of rtl/ and tb/, so that the release's own sources, and every
+# stage that reads them, stay as they are.
+ECO := fault_injector_eco1
+EB := build/$(ECO)
+ECO_PATCH := eco/suspend.patch
+ECO_DESIGN := eco/design.json
+ECO_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+ECO_SIGNOFF := signoff/$(ECO).toml
+
+.PHONY: eco-src eco-synth eco-sim
+
+$(EB)/src/applied: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(EB)/src && mkdir -p $(EB)/src
+	cp -r rtl tb $(EB)/src/
+	cd $(EB)/src && patch -p1 --no-backup-if-mismatch -s < $(abspath $(ECO_PATCH))
+	touch $@
+eco-src: $(EB)/src/applied
+$(ECO_SOURCES) $(EB)/src/tb/fault_injector_tb.sv: $(EB)/src/applied ;
+
+# The patched bench in the simulator, with the release 1.1 vectors where they differ.
+eco-sim: $(EB)/src/applied
+	$(MAKE) --no-print-directory sim-verilator SIM_DESIGN=$(ECO_DESIGN) SIM_OUT=$(EB)/sim
+
+# SYNTHESIS OF THE PATCHED RTL
+# The same script and constraints as the release. Its netlist is only the source of the patch's cone.
+ECO_RUN_LAYOUT = mkdir -p $(EB)/logs && BUILD=$(EB) SDC_FILE=constraints/func.sdc TOP=$(TOP) \
+	$(LAYOUT) $(1) > $(EB)/logs/$(2).log 2>&1 || { tail -20 $(EB)/logs/$(2).log; exit 1; }
+$(eval $(call stamp,eco1_synth,$(ECO_DESIGN) $(ECO_SOURCES) $(SYNTHESIS_SCRIPT) constraints/func.sdc constraints/block.sdc,$(TOP)))
+$(EB)/synth.v: $(B)/stamps/eco1_synth
+	@mkdir -p $(EB)/logs
+	$(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(EB)/synthesis $(TOP) constraints/func.sdc $(ECO_SOURCES) > $(EB)/logs/synth.log 2>&1 \
+		|| { tail -20 $(EB)/logs/synth.log; exit 1; }
+	cp $(EB)/synthesis/synth.v $@
+eco-synth: $(EB)/synth.v
+
+# PATCH
+# The changed registers' cones, matched against the released layout's netlist.
+$(eval $(call stamp,eco1_patch,scripts/eco_patch.py $(EB)/synth.v $(B)/final.v $(B)/final/$(TOP).def))
+$(EB)/patch/patch.tcl: $(B)/stamps/eco1_patch
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py --patched $(EB)/synth.v --layout $(B)/final.v --def $(B)/final/$(TOP).def \
+		--tcl $@ --summary $(EB)/patch/summary.json
+
+# ECO LAYOUT
+# The patch on the released routed database: the cone's cells are placed with every other cell locked, and
+# only the nets that they touch are routed again.
+$(eval $(call stamp,eco1_layout,$(FLOW_COMMON) flow/rules.tcl flow/eco_place.tcl flow/eco1.tcl $(B)/final.odb \
+	$(B)/scan_chains_cts.txt $(EB)/patch/patch.tcl))
+$(EB)/final.odb: export ECO_INPUT = $(B)/final.odb
+$(EB)/final.odb: export ECO_PATCH_TCL = $(EB)/patch/patch.tcl
+$(EB)/final.odb: export ECO_CHAINS_IN = $(B)/scan_chains_cts.txt
+$(EB)/final.odb: export ECO_CHAINS = $(EB)/scan_chains_cts.txt
+$(EB)/final.odb: export ECO_OUTPUT = $(EB)/final.odb
+$(EB)/final.odb: export ECO_DEF = $(EB)/final/$(TOP).def
+$(EB)/final.odb: export ECO_NETLIST = $(EB)/final.v
+$(EB)/final.odb: export ECO_REPORTS = $(EB)/eco
+$(EB)/final.odb: $(B)/stamps/eco1_layout
+	$(call ECO_RUN_LAYOUT,flow/eco1.tcl,eco1)
+
+# The ECO's slack, slew and load on its own extraction, judged as the release's are.
+$(eval $(call stamp,eco1_extract,flow/setup.tcl flow/outline.tcl flow/extract.tcl $(EB)/final.odb))
+$(EB)/eco/final.spef: export EXTRACT_DB = $(EB)/final.odb
+$(EB)/eco/final.spef: export EXTRACT_SPEF = $(EB)/eco/final.spef
+$(EB)/eco/final.spef: $(B)/stamps/eco1_extract
+	$(call ECO_RUN_LAYOUT,flow/extract.tcl,extract_final)
+$(eval $(call stamp,eco1_timing,$(FLOW_COMMON) flow/timing_report.tcl $(EB)/final.odb $(EB)/eco/final.spef))
+$(EB)/eco/final_timing.rpt: export REPORT_ODB = $(EB)/final.odb
+$(EB)/eco/final_timing.rpt: export REPORT_SPEF = $(EB)/eco/final.spef
+$(EB)/eco/final_timing.rpt: $(B)/stamps/eco1_timing
+	$(call ECO_RUN_LAYOUT,flow/timing_report.tcl,final_timing)
+	grep -E '^worst slack|^tns|^max slew|^max cap|^max fanout' $(EB)/logs/final_timing.log > $@.new || true
+	grep -A1000 -E '^max slew|^max cap|^max fanout' $(EB)/logs/final_timing.log | grep VIOLATED >> $@.new || true
+	cat $@.new
+	python3 scripts/check_final_timing.py $@.new
+	mv $@.new $@
+
+# EQUIVALENCE
+# The ECO's final netlist against the patched RTL, as the release's final netlist is proved against its own.
+$(eval $(call equivalence_reference,eco1_reference,$(EB)/reference,$(ECO_SOURCES)))
+$(eval $(call stamp,eco1_equivalence,$(ECO_DESIGN) $(ECO_SOURCES) tools/equivalence.yaml tools/equivalence.mk \
+	scripts/drop_ports.py $(EB)/final.odb))
+$(eval $(call equivalence_proof,eco1_equivalence,$(EB)/final.v,$(EB)/equivalence,$(EB)/reference,$(EB)/synthesis/stages))
+eco1-equivalence: $(EB)/equivalence/passed
+
+.PHONY: eco1 eco1-final eco1-equivalence
+eco1: $(EB)/final.odb
+eco1-final: eco1 $(EB)/eco/final_timing.rpt
+
+# GDS AND HAND-OFF VIEWS
+# Made and checked from the ECO's final database as the release's are, into the ECO's own final folder.
+ECO_VIEWS = FINAL_ODB=$(EB)/final.odb FINAL_DEF=$(EB)/final/$(TOP).def FINAL_NETLIST=$(EB)/final.v VIEWS_DIR=$(EB)/final
+.PHONY: eco1-gds eco1-views
+eco1-gds: $(EB)/final.odb
+	$(MAKE) --no-print-directory $(ECO_VIEWS) gds
+eco1-views: $(EB)/final.odb
+	$(MAKE) --no-print-directory $(ECO_VIEWS) views
+
+# OWN CHECKS
+# The release's own checks on the ECO's final database: the rule report, skew, the scan shift through all 16
+# chains of the ECO's netlist, the reset run on the patched RTL and the final timing. The bad cases of each check
+# do not depend on the level and run with the release's.
+ECO_CHECK_VARS = FINAL_DEF=$(EB)/final/$(TOP).def LAYOUT_NETLIST=$(EB)/synth.v LAYOUT_CHECKS_OUT=$(EB)/layout_checks
+ECO_OWN_CHECKS := eco1-layout-checks eco1-skew eco1-scan-sim eco1-reset-sim eco1-equivalence eco1-final
+.PHONY: eco1-layout-checks eco1-skew eco1-scan-sim eco1-reset-sim eco1-checks
+eco1-layout-checks: $(EB)/final.odb $(EB)/synth.v
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) layout-checks
+eco1-skew: $(EB)/final.odb
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) skew
+eco1-scan-sim: $(EB)/final.odb
+	$(MAKE) --no-print-directory SCAN_FINAL_ODB=$(EB)/final.odb SCAN_FINAL_NETLIST=$(EB)/final.v \
+		SCAN_FINAL_CHAINS=$(EB)/scan_chains_cts.txt SCAN_FINAL_OUT=$(EB)/scan_sim_final scan-sim-final
+eco1-reset-sim: $(EB)/src/applied
+	$(MAKE) --no-print-directory RESET_SOURCES="$(ECO_SOURCES)" SIM_OUT=$(EB)/sim reset-sim
+eco1-checks: $(ECO_OWN_CHECKS)
