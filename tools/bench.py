@@ -8,7 +8,8 @@ import time
 
 
 def run_name(plusargs):
-    return ",".join(word.lstrip("+") for word in plusargs.split())
+    """Log name of a run; a folder in a plusarg becomes part of the name, not a subfolder."""
+    return ",".join(word.lstrip("+") for word in plusargs.split()).replace("/", "_")
 
 
 def bench_result(log_text, returncode):
