@@ -74,7 +74,7 @@
       "+test=review",
       "+test=gen_reset",
       "+test=port_reset",
-      "+test=config +vectors=eco/vectors",
+      "+test=config +vectors=eco",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2 +port_phase_ps=611",
       "+test=buffer_full",

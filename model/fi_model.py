@@ -9,6 +9,8 @@ RULES = 256
 CONFIG_ETHERTYPE = 0x88B5
 OPCODE_WRITE = 0x01
 OPCODE_CLEAR = 0x02
+OPCODE_SUSPEND = 0x03                       # release 1.1 only
+RELEASES = ("1.0", "1.1")
 
 # FIELD CODES
 FIELD_NONE = 0
@@ -612,12 +614,21 @@ def edit_frame(frame, raw_rule, header_bytes=HEADER_BYTES):
 class FaultInjector:
     """The block seen from its ports: packets in arrival order, edited frames out."""
 
-    def __init__(self, header_bytes=HEADER_BYTES):
+    def __init__(self, header_bytes=HEADER_BYTES, release="1.0"):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release!r}")
         self.header_bytes = header_bytes
+        self.release = release
         self.rules = [None] * RULES
+        self.suspended = False
 
     def generator_reset(self):
         self.rules = [None] * RULES
+        self.suspended = False
+
+    def active_rule(self, stream):
+        """Rule bytes that the next frame of the stream is edited under, or None."""
+        return None if self.suspended else self.rules[stream]
 
     def config(self, packet):
         """Apply a one-beat packet that carries 0x88B5; False when it is malformed."""
@@ -628,6 +639,9 @@ class FaultInjector:
             return True
         if opcode == OPCODE_CLEAR and length >= 16:
             self.rules[packet[15]] = None
+            return True
+        if opcode == OPCODE_SUSPEND and self.release != "1.0" and length >= 17 and packet[16] & 0xFE == 0:
+            self.suspended = bool(packet[16] & 1)
             return True
         return False
 
@@ -646,7 +660,7 @@ class FaultInjector:
             return None
         if length > MAX_FRAME_BYTES:
             return None
-        return edit_frame(packet, self.rules[stream], self.header_bytes)
+        return edit_frame(packet, self.active_rule(stream), self.header_bytes)
 
 
 def is_config(packet):
@@ -654,8 +668,15 @@ def is_config(packet):
 
 
 def config_packet(opcode, index, rule=b"", length=None, filler=0):
+    """rule holds the bytes from byte 16 on: the rule of a write, or the suspend byte of opcode 0x03."""
     body = bytearray(12) + CONFIG_ETHERTYPE.to_bytes(2, "big") + bytes([opcode, index]) + bytes(rule)
     if length is None:
         length = max(len(body), 40 if opcode == OPCODE_WRITE else 16)
     body += bytes((filler + i) & 0xFF for i in range(max(0, length - len(body))))
     return bytes(body[:length])
+
+
+def suspend_packet(suspend, index=0, length=17, byte16=None):
+    """Opcode 0x03 with byte 16 set to suspend (1) or resume (0), or to byte16 when given."""
+    value = int(bool(suspend)) if byte16 is None else byte16
+    return config_packet(OPCODE_SUSPEND, index, bytes([value]), length)

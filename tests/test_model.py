@@ -12,7 +12,7 @@ import fi_model  # noqa: E402
 import frames  # noqa: E402
 from fi_model import (BOUNDARY_L3, BOUNDARY_L4, BOUNDARY_L4_PAYLOAD, BOUNDARY_TUNNEL_PAYLOAD, FIELD_UDP_LENGTH,
                       FaultInjector, REALIGN_DELETE, REALIGN_INSERT, REALIGN_PAD, REALIGN_TRUNCATE, RESERVED_BITS,
-                      config_packet, encode_rule)  # noqa: E402
+                      config_packet, encode_rule, suspend_packet)  # noqa: E402
 
 
 # HAND-CHECKED CASES
@@ -271,6 +271,150 @@ def test_configuration_packets():
     assert block.receive(b"", stream=0, beats=1) is None
 
 
+# SUSPEND AND RESUME
+# Each case is a sequence of packets on a fresh block, with None for a frame of stream 9, and the edits that
+# those frames must show in turn. The rule of stream 9 truncates the 46-byte frame to 20 bytes.
+
+TRUNCATE_20 = encode_rule(realign=REALIGN_TRUNCATE, length=20)
+GENERATOR_RESET = "generator reset"
+
+
+def suspend_cases():
+    write = config_packet(0x01, 9, TRUNCATE_20)
+    on, off = suspend_packet(1), suspend_packet(0)
+    cases = [
+        ("suspend", [write, None, on, None], [True, False]),
+        ("resume", [write, on, None, off, None], [False, True]),
+        ("suspend twice, resume once", [write, on, on, off, None], [True]),
+        ("resume while running", [write, off, None], [True]),
+        ("17 bytes", [write, suspend_packet(1, length=17), None], [False]),
+        ("64 bytes", [write, on, suspend_packet(0, length=64), None], [True]),
+        ("16 bytes", [write, suspend_packet(1, length=16), None], [True]),
+        ("index not read", [write, suspend_packet(1, index=9), None, suspend_packet(0, index=9, length=64), None],
+         [False, True]),
+        ("written while suspended", [on, write, None, off, None], [False, True]),
+        ("cleared while suspended", [write, on, config_packet(0x02, 9), None, off, None], [False, False]),
+        ("rewritten while suspended", [write, on, config_packet(0x01, 9, encode_rule(enable=False)), off, None],
+         [False]),
+        ("generator reset resumes", [write, on, GENERATOR_RESET, write, None], [True]),
+        ("generator reset clears the rules", [write, on, GENERATOR_RESET, off, None], [False]),
+    ]
+    for bit in range(1, 8):
+        cases.append((f"byte 16 bit {bit} with bit 0 set", [write, suspend_packet(1, byte16=1 << bit | 1), None],
+                      [True]))
+        cases.append((f"byte 16 bit {bit} with bit 0 clear", [write, on, suspend_packet(0, byte16=1 << bit), None],
+                      [False]))
+    return cases
+
+
+def suspend_failures(release="1.1"):
+    frame = ipv4_udp_1234()
+    found = []
+    for name, packets, edited in suspend_cases():
+        block = FaultInjector(release=release)
+        seen = []
+        try:
+            for packet in packets:
+                if packet is None:
+                    seen.append(block.receive(frame, stream=9) != frame)
+                elif packet == GENERATOR_RESET:
+                    block.generator_reset()
+                else:
+                    assert block.receive(packet, stream=0) is None
+        except (AssertionError, IndexError):
+            seen = None
+        if seen != edited:
+            found.append(name)
+    return found
+
+
+def test_suspend_and_resume():
+    assert suspend_failures("1.1") == []
+
+
+def test_release_1_0_has_no_opcode_3():
+    # Every opcode 0x03 packet is malformed, so only the cases whose edits match a block without the opcode pass.
+    block = FaultInjector(release="1.0")
+    frame = ipv4_udp_1234()
+    block.receive(config_packet(0x01, 9, TRUNCATE_20), stream=0)
+    for packet in (suspend_packet(1), suspend_packet(1, length=17), suspend_packet(1, length=64),
+                   suspend_packet(1, index=9), suspend_packet(0, byte16=0xFF), config_packet(0x03, 9, TRUNCATE_20)):
+        assert not block.config(packet)
+        assert block.receive(frame, stream=9) == frame[:20]
+    assert not block.suspended
+    assert FaultInjector().release == "1.0"
+    assert suspend_failures("1.0") == ["suspend", "resume", "17 bytes", "index not read",
+                                       "written while suspended"] + \
+        [f"byte 16 bit {bit} with bit 0 clear" for bit in range(1, 8)]
+
+
+def test_unknown_release():
+    with pytest.raises(ValueError):
+        FaultInjector(release="1.2")
+
+
+def test_port_reset_keeps_suspend():
+    import gen_vectors
+    sc = gen_vectors.Scenario("suspend_resets", release="1.1")
+    sc.write_rule(9, realign=REALIGN_TRUNCATE, length=20)
+    sc.packet(suspend_packet(1))
+    sc.reset(gen_vectors.PORT_RESET)
+    assert sc.block.suspended
+    assert sc.packet(ipv4_udp_1234(), stream=9) == ipv4_udp_1234()
+    sc.reset(gen_vectors.GEN_RESET)
+    assert not sc.block.suspended
+
+
+def wrong_config(reserved=True, shortest=17, index=False, counter=False):
+    """Release 1.1 configuration with one rule of opcode 0x03 broken."""
+    original = FaultInjector.config
+
+    def config(self, packet):
+        if len(packet) > 14 and packet[14] == 0x03:
+            if len(packet) < shortest or (reserved and packet[16] & 0xFE):
+                return False
+            if index:
+                self.rules[packet[15]] = None
+            if counter:
+                self.depth = max(0, getattr(self, "depth", 0) + (1 if packet[16] & 1 else -1))
+                self.suspended = self.depth > 0
+            else:
+                self.suspended = bool(packet[16] & 1)
+            return True
+        return original(self, packet)
+    return config
+
+
+def wrong_generator_reset(self):
+    self.rules = [None] * fi_model.RULES
+
+
+@pytest.mark.parametrize("name, replacement, caught", [
+    ("config", wrong_config(reserved=False), "byte 16 bit 5 with bit 0 set"),
+    ("config", wrong_config(reserved=False), "byte 16 bit 7 with bit 0 clear"),
+    ("config", wrong_config(shortest=16), "16 bytes"),
+    ("config", wrong_config(index=True), "index not read"),
+    ("config", wrong_config(counter=True), "suspend twice, resume once"),
+    ("generator_reset", wrong_generator_reset, "generator reset resumes"),
+])
+def test_checker_fails_on_a_wrong_suspend(monkeypatch, name, replacement, caught):
+    monkeypatch.setattr(FaultInjector, name, replacement)
+    found = suspend_failures()
+    monkeypatch.undo()
+    assert caught in found
+
+
+def test_release_1_1_config_extends_release_1_0():
+    # The 1.1 run is the 1.0 run with opcode 0x03 among the malformed packets moved to 0x04, then more items.
+    import gen_vectors
+    old, new = gen_vectors.config("1.0"), gen_vectors.config("1.1")
+    assert new.items[:len(old.items)] == old.items and len(new.items) > len(old.items)
+    changed = [i for i, (a, b) in enumerate(zip(old.rx_beats, new.rx_beats)) if a != b]
+    assert len(changed) == 1
+    assert old.rx_beats[changed[0]] >> 112 & 0xFF == 0x03 and new.rx_beats[changed[0]] >> 112 & 0xFF == 0x04
+    assert old.expected == new.expected[:len(old.expected)]
+
+
 # FRAME SELECTION
 # The edit is a truncation to one byte (a pad for a one-byte frame), which shows on any frame.
 
@@ -516,3 +660,11 @@ def test_vectors_are_current(tmp_path):
         committed = ROOT / "tb" / "vectors" / path.name
         assert committed.exists(), path.name
         assert committed.read_bytes() == path.read_bytes(), path.name
+
+
+def test_release_1_1_vectors_are_current(tmp_path):
+    subprocess.run([sys.executable, str(ROOT / "model" / "gen_vectors.py"), "--release", "1.1", "--out", str(tmp_path)],
+                   check=True)
+    assert sorted(path.name for path in tmp_path.iterdir()) == ["config.beat.hex", "config.rec.hex"]
+    for path in sorted(tmp_path.iterdir()):
+        assert (ROOT / "eco" / "vectors" / path.name).read_bytes() == path.read_bytes(), path.name
