@@ -338,7 +338,7 @@ Read point. The flag is read in the cycle after the rule read, in the parser's r
 
 Order. A frame's rule is read when its first beat is in the first stage, and the parser decodes it one cycle later. A configuration packet and a first beat are never in the first stage in the same cycle. For a suspend packet in cycle t, the flag changes at the edge that ends cycle t. A frame whose first beat was in the first stage in cycle t - 1 is decoded in cycle t and reads the old value. A frame in cycle t + 1 or later is decoded in cycle t + 2 or later and reads the new one. The frame right before the packet and the frame right after it are therefore ordered as they are on the link, as rule writes are.
 
-Cone. Synthesis of the patched RTL gives one new register and changes the next state of two: the apply bit held with a frame's first beat (``u_header_parser.held_rule[84]``) and the apply bit of parser stage 1 (``u_header_parser.u_stage1.data_out[963]``). ``scripts/eco_patch.py`` copies the fan-in cones of these three registers from that netlist into the routed database. Where a cone's net equals a net of the released layout on 4,096 random input words, and does not read the new register, the layout's net is used instead of a copy, and the equivalence proof of the ECO's netlist decides whether these matches hold. The cone is then eight gates (four OR5, two AO32, a NOR2 and an inverter) and the new scan flip-flop. It leaves eight gates of the old cone with no load (three OR5, an OR4, an AO32, a NOR2 and two inverters), which are removed. The cone's cells touch 27 nets, which are routed again with every other cell locked in place.
+Cone. Synthesis of the patched RTL gives one new register and changes the next state of two: the apply bit held with a frame's first beat (``u_header_parser.held_rule[84]``) and the apply bit of parser stage 1 (``u_header_parser.u_stage1.data_out[963]``). ``scripts/eco_patch.py`` copies the fan-in cones of these three registers from that netlist into the routed database, back to register outputs, macro outputs and ports. Where a cone's net that does not read the new register equals a net of the released layout, the layout's net is used instead of a copy. Random words propose such a match, and it is taken only when the two nets agree on every combination of the leaves that they read, simulated whole for up to 18 leaves. A wider net is copied. Random words alone had matched the reset ANDed with the decode of opcode 0x03, a function of 33 inputs, to the reset, and the equivalence proof refused that patch. The cone is then 22 gates and the new scan flip-flop: the decode of opcode 0x03 with its byte count and reserved bits, the flag's next state, and the OR tree of the rule's reserved bits with the new apply term. It leaves eight gates of the old cone with no load (three OR5, an OR4, an AO32, a NOR2 and two inverters), which are removed. The cone's cells and the nets that lost a load make 56 nets, which are routed again with every other cell locked in place.
 
 Scan. The new flip-flop takes the clock leaf, scan enable and chain position of the nearest register on an ungated ``gen_clk`` leaf, and is stitched just before it, so its chain grows by one register. The chain lengths are in the integration notes.
 

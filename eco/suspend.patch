@@ -144,3 +144,68 @@ diff -ruN a/rtl/rule_table.sv b/rtl/rule_table.sv
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        rule_valid <= 1'b0;
+diff -ruN a/tb/fault_injector_tb.sv b/tb/fault_injector_tb.sv
+--- a/tb/fault_injector_tb.sv
++++ b/tb/fault_injector_tb.sv
+@@ -35,6 +35,7 @@
+   localparam int FLAG_LINE_RATE = 'h08;
+   localparam int FLAG_KEEP_JUNK = 'h10;
+   localparam int FLAG_DELETES_INTO_HEADER = 'h20;
++  localparam int FLAG_BACK_TO_BACK = 'h40;        // first beat in the cycle after the previous item's last
+ 
+   // LAST-BEAT KEEP
+   localparam int KEEP_EXACT = 0;
+@@ -116,6 +117,7 @@
+ 
+   // RUN SETTINGS
+   string        test_name;
++  string        vector_source = "tb";       // the vectors of a release other than 1.0 lie in eco/vectors
+   int unsigned  seed = 1;
+   real          gen_period_ns = 1.0;
+   longint       gen_period_ps;
+@@ -799,6 +801,7 @@
+       end
+ 
+       wait_taken(edge_ps);
++      if (beat == 0 && (flags & FLAG_BACK_TO_BACK) != 0) check_back_to_back(item, edge_ps);
+       item_started[item] = 1'b1;
+       if (port_flush_pending && item_expected[item] >= 0) expected_droppable[item_expected[item]] = 1'b1;
+       if (last) begin
+@@ -815,6 +818,20 @@
+     drive_idle();
+   endtask
+ 
++  // A flagged item tests an order that holds only at one cycle's distance from the previous packet, so the case
++  // counts only when nothing came between them on rx.
++  function automatic void check_back_to_back(int item, longint edge_ps);
++    longint cycles;
++    if (item == 0 || int'(records[item][127:120]) != PACKET || !item_done[item - 1]) begin
++      fail($sformatf("item %0d is flagged back to back, and item %0d is not a packet taken whole", item, item - 1));
++      return;
++    end
++    cycles = (edge_ps - item_last_ps[item - 1] + gen_period_ps / 2) / gen_period_ps;
++    if (cycles != 1)
++      fail($sformatf("item %0d: first beat taken %0d gen_clk cycles after the last beat of item %0d, not 1",
++                     item, cycles, item - 1));
++  endfunction
++
+   task automatic run_reset(logic [127:0] record);
+     int kind = int'(record[127:120]);
+     int trigger = int'(record[119:112]);
+@@ -1019,6 +1036,7 @@
+     void'($value$plusargs("port_phase_ps=%d", port_phase_ps));
+     void'($value$plusargs("period_ns=%f", gen_period_ns));
+     void'($value$plusargs("max_errors=%d", max_errors));
++    void'($value$plusargs("vectors=%s", vector_source));
+     verbose = $test$plusargs("verbose");
+     random_state = 32'h2545F491 ^ (seed * 32'h9E3779B1);
+     mac_random_state = 32'h6C078965 ^ (seed * 32'h85EBCA6B);
+@@ -1028,7 +1046,7 @@
+ 
+     // VECTORS
+     for (int index = 0; index < RECORDS; index++) records[index] = '0;
+-    vector_base = {"tb/vectors/", test_name};
++    vector_base = {vector_source, "/vectors/", test_name};
+     $readmemh({vector_base, ".rec.hex"}, records);
+     $readmemh({vector_base, ".beat.hex"}, beats);
+     header_ok = (records[0][127:96] == 32'h46490001);

@@ -31,6 +31,7 @@ PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 SCAN_TWIN = re.compile(r"^DFFHQNx(\d)_ASAP7_75t_(\w+)$")
 PLATFORM = "/opt/orfs/flow/platforms/asap7"
 BITS = 4096
+SUPPORT = 18
 MASK = (1 << BITS) - 1
 
 
@@ -155,8 +156,27 @@ class Netlist:
             return ("port", net)
         return self.driver[net]
 
-    def signatures(self, leaf_value, nets=None):
-        """Random-simulation signatures of the given nets (all, by default), from leaf values by leaf key."""
+    def support(self, net, limit):
+        """Leaf keys that the net depends on, or None where there are more than limit."""
+        leaves = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if self.is_leaf(current):
+                leaves.add(self.leaf_key(current))
+                if len(leaves) > limit:
+                    return None
+                continue
+            master, pins = self.cells[self.driver[current][0]]
+            stack.extend(n for p, n in pins.items() if not self.is_output(master, p))
+        return leaves
+
+    def signatures(self, leaf_value, nets=None, mask=MASK):
+        """Simulated values of the given nets (all, by default), from leaf values by leaf key."""
         values = {}
         sys.setrecursionlimit(100000)
 
@@ -184,14 +204,41 @@ class Netlist:
                     stack.extend(missing)
                     continue
                 scope = {p: values[n] for p, n in inputs}
-                scope["MASK"] = MASK
-                values[current] = eval(function, {}, scope) & MASK
+                scope["MASK"] = mask
+                values[current] = eval(function, {}, scope) & mask
                 stack.pop()
             return values[net]
 
         for net in (nets if nets is not None else list(self.driver)):
             value(net)
         return values
+
+
+def truth_tables(keys):
+    """Values that run each key through every combination of the others: an exhaustive simulation."""
+    size = 1 << len(keys)
+    mask = (1 << size) - 1
+    tables = {}
+    for index, key in enumerate(sorted(keys)):
+        period = 1 << (index + 1)
+        word = ((1 << (period // 2)) - 1) << (period // 2)
+        length = period
+        while length < size:
+            word |= word << length
+            length *= 2
+        tables[key] = word & mask
+    return tables, mask
+
+
+def same_function(patched, net, layout, candidate, limit):
+    """True when the two nets are equal on every combination of the leaves that they read."""
+    left = patched.support(net, limit)
+    right = layout.support(candidate, limit) if left is not None else None
+    if left is None or right is None or len(left | right) > limit:
+        return False
+    tables, mask = truth_tables(left | right)
+    value = patched.signatures(lambda key: tables[key], [net], mask)[net]
+    return value == layout.signatures(lambda key: tables[key], [candidate], mask)[candidate]
 
 
 def def_positions(path):
@@ -289,10 +336,11 @@ def main():
         return BITS // 128 <= ones <= BITS - BITS // 128
 
     # Where a cone's net that reads no new register equals a net of the layout, that net is used; of several,
-    # the one whose driver lies nearest the changed registers. A net that reads a new register is always copied:
-    # random words can miss the few inputs under which it differs from an old net. A biased net (nearly always 0
-    # or 1) is never matched either, since random words cannot tell such nets apart. The equivalence proof of the
-    # ECO's netlist against the patched RTL decides whether the matches hold.
+    # the nearest to the changed registers. Random words only propose a match: it is taken only when the two nets
+    # agree on every combination of the leaves that they read, which is simulated whole for up to SUPPORT leaves.
+    # A wider net is copied, since random words miss the few inputs under which such nets can differ (an enable
+    # of 33 inputs ANDed into a reset looks like the reset alone). A net that reads a new register is always
+    # copied.
     anchors = [positions[r] for r in changed if r in positions]
     if not anchors:
         raise SystemExit("eco_patch: no changed register is placed in the layout")
@@ -317,7 +365,8 @@ def main():
                 mapped[net] = ("new", key[0])
                 return
             if key[0] == "port":
-                candidates = [n for n in by_signature.get(patched_values[net], []) if n in layout.driver]
+                candidates = [n for n in by_signature.get(patched_values[net], [])
+                              if n in layout.driver and same_function(patched, net, layout, n, SUPPORT)]
                 if not candidates:
                     raise SystemExit(f"eco_patch: no buffered copy of port {net} in the layout")
                 mapped[net] = ("layout", min(candidates, key=distance))
@@ -328,11 +377,12 @@ def main():
             mapped[net] = ("layout", layout.cells[cell][1][pin])
             return
         word = patched_values[net]
-        if net not in seen and balanced(word) and by_signature.get(word):
-            choice = min(by_signature[word], key=distance)
-            mapped[net] = ("layout", choice)
-            matches.append((net, choice))
-            return
+        if net not in seen and balanced(word):
+            for choice in sorted(by_signature.get(word, []), key=distance):
+                if same_function(patched, net, layout, choice, SUPPORT):
+                    mapped[net] = ("layout", choice)
+                    matches.append((net, choice))
+                    return
         mapped[net] = ("cone", net)
         cell = patched.driver[net][0]
         cone_cells.append(cell)

@@ -74,15 +74,15 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
 except = ["_103419_", "_103421_", "_110645_", "_133053_", "_146802_", "_146856_", "rebuffer312", "rebuffer313",
     "u_rule_table.rules_suspended$_DFFE_PP_"]
-reason = "the eight gates are the old cone of the two changed registers, left with no load by the patch and swept (placement); u_rule_table.rules_suspended is the patch's new register, a sink added on an existing gen_clk leaf (clock_tree)"
+reason = "the eight removed gates are the old cone of the two changed registers, left with no load by the patch and swept (placement); u_rule_table.rules_suspended is the patch's new register, a sink added on an existing gen_clk leaf (clock_tree)"
 
 # GOALS OF THE ECO
-# From the patch's cone (doc/spec.rst, release 1.1): one new register and eight gates, the eight old gates that
-# they leave dead, no cell of the release moved, and at most twice the 27 nets that the cone touches routed again,
+# From the patch's cone (doc/spec.rst, release 1.1): one new register and 22 gates, the eight old gates that
+# they leave dead, no cell of the release moved, and at most twice the 56 nets that the cone touches routed again,
 # since the router also moves some neighbouring wires.
 [[goal]]
 figure = "cells_added"
-max = 9
+max = 23
 
 [[goal]]
 figure = "cells_removed"
@@ -94,4 +94,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 54
+max = 112
