@@ -16,3 +16,14 @@ sim-verilator:
 sim-poppy:
 	python3 tools/bench.py poppy --design $(SIM_DESIGN) --out $(SIM_OUT)/poppy --models $(SIM_MODELS) \
 		$(if $(RUN),--only '$(RUN)')
+
+# A bench of a later release on sources that lack its change, which it must refuse: SIM_BAD_FILES are the
+# sources, RUN the run. A run that could not be built does not count as a refusal.
+.PHONY: sim-bad
+sim-bad:
+	@python3 tools/bench.py verilator --design $(SIM_DESIGN) --out $(SIM_OUT)/bad --jobs $(SIM_JOBS) --models $(SIM_MODELS) \
+		--files $(SIM_BAD_FILES) --only '$(RUN)' > $(SIM_OUT)/bad.log 2>&1; status=$$?; \
+	grep -E 'PASS|FAIL' $(SIM_OUT)/bad.log | head -3; \
+	if [ $$status -ne 1 ] || grep -q "build failed" $(SIM_OUT)/bad.log || ! grep -q " FAIL " $(SIM_OUT)/bad.log; then \
+		echo "the bench did not refuse the run $(RUN) on $(firstword $(SIM_BAD_FILES)) and the rest"; exit 1; fi; \
+	echo "the bench refused the run $(RUN) on the sources without the change, as it must"
