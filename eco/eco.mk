@@ -114,3 +114,10 @@ eco1-scan-sim: $(EB)/final.odb
 eco1-reset-sim: $(EB)/src/applied
 	$(MAKE) --no-print-directory RESET_SOURCES="$(ECO_SOURCES)" SIM_OUT=$(EB)/sim reset-sim
 eco1-checks: $(ECO_OWN_CHECKS)
+
+# The release 1.1 bench on the release 1.0 RTL, which has no opcode 0x03: the config run must fail.
+.PHONY: eco-sim-bad
+eco-sim-bad: $(EB)/src/applied
+	@mkdir -p $(EB)/sim
+	$(MAKE) --no-print-directory sim-bad SIM_DESIGN=$(ECO_DESIGN) SIM_OUT=$(EB)/sim SIM_BAD_FILES="$(SOURCES)" \
+		RUN="+test=config +vectors=eco"
