@@ -73,6 +73,8 @@ skew-bad: $(BAD_LAYOUTS)/written
 SIGNOFF_CORES ?= 4
 OWN_CHECKS := layout-checks layout-checks-bad skew skew-bad check-floorplan check-floorplan-bad final-timing-bad equivalence-final \
 	scan-sim scan-sim-final scan-sim-bad reset-sim reset-sim-bad
+# The ECO level (release 1.1) is judged after the release's own, on top of its final database.
 signoff: final gds views
 	@status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS) || { status=1; echo "an own check failed"; }; \
-	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --record --out build/signoff/$(TOP) || status=1; exit $$status
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --record --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; exit $$status

@@ -121,3 +121,14 @@ eco-sim-bad: $(EB)/src/applied
 	@mkdir -p $(EB)/sim
 	$(MAKE) --no-print-directory sim-bad SIM_DESIGN=$(ECO_DESIGN) SIM_OUT=$(EB)/sim SIM_BAD_FILES="$(SOURCES)" \
 		RUN="+test=config +vectors=eco"
+
+# SIGN-OFF OF THE ECO
+# The ECO's layout, GDS and views are built first, each as its own goal, then its own checks and the bad case of
+# its bench, then the sign-off command on the ECO's configuration. Every check runs even where one fails.
+.PHONY: eco1-signoff
+eco1-signoff:
+	$(MAKE) --no-print-directory eco1-final
+	$(MAKE) --no-print-directory eco1-gds
+	$(MAKE) --no-print-directory eco1-views
+	@status=0; $(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS) eco-sim-bad || { status=1; echo "an own check of the ECO failed"; }; \
+	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) --record --out build/signoff/$(ECO) || status=1; exit $$status
