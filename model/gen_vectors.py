@@ -842,6 +842,20 @@ def config_lookalike(rule_index, rule, beats):
     return bytes(frame)
 
 
+def unseen_losses(block, burst, later):
+    """Positions in burst whose loss would leave the packets of later, offered after it, unchanged on tx."""
+    def outcome(skipped):
+        copy = fm.FaultInjector(block.header_bytes, block.release)
+        copy.rules, copy.suspended = list(block.rules), block.suspended
+        for position, packet in enumerate(burst):
+            if position != skipped:
+                copy.receive(packet, 0)
+        return [copy.receive(data, stream) for data, stream in later]
+
+    expected = outcome(None)
+    return [position for position in range(len(burst)) if outcome(position) == expected]
+
+
 def port_reset():
     """Port resets alone: mid-traffic, two cycles long, with the MAC paused mid-jumbo, and in the middle of
     an rx frame whose later beats look like configuration packets."""
@@ -1230,10 +1244,10 @@ def suspend_resume(sc):
     def suspend(state, flags=0, **options):
         sc.packet(suspend_packet(state, **options), flags=flags)
 
-    def check(stream, edited, flags=0):
+    def check(stream, edited, flags=0, length=None):
         """A UDP frame of the stream, with the model's verdict on whether it leaves edited."""
         seed = sc.next_seed()
-        data = build(stack("udp4"), rng.randrange(80, 200), seed)
+        data = build(stack("udp4"), length or rng.randrange(80, 200), seed)
         out = sc.packet(data, stream, seed, flags=flags)
         assert (out != data) == edited, f"{sc.name} item {len(sc.items) - 1}: edited {out != data}"
 
@@ -1341,6 +1355,82 @@ def suspend_resume(sc):
     suspend(0, flags=FLAG_BACK_TO_BACK)
     check(31, True, FLAG_BACK_TO_BACK)
     check(33, True, FLAG_BACK_TO_BACK)
+
+    # ONE-BEAT FRAMES DIRECTLY AHEAD OF A PACKET
+    # A one-beat frame reads its rule in the cycle before the packet reaches the decoder, so it shows whether the
+    # new state leaks into the frame ahead. Each frame here is 60 bytes.
+    sc.write_rule(33, **edits[33])
+    mixed(2, long_share=0)
+    check(33, True, length=60)
+    suspend(1, flags=FLAG_BACK_TO_BACK)
+    check(33, False, FLAG_BACK_TO_BACK, length=60)
+    check(33, False, length=60)
+    suspend(0, flags=FLAG_BACK_TO_BACK)
+    check(33, True, FLAG_BACK_TO_BACK, length=60)
+
+    # SHORTEST SUSPEND WITH JUNK KEEP
+    # Keep bits 0 to 16 are set, bit 17 is clear and the bits above it are random, over bytes of 0xFF.
+    sc.packet(suspend_packet(1, length=17), keep=KEEP_JUNK_ABOVE, tail=b"\xff" * 8)
+    check(33, False, FLAG_BACK_TO_BACK, length=60)
+    suspend(0)
+    check(33, True, FLAG_BACK_TO_BACK, length=60)
+
+    # FRAME THAT CARRIES 0x88B5 AND A SUSPEND
+    # Two beats make it an ordinary frame, so it is truncated by rule 9 and suspends nothing.
+    sc.write_rule(9, correct=True, realign=REALIGN_TRUNCATE, length=80)
+    lookalike = suspend_packet(1, length=100)
+    assert sc.packet(lookalike, 9, 0) != lookalike
+    check(33, True, FLAG_BACK_TO_BACK, length=60)
+
+    # GENERATOR RESET DIRECTLY BEHIND A SUSPEND
+    # The suspend is the last beat before the reset, so it still sits in the first stage when the reset ends. The
+    # wait lets the frames above leave first, because the reset drops every stored frame.
+    sc.wait()
+    suspend(1)
+    sc.reset(GEN_RESET, TRIGGER_NOW, hold=4, assert_ps=100, release_ps=500)
+    sc.write_rule(33, **edits[33])
+    check(33, True, FLAG_BACK_TO_BACK, length=60)
+
+    # PACKETS IN THE PORT-RESET DRAIN
+    # The reset falls on a one-beat frame with configuration packets back to back behind it. Those taken before
+    # rx_ready falls and still in the skid buffer are handled while the port side drains. Which of them that is
+    # depends on the clock phase, so the loss of any one packet must change a later frame.
+    def drain_case(burst, later):
+        """later holds packets and (stream, edited) frames of 60 bytes."""
+        offered = []
+        for entry in later:
+            if isinstance(entry, bytes):
+                offered.append((entry, 0, 0, None))
+            else:
+                seed = sc.next_seed()
+                offered.append((build(stack("udp4"), 60, seed), entry[0], seed, entry[1]))
+        unseen = unseen_losses(sc.block, burst, [(data, stream) for data, stream, _, _ in offered])
+        assert not unseen, f"{sc.name}: the loss of burst packet {unseen} changes nothing"
+        sc.reset(PORT_RESET, TRIGGER_RX_BEATS, beats=1, hold=4, assert_ps=100, release_ps=500)
+        sc.frame(stack("udp4"), 60, 33)
+        for position, packet in enumerate(burst):
+            sc.packet(packet, flags=FLAG_BACK_TO_BACK if position == 0 else 0)
+        for data, stream, seed, edited in offered:
+            out = sc.packet(data, stream, seed)
+            assert edited is None or (out != data) == edited, f"{sc.name} item {len(sc.items) - 1}"
+
+    sc.wait()
+    drained = range(40, 48)
+    for stream in drained:
+        sc.write_rule(stream, **edits[33])
+    mixed(3, long_share=0)
+    clears = [config_packet(OPCODE_CLEAR, stream) for stream in drained]
+    drain_case(clears[0:3] + [suspend_packet(1)] + clears[3:5],
+               [(stream, False) for stream in drained] + [suspend_packet(0)]
+               + [(stream, stream >= 45) for stream in drained])
+
+    for stream in drained:
+        sc.write_rule(stream, **edits[33])
+    suspend(1)
+    mixed(3, long_share=0)
+    drain_case([clears[0], clears[1], suspend_packet(0)] + clears[2:5],
+               [(stream, stream >= 45) for stream in drained])
+    check(33, True)
 
 
 def stalls():

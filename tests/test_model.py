@@ -365,6 +365,20 @@ def test_port_reset_keeps_suspend():
     assert not sc.block.suspended
 
 
+def test_drain_burst_loss_shows():
+    # A resume that a later suspend of the same burst undoes can be lost without a trace, and a clear cannot.
+    import gen_vectors
+    block = FaultInjector(release="1.1")
+    block.rules[40] = block.rules[41] = encode_rule(realign=REALIGN_TRUNCATE, length=20)
+    later = [(ipv4_udp_1234(), 40), (ipv4_udp_1234(), 41), (suspend_packet(0), 0), (ipv4_udp_1234(), 40),
+             (ipv4_udp_1234(), 41)]
+    clear = config_packet(0x02, 40)
+    assert gen_vectors.unseen_losses(block, [clear, suspend_packet(1)], later) == []
+    block.suspended = True
+    assert gen_vectors.unseen_losses(block, [suspend_packet(0), clear, suspend_packet(1)], later) == [0]
+    assert block.suspended and block.rules[40] is not None
+
+
 def wrong_config(reserved=True, shortest=17, index=False, counter=False):
     """Release 1.1 configuration with one rule of opcode 0x03 broken."""
     original = FaultInjector.config
