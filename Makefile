@@ -212,7 +212,7 @@ final-timing-bad:
 	else echo "the check refused the report with a slew violation, as it must"; fi
 
 ci: model-test bench synth place checks equivalence early check-floorplan check-floorplan-bad reset-sim reset-sim-bad \
-	final-timing-bad final equivalence-final skew skew-bad layout-checks-bad
+	final-timing-bad final equivalence-final skew skew-bad layout-checks-bad eco-bench eco-sim-bad eco1-final eco1-equivalence
 
 picture: $(B)/placed.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(B)/placed.def IMAGE=$(B)/placed.png $(OPEN_LAYOUT) flow/picture.tcl > $(B)/logs/picture.log 2>&1
