@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below is a concrete case worked through the plan, with the fix that the plan took and the test or run that covers it. A second reading of the plan and the requirements raised six more cases (R2-1 to R2-6), which were worked through the design and are entered here as well. The rule's frame selection, added at the second RTL freeze, was read once more against the requirements and the interface notes by a reviewer who had no part in it (R3-1 to R3-6).
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below is a concrete case worked through the plan, with the fix that the plan took and the test or run that covers it. A second reading of the plan and the requirements raised six more cases (R2-1 to R2-6), which were worked through the design and are entered here as well. The rule's frame selection, added at the second RTL freeze, was read once more against the requirements and the interface notes by a reviewer who had no part in it (R3-1 to R3-6). Release 1.1's suspend and resume opcode was read against the requirements, the interface notes and the specification by another such reviewer, who worked each case through the RTL patch and tried four mutants of it on the bench (R4-1 to R4-5). The review found no fault in the RTL. Its findings are cases that the bench did not yet hold, and one stale figure.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - Verilator takes the stimulus that the bench writes at a gated clock's edge a cycle late. The unit bench runs in the other simulator only, as the tools notes state.
      - Tools notes, section Unit testbenches; the top-level bench drives its inputs away from the edge and runs in both
+   * - R4-1
+     - A one-beat frame whose first beat is in the first stage one cycle ahead of a suspend packet must still be edited. Every frame that the 1.1 config run put ahead of a packet was 80 to 200 bytes long, so its rule was decoded two or more cycles ahead, and a design that shows the flag in the packet's own cycle passed.
+     - medium
+     - The design was right: the frame is decoded in the packet's cycle and reads the old flag. The 1.1 config run gained 60-byte frames right ahead of a suspend and of a resume, flagged back to back.
+     - Bench run ``config`` of release 1.1 (items 882 to 890); the mutant that shows the flag early fails at items 885, 888 and 890
+   * - R4-2
+     - Configuration packets accepted before ``rx_ready`` falls on a port reset must take effect, and no run handled a packet during the drain after the reset. A design that pops such packets without effect passed.
+     - medium
+     - The design was right. The 1.1 config run gained a port reset on the beat of a one-beat frame followed by two bursts of packets back to back, in orders in which the loss of any one packet shows in a later frame; the vector generator refuses a burst with a packet whose loss cannot be seen. Which packet lands in the drain depends on the clock phase, and the bench does not count them.
+     - Bench run ``config`` of release 1.1 (items 904 to 968); the mutant fails at items 928 to 930 and 965 to 968
+   * - R4-3
+     - A suspend decode that is not tied to a configuration packet would suspend on any first beat with 0x03 in byte 14, and, since the first stage's data register has no reset, apply the last suspend again after a generator reset. Neither a generator reset right behind a suspend nor a two-beat 0x88B5 frame carrying opcode 0x03 was in the run.
+     - medium
+     - The design was right. The run gained a generator reset with no beat between it and a suspend, then a rule write and a frame that must be edited, and a two-beat 0x88B5 frame with opcode 0x03 and byte 16 = 0x01 under a truncate rule, which is an ordinary frame.
+     - Bench run ``config`` of release 1.1 (items 895 to 902); the mutant fails at items 896, 901 and 902
+   * - R4-4
+     - The integration notes gave release 1.0's 25,025 registers on the ``gen_clk`` chains; the ECO adds the suspend flag to chain 0.
+     - low
+     - The scan table gives release 1.1's chains, 25,026 registers on ``gen_clk``, with chain 0 at 2,086, and says what changed from release 1.0.
+     - ECO's chain file; scan shift run on the ECO's netlist
+   * - R4-5
+     - A 17-byte suspend packet whose keep bus has junk above byte 17 is well formed, and no case had it.
+     - low
+     - The design was right, since it reads keep bits 16 to 0 alone. The run gained that packet.
+     - Bench run ``config`` of release 1.1 (items 891 to 894); a mutant that refuses junk keep fails at item 892

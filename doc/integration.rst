@@ -3,6 +3,19 @@ Integration notes
 
 The fault injector is hardened flat, in an L-shaped outline of 277.83 x 252.99 um less a northeast notch of 136.728 x 124.2 um, into which the MAC and PCS hard block fits. The generator link enters on the west edge, the MAC link leaves on the notch's inner vertical edge, and the scan ports are on the south edge. These notes give what the chip around the block must provide and what it may rely on. The behaviour at the ports is specified in the interface notes, and the hand-off views are listed at the end.
 
+Releases
+--------
+
+========= ============================================================ =====================================================
+Release   Change                                                       Views
+========= ============================================================ =====================================================
+1.0       first release                                                ``build/fault_injector/final/``
+1.1       configuration opcode 0x03, which suspends and resumes        ``build/fault_injector_eco1/final/``
+          every rule at once (interface notes, Configuration packets)
+========= ============================================================ =====================================================
+
+Release 1.1 is a functional ECO on the routed database of release 1.0. Its ports, pins, outline, supply straps and clock tree are those of release 1.0, with the suspend flag as one more sink on a clock leaf, and only the cells of the change and the wires that reach them differ, so the chip needs no change to take it. A frame generator that never sends opcode 0x03 sees the same behaviour from both releases. The suspend flag is reset by ``gen_rst_n`` and kept through ``port_rst_n``. The minimum periods of the 1.1 models differ from those of 1.0 by 0.02 ps at most.
+
 Clocks
 ------
 
@@ -123,6 +136,8 @@ TT     3.5                215.7              135.3, 130.0     351.8 to 401.9   3
 FF     3.3                170.3              103.8, 104.2     269.3 to 307.6   287.7                    219.5
 ====== ================== ================== ================ ================ ======================== =========================
 
+The figures hold for both releases. The views of release 1.1 give the same port timing as those of release 1.0 to the timing report's four significant digits, apart from one step in the last digit (0.1 ps at SS and FF, 1 ps at TT), because the ECO changes no path to a port.
+
 The table is taken over the 18 ports that the check compares. Over every port of the links the models reach further:
 
 ====== ================================= ======================== =========================
@@ -144,9 +159,11 @@ The block has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]`` and each on
 ========================================= ============ ================= ==========
 Chains                                    Clock        Registers a chain Registers
 ========================================= ============ ================= ==========
-0, 1, 2, 3, 4, 6, 7, 11, 12, 13, 14, 15   ``gen_clk``  2,085 to 2,086    25,025
+0, 1, 2, 3, 4, 6, 7, 11, 12, 13, 14, 15   ``gen_clk``  2,085 to 2,086    25,026
 5, 8, 9, 10                               ``port_clk`` 2,087 to 2,088    8,349
 ========================================= ============ ================= ==========
+
+These are the chains of release 1.1. The ECO adds the suspend flag to chain 0, just before ``u_rx_port.out_bytes[1]``, which makes chain 0 2,086 registers long, one more than in release 1.0 (25,025 registers on ``gen_clk``). The other chains are those of release 1.0.
 
 - In functional use ``scan_enable`` and ``scan_mode`` must be tied low.
 - In shift both are high and both clocks run at 5.0 ns. The link inputs are held during shift (``rx_valid`` and ``tx_ready`` high, the others low), and the link outputs are not timed.
@@ -156,7 +173,7 @@ Chains                                    Clock        Registers a chain Registe
 Hand-off views
 --------------
 
-``make gds views`` writes the views into ``build/fault_injector/final/`` from the final routed database, and checks each against the DEF that the ECO stage writes beside it. A target fails when a check finds a view missing, short of something or off the layout, and a GDS that fails its check is deleted.
+``make gds views`` writes the views of release 1.0 into ``build/fault_injector/final/`` from the final routed database, and checks each against the DEF that the ECO stage writes beside it. ``make eco1-gds eco1-views`` writes and checks those of release 1.1 in the same way into ``build/fault_injector_eco1/final/``, from the database of the functional ECO. A target fails when a check finds a view missing, short of something or off the layout, and a GDS that fails its check is deleted.
 
 ================================================ =============================================== ===================================================================
 File                                             Made by                                         Checked against the layout
