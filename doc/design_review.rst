@@ -146,7 +146,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A suspend decode that is not tied to a configuration packet would suspend on any first beat with 0x03 in byte 14, and, since the first stage's data register has no reset, apply the last suspend again after a generator reset. Neither a generator reset right behind a suspend nor a two-beat 0x88B5 frame carrying opcode 0x03 was in the run.
      - medium
      - The design was right. The run gained a generator reset with no beat between it and a suspend, then a rule write and a frame that must be edited, and a two-beat 0x88B5 frame with opcode 0x03 and byte 16 = 0x01 under a truncate rule, which is an ordinary frame.
-     - Bench run ``config`` of release 1.1 (items 895 to 902); the mutant fails at items 896, 901 and 902
+     - Bench run ``config`` of release 1.1 (items 895 to 902); the mutant fails at items 896, 897 and 902
    * - R4-4
      - The integration notes gave release 1.0's 25,025 registers on the ``gen_clk`` chains; the ECO adds the suspend flag to chain 0.
      - low

@@ -132,3 +132,8 @@ eco1-signoff:
 	$(MAKE) --no-print-directory eco1-views
 	@status=0; $(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS) eco-sim-bad || { status=1; echo "an own check of the ECO failed"; }; \
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) --record --out build/signoff/$(ECO) || status=1; exit $$status
+
+# The patched bench, its mutants and its coverage, judged by the sign-off command on the patched sources.
+.PHONY: eco-bench
+eco-bench: $(EB)/src/applied
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco_bench
