@@ -102,7 +102,7 @@ eco1-views: $(EB)/final.odb
 # chains of the ECO's netlist, the reset run on the patched RTL and the final timing. The bad cases of each check
 # do not depend on the level and run with the release's.
 ECO_CHECK_VARS = FINAL_DEF=$(EB)/final/$(TOP).def LAYOUT_NETLIST=$(EB)/synth.v LAYOUT_CHECKS_OUT=$(EB)/layout_checks
-ECO_OWN_CHECKS := eco1-layout-checks eco1-skew eco1-scan-sim eco1-reset-sim eco1-equivalence eco1-final
+ECO_OWN_CHECKS := eco1-layout-checks eco1-skew eco1-scan-sim eco1-reset-sim eco1-equivalence eco1-final eco1-drc eco1-drc-bad
 .PHONY: eco1-layout-checks eco1-skew eco1-scan-sim eco1-reset-sim eco1-checks
 eco1-layout-checks: $(EB)/final.odb $(EB)/synth.v
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) layout-checks
@@ -137,3 +137,25 @@ eco1-signoff:
 .PHONY: eco-bench
 eco-bench: $(EB)/src/applied
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco_bench
+
+# DRC OF THE ECO'S WINDOWS
+# Every window that the ECO touches, before and after it, by the flow's deck (scripts/eco_drc.py); sign-off's own
+# DRC judges only a sample of the windows. The bad case plants a 10 nm wide M4 wire in one window, which the check
+# must refuse.
+ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+ECO_DRC = python3 scripts/eco_drc.py --start-def $(B)/final/$(TOP).def --final-def $(EB)/final/$(TOP).def \
+	--start-gds $(B)/final/$(TOP).gds --final-gds $(EB)/final/$(TOP).gds --lef $(ECO_LEFS) --jobs $(ECO_DRC_JOBS)
+ECO_DRC_JOBS ?= 8
+.PHONY: eco1-drc eco1-drc-bad eco1-windows
+eco1-drc:
+	$(ECO_DRC) --out $(EB)/eco_drc > $(EB)/eco_drc.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(EB)/eco_drc.log | tail -60; exit $$status
+eco1-drc-bad:
+	@$(ECO_DRC) --plant --out $(EB)/eco_drc_bad > $(EB)/eco_drc_bad.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(EB)/eco_drc_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL  window.*M4" $(EB)/eco_drc_bad.log; then echo "the ECO's DRC passed the planted wire"; exit 1; fi; \
+	echo "the ECO's DRC refused the planted wire, as it must"
+
+# The windows that the ECO touches, and which of sign-off's DRC runs judged them: ECO_DRC_RUNS names their folders.
+eco1-windows:
+	python3 scripts/eco_windows.py --start $(B)/final/$(TOP).def --final $(EB)/final/$(TOP).def --lef $(ECO_LEFS) \
+		$(if $(ECO_DRC_RUNS),--drc $(ECO_DRC_RUNS))

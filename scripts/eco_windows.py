@@ -83,20 +83,13 @@ def routed_points(lines):
     return points
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--start", required=True, help="DEF before the ECO")
-    parser.add_argument("--final", required=True, help="DEF after the ECO")
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--drc", nargs="*", default=[], help="folders of DRC runs (their window*.gds)")
-    parser.add_argument("--window-um", type=float, default=10.0)
-    args = parser.parse_args()
-
-    sizes = lef_sizes(args.lef)
-    die, units, start_cells, start_nets = read_def(args.start)
-    _, _, final_cells, final_nets = read_def(args.final)
-    columns = math.ceil((die[2] - die[0]) / units / args.window_um)
-    rows = math.ceil((die[3] - die[1]) / units / args.window_um)
+def touched_windows(start_def, final_def, lefs, window_um=10.0):
+    """Windows that the ECO touches, each with what it holds, and the grid as (die, width, height, units)."""
+    sizes = lef_sizes(lefs)
+    die, units, start_cells, start_nets = read_def(start_def)
+    _, _, final_cells, final_nets = read_def(final_def)
+    columns = math.ceil((die[2] - die[0]) / units / window_um)
+    rows = math.ceil((die[3] - die[1]) / units / window_um)
     width = (die[2] - die[0]) / columns
     height = (die[3] - die[1]) / rows
 
@@ -142,6 +135,23 @@ def main():
             nets_changed += 1
             for x, y in routed_points(start_nets[name]):
                 touch(windows_of_box(x, y, x, y), f"removed net {name}")
+
+    return touched, (die, width, height, units), cells_changed, nets_changed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--start", required=True, help="DEF before the ECO")
+    parser.add_argument("--final", required=True, help="DEF after the ECO")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--drc", nargs="*", default=[], help="folders of DRC runs (their window*.gds)")
+    parser.add_argument("--window-um", type=float, default=10.0)
+    args = parser.parse_args()
+
+    touched, grid, cells_changed, nets_changed = touched_windows(args.start, args.final, args.lef, args.window_um)
+    die, width, height, units = grid
+    columns = round((die[2] - die[0]) / width)
+    rows = round((die[3] - die[1]) / height)
 
     # JUDGED WINDOWS
     # A window file holds the shapes that reach into its window. Most layers' extents centre on the window, while
