@@ -159,3 +159,9 @@ eco1-drc-bad:
 eco1-windows:
 	python3 scripts/eco_windows.py --start $(B)/final/$(TOP).def --final $(EB)/final/$(TOP).def --lef $(ECO_LEFS) \
 		$(if $(ECO_DRC_RUNS),--drc $(ECO_DRC_RUNS))
+
+# The west end of the ECO's layout, with the cells and nets of the patch marked.
+.PHONY: eco1-picture
+eco1-picture:
+	QT_QPA_PLATFORM=offscreen DEF=$(EB)/final/$(TOP).def IMAGE=$(EB)/final.png LAYERS="M9" WIDTH=420 \
+		HIGHLIGHT="eco1_*" AREA="0 0 60 160" $(OPEN_LAYOUT) flow/picture.tcl > $(EB)/logs/picture.log 2>&1
