@@ -159,3 +159,12 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - SIGNOFF PASS; record equal to r14's
      - 114,016 cells placed
+   * - `r16 <r16_eco1.rst>`_
+     - e188047
+     - functional ECO 1 on the 1.0 database; whole sign-off in the working build (DRC and LVS on a stale GDS)
+     - +32.7
+     - 0
+     - +4.8 (FF)
+     - 0
+     - router 0 markers; frozen and goals pass (23 added, 8 removed, 0 moved, 89 nets)
+     - 114,031 cells placed
