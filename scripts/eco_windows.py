@@ -183,7 +183,9 @@ def main():
             cx = sorted(centres_x)[len(centres_x) // 2] * units
             cy = sorted(centres_y)[len(centres_y) // 2] * units
             window = (int((cx - die[0]) // width), int((cy - die[1]) // height))
-            judged.setdefault(window, []).append(f"{pathlib.Path(folder).name}/{pathlib.Path(path).name}")
+            run = pathlib.Path(folder).resolve()
+            run = run.parent if run.name == "drc" else run
+            judged.setdefault(window, []).append(f"{run.name}/{pathlib.Path(path).name}")
 
     print(f"die {columns} x {rows} windows of {width / units:.2f} x {height / units:.2f} um; "
           f"{cells_changed} cells and {nets_changed} nets changed")
