@@ -161,6 +161,8 @@ def main():
     if args.drc:
         import klayout.db as db
     for folder in args.drc:
+        if (pathlib.Path(folder) / "drc").is_dir():
+            folder = str(pathlib.Path(folder) / "drc")
         files = sorted(glob.glob(str(pathlib.Path(folder) / "window*.gds")))
         if not files:
             raise SystemExit(f"eco_windows: no window files in {folder}")
