@@ -168,3 +168,12 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - router 0 markers; frozen and goals pass (23 added, 8 removed, 0 moved, 89 nets)
      - 114,031 cells placed
+   * - `r17 <r17_signoff_both.rst>`_
+     - 9bd4909
+     - ``make signoff`` on both levels from a clean checkout, recorded; DRC draws of the ECO's windows
+     - +32.7
+     - 0
+     - +4.8 (FF)
+     - 0
+     - SIGNOFF PASS on 1.0 and on the ECO; 36 of the ECO's 49 windows judged by seeds 2 to 7
+     - 114,016 and 114,031 cells placed
