@@ -104,7 +104,7 @@ Each strap is 1.6 um wide. Inside the block the straps sit on an M8 mesh of 0.28
 
 Note that the straps stop 2.03 to 2.15 um inside the die edge, in the core margin, and the abstract blocks that margin. A chip M9 strap can't reach them from the edge without crossing the blockage, so either the abstract must open the strap ends to the edge or the chip must join through V9. Neither has been tried in a chip layout. One VDD M8 strap of the part under the notch runs 0.1 um below the notch's bottom edge (y = 128.4 to 128.69 um), so the MAC's own M8 must keep its spacing from that edge.
 
-The static IR-drop limit is 2.5% of the supply on each rail, from the chip's bumps to every cell. The block's drop below its M9 pins and the chip's drop above them add, so the chip may take at most 2.5% less the block's share. The block takes 1.88% on VDD and 1.25% on VSS (run r14), which leaves the chip 0.62% and 1.25%. The figures are estimates, because the macros have no characterized power: sign-off counts each buffer macro at 8.7 mW and each rule macro at 4.8 mW, their Liberty power with 3 mW and 2 mW added as the requirements set.
+The static IR-drop limit is 2.5% of the supply on each rail, from the chip's bumps to every cell. The block's drop below its M9 pins and the chip's drop above them add, so the chip may take at most 2.5% less the block's share. The block takes 1.88% on VDD and 1.25% on VSS (run r14 for release 1.0, and the same in run r17 for release 1.1), which leaves the chip 0.62% and 1.25%. The figures are estimates, because the macros have no characterized power: sign-off counts each buffer macro at 8.7 mW and each rule macro at 4.8 mW, their Liberty power with 3 mW and 2 mW added as the requirements set.
 
 Port timing
 -----------
