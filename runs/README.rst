@@ -175,5 +175,14 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - +4.8 (FF)
      - 0
-     - SIGNOFF PASS on 1.0 and on the ECO; 36 of the ECO's 49 windows judged by seeds 2 to 7
+     - SIGNOFF PASS on 1.0 and on the ECO; 39 of the ECO's 49 windows judged by its draw and seeds 2 to 9
      - 114,016 and 114,031 cells placed
+   * - `r18 <r18_release_1_1.rst>`_
+     - da464a0
+     - release run of the ECO (``--release``)
+     - +32.7
+     - 0
+     - +4.8 (FF)
+     - 0
+     - SIGNOFF PASS, 30 checks; record equal to r17's
+     - 114,031 cells placed

@@ -38,7 +38,7 @@ DRC windows
 The ECO touches 49 of the die's 728 windows (run r16). The ECO's sign-off run drew the same 146 windows as
 release 1.0's, 11 of them among the 49. Further draws, each ``signoff run signoff/fault_injector_eco1.toml
 --only drc --seed N -j 4 --out build/signoff/eco1_drc_sN`` on the same GDS, all passed, in about 20 minutes
-each. After seeds 2 to 7, 36 of the 49 windows have been judged and 13 have not, as ``make eco1-windows``
+each. After seeds 2 to 9, 39 of the 49 windows have been judged and 10 have not, as ``make eco1-windows``
 lists them (window columns of 9.92 um and rows of 9.73 um from the die's origin; kinds of change: ECO cells,
 rerouted nets, removed cells or nets):
 
@@ -49,54 +49,55 @@ rerouted nets, removed cells or nets):
          0    1    0.0    9.7  net                    not judged
          0    2    0.0   19.5  net                    not judged
          0    3    0.0   29.2  net                    not judged
-         0    4    0.0   38.9  cell, net, removed     seed 4, seed 7
+         0    4    0.0   38.9  cell, net, removed     seed 4, seed 7, seed 8, seed 9
          0    5    0.0   48.7  net                    seed 2, seed 7
          0    6    0.0   58.4  net                    seed 4, seed 5
-         0    7    0.0   68.1  cell, net, removed     seed 5, r17
-         0    8    0.0   77.8  cell, net              seed 4, seed 5, seed 6, seed 7
+         0    7    0.0   68.1  cell, net, removed     seed 5, seed 8, r17
+         0    8    0.0   77.8  cell, net              seed 4, seed 5, seed 6, seed 7, seed 8, seed 9
          0    9    0.0   87.6  cell, net, removed     seed 4, seed 7
-         0   10    0.0   97.3  cell, net              seed 2, seed 5, seed 6
+         0   10    0.0   97.3  cell, net              seed 2, seed 5, seed 6, seed 8
          0   11    0.0  107.0  cell, net              seed 2, seed 6
-         0   12    0.0  116.8  net, removed           seed 4, seed 5
+         0   12    0.0  116.8  net, removed           seed 4, seed 5, seed 9
          0   13    0.0  126.5  cell, net, removed     not judged
-         0   14    0.0  136.2  cell, net              not judged
+         0   14    0.0  136.2  cell, net              seed 9
          0   15    0.0  146.0  cell, net              not judged
          0   16    0.0  155.7  net                    seed 5, seed 7, r17
          0   17    0.0  165.4  removed                not judged
          0   19    0.0  184.9  net, removed           seed 4, seed 5, seed 6
          0   20    0.0  194.6  net                    seed 2, seed 3, r17
-         0   22    0.0  214.1  net                    r17
+         0   22    0.0  214.1  net                    seed 8, r17
          1    4    9.9   38.9  net, removed           not judged
-         1    5    9.9   48.7  cell, net, removed     seed 5, seed 6
-         1    8    9.9   77.8  net                    seed 3, seed 6
-         1   10    9.9   97.3  net                    not judged
-         1   11    9.9  107.0  net                    seed 3, seed 7
-         1   12    9.9  116.8  net                    seed 6
+         1    5    9.9   48.7  cell, net, removed     seed 5, seed 6, seed 8, seed 9
+         1    8    9.9   77.8  net                    seed 3, seed 6, seed 8
+         1   10    9.9   97.3  net                    seed 9
+         1   11    9.9  107.0  net                    seed 3, seed 7, seed 8
+         1   12    9.9  116.8  net                    seed 6, seed 9
          1   13    9.9  126.5  cell, net              seed 2, r17
          1   14    9.9  136.2  cell, net              seed 5
-         1   15    9.9  146.0  cell, net              seed 2, r17
-         1   16    9.9  155.7  net                    seed 5
+         1   15    9.9  146.0  cell, net              seed 2, seed 8, r17
+         1   16    9.9  155.7  net                    seed 5, seed 8
          1   17    9.9  165.4  net                    seed 6
          1   19    9.9  184.9  net                    seed 7
          1   20    9.9  194.6  net                    not judged
          1   21    9.9  204.3  net                    r17
          1   22    9.9  214.1  net                    seed 7
-         2    5   19.8   48.7  cell, net, removed     seed 4, r17
+         2    5   19.8   48.7  cell, net, removed     seed 4, seed 8, r17
          2    6   19.8   58.4  net                    seed 2, seed 3, seed 6
          2   19   19.8  184.9  net                    seed 6
-         3    4   29.8   38.9  net                    r17
-         3    5   29.8   48.7  net                    seed 4
-         3    6   29.8   58.4  net                    seed 3, seed 7
-         4    5   39.7   48.7  net                    seed 3, seed 4, seed 6, seed 7
-         4   19   39.7  184.9  net                    seed 5, seed 6
+         3    4   29.8   38.9  net                    seed 8, r17
+         3    5   29.8   48.7  net                    seed 4, seed 8
+         3    6   29.8   58.4  net                    seed 3, seed 7, seed 9
+         4    5   39.7   48.7  net                    seed 3, seed 4, seed 6, seed 7, seed 8
+         4   19   39.7  184.9  net                    seed 5, seed 6, seed 9
          5   19   49.6  184.9  net                    not judged
          6   19   59.5  184.9  net                    seed 5, r17
-         6   20   59.5  194.6  net                    not judged
+         6   20   59.5  194.6  net                    seed 8
          6   21   59.5  204.3  net                    seed 4, r17
-         6   22   59.5  214.1  net                    seed 4
+         6   22   59.5  214.1  net                    seed 4, seed 9
 
-The 13 windows left hold four runs of rerouted nets along the west edge (column 0, rows 0 to 3), three rows
-with cone cells (column 0, rows 13 to 15) and single nets elsewhere. Each has about a four-in-five chance of
-being missed by a draw, so covering all of them would take some fifteen more draws, which did not fit this session
+The 10 windows left hold rerouted nets along the west edge (column 0, rows 0 to 3), cone cells (column 0, rows
+13 and 15), removed nets (column 0 row 17, column 1 row 4) and single nets elsewhere. Seeds 8 and 9 ran beside
+the release run r18. Each has about a four-in-five chance of
+being missed by a draw, so covering all of them would take some twelve more draws, which did not fit this session
 beside the clean and the release runs. Our own DRC judged all 49 by the difference the ECO makes (r16), and
 found no rule that the released layout keeps broken. Covering the rest with sign-off's draws stays open.
