@@ -128,16 +128,20 @@ $(eval $(call eco_round,slew,$(B)/eco/round3.odb,$(B)/eco/round3.spef,$(B)/final
 # The final layout's slack, slew and load on its own extraction. The stage fails on a negative worst slack or
 # on any slew, capacitance or fanout violation.
 $(eval $(call extraction,final,$(B)/final.odb))
-$(eval $(call stamp,final_timing,$(FLOW_COMMON) flow/timing_report.tcl $(B)/final.odb $(B)/eco/final.spef))
-$(B)/eco/final_timing.rpt: export REPORT_ODB = $(B)/final.odb
-$(B)/eco/final_timing.rpt: export REPORT_SPEF = $(B)/eco/final.spef
-$(B)/eco/final_timing.rpt: $(B)/stamps/final_timing
-	$(call RUN_LAYOUT,flow/timing_report.tcl,final_timing)
-	grep -E '^worst slack|^tns|^max slew|^max cap|^max fanout' $(B)/logs/final_timing.log > $@.new || true
-	grep -A1000 -E '^max slew|^max cap|^max fanout' $(B)/logs/final_timing.log | grep VIOLATED >> $@.new || true
-	cat $@.new
-	python3 scripts/check_final_timing.py $@.new
-	mv $@.new $@
+# $(1) names the stamp, $(2) is the level's build folder, $(3) the macro that runs the layout tool there.
+define final_timing_report
+$(eval $(call stamp,$(1),$(FLOW_COMMON) flow/timing_report.tcl $(2)/final.odb $(2)/eco/final.spef))
+$(2)/eco/final_timing.rpt: export REPORT_ODB = $(2)/final.odb
+$(2)/eco/final_timing.rpt: export REPORT_SPEF = $(2)/eco/final.spef
+$(2)/eco/final_timing.rpt: $(B)/stamps/$(1)
+	$$(call $(3),flow/timing_report.tcl,final_timing)
+	grep -E '^worst slack|^tns|^max slew|^max cap|^max fanout' $(2)/logs/final_timing.log > $$@.new || true
+	grep -A1000 -E '^max slew|^max cap|^max fanout' $(2)/logs/final_timing.log | grep VIOLATED >> $$@.new || true
+	cat $$@.new
+	python3 scripts/check_final_timing.py $$@.new
+	mv $$@.new $$@
+endef
+$(eval $(call final_timing_report,final_timing,$(B),RUN_LAYOUT))
 
 floorplan: $(B)/floorplan.odb
 macros: $(B)/macros.odb

@@ -65,16 +65,7 @@ $(EB)/eco/final.spef: export EXTRACT_DB = $(EB)/final.odb
 $(EB)/eco/final.spef: export EXTRACT_SPEF = $(EB)/eco/final.spef
 $(EB)/eco/final.spef: $(B)/stamps/eco1_extract
 	$(call ECO_RUN_LAYOUT,flow/extract.tcl,extract_final)
-$(eval $(call stamp,eco1_timing,$(FLOW_COMMON) flow/timing_report.tcl $(EB)/final.odb $(EB)/eco/final.spef))
-$(EB)/eco/final_timing.rpt: export REPORT_ODB = $(EB)/final.odb
-$(EB)/eco/final_timing.rpt: export REPORT_SPEF = $(EB)/eco/final.spef
-$(EB)/eco/final_timing.rpt: $(B)/stamps/eco1_timing
-	$(call ECO_RUN_LAYOUT,flow/timing_report.tcl,final_timing)
-	grep -E '^worst slack|^tns|^max slew|^max cap|^max fanout' $(EB)/logs/final_timing.log > $@.new || true
-	grep -A1000 -E '^max slew|^max cap|^max fanout' $(EB)/logs/final_timing.log | grep VIOLATED >> $@.new || true
-	cat $@.new
-	python3 scripts/check_final_timing.py $@.new
-	mv $@.new $@
+$(eval $(call final_timing_report,eco1_timing,$(EB),ECO_RUN_LAYOUT))
 
 # EQUIVALENCE
 # The ECO's final netlist against the patched RTL, as the release's final netlist is proved against its own.

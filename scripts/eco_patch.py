@@ -392,12 +392,6 @@ def main():
                 resolve(in_net)
     for register in sorted(changed):
         resolve(patched.cells[register][1]["D"])
-    for register in new_registers:
-        for pin, net in patched.cells[register][1].items():
-            if not patched.is_output(patched.cells[register][0], pin) and pin == "D":
-                continue
-    # Every output of a copied cell is a cone net, also those that nothing in the cone reads.
-    cone_set = set(cone_cells)
 
     # TCL
     def braced(name):
@@ -441,6 +435,7 @@ def main():
         lines.append(f"set inst [odb::dbInst_create $eco_block [eco_master {scan_master}] {braced(register)}]")
         lines.append("lappend eco_new_registers $inst")
         lines.append(f"[$inst findITerm QN] connect [odb::dbNet_create $eco_block {args.prefix}{register.split('.')[-1].split('$')[0]}_qn]")
+    # Every output of a copied cell is a cone net, also those that nothing in the cone reads.
     for cell in cone_cells:
         master, pins = patched.cells[cell]
         for pin, net in pins.items():
