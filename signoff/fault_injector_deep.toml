@@ -1,0 +1,62 @@
+include = "signoff/fault_injector_deep.limits.toml"
+design = "deep/design.json"
+
+# Derivative of release 1.1 with 256 frame entries in macros. The layout under judgement: the final database, or an
+# earlier stage's DEF given as -D layout=placed.def.
+[vars]
+layout = "final/fault_injector.def"
+
+[files]
+synth = "build/fault_injector_deep/synth.v"
+def = "build/fault_injector_deep/$layout"
+gds = "build/fault_injector_deep/final/fault_injector.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every register for its scan twin and stitches 16 chains by location; scan_out is tied low in the RTL"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_descriptor_store.read_gray", "u_descriptor_store.write_gray", "u_frame_buffer.read_gray", "u_flush_control.flush_request", "u_flush_control.port_acknowledge", "u_flush_control.port_reset_held"]
+reason = "Gray pointers of the frame entry store and the buffer read pointer, each moving one step at a time; the flush request and acknowledge and the port's held reset flag are levels of a four-phase handshake"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["gen_rst_n"]
+to = ["u_gen_reset.stage1", "u_flush_control.u_gen_link_sync.stage1", "u_flush_control.u_gen_reset_seen.stage1"]
+reason = "the generator reset pin, synchronized on both edges for the generator logic and the rx link gate, and seen by the port side through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["port_rst_n"]
+to = ["u_port_reset.stage1", "u_flush_control.u_port_link_sync.stage1", "u_flush_control.u_port_reset_seen.stage1"]
+reason = "the port reset pin, synchronized on both edges for the port logic and the tx link gate, and seen by the generator side through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frame_buffer.u_buffer_writer.committed_pointer"]
+reason = "held stable while the flush request is high; the port side loads it only after the request has passed its synchronizer"
