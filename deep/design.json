@@ -73,13 +73,13 @@
       "+test=edits",
       "+test=header_deletes",
       "+test=review",
-      "+test=gen_reset",
-      "+test=port_reset",
+      "+test=gen_reset +vectors=deep",
+      "+test=port_reset +vectors=deep",
       "+test=config +vectors=eco",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2 +port_phase_ps=611",
-      "+test=buffer_full",
-      "+test=linerate"
+      "+test=buffer_full +vectors=deep",
+      "+test=throughput +vectors=deep"
     ]
   },
   "spec": "doc/spec.rst",

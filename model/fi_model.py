@@ -9,8 +9,10 @@ RULES = 256
 CONFIG_ETHERTYPE = 0x88B5
 OPCODE_WRITE = 0x01
 OPCODE_CLEAR = 0x02
-OPCODE_SUSPEND = 0x03                       # release 1.1 only
-RELEASES = ("1.0", "1.1")
+OPCODE_SUSPEND = 0x03                       # release 1.1 and later
+RELEASES = ("1.0", "1.1", "2.0")
+FRAME_ENTRIES = {"1.0": 16, "1.1": 16, "2.0": 256}
+BUFFER_BEATS = 256
 
 # FIELD CODES
 FIELD_NONE = 0
@@ -619,8 +621,13 @@ class FaultInjector:
             raise ValueError(f"unknown release {release!r}")
         self.header_bytes = header_bytes
         self.release = release
+        self.frame_entries = FRAME_ENTRIES[release]
         self.rules = [None] * RULES
         self.suspended = False
+
+    def frames_held(self, beats):
+        """Frames of the given beat count that the stores take while nothing leaves."""
+        return min(self.frame_entries, BUFFER_BEATS // beats)
 
     def generator_reset(self):
         self.rules = [None] * RULES

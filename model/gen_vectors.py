@@ -17,7 +17,9 @@ BEAT = 64
 EXPLICIT_OUT_BEATS = 3
 MASK64 = (1 << 64) - 1
 COMMANDS = {"1.0": "python3 model/gen_vectors.py --out tb/vectors",
-            "1.1": "python3 model/gen_vectors.py --release 1.1 --out eco/vectors"}
+            "1.1": "python3 model/gen_vectors.py --release 1.1 --out eco/vectors",
+            "2.0": "python3 model/gen_vectors.py --release 2.0 --out deep/vectors"}
+OUT = {"1.0": "tb/vectors", "1.1": "eco/vectors", "2.0": "deep/vectors"}
 
 # ITEM KINDS
 PACKET = 1
@@ -34,6 +36,7 @@ FLAG_LINE_RATE = 0x08
 FLAG_KEEP_JUNK = 0x10
 FLAG_DELETES_INTO_HEADER = 0x20
 FLAG_BACK_TO_BACK = 0x40                    # first beat taken in the cycle after the previous item's last beat
+FLAG_RX_WINDOW = 0x80                       # rx cycles counted for the jumbo mix figure
 
 # LAST-BEAT KEEP
 KEEP_EXACT = 0
@@ -166,8 +169,10 @@ class Scenario:
         if trigger == TRIGGER_RX_BEATS:
             self.cut_next = True
 
-    def mac(self, mode, ready_per_256=128, after_beats=0, cycles=0):
-        self.items.append(MAC << 120 | mode << 112 | ready_per_256 << 104 | after_beats << 88 | cycles << 72)
+    def mac(self, mode, ready_per_256=128, after_beats=0, cycles=0, frames_min=0):
+        """With frames_min set, a pause must see at least that many frames taken whole on rx before it ends."""
+        self.items.append(MAC << 120 | mode << 112 | ready_per_256 << 104 | after_beats << 88 | cycles << 72
+                          | frames_min << 56)
 
     def wait(self, idle=0, phase_bin=255, bins=16):
         self.items.append(WAIT << 120 | idle << 96 | phase_bin << 88 | bins << 80)
@@ -768,9 +773,9 @@ def traffic(sc, rng, count, streams, long_share=0.3):
         sc.safe_frame(rng, ["udp4", "tcp4", "vxlan_udp", "udp6_qinq"], length, streams)
 
 
-def gen_reset():
+def gen_reset(release="1.0"):
     """Generator resets alone: mid-traffic, in the first cycle after, with the MAC paused mid-jumbo."""
-    sc = Scenario("gen_reset")
+    sc = Scenario("gen_reset", release=release)
     rng = random.Random(404)
     streams = [1, 2, 3, 4]
     for stream in streams:
@@ -856,10 +861,10 @@ def unseen_losses(block, burst, later):
     return [position for position in range(len(burst)) if outcome(position) == expected]
 
 
-def port_reset():
+def port_reset(release="1.0"):
     """Port resets alone: mid-traffic, two cycles long, with the MAC paused mid-jumbo, and in the middle of
     an rx frame whose later beats look like configuration packets."""
-    sc = Scenario("port_reset")
+    sc = Scenario("port_reset", release=release)
     rng = random.Random(505)
     streams = [1, 2, 3, 4]
     for stream in streams:
@@ -1451,9 +1456,9 @@ def stalls():
     return sc
 
 
-def buffer_full():
+def buffer_full(release="1.0"):
     """Back-to-back frames that fill the frame buffer to its last beat while the MAC is paused."""
-    sc = Scenario("buffer_full")
+    sc = Scenario("buffer_full", release=release)
     sc.write_rule(1, correct=True, field=fm.FIELD_UDP_LENGTH, add=True, value=0)
     sc.write_rule(2, correct=True, realign=REALIGN_DELETE, boundary=BOUNDARY_L4_PAYLOAD, count=5)
     sc.write_rule(3, correct=True, realign=REALIGN_INSERT, boundary=BOUNDARY_L4_PAYLOAD, count=64)
@@ -1470,26 +1475,168 @@ def buffer_full():
 def linerate():
     """A MAC paced at line rate, after a jumbo followed by short frames."""
     sc = Scenario("linerate")
+    line_rate_rounds(sc, 3)
+    return sc
+
+
+def line_rate_rounds(sc, rounds):
+    """Latency frames in every phase bin, which set the bound on an idle MAC, then rounds of a jumbo and twenty
+    60-byte frames with the MAC paced at line rate."""
     sc.mac(MAC_READY)
     for phase_bin in range(16):
         sc.wait(idle=3, phase_bin=phase_bin)
         sc.frame(stack("udp4"), 60, 0, flags=FLAG_LATENCY)
     sc.wait(idle=2)
     sc.mac(MAC_LINE_RATE)
-    for _ in range(3):
+    for _ in range(rounds):
         sc.frame(stack("udp4"), 9216, 0, flags=FLAG_LINE_RATE)
         for _ in range(20):
             sc.frame(stack("udp4"), 60, 0, flags=FLAG_LINE_RATE)
-    return sc
 
 
 RUNS = [workload, latency, edits, header_deletes, review, gen_reset, port_reset, config, stalls,
         buffer_full, linerate]
 
 
+# RUNS OF RELEASE 2.0
+# One frame entry per buffer beat. The runs of release 1.0 that fill the stores and reset each domain are kept
+# whole, and cases that fill, wrap and flush the entry store follow them. The throughput run measures what the 16
+# entries of the earlier releases limit behind a jumbo.
+
+SHORT_STACKS = ["udp4", "udp4_vlan", "tcp4", "udp6_qinq", "llc", "arp"]
+
+
+def one_beat_frames(sc, rng, count, streams):
+    for _ in range(count):
+        sc.safe_frame(rng, SHORT_STACKS, rng.randrange(40, 65), streams)
+
+
+def throughput(release):
+    """Ten rounds at line rate, then an always-ready MAC with 150 frames of 60 bytes behind each jumbo, whose
+    rx beats are counted."""
+    sc = Scenario("throughput", release=release)
+    line_rate_rounds(sc, 10)
+
+    # JUMBO MIX
+    sc.wait()
+    sc.mac(MAC_READY)
+    sc.write_rule(1, correct=True, field=fm.FIELD_UDP_LENGTH, add=True, value=0)
+    sc.write_rule(2, correct=True, field=3, add=True, value=1)
+    sc.write_rule(3, correct=True, realign=REALIGN_DELETE, boundary=BOUNDARY_L4_PAYLOAD, count=4)
+    for _ in range(5):
+        sc.frame(stack("udp4"), 9216, 3, flags=FLAG_RX_WINDOW)
+        for index in range(150):
+            sc.frame(stack("udp4"), 60, index % 3, flags=FLAG_RX_WINDOW)
+    return sc
+
+
+def deep_buffer_full(release):
+    """Release 1.0's run, then one-beat frames that fill the entries and the buffer together behind a paused
+    MAC and drain, so that the entry pointers pass 256 and 512; mixed lengths under back-pressure; and a fill of
+    two-beat frames that only the buffer limits."""
+    sc = buffer_full(release)
+    rng = random.Random(2001)
+    streams = range(5)
+    sc.wait()
+    sc.write_rule(1, correct=True, field=fm.FIELD_UDP_LENGTH, add=True, value=0)
+    sc.write_rule(2, correct=True, realign=REALIGN_DELETE, boundary=BOUNDARY_L4_PAYLOAD, count=5)
+    sc.write_rule(3, correct=True, realign=REALIGN_INSERT, boundary=BOUNDARY_L4_PAYLOAD, count=4)
+    sc.write_rule(4, correct=False, realign=REALIGN_TRUNCATE, length=40)
+
+    # ENTRIES AND BUFFER FULL TOGETHER
+    sc.mac(MAC_READY)
+    sc.wait()
+    sc.mac(MAC_PAUSE, cycles=800, frames_min=sc.block.frames_held(1))
+    for index in range(600):
+        sc.frame(stack("udp4"), 60, index % 5)
+
+    # MIXED LENGTHS UNDER BACK-PRESSURE
+    sc.wait()
+    sc.mac(MAC_RANDOM, ready_per_256=100)
+    for _ in range(300):
+        sc.safe_frame(rng, SHORT_STACKS, rng.choice([60, 64, 65, 100, 128, 129, 200]), streams)
+
+    # BUFFER FULL FIRST
+    sc.wait()
+    sc.mac(MAC_READY)
+    sc.mac(MAC_PAUSE, cycles=800, frames_min=sc.block.frames_held(2))
+    for index in range(200):
+        sc.frame(stack("udp4"), 128, index % 5)
+    return sc
+
+
+def entry_resets(sc, kind):
+    """Resets of one domain with more than 16 frames stored and the entry pointers past 256, each followed by an
+    access in the first cycle after it and by a fill that needs every entry back."""
+    rng = random.Random(2002 if kind == GEN_RESET else 2003)
+    streams = [1, 2, 3, 4]
+    sc.wait()
+    for stream in streams:
+        sc.write_rule(stream, **random_rule(rng, 60, grow=False))
+
+    def refill():
+        one_beat_frames(sc, rng, 300, streams)
+        sc.wait()
+        sc.mac(MAC_PAUSE, cycles=800, frames_min=sc.block.frames_held(1))
+        one_beat_frames(sc, rng, 300, streams)
+        sc.wait()
+
+    def first_access():
+        if kind == GEN_RESET:
+            sc.write_rule(2, correct=True, field=fm.FIELD_UDP_LENGTH, add=True, value=5)
+        sc.frame(stack("udp4"), 60, 2)
+        one_beat_frames(sc, rng, 20, streams)
+
+    # POINTERS PAST 256
+    sc.mac(MAC_READY)
+    one_beat_frames(sc, rng, 300, streams)
+
+    # IN AN RX FRAME, 60 FRAMES STORED
+    # The pause ends before a port reset does, so the MAC is ready in the first port cycle after it.
+    sc.wait()
+    sc.mac(MAC_PAUSE, cycles=120 if kind == PORT_RESET else 400)
+    one_beat_frames(sc, rng, 60, streams)
+    sc.reset(kind, TRIGGER_RX_BEATS, beats=3, hold=100 if kind == PORT_RESET else 4, assert_ps=350, release_ps=500)
+    sc.frame(stack("udp4"), 10 * BEAT, 1)
+    first_access()
+    refill()
+
+    # 250 FRAMES STORED
+    # The flush steps the entry read pointer over nearly every entry.
+    sc.mac(MAC_PAUSE, cycles=700)
+    one_beat_frames(sc, rng, 250, streams)
+    sc.reset(kind, TRIGGER_TX_PAUSED, hold=3, assert_ps=980, release_ps=30, delay=20)
+    first_access()
+    refill()
+
+    # DURING A TRANSFER ON TX BEHIND A SLOW MAC
+    sc.mac(MAC_RANDOM, ready_per_256=40)
+    one_beat_frames(sc, rng, 60, streams)
+    sc.reset(kind, TRIGGER_TX_BEATS, beats=1, hold=2, assert_ps=200, release_ps=650)
+    first_access()
+    sc.mac(MAC_READY)
+    one_beat_frames(sc, rng, 40, streams)
+    return sc
+
+
+def deep_gen_reset(release):
+    return entry_resets(gen_reset(release), GEN_RESET)
+
+
+def deep_port_reset(release):
+    return entry_resets(port_reset(release), PORT_RESET)
+
+
+DEEP_RUNS = {"gen_reset": deep_gen_reset, "port_reset": deep_port_reset, "buffer_full": deep_buffer_full,
+             "throughput": throughput}
+
+
 def describe(name, item, release="1.0"):
-    run = next(run for run in RUNS if run.__name__ == name)
-    scenario = run(release) if run is config else run()
+    if release == "2.0":
+        scenario = DEEP_RUNS[name](release)
+    else:
+        run = next(run for run in RUNS if run.__name__ == name)
+        scenario = run(release) if run is config else run()
     if item not in scenario.packets:
         print(f"item {item} of {name} is not a packet")
         return
@@ -1509,17 +1656,24 @@ def describe(name, item, release="1.0"):
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench's stimulus and expected output.")
     parser.add_argument("--release", choices=fm.RELEASES, default="1.0",
-                        help="release 1.1 writes only the config run, with the suspend and resume cases")
-    parser.add_argument("--out", type=pathlib.Path, help="tb/vectors, or eco/vectors for release 1.1")
+                        help="release 1.1 writes only the config run, with the suspend and resume cases, and "
+                             "release 2.0 only the runs that its frame entries extend or add")
+    parser.add_argument("--out", type=pathlib.Path, help="tb/vectors, eco/vectors for release 1.1, deep/vectors "
+                                                          "for release 2.0")
     parser.add_argument("--describe", nargs=2, metavar=("RUN", "ITEM"), help="print one packet of a run and stop")
     args = parser.parse_args()
     if args.describe:
         describe(args.describe[0], int(args.describe[1]), args.release)
         return
     if args.out is None:
-        args.out = pathlib.Path("tb/vectors" if args.release == "1.0" else "eco/vectors")
+        args.out = pathlib.Path(OUT[args.release])
     args.out.mkdir(parents=True, exist_ok=True)
-    runs = RUNS if args.release == "1.0" else [functools.partial(config, args.release)]
+    if args.release == "1.0":
+        runs = RUNS
+    elif args.release == "1.1":
+        runs = [functools.partial(config, args.release)]
+    else:
+        runs = [functools.partial(run, args.release) for run in DEEP_RUNS.values()]
     for run in runs:
         scenario = run()
         scenario.write(args.out)

@@ -682,3 +682,41 @@ def test_release_1_1_vectors_are_current(tmp_path):
     assert sorted(path.name for path in tmp_path.iterdir()) == ["config.beat.hex", "config.rec.hex"]
     for path in sorted(tmp_path.iterdir()):
         assert (ROOT / "eco" / "vectors" / path.name).read_bytes() == path.read_bytes(), path.name
+
+
+# RELEASE 2.0
+
+def test_release_2_0_frame_entries():
+    deep, earlier = FaultInjector(release="2.0"), FaultInjector(release="1.1")
+    assert (deep.frame_entries, earlier.frame_entries) == (256, 16)
+    assert [deep.frames_held(beats) for beats in (1, 2, 144)] == [256, 128, 1]
+    assert [earlier.frames_held(beats) for beats in (1, 16, 17)] == [16, 16, 15]
+    assert suspend_failures("2.0") == []
+
+
+@pytest.mark.parametrize("name", ["gen_reset", "port_reset", "buffer_full"])
+def test_release_2_0_runs_extend_release_1_0(name):
+    import gen_vectors
+    old, new = getattr(gen_vectors, name)(), gen_vectors.DEEP_RUNS[name]("2.0")
+    assert new.items[:len(old.items)] == old.items and len(new.items) > len(old.items)
+    assert new.rx_beats[:len(old.rx_beats)] == old.rx_beats
+    assert new.expected[:len(old.expected)] == old.expected
+
+
+def test_release_2_0_fills_need_every_entry():
+    # Each fill expects more frames than 16 entries hold, so that it fails on release 1.1.
+    import gen_vectors
+    for name in ("gen_reset", "port_reset", "buffer_full"):
+        fills = [item >> 56 & 0xFFFF for item in gen_vectors.DEEP_RUNS[name]("2.0").items
+                 if item >> 120 == gen_vectors.MAC and item >> 112 & 0xFF == gen_vectors.MAC_PAUSE]
+        assert [fill for fill in fills if fill] and all(fill in (0, 128, 256) for fill in fills), name
+
+
+def test_release_2_0_vectors_are_current(tmp_path):
+    subprocess.run([sys.executable, str(ROOT / "model" / "gen_vectors.py"), "--release", "2.0", "--out", str(tmp_path)],
+                   check=True)
+    names = sorted(path.name for path in tmp_path.iterdir())
+    assert names == sorted(f"{run}.{kind}.hex" for run in ("gen_reset", "port_reset", "buffer_full", "throughput")
+                           for kind in ("rec", "beat"))
+    for name in names:
+        assert (ROOT / "deep" / "vectors" / name).read_bytes() == (tmp_path / name).read_bytes(), name
