@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below is a concrete case worked through the plan, with the fix that the plan took and the test or run that covers it. A second reading of the plan and the requirements raised six more cases (R2-1 to R2-6), which were worked through the design and are entered here as well. The rule's frame selection, added at the second RTL freeze, was read once more against the requirements and the interface notes by a reviewer who had no part in it (R3-1 to R3-6). Release 1.1's suspend and resume opcode was read against the requirements, the interface notes and the specification by another such reviewer, who worked each case through the RTL patch and tried four mutants of it on the bench (R4-1 to R4-5). The review found no fault in the RTL. Its findings are cases that the bench did not yet hold, and one stale figure.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below is a concrete case worked through the plan, with the fix that the plan took and the test or run that covers it. A second reading of the plan and the requirements raised six more cases (R2-1 to R2-6), which were worked through the design and are entered here as well. The rule's frame selection, added at the second RTL freeze, was read once more against the requirements and the interface notes by a reviewer who had no part in it (R3-1 to R3-6). Release 1.1's suspend and resume opcode was read against the requirements, the interface notes and the specification by another such reviewer, who worked each case through the RTL patch and tried four mutants of it on the bench (R4-1 to R4-5). The review found no fault in the RTL. Its findings are cases that the bench did not yet hold, and one stale figure. The derivative's plan (release 2.0, frame entries in macros) was read by one more such reviewer with the specification, interface notes and RTL of release 1.1 (D-1 to D-4).
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +75,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R2-1
      - One 9,216-byte frame and twenty 60-byte frames per round with the MAC at line rate: the short frames fill the 16 entries and the MAC idles, under 65% of line rate.
      - medium
-     - Not fixed. About 140 entries of the present descriptor would cost some 40,000 flip-flops. The limit is specified and the case is listed as open.
-     - Bench run ``linerate`` measures the fraction of line rate
+     - Not fixed in releases 1.0 and 1.1. About 140 entries of the present descriptor would cost some 40,000 flip-flops. The limit is specified and the case is listed as open there. Release 2.0 (the derivative) holds 256 entries in macros and removes it.
+     - Bench run ``linerate`` measures the fraction of line rate; on the derivative, run ``throughput`` (figure ``line_rate_permille``)
    * - R2-2
      - A port reset during a jumbo loses the remaining beat count, so 143 buffer beats stay allocated and the next jumbo never fits.
      - high
@@ -157,3 +157,23 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - The design was right, since it reads keep bits 16 to 0 alone. The run gained that packet.
      - Bench run ``config`` of release 1.1 (items 891 to 894); a mutant that refuses junk keep fails at item 892
+   * - D-1
+     - With the Gray write pointer moved one ``gen_clk`` edge after the macro write and only one cycle counted for the read, the first beat leaves 14.06 port cycles after the write, 15.06 with a delete in beat 0, against 14.
+     - high
+     - Pointer and macro write on the same edge; the macros are given the head address in every port cycle, so the entry register loads on the edge after the synchronized pointer; only the bank multiplexer stands before that register. The specification's table gives 12 and 13.
+     - Bench run ``latency`` on the derivative over all 16 phase bins, with and without a delete in beat 0 (11 and 12, limits 12 and 13); specification, Release 2.0, Latency
+   * - D-2
+     - Entry macros turned by 90 degrees are 33.6 um wide each and their M4 supply bars run parallel to the M5 straps; unrotated in a row along the northwest quadrant's south side they block M1 to M4 over the crossing of the buffer's 512-bit read data.
+     - medium
+     - Unrotated only, between the builder and the egress reader, clear of the buffer read path, tried with a global route before the RTL freeze.
+     - Floorplan check (entry macros' orientation, channels and distance from the read crossing); global route overflow and congestion map of each placement tried (run r19)
+   * - D-3
+     - The macro clock script grouped clock pins by net and master, so the entry macros joined the frame buffer's groups and their driver and leaves landed in the notch, with leaf wires of 60 to 95 um.
+     - medium
+     - The entry macros get their own clock group, driver and leaves; every inserted clock buffer lies inside the core.
+     - Skew measurement of each domain with the macro pins, and the layout check that no cell lies in the notch, on the derivative's final layout (run r19)
+   * - D-4
+     - A line-rate window opened at the first ``rx`` beat takes in the first jumbo's store-and-forward fill and reads 927 permille against 998.
+     - low
+     - The window runs from the first frame's first transfer on ``tx`` to the start of the last frame, as the bench measured it before.
+     - Bench run ``throughput`` on the derivative (``line_rate_permille`` 1000) and its failure on release 1.1's RTL (648)
