@@ -1,14 +1,26 @@
 include tools/flow.mk
 include tools/sim.mk
 
+# LEVELS
+# Release 1.0 by default. LEVEL=fault_injector_deep builds the derivative (release 2.0) with the same targets, in
+# its own build folder and from its own sources and outline.
+LEVEL ?= fault_injector
 TOP := fault_injector
-B := build/$(TOP)
+B := build/$(LEVEL)
 DESIGN := design.json
+SIGNOFF := signoff/$(LEVEL).toml
+OUTLINE := flow/outline.tcl
+SIGNOFF_OUT := build/signoff
+ifeq ($(LEVEL),fault_injector_deep)
+include deep/deep.mk
+else ifneq ($(LEVEL),fault_injector)
+$(error unknown level $(LEVEL))
+endif
 SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
-SIGNOFF := signoff/$(TOP).toml
 
 .PHONY: all synth floorplan macros pins power scan global stitch place cts groute route eco final checks equivalence early \
-        check-floorplan check-floorplan-bad final-timing-bad bench ci outline picture picture-final clean equivalence-final FORCE
+        check-floorplan check-floorplan-bad final-timing-bad bench ci outline picture picture-final clean equivalence-final \
+        congestion-map FORCE
 .DELETE_ON_ERROR:
 
 all: final checks equivalence equivalence-final check-floorplan
@@ -23,7 +35,7 @@ $(B)/stamps/$(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-FLOW_COMMON := flow/setup.tcl flow/outline.tcl constraints/func.sdc constraints/block.sdc tools/flow.mk
+FLOW_COMMON := flow/setup.tcl $(OUTLINE) constraints/func.sdc constraints/block.sdc tools/flow.mk
 RUN_LAYOUT = mkdir -p $(B)/logs && BUILD=$(B) SDC_FILE=constraints/func.sdc NETLIST=$(B)/synth.v TOP=$(TOP) \
 	$(LAYOUT) $(1) > $(B)/logs/$(2).log 2>&1 || { tail -20 $(B)/logs/$(2).log; exit 1; }
 
@@ -38,7 +50,7 @@ synth: $(B)/synth.v
 
 # The outline follows the synthesized area; it is rewritten on request and committed.
 outline: $(B)/synth.v
-	python3 flow/outline.py $< $(KIT_LEFS) -o flow/outline.tcl
+	python3 flow/outline.py $< $(KIT_LEFS) -o $(OUTLINE)
 KIT_LEFS = $(addprefix /opt/orfs/flow/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef)
 
@@ -94,7 +106,7 @@ $(B)/routed.odb: $(B)/stamps/route
 # repairs slew and hold again on the round's own extraction: in one run the second round's route left a delay cell
 # driving 0.376 ns against the 0.32 ns limit. The slew round below follows the third.
 define extraction
-$(eval $(call stamp,extract_$(1),flow/setup.tcl flow/outline.tcl flow/extract.tcl $(2)))
+$(eval $(call stamp,extract_$(1),flow/setup.tcl $(OUTLINE) flow/extract.tcl $(2)))
 $(B)/eco/$(1).spef: export EXTRACT_DB = $(2)
 $(B)/eco/$(1).spef: export EXTRACT_SPEF = $(B)/eco/$(1).spef
 $(B)/eco/$(1).spef: $(B)/stamps/extract_$(1)
@@ -191,22 +203,22 @@ equivalence-final: $(B)/equivalence_final/passed
 
 # SIGN-OFF
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_bench
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
 
 early: $(B)/placed.odb
-	signoff run $(SIGNOFF) --early $(B)/placed.def --out build/signoff/ci_early
+	signoff run $(SIGNOFF) --early $(B)/placed.def --out $(SIGNOFF_OUT)/ci_early
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(B)/placed.odb
-	$(OPEN_PYTHON) scripts/check_floorplan.py --def $(B)/placed.def --netlist $(B)/synth.v
+	$(OPEN_PYTHON) scripts/check_floorplan.py --def $(B)/placed.def --netlist $(B)/synth.v --outline $(OUTLINE) $(FLOORPLAN_OPTIONS)
 
 # The same check on outline settings that miss the targets, which it must refuse.
 check-floorplan-bad: $(B)/placed.odb
 	@if $(OPEN_PYTHON) scripts/check_floorplan.py --def $(B)/placed.def --netlist $(B)/synth.v \
-		--outline tests/cases/outline_square.tcl; then echo "the check passed a bad outline"; exit 1; \
+		--outline tests/cases/outline_square.tcl $(FLOORPLAN_OPTIONS); then echo "the check passed a bad outline"; exit 1; \
 	else echo "the check refused the bad outline, as it must"; fi
 
 # The final timing check on a report with the slew violation of run r12, which it must refuse.
@@ -221,6 +233,13 @@ ci: model-test bench synth place checks equivalence early check-floorplan check-
 picture: $(B)/placed.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(B)/placed.def IMAGE=$(B)/placed.png $(OPEN_LAYOUT) flow/picture.tcl > $(B)/logs/picture.log 2>&1
 
+# The global route's usage over capacity in every gcell, summed over the signal layers, to judge a placement.
+$(B)/congestion.png: export CONGESTION_MAP = $(B)/congestion.map
+$(B)/congestion.png: $(B)/grouted.odb flow/congestion_map.tcl scripts/congestion_picture.py
+	$(call RUN_LAYOUT,flow/congestion_map.tcl,congestion_map)
+	python3 scripts/congestion_picture.py $(B)/congestion.map $@
+congestion-map: $(B)/congestion.png
+
 # The final layout with its upper signal layers, where the clock trunks run, and the grid.
 picture-final:
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$(B)/final.png LAYERS="M6 M7 M8 M9" WIDTH=640 $(OPEN_LAYOUT) flow/picture.tcl \
@@ -232,4 +251,7 @@ clean:
 FORCE:
 
 include checks.mk
+ifeq ($(LEVEL),fault_injector)
 include eco/eco.mk
+endif
+-include deep/bench.mk

@@ -16,7 +16,7 @@ skew skew-bad: THREADS = 4
 
 layout-checks:
 	@mkdir -p $(LAYOUT_CHECKS_OUT)
-	$(LAYOUT_CHECK) --def $(FINAL_DEF) --netlist $(LAYOUT_NETLIST) --routed > $(LAYOUT_CHECKS_OUT)/layout.log 2>&1; \
+	$(LAYOUT_CHECK) --def $(FINAL_DEF) --netlist $(LAYOUT_NETLIST) --outline $(OUTLINE) --routed > $(LAYOUT_CHECKS_OUT)/layout.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|SKIP)' $(LAYOUT_CHECKS_OUT)/layout.log; exit $$status
 
 # The bad layouts are written by scripts/bad_layouts.py. Each bad case names the check that must refuse it, its

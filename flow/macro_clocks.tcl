@@ -1,8 +1,8 @@
 # Sourced twice by the clock tree stage. Every input of both macro types needs 50 ps of hold. Left to the tree
 # builder, the macros' clock pins joined clusters of registers up to 200 um away and came 60 to 100 ps after the
 # registers, and hold repair put delay cells on nearly every data pin. The pins are taken off the clock before
-# the tree is built. Afterwards each group of macros (the rule table, the frame buffer's write and read sides)
-# gets a small tree of its own: a chain of buffers from the nearest branch of the register tree, a driver above
+# the tree is built. Afterwards each group of macros (the rule table, the frame buffer's write and read sides, and
+# in the derivative the entry macros' write and read sides) gets a small tree of its own: a chain of buffers from the nearest branch of the register tree, a driver above
 # the group and a leaf buffer for each macro in the row above it. The chain is made as long as it takes to bring
 # the pins macro_lead ps ahead of the registers' mean at the slow corner. The frame buffer's lower bank is
 # reached down a 37 um pin channel, so the leaves of the upper bank get one more buffer to match. The data
@@ -20,6 +20,9 @@ if {![info exists macro_groups]} {
         foreach iterm [$inst getITerms] {
             if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} continue
             set group "[[$iterm getNet] getName] [[$inst getMaster] getName]"
+            # The entry macros share the buffer's master and clock nets but stand far from it, so they get groups
+            # of their own: joined to the buffer's, the driver would land at the mean x, in the notch.
+            if {[string match u_descriptor_store* [$inst getName]]} { append group " entries" }
             dict lappend macro_groups $group $iterm
             $iterm disconnect
         }
@@ -67,8 +70,38 @@ proc register_mean {clock} {
     expr {$total / $count}
 }
 
+# A buffer whose place falls outside the L-shaped core, such as a chain buffer on the straight line between a
+# branch and a driver on either side of the notch, is moved to the nearest edge of the core.
+set moved_into_core 0
+proc into_core {x y} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {round($::core_margin * $dbu)}]
+    set notch_x [expr {[$die xMax] - round($::notch_width * $dbu) - $margin}]
+    set notch_y [expr {[$die yMax] - round($::notch_height * $dbu) - $margin}]
+    set room [expr {round(2.0 * $dbu)}]
+    set inside_x $x
+    set inside_y $y
+    if {$x < [$core xMin]} { set inside_x [$core xMin] }
+    if {$y < [$core yMin]} { set inside_y [$core yMin] }
+    if {$x >= [$core xMax]} { set inside_x [expr {[$core xMax] - $room}] }
+    if {$y >= [$core yMax]} { set inside_y [expr {[$core yMax] - $room}] }
+    if {$inside_x >= $notch_x && $inside_y >= $notch_y} {
+        if {$inside_x - $notch_x < $inside_y - $notch_y} {
+            set inside_x [expr {$notch_x - $room}]
+        } else {
+            set inside_y [expr {$notch_y - $room}]
+        }
+    }
+    if {$inside_x != $x || $inside_y != $y} { incr ::moved_into_core }
+    list $inside_x $inside_y
+}
+
 proc new_buffer {master name input x y} {
     set block [ord::get_db_block]
+    lassign [into_core [expr {round($x)}] [expr {round($y)}]] x y
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
@@ -202,5 +235,6 @@ dict for {group pins} $macro_groups {
               [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $reached $target $length]
     incr index
 }
+puts "macro clock buffers moved into the core: $moved_into_core"
 global_connect
 unset macro_groups

@@ -58,6 +58,36 @@ foreach column [lsort -integer [dict keys $buffer_macros]] {
     }
 }
 
+# FRAME ENTRIES
+# The derivative's entry macros, four 64-bit columns of two banks, form a block of four columns of two at the west
+# end of the northwest quadrant, just above the west band, between the descriptor builder below and the egress
+# reader to the east. The buffer's read data cross the south side of the quadrant on their way to the egress
+# reader, and a row of macros there would block M1 to M4 over part of it. The block stands unrotated with a pin
+# channel west of each column, as the buffer columns do. Release 1.0 has no entry macros.
+set entry_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64" || ![string match u_descriptor_store* [$inst getName]]} continue
+    if {![regexp {bank\D*(\d+)\D.*col\D*(\d+)} [$inst getName] -> bank column]} { error "no bank and column in [$inst getName]" }
+    dict set entry_macros $column $bank $inst
+}
+if {[dict size $entry_macros]} {
+    set sample [lindex [dict values [lindex [dict values $entry_macros] 0]] 0]
+    set pitch [up [expr {[width_of $sample] + $channel}] 0.216]
+    set x [up [expr {$core_left + $channel}] 0.216]
+    set bottom [up [expr {2 * $die_height / 3}] $grid]
+    foreach column [lsort -integer [dict keys $entry_macros]] {
+        set y $bottom
+        foreach bank [lsort -integer [dict keys [dict get $entry_macros $column]]] {
+            set inst [dict get $entry_macros $column $bank]
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+            set y [up [expr {$y + [height_of $inst]}] $grid]
+        }
+        set x [expr {$x + $pitch}]
+    }
+    set count [tcl::mathop::+ {*}[lmap stack [dict values $entry_macros] { dict size $stack }]]
+    puts "entry macros: $count in [dict size $entry_macros] columns from y $bottom um"
+}
+
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }

@@ -41,11 +41,13 @@ foreach name $order {
 
 # SCAN
 # The stretch of the south edge between the rule macros and the frame buffer, where no macro covers the pins.
+# Only the macros that stand on the core's south edge bound it.
 set gap_left 0
 set gap_right $die_width
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
+    if {[$box yMin] != [[$block getCoreArea] yMin]} continue
     set left [expr {double([$box xMin]) / $dbu}]
     set right [expr {double([$box xMax]) / $dbu}]
     if {[[$inst getMaster] getName] eq "fakeram_256x64"} {

@@ -16,7 +16,16 @@ proc is_buffer {inst} {
     regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
 
-# The registers whose SI the net reaches, directly or through buffers, and the iterms and ports on the way.
+# Repair can put pairs of inverters on a long chain wire, such as the way from the last register to its scan
+# output. They are followed like buffers, and those on a chain's way are noted so that the reorder can remove
+# them once they drive nothing.
+set chain_inverters [dict create]
+proc is_inverter {inst} {
+    regexp {^INV} [[$inst getMaster] getName]
+}
+
+# The registers whose SI the net reaches, directly or through buffers and inverters, and the iterms and ports on
+# the way.
 proc chain_loads {net} {
     set registers {}
     set buffers {}
@@ -32,6 +41,9 @@ proc chain_loads {net} {
                 lappend registers $inst
             } elseif {[is_buffer $inst]} {
                 lappend buffers $iterm
+                lappend waiting [[$inst findITerm Y] getNet]
+            } elseif {[is_inverter $inst]} {
+                dict set ::chain_inverters $inst 1
                 lappend waiting [[$inst findITerm Y] getNet]
             }
         }
@@ -126,7 +138,8 @@ proc output_net {inst} {
     return $net
 }
 
-# Buffers left with no load once the chain's wires are gone, and nets left with no pin.
+# Buffers, and inverters of the chains' ways, left with no load once the chain's wires are gone, and nets left
+# with no pin.
 proc remove_idle_buffers {} {
     set block [ord::get_db_block]
     set removed 0
@@ -134,7 +147,7 @@ proc remove_idle_buffers {} {
     while {$again} {
         set again 0
         foreach inst [$block getInsts] {
-            if {![is_buffer $inst] || [$inst isDoNotTouch]} continue
+            if {!([is_buffer $inst] || [dict exists $::chain_inverters $inst]) || [$inst isDoNotTouch]} continue
             set net [[$inst findITerm Y] getNet]
             if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
             set input [[$inst findITerm A] getNet]

@@ -1,7 +1,7 @@
 set platform /opt/orfs/flow/platforms/asap7
 set build $::env(BUILD)
 set sdc_file $::env(SDC_FILE)
-source flow/outline.tcl
+source [expr {[info exists ::env(LAYOUT_OUTLINE)] ? $::env(LAYOUT_OUTLINE) : "flow/outline.tcl"}]
 
 proc read_kit {} {
     read_lef $::platform/lef/asap7_tech_1x_201209.lef

@@ -2,6 +2,7 @@
 
 Run with OpenROAD's Python, from the project root:
     openroad -python -exit scripts/check_floorplan.py --def PLACED.def --netlist SYNTH.v [--outline flow/outline.tcl]
+        [--entry-macros 8]
 It prints one line for each check and exits 1 if any fails.
 """
 import argparse
@@ -22,6 +23,7 @@ UTILIZATION = (0.47, 0.49)       # starting utilization of the L-shaped core
 ASPECT = (1.08, 1.12)            # width over height of the bounding rectangle
 NOTCH_SHARE = (0.24, 0.26)       # notch area over the bounding rectangle
 CHANNEL = 4.0                    # um, free of cells and macros at each macro's pin edge
+ENTRY_PREFIX = "u_descriptor_store"
 CLOCK_MIDDLE = 0.05              # a clock pin's distance from the middle of its edge, over the edge's length
 CHAIN_SPREAD = 0.10              # longest over shortest chain of one clock, less one
 RESERVED = {"M7": 4, "M6": 8}    # every Nth track of the block's grid
@@ -144,7 +146,19 @@ def inst_box(inst):
     return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
 
-def check_macros(report, block, settings):
+def is_entry(inst):
+    return inst.getMaster().getName() == "fakeregfile_128x64" and inst.getName().startswith(ENTRY_PREFIX)
+
+
+def pin_channel(inst, dbu):
+    """The CHANNEL um strip at the macro's pin edge: west when unrotated, east when mirrored."""
+    box = inst_box(inst)
+    if inst.getOrient() == "MY":
+        return (box[2], box[1], box[2] + round(CHANNEL * dbu), box[3])
+    return (box[0] - round(CHANNEL * dbu), box[1], box[0], box[3])
+
+
+def check_macros(report, block, settings, entry_count):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     die = block.getDieArea()
@@ -153,7 +167,10 @@ def check_macros(report, block, settings):
     faults = []
     for inst in macros:
         box = inst_box(inst)
-        if inst.getOrient() != "R0":
+        if is_entry(inst):
+            if inst.getOrient() not in ("R0", "MY"):
+                faults.append(f"{inst.getName()} is {inst.getOrient()}, not R0 or MY with its M4 supply bars horizontal")
+        elif inst.getOrient() != "R0":
             faults.append(f"{inst.getName()} is {inst.getOrient()}, not R0 with its pins west")
         if box[0] < core.xMin() or box[1] < core.yMin() or box[2] > core.xMax() or box[3] > core.yMax() or boxes_overlap(box, notch):
             faults.append(f"{inst.getName()} lies outside the L-shaped core")
@@ -169,7 +186,7 @@ def check_macros(report, block, settings):
         faults.append(f"{len(rules)} rule macros, not 3")
     elif any(inst_box(inst)[1] != core.yMin() for inst in rules) or inst_box(rules[0])[0] - core.xMin() > (CHANNEL + 1) * dbu:
         faults.append("the rule macros do not stand in a row at the west end of the south edge")
-    buffers = [inst for inst in macros if inst.getMaster().getName() == "fakeregfile_128x64"]
+    buffers = [inst for inst in macros if inst.getMaster().getName() == "fakeregfile_128x64" and not is_entry(inst)]
     columns = collections.defaultdict(list)
     for inst in buffers:
         match = re.search(r"g_bank\D*(\d+)\D+g_col\D*(\d+)", inst.getName())
@@ -189,18 +206,28 @@ def check_macros(report, block, settings):
         top = max(inst_box(inst)[3] for inst in buffers)
         if west < (die.xMin() + die.xMax()) // 2 - CHANNEL * dbu * 4 or top > notch[1]:
             faults.append("the frame buffer is not in the southeast quadrant under the notch")
-    report.check("macros", faults, f"{len(macros)} macros, R0, inside the core, none overlapping")
+    entries = [inst for inst in macros if is_entry(inst)]
+    if len(entries) != entry_count:
+        faults.append(f"{len(entries)} entry macros, not {entry_count}")
+    if len(macros) != 19 + entry_count:
+        faults.append(f"{len(macros)} macros, not {19 + entry_count}")
+    summary = f"{len(macros)} macros, R0, inside the core, none overlapping"
+    if entry_count:
+        summary = (f"{len(macros)} macros ({len(rules)} rule, {len(buffers)} buffer, {len(entries)} entry), rule and buffer R0, "
+                   f"entry {'/'.join(sorted({inst.getOrient() for inst in entries}))}, inside the core, none overlapping")
+    report.check("macros", faults, summary)
+    if entry_count:
+        check_entries(report, block, settings, entries, buffers)
 
-    # Pin channels: every macro's pins face west, so CHANNEL um west of each stays free of cells and other macros.
+    # Pin channels: the pins face west, or east on a mirrored entry macro, and CHANNEL um at that edge stays free.
     faults = []
     cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()]
     boxes = sorted((inst_box(inst), inst.getName()) for inst in cells)
     lows = [box[0] for box, _ in boxes]
     width = max((box[2] - box[0] for box, _ in boxes), default=0)
     for inst in macros:
-        box = inst_box(inst)
-        channel = (box[0] - round(CHANNEL * dbu), box[1], box[0], box[3])
-        if channel[0] < core.xMin():
+        channel = pin_channel(inst, dbu)
+        if channel[0] < core.xMin() or channel[2] > core.xMax():
             faults.append(f"{inst.getName()}: channel runs out of the core")
         for other in macros:
             if other is not inst and boxes_overlap(channel, inst_box(other)):
@@ -214,6 +241,38 @@ def check_macros(report, block, settings):
 
     faults = [inst.getName() for inst in cells if boxes_overlap(inst_box(inst), notch)]
     report.check("notch", faults, "no cell in the MAC's notch")
+
+
+def check_entries(report, block, settings, entries, buffers):
+    """The entry macros stand in the northwest quadrant above the west band, clear of the buffer's read crossing.
+
+    The crossing is the stretch that the 512-bit read data take from the read register, in the strip between the
+    buffer macros and the notch, to the egress reader in the northwest quadrant: from the middle of the quadrant's
+    width east to the buffer's west edge, and from the top of the buffer macros up to a third of the way into the
+    quadrant. The entry macros and their pin channels must stay out of it.
+    """
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    notch_x = die.xMax() - round(settings["notch_width"] * dbu)
+    notch_y = die.yMax() - round(settings["notch_height"] * dbu)
+    faults = []
+    if not entries or not buffers:
+        report.check("entries", ["no entry macros or no buffer macros to judge"])
+        return
+    buffer_west = min(inst_box(inst)[0] for inst in buffers)
+    buffer_top = max(inst_box(inst)[3] for inst in buffers)
+    crossing = (notch_x // 2, buffer_top, buffer_west, notch_y + (die.yMax() - notch_y) // 3)
+    band_top = die.yMin() + 2 * die.dy() // 3
+    for inst in entries:
+        box = inst_box(inst)
+        channel = pin_channel(inst, dbu)
+        if boxes_overlap(box, crossing) or boxes_overlap(channel, crossing):
+            faults.append(f"{inst.getName()} blocks the buffer read crossing "
+                          f"({um(crossing[0], block):.1f} to {um(crossing[2], block):.1f} um by {um(crossing[1], block):.1f} to {um(crossing[3], block):.1f} um)")
+        if box[2] > notch_x or box[1] < band_top:
+            faults.append(f"{inst.getName()} is not in the northwest quadrant above the west band")
+    report.check("entries", faults, f"{len(entries)} entry macros above the west band, clear of the buffer read crossing "
+                 f"({um(crossing[0], block):.1f} to {um(crossing[2], block):.1f} um by {um(crossing[1], block):.1f} to {um(crossing[3], block):.1f} um)")
 
 
 def check_pins(report, block, settings):
@@ -282,17 +341,19 @@ def clock_root(iterm):
 
 
 def reached(net, flops):
-    """Scan flops whose SI the net reaches, and ports, through buffers."""
-    loads, ends, waiting = [], set(), [net]
+    """Scan flops whose SI the net reaches, and ports, through buffers and inverters, with the inversions on the
+    way. Repair puts inverter pairs on long chain wires."""
+    loads, ends, waiting = [], {}, [(net, 0)]
     while waiting:
-        net = waiting.pop()
-        ends.update(bterm.getName() for bterm in net.getBTerms())
+        net, inverted = waiting.pop()
+        ends.update((bterm.getName(), inverted) for bterm in net.getBTerms())
         for iterm in net.getITerms():
             inst = iterm.getInst()
+            master = inst.getMaster().getName()
             if iterm.getMTerm().getName() == "SI" and inst.getName() in flops:
-                loads.append(inst)
-            elif iterm.isInputSignal() and re.match(r"(BUF|HB)", inst.getMaster().getName()):
-                waiting.append(inst.findITerm("Y").getNet())
+                loads.append((inst, inverted))
+            elif iterm.isInputSignal() and re.match(r"(BUF|HB|INV)", master):
+                waiting.append((inst.findITerm("Y").getNet(), inverted ^ master.startswith("INV")))
     return loads, ends
 
 
@@ -314,7 +375,9 @@ def check_scan(report, block, scan):
                 faults.append(f"chain {index} forks after {order[-1].getName() if order else port.getName()}")
                 break
             if loads:
-                inst = loads[0]
+                inst, inverted = loads[0]
+                if inverted:
+                    faults.append(f"chain {index} reaches {inst.getName()} inverted")
                 if inst.getName() in seen:
                     faults.append(f"chain {index} meets {inst.getName()} twice")
                     break
@@ -324,6 +387,8 @@ def check_scan(report, block, scan):
             else:
                 if f"scan_out[{index}]" not in ends:
                     faults.append(f"chain {index} ends at {sorted(ends) or net.getName()}, not scan_out[{index}]")
+                elif ends[f"scan_out[{index}]"]:
+                    faults.append(f"chain {index} reaches scan_out[{index}] inverted")
                 break
         if not order:
             faults.append(f"chain {index} holds no register")
@@ -444,6 +509,7 @@ def main():
     parser.add_argument("--scan", default="flow/scan_settings.tcl")
     parser.add_argument("--rules", default="flow/rules.tcl")
     parser.add_argument("--power", default="flow/power.tcl")
+    parser.add_argument("--entry-macros", type=int, default=0, help="frame entry macros of the derivative level")
     args = parser.parse_args()
 
     settings = tcl_settings(args.outline)
@@ -451,7 +517,7 @@ def main():
     db, block = load(args.def_file)
     report = Report()
     check_outline(report, block, settings, args.netlist, db)
-    check_macros(report, block, settings)
+    check_macros(report, block, settings, args.entry_macros)
     check_pins(report, block, settings)
     check_scan(report, block, scan)
     check_padding(report, block)
