@@ -3,7 +3,7 @@ Fault injector interface
 
 The fault injector takes frames and in-band configuration packets from the frame generator on a 512-bit valid/ready link clocked by ``gen_clk`` (1.0 GHz), stores each frame whole, and sends it to the MAC on a second valid/ready link clocked by ``port_clk`` (1.0625 GHz). Each frame leaves with at most one length-related field changed, with the dependent lengths and checksums either corrected or left stale, and optionally grown, shrunk, truncated or padded. The change is chosen by a rule, one for each stream ID, loaded by configuration packets on the generator link. The block has no register interface. Everything that verification needs is stated here.
 
-These notes describe release 1.1, which adds the suspend and resume opcode to release 1.0. Each place where release 1.0 behaves differently says so.
+These notes describe release 1.1, which adds the suspend and resume opcode to release 1.0, and release 2.0 (the derivative ``fault_injector_deep``), which has release 1.1's function and ports but stores up to 256 frames instead of 16. Each place where release 1.0 or 2.0 behaves differently says so.
 
 Ports
 -----
@@ -193,11 +193,13 @@ When a delete removes the first byte of a header, the checksum of that header (i
 Order, storage and flow control
 -------------------------------
 
-Frames leave in the order in which they arrived. Configuration packets and dropped frames leave nothing. The block stores up to 16,384 bytes of frames as 256 beats of 64 bytes, and up to 16 frames. A beat is accepted only while it fits: the buffer must have a free beat for it after every beat already accepted, and the frame store must have room for one more frame after every frame already accepted. A dropped frame's beats free their space when the drop is decided. When either store is full, ``rx_ready`` is low until the MAC has taken enough. A frame is sent only once its last beat has been stored, so a frame is never started on ``tx`` and then held for lack of data from ``rx``.
+Frames leave in the order in which they arrived. Configuration packets and dropped frames leave nothing. The block stores up to 16,384 bytes of frames as 256 beats of 64 bytes, and up to 16 frames (256 frames in release 2.0). A beat is accepted only while it fits: the buffer must have a free beat for it after every beat already accepted, and the frame store must have room for one more frame after every frame already accepted. A dropped frame's beats free their space when the drop is decided. When either store is full, ``rx_ready`` is low until the MAC has taken enough. A frame is sent only once its last beat has been stored, so a frame is never started on ``tx`` and then held for lack of data from ``rx``.
 
 With the MAC always ready, frames that do not grow keep ``rx_ready`` high under any mix of lengths from 64 to 9,216 bytes, as long as no more than 16 frames wait at once. Behind a 9,216-byte frame, about 140 one-beat frames can arrive while it drains, so a run of short frames after a jumbo fills the 16 frame entries and ``rx_ready`` falls until they leave. With a MAC paced at line rate, the MAC is never left idle while a complete frame is stored.
 
-Latency. With no frame ahead, the first beat of a frame is taken by an always-ready MAC within 11 ``port_clk`` cycles of the ``gen_clk`` edge that writes its last beat into the buffer, at the worst clock phase, and within 12 when the frame has a delete. While the buffer and the frame entries have room, the write takes place exactly 17 ``gen_clk`` cycles after the edge at which the last beat is taken on ``rx``, because the generator-side pipeline never stalls. When a store is full, an accepted beat can wait in the input skid buffer, and the write comes later.
+Release 2.0 holds a frame entry for every buffer beat. Every stored frame holds at least one beat, so the frame count never limits before the buffer does, and only buffer space holds ``rx_ready`` low. With the MAC always ready, a 9,216-byte frame followed by 150 frames of 60 bytes keeps ``rx_ready`` high throughout, and with a MAC paced at line rate one 9,216-byte frame and twenty 60-byte frames a round keep the MAC at line rate.
+
+Latency. With no frame ahead, the first beat of a frame is taken by an always-ready MAC within 11 ``port_clk`` cycles of the ``gen_clk`` edge that writes its last beat into the buffer, at the worst clock phase, and within 12 when the frame has a delete. In release 2.0 the frame's entry is read from a macro first, which adds one cycle: 12, and 13 with a delete. While the buffer and the frame entries have room, the write takes place exactly 17 ``gen_clk`` cycles after the edge at which the last beat is taken on ``rx``, because the generator-side pipeline never stalls. When a store is full, an accepted beat can wait in the input skid buffer, and the write comes later.
 
 An insert adds up to 64 bytes, so a frame can need one more beat on ``tx`` than on ``rx``, and a pad can add many. Such edits use ``port_clk`` cycles that are not available to the next frame.
 
