@@ -227,8 +227,15 @@ final-timing-bad:
 		echo "the check passed a report with a slew violation"; exit 1; \
 	else echo "the check refused the report with a slew violation, as it must"; fi
 
-ci: model-test bench synth place checks equivalence early check-floorplan check-floorplan-bad reset-sim reset-sim-bad \
-	final-timing-bad final equivalence-final skew skew-bad layout-checks-bad eco-bench eco-sim-bad eco1-final eco1-equivalence
+# CONTINUOUS INTEGRATION
+# Each level through placement, with its bench, mutants and coverage, its early sign-off and its equivalence proof.
+# The final layouts of releases 1.0 and 1.1 are built and judged by make signoff, outside CI.
+CI_RELEASED := model-test bench synth place checks equivalence early check-floorplan check-floorplan-bad reset-sim \
+	reset-sim-bad final-timing-bad skew-bad layout-checks-bad eco-bench eco-sim-bad eco1-early
+CI_DEEP := bench deep-sim-bad synth place checks equivalence early check-floorplan check-floorplan-bad
+ci:
+	$(MAKE) --no-print-directory LEVEL=fault_injector $(CI_RELEASED)
+	$(MAKE) --no-print-directory LEVEL=fault_injector_deep $(CI_DEEP)
 
 picture: $(B)/placed.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(B)/placed.def IMAGE=$(B)/placed.png $(OPEN_LAYOUT) flow/picture.tcl > $(B)/logs/picture.log 2>&1

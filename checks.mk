@@ -73,8 +73,18 @@ skew-bad: $(BAD_LAYOUTS)/written
 SIGNOFF_CORES ?= 4
 OWN_CHECKS := layout-checks layout-checks-bad skew skew-bad check-floorplan check-floorplan-bad final-timing-bad equivalence-final \
 	scan-sim scan-sim-final scan-sim-bad reset-sim reset-sim-bad
-# The ECO level (release 1.1) is judged after the release's own, on top of its final database.
-signoff: final gds views
+# SIGNOFF_LEVELS selects the levels, in order. The ECO level (release 1.1) is judged on top of release 1.0's final
+# database, and the derivative in its own build folder.
+SIGNOFF_LEVELS ?= fault_injector fault_injector_eco1 fault_injector_deep
+.PHONY: level-signoff
+signoff:
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+		case $$level in \
+			fault_injector_eco1) $(MAKE) --no-print-directory LEVEL=fault_injector eco1-signoff || status=1 ;; \
+			*) $(MAKE) --no-print-directory LEVEL=$$level level-signoff || status=1 ;; \
+		esac; \
+	done; exit $$status
+
+level-signoff: final gds views
 	@status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS) || { status=1; echo "an own check failed"; }; \
-	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --record --out build/signoff/$(TOP) || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; exit $$status
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --record --out build/signoff/$(LEVEL) || status=1; exit $$status

@@ -3,7 +3,7 @@
 # more buffer macros. Its sources and outline are its own.
 DESIGN := deep/design.json
 OUTLINE := flow/outline_deep.tcl
-SIGNOFF_OUT := build/signoff/$(LEVEL)
+SIGNOFF_OUT := build/signoff/$(LEVEL)_ci
 
 # The layout scripts take the outline from the environment, and release 1.0's when it is not set.
 export LAYOUT_OUTLINE := $(OUTLINE)

@@ -75,7 +75,7 @@ $(eval $(call stamp,eco1_equivalence,$(ECO_DESIGN) $(ECO_SOURCES) tools/equivale
 $(eval $(call equivalence_proof,eco1_equivalence,$(EB)/final.v,$(EB)/equivalence,$(EB)/reference,$(EB)/synthesis/stages))
 eco1-equivalence: $(EB)/equivalence/passed
 
-.PHONY: eco1 eco1-final eco1-equivalence
+.PHONY: eco1 eco1-final eco1-equivalence eco1-early
 eco1: $(EB)/final.odb
 eco1-final: eco1 $(EB)/eco/final_timing.rpt
 
@@ -128,6 +128,11 @@ eco1-signoff:
 .PHONY: eco-bench
 eco-bench: $(EB)/src/applied
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco_bench
+
+# The ECO is placed only on top of release 1.0's final database, so CI holds its constraints to its limits on its
+# synthesized netlist.
+eco1-early: $(EB)/synth.v
+	signoff run $(ECO_SIGNOFF) --early $(EB)/synth.v --out build/signoff/ci_eco_early
 
 # DRC OF THE ECO'S WINDOWS
 # Every window that the ECO touches, before and after it, by the flow's deck (scripts/eco_drc.py); sign-off's own
