@@ -346,3 +346,112 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 8060104. That change gave the rule's reserved bytes 10 to 23 a function (the frame selection of the interface notes), because sign-off's RTL synthesis dropped the third rule macro, whose bits nothing read (run r07); it is recorded in run r09. The freeze before it, at commit 4f827d2, wrote two fields of the parser's stage record in the other order, to avoid a Verilator fault that the bench's random tunnel frames showed, and left the netlist unchanged. A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and is recorded in ``runs/`` with that reason. The outline above is fixed from the first freeze and is unchanged by the second.
+
+Release 2.0: the derivative ``fault_injector_deep``
+---------------------------------------------------
+
+Release 1.1 holds 16 frame entries in flip-flops, so a run of short frames behind a jumbo fills the entries while the buffer still has room (review case R2-1). The derivative holds one frame entry for every buffer beat, in macros. Every stored frame holds at least one beat and frees its entry no later than its beats, so buffer space is then the only limit on stored frames. Its function, ports, clocks, modes, port budgets and rules are those of release 1.1. It is its own level beside releases 1.0 and 1.1, built from ``deep/design.json``: the units that it changes are in ``deep/rtl/``, and every other unit is the release's own file in ``rtl/``.
+
+===================================================== ================================================================================
+Unit                                                  Change
+===================================================== ================================================================================
+``descriptor_store``                                  Replaces ``descriptor_fifo``: 256 entries in eight ``fakeregfile_128x64`` macros
+``rx_port``                                           Counts frames against 256 entries instead of 16
+``egress_reader``                                     The flush waits until no entry is left unpopped, prefetched or not
+``fault_injector``                                    Instantiates the store, and release 1.1's suspend flag
+``config_decoder``, ``rule_table``, ``header_parser`` Release 1.1's opcode 0x03, as ``eco/suspend.patch`` makes it for the ECO
+===================================================== ================================================================================
+
+Frame entries
+~~~~~~~~~~~~~
+
+The descriptor of release 1.0 is 302 bits. Of these the port side never reads 31 bits (the start address, the truncate or pad length and bit 0 of the nine write offsets, which is always 0), and the nine write valid bits equal the OR of each write's two byte enables, because the builder clears every field of an unused write. The remaining 262 bits hold the edited length (14 bits), which the port side can recompute from the stored length, and the realignment fields, where an insert or delete uses the position and count (15 bits) and a truncate or pad uses only the length (14 bits). Sharing one field between the two and recomputing the edited length leaves 248 bits, so an entry fits four 64-bit columns and the store takes eight macros, 27 in the block.
+
+============== ==== ===============================================================================
+Field          Bits Content
+============== ==== ===============================================================================
+``beats``      8    Beats stored, 1 to 144
+``last_bytes`` 6    Bytes in the last stored beat, 0 meaning 64
+``op``         3    Realignment operation
+``shape``      15   ``{position, count}`` for an insert or delete, the length for a truncate or pad
+``writes``     216  Nine writes of 24 bits: offset / 2 (6), byte enables (2), value (16)
+(unused)       8    Written as zero, bits 63:56 of column 3
+============== ==== ===============================================================================
+
+On the port side the edited length is the received length ``64 x (beats - 1) + last_bytes`` (or ``64 x beats`` when ``last_bytes`` is 0) plus the count for an insert and less the count for a delete, the stored length field for a truncate or pad, and the received length otherwise. This equals the builder's figure, because the builder clips a delete's count at the frame end before it computes the edited length.
+
+Write side. The entry is written into its macro (address bit 7 selects the bank, bits 6:0 the word) on the ``gen_clk`` edge that writes the frame's last beat into the buffer, and the 9-bit Gray write pointer moves on that same edge, as the FIFO's did. The two-flop synchronizer leaves more than one port cycle between the macro write and the first read that the synchronized pointer allows. The Gray read pointer returns to the generator side for the entry count that ``rx_port`` adds to the frames in flight.
+
+Port side. A fetch pointer names the next entry to load. The macros are given, in every port cycle, the address that the fetch pointer will hold after the next edge, so the read data always belongs to the entry under the fetch pointer and an entry can be fetched in every cycle. The read is the macro read, the bank multiplexer and the entry registers of a three-entry prefetch FIFO, with nothing else on that path. An entry is fetched while the synchronized write pointer is ahead of the fetch pointer and the FIFO has room by its registered count. The egress reader pops the FIFO's head, and the read pointer that returns to the generator side moves at the pop. Back-to-back one-beat frames pop one entry per port cycle, with one entry in the FIFO.
+
+Resets. A port reset alone clears the prefetch FIFO and sets the fetch pointer back to the read pointer, which it keeps, so the prefetched entries are fetched again. The flush after either reset pops every entry up to the generator side's committed write pointer, one per cycle, as the FIFO's pointer was stepped, and the egress reader waits until no entry is left unpopped (``desc_pending``), whether prefetched or not. The entries themselves are never cleared, and the macros' outputs are used only behind the FIFO's count. The pointers are zeroed only while both domains are in reset.
+
+Latency
+~~~~~~~
+
+Counted as in the table of release 1.0, from the ``gen_clk`` edge that writes a frame's last beat to the ``port_clk`` edge at which the MAC takes its first beat, with no frame ahead and the worst clock phase:
+
+====== ======================================================================== ============
+Edge   Event                                                                    Port cycles
+====== ======================================================================== ============
+G0     last beat written, entry written into its macro, write pointer moves     0
+E0     pointer out of the two-flop synchronizer, worst phase; the macros        3
+       sample the head address at this edge
+E1     entry register of the prefetch FIFO loads through the bank multiplexer   4
+E2     entry popped, read address and shift copies registered, buffer read      5
+E3     buffer bank mux register (the beat prefetch FIFO passes through)         6
+E4, E5 rewrite, two stages                                                      8
+E6, E7 realigner rotation, two stages                                           10
+E8     tx register, ``tx_valid`` rises                                          11
+E9     the MAC takes the beat                                                   12
+\      a delete needs one beat of lead, so beat 1 must arrive first             13
+====== ======================================================================== ============
+
+The macro read adds one port cycle against release 1.0 and nothing else moves. The goal is 14. The bench's latency run measures 11 port cycles, and 12 with a delete in beat 0, in every one of the 16 phase bins (release 1.0 measures 10 and 11). The table's E0 is the bound for the worst phase, which the bench's count from the write edge does not reach.
+
+The edited length is recomputed between the FIFO's head and the egress reader's frame parameters (an adder of 14 bits and a multiplexer), which the pop path of release 1.0 did not have. That path now starts at the prefetch FIFO's registers instead of the FIFO's 16-way read multiplexer.
+
+Planned size
+~~~~~~~~~~~~
+
+The plan expected about 4,800 flip-flops of entries and their read multiplexer, about 2,000 um2 of standard cells, to leave, and eight macros of 281 um2 each to arrive. The derivative's first synthesis (commit b93ea95) gives 92,018 cells, 29,777 of them registers, in 23,204 um2, of which 8,668 um2 is the 27 macros and 14,536 um2 standard cells. Against release 1.0 that is 5,283 cells and 3,597 registers fewer, 1,287 um2 less of standard cells and 2,201 um2 more of macros. The flat run of release 1.0 had already removed the 496 entry bits that the port side never reads, so fewer registers leave the flat count than the unit runs below show. The cell ceiling of 100,000 stands.
+
+We synthesized each changed unit as its own top, for both releases, with the flow's synthesis script, each unit's clocks at their periods and no other constraint. These runs time the unit ports differently from the unit runs of release 1.0 above, so their counts differ from that table by up to 3%. The two columns are comparable with each other.
+
+===================================================== ======== ========= ======== =========
+Unit                                                  1.0 regs 1.0 cells 2.0 regs 2.0 cells
+===================================================== ======== ========= ======== =========
+``descriptor_fifo`` (1.0), ``descriptor_store`` (2.0) 4,877    7,493     849      2,101
+``rx_port``                                           2,317    4,492     2,317    4,455
+``egress_reader``                                     2,558    5,254     2,558    5,245
+``header_parser``                                     11,572   29,314    11,572   29,621
+``rule_table``                                        257      867       258      856
+``config_decoder``                                    0        235       0        242
+Flat synthesis                                        33,374   97,301    29,777   92,018
+===================================================== ======== ========= ======== =========
+
+The store's 849 registers are the three prefetch entries (744), the pointers and their synchronizers. Its cells include the eight macros. The other units are unchanged from release 1.0, apart from the 1.1 change in the parser, rule table and decoder.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+``flow/outline.py`` derives the derivative's outline from its first synthesis into ``flow/outline_deep.tcl``, with the rules of release 1.0: 48% starting utilization with every register counted as its scan flip-flop and padding not counted, a rectangle of 1.1:1 less a northeast notch of a quarter of its area, and the same core margin and pin edges.
+
+======================= ==================== ====================
+Item                    Release 1.0          Release 2.0
+======================= ==================== ====================
+Cells as scan flops     17,883 um2           16,707 um2
+Macros                  6,601 um2 (19)       8,848 um2 (27)
+L-shaped core           51,008 um2           53,265 um2
+Die (bounding box)      277.83 x 252.99 um   283.77 x 258.39 um
+Notch (northeast)       136.728 x 124.2 um   139.752 x 126.9 um
+Starting utilization    48.0%                48.0%
+======================= ==================== ====================
+
+Every unit keeps its place from release 1.0. The eight entry macros stand unrotated as a block of four columns of two (bank 0 below bank 1, column c holding entry bits 64c to 64c+63) at the west end of the northwest quadrant, above the west band, at x 6.3 to 52.2 um and y 172.8 to 241.0 um. Their pins face west into 4 um channels. The block lies between ``descriptor_builder`` in the west band, which writes it, and ``egress_reader`` in the northwest quadrant, which reads it, and away from the frame buffer's read data, which crosses from the strip above the buffer macros to the egress reader further east. ``flow/macros.tcl`` finds the entry macros by master and the ``u_descriptor_store`` prefix.
+
+We tried three places with a global route before the RTL freeze (run r19). A row of all eight across the south side of the northwest quadrant, the place that review finding D-2 warns against, routed without overflow but quadrupled the share of crowded gcells (over 80% of capacity) on the buffer's read crossing, 2.88% against 0.64%. The same block 62 um further east cost 43 ps of port-side slack. The west end was kept.
+
+Clocks. Each entry macro is a sink of both trees, ``wclk`` on ``gen_clk`` and ``rclk`` on ``port_clk``. ``flow/macro_clocks.tcl`` groups the macros' clock pins by net and master, and puts the entry macros in groups of their own, so they get a driver and leaves of their own on each clock, apart from the frame buffer's. Grouped with the buffer, their mean x would pull the buffer group's driver and leaves into the notch (review finding D-3). Every inserted clock buffer is kept inside the L-shaped core.
+
+Power grid. Each entry macro gets the M5 straps of a buffer macro, and the grid is otherwise that of release 1.0. Sign-off charges each two-clock macro its Liberty power on the workload plus 3 mW (8.7 mW for a buffer macro), which is 12.4 mA on each rail at 0.7 V. An entry macro is the same macro with the same straps, and the block has two macros in each column, as the buffer does, so the estimate for a buffer macro above (8.9 mV of the 17.5 mV budget) holds for the entry block as well. The eight entry macros add about 70 mW to the block.
