@@ -22,6 +22,23 @@ proc macros_of {master pattern} {
     }
     lmap pair [lsort -integer -index 0 $found] { lindex $pair 1 }
 }
+# The pins are 24 nm wide at the macro's west edge, and the router reaches them along M4 from the channel. With an
+# M5 track over that span it drops vias onto the pins at the macro's edge instead, which left 2,518 violations on
+# M4 along the frame buffer's columns in the derivative's first route (run r19). A column pitch of 12.528 um is a
+# whole number of M5 tracks, so moving the first column west in steps of 0.216 um until its pins fall between two
+# tracks clears them all.
+proc pins_between_tracks {x} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+    set origin [lindex $tracks 0]
+    set step [expr {[lindex $tracks 1] - $origin}]
+    set pin_width [expr {round(0.024 * $dbu)}]
+    while {[expr {($origin - round($x * $dbu)) % $step}] <= $pin_width} {
+        set x [expr {$x - 0.216}]
+    }
+    return $x
+}
 proc width_of {inst} { expr {double([[$inst getMaster] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 proc height_of {inst} { expr {double([[$inst getMaster] getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 
@@ -48,7 +65,7 @@ foreach inst [macros_of fakeregfile_128x64 {g_bank\D*(\d+)}] {
 if {[dict size $buffer_macros] != 8} { error "expected 8 buffer columns, found [dict size $buffer_macros]" }
 set sample [dict get $buffer_macros 0 0]
 set pitch [up [expr {[width_of $sample] + $channel}] 0.216]
-set x [expr {floor(($core_right - 8 * $pitch) / 0.216) * 0.216 + $channel}]
+set x [pins_between_tracks [expr {floor(($core_right - 8 * $pitch) / 0.216) * 0.216 + $channel}]]
 foreach column [lsort -integer [dict keys $buffer_macros]] {
     set y $core_bottom
     foreach bank {0 1} {
@@ -73,7 +90,7 @@ foreach inst [$block getInsts] {
 if {[dict size $entry_macros]} {
     set sample [lindex [dict values [lindex [dict values $entry_macros] 0]] 0]
     set pitch [up [expr {[width_of $sample] + $channel}] 0.216]
-    set x [up [expr {$core_left + $channel}] 0.216]
+    set x [pins_between_tracks [up [expr {$core_left + $channel}] 0.216]]
     set bottom [up [expr {2 * $die_height / 3}] $grid]
     foreach column [lsort -integer [dict keys $entry_macros]] {
         set y $bottom
