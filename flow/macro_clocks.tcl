@@ -197,7 +197,6 @@ dict for {group pins} $macro_groups {
     set name macro_clock$index
     set limit [expr {$target - 110}]
     set length -1
-    set tried {}
     for {set round 0} {$round < 12} {incr round} {
         if {$length < 0} {
             set source ""
@@ -216,7 +215,6 @@ dict for {group pins} $macro_groups {
         estimate_parasitics -placement
         if {[balance_group $name $pins 15]} { estimate_parasitics -placement }
         set reached [group_arrival $pins]
-        lappend tried [list [expr {abs($reached - $target)}] $length $net $source_x $source_y]
         if {abs($reached - $target) <= 12} break
         remove_group $name
         if {$reached < $target} {
@@ -228,12 +226,6 @@ dict for {group pins} $macro_groups {
             set limit [expr {$arrival - ($reached - $target)}]
             set length -1
         }
-    }
-    # Twelve rounds without a fit alternate between a chain one buffer too short and one too long, and the last
-    # round left the short one: the derivative's entry macros came 24 ps early on port_clk and the domain's skew
-    # reached 84.8 ps (run r19). The closest of the chains tried is built instead.
-    if {$round == 12} {
-        lassign [lindex [lsort -real -index 0 $tried] 0] miss length net source_x source_y
     }
     if {[$block findInst ${name}_driver] eq "NULL"} { build_group $name $net $source_x $source_y $pins $x $y $length }
     estimate_parasitics -placement
