@@ -12,9 +12,15 @@ Release   Change                                                       Views
 1.0       first release                                                ``build/fault_injector/final/``
 1.1       configuration opcode 0x03, which suspends and resumes        ``build/fault_injector_eco1/final/``
           every rule at once (interface notes, Configuration packets)
+2.0       the derivative ``fault_injector_deep``: release 1.1's        ``build/fault_injector_deep/final/``
+          function with 256 frame entries in macros, a larger outline
+          (first full pass, not signed off)
 ========= ============================================================ =====================================================
 
 Release 1.1 is a functional ECO on the routed database of release 1.0. Its ports, pins, outline, supply straps and clock tree are those of release 1.0, with the suspend flag as one more sink on a clock leaf, and only the cells of the change and the wires that reach them differ, so the chip needs no change to take it. A frame generator that never sends opcode 0x03 sees the same behaviour from both releases. The suspend flag is reset by ``gen_rst_n`` and kept through ``port_rst_n``. The minimum periods of the 1.1 models differ from those of 1.0 by 0.02 ps at most.
+
+
+Release 2.0 is a level of its own, built from the same checkout with ``LEVEL=fault_injector_deep``. Its ports, pin edges, clocks, modes and port budgets are those of release 1.1, but its outline is 283.77 x 258.39 um less a northeast notch of 139.752 x 126.9 um, derived from its own synthesis, so its pins stand at other places along the same edges and the MAC's notch is 3.0 um wider and 2.7 um taller. Its 27 macros hold the frame entries as well. Its views are written as for release 1.0 and have not yet been checked against the chip.
 
 Clocks
 ------
@@ -164,6 +170,15 @@ Chains                                    Clock        Registers a chain Registe
 ========================================= ============ ================= ==========
 
 These are the chains of release 1.1. The ECO adds the suspend flag to chain 0, just before ``u_rx_port.out_bytes[1]``, which makes chain 0 2,086 registers long, one more than in release 1.0 (25,025 registers on ``gen_clk``). The other chains are those of release 1.0.
+
+Release 2.0 has fewer registers, split between the clocks by count as in release 1.0. No chain mixes clocks.
+
+========================================= ============ ================= ==========
+Chains (release 2.0)                      Clock        Registers a chain Registers
+========================================= ============ ================= ==========
+0, 1, 2, 3, 5, 7, 10, 12, 13, 14, 15      ``gen_clk``  1,876 to 1,877    20,644
+4, 6, 8, 9, 11                            ``port_clk`` 1,826 to 1,827    9,133
+========================================= ============ ================= ==========
 
 - In functional use ``scan_enable`` and ``scan_mode`` must be tied low.
 - In shift both are high and both clocks run at 5.0 ns. The link inputs are held during shift (``rx_valid`` and ``tx_ready`` high, the others low), and the link outputs are not timed.

@@ -186,3 +186,21 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - SIGNOFF PASS, 30 checks; record equal to r17's
      - 114,031 cells placed
+   * - `r19 <r19_deep_first_pass.rst>`_
+     - b93ea95 (RTL), f76a0be
+     - the derivative's first full pass: synthesis, outline, three entry placements at global route, route, whole sign-off
+     - +61.5 (sign-off, SS)
+     - 0
+     - +2.3 (FF)
+     - 0
+     - SIGNOFF PASS, 28 checks; first route 2,518 and second 9 router violations, third 0; own clock-layer and skew checks fail
+     - 92,018 cells synthesized, 109,504 placed
+   * - `r20 <r20_eco1_drc_windows.rst>`_
+     - 9bd4909 (GDS)
+     - further DRC draws of the ECO (seeds 10 to 33)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 45 of the ECO's 49 windows judged, all passing; 4 never drawn
+     - n/a
