@@ -455,3 +455,8 @@ We tried three places with a global route before the RTL freeze (run r19). A row
 Clocks. Each entry macro is a sink of both trees, ``wclk`` on ``gen_clk`` and ``rclk`` on ``port_clk``. ``flow/macro_clocks.tcl`` groups the macros' clock pins by net and master, and puts the entry macros in groups of their own, so they get a driver and leaves of their own on each clock, apart from the frame buffer's. Grouped with the buffer, their mean x would pull the buffer group's driver and leaves into the notch (review finding D-3). Every inserted clock buffer is kept inside the L-shaped core.
 
 Power grid. Each entry macro gets the M5 straps of a buffer macro, and the grid is otherwise that of release 1.0. Sign-off charges each two-clock macro its Liberty power on the workload plus 3 mW (8.7 mW for a buffer macro), which is 12.4 mA on each rail at 0.7 V. An entry macro is the same macro with the same straps, and the block has two macros in each column, as the buffer does, so the estimate for a buffer macro above (8.9 mV of the 17.5 mV budget) holds for the entry block as well. The eight entry macros add about 70 mW to the block.
+
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL (``deep/rtl/`` and the shared files that ``deep/design.json`` lists) is frozen at commit b93ea95, with its outline: a die of 283.77 x 258.39 um (bounding box) less the northeast notch of 139.752 x 126.9 um, an L-shaped core of 53,265 um2 and a starting utilization of 48.0% (``flow/outline_deep.tcl``). Its first full pass (run r19) was built from that RTL. A later change to it needs a reason from a sign-off report, a review finding or a failing test, and is recorded in ``runs/`` with that reason.
