@@ -20,7 +20,7 @@ SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("$
 
 .PHONY: all synth floorplan macros pins power scan global stitch place cts groute route eco final checks equivalence early \
         check-floorplan check-floorplan-bad final-timing-bad bench ci outline picture picture-final clean equivalence-final \
-        congestion-map FORCE
+        congestion-map ci-steps FORCE
 .DELETE_ON_ERROR:
 
 all: final checks equivalence equivalence-final check-floorplan
@@ -236,6 +236,10 @@ CI_DEEP := bench deep-sim-bad synth place checks equivalence early check-floorpl
 ci:
 	$(MAKE) --no-print-directory LEVEL=fault_injector $(CI_RELEASED)
 	$(MAKE) --no-print-directory LEVEL=fault_injector_deep $(CI_DEEP)
+# .ci/run reads the two lists from here.
+ci-steps:
+	@echo "$(CI_RELEASED)"
+	@echo "$(CI_DEEP)"
 
 picture: $(B)/placed.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(B)/placed.def IMAGE=$(B)/placed.png $(OPEN_LAYOUT) flow/picture.tcl > $(B)/logs/picture.log 2>&1

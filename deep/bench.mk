@@ -5,15 +5,11 @@ DEEP_BAD_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open(
 DEEP_BAD_RUN := +test=throughput +vectors=deep
 DEEP_BAD_LOG = $(DEEP_SIM_OUT)/bad/test=throughput,vectors=deep.log
 
-.PHONY: deep-sim deep-sim-verilator deep-sim-poppy deep-sim-bad
+.PHONY: deep-sim deep-sim-bad
 
-deep-sim: deep-sim-verilator deep-sim-poppy
-
-deep-sim-verilator:
-	$(MAKE) --no-print-directory sim-verilator SIM_DESIGN=$(DEEP_DESIGN) SIM_OUT=$(DEEP_SIM_OUT)
-
-deep-sim-poppy:
-	$(MAKE) --no-print-directory sim-poppy SIM_DESIGN=$(DEEP_DESIGN) SIM_OUT=$(DEEP_SIM_OUT)
+# The bench in both simulators, as make sim runs it, on the derivative's design.
+deep-sim:
+	$(MAKE) --no-print-directory sim SIM_DESIGN=$(DEEP_DESIGN) SIM_OUT=$(DEEP_SIM_OUT)
 
 # The throughput run on release 1.1's sources, whose 16 frame entries hold rx_ready low behind a jumbo. The run
 # must fail, and on both of its figures: the line rate and the jumbo mix.

@@ -10,3 +10,7 @@ export LAYOUT_OUTLINE := $(OUTLINE)
 
 # The floorplan check expects the entry macros beside the rule table and the frame buffer.
 FLOORPLAN_OPTIONS := --entry-macros 8
+
+# The simulator runs (bench, reset run) write to the derivative's own folder.
+SIM_DESIGN := $(DESIGN)
+SIM_OUT := $(B)/sim
