@@ -46,3 +46,9 @@ them were drawn up to twelve times. At one draw in five a window would be missed
 in 650, so the draw evidently does not pick windows without cell rows. More seeds will not judge them. They
 stay in ``signoff/pending`` under ``eco1_drc_windows``, with this as the reason. Our own differential DRC
 (``make eco1-drc``) covers all 49 windows and finds no broken rule in them.
+
+The windows list first counted the window files of any folder that it was given, so a stopped draw would have
+counted as judged; the stopped draws' folders were removed before the list above was made. The script now
+counts a folder only when the run's ``report.json`` gives its drc check as passed, and refuses a folder with
+window files and no report, as a stopped draw leaves it. The seeds' folders alone (without the ECO run's own,
+whose build folder has since been removed) still give 45 of 49.

@@ -8,6 +8,7 @@ that grid from the extent of their shapes. The script fails when a touched windo
 """
 import argparse
 import glob
+import json
 import math
 import pathlib
 import re
@@ -163,6 +164,14 @@ def main():
     for folder in args.drc:
         if (pathlib.Path(folder) / "drc").is_dir():
             folder = str(pathlib.Path(folder) / "drc")
+        # A draw that was stopped has cut its windows but judged none of them, so only a run whose report gives
+        # its drc check as passed counts.
+        report = pathlib.Path(folder).parent / "report.json"
+        if not report.is_file():
+            raise SystemExit(f"eco_windows: {folder} has no report.json beside it, so its draw is not known to have run")
+        verdict = json.loads(report.read_text()).get("checks", {}).get("drc", {}).get("status")
+        if verdict != "pass":
+            raise SystemExit(f"eco_windows: the drc check of {report.parent} is {verdict}, not pass")
         files = sorted(glob.glob(str(pathlib.Path(folder) / "window*.gds")))
         if not files:
             raise SystemExit(f"eco_windows: no window files in {folder}")
