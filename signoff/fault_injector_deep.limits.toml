@@ -85,13 +85,21 @@ figure = "bench_egress_latency_cycles"
 max = 14
 
 # LINE RATE BEHIND A JUMBO
-# linerate: at least ten rounds of one 9,216-byte frame and twenty 60-byte frames, MAC paced at line rate.
+# At least ten rounds of one 9,216-byte frame and twenty 60-byte frames, MAC paced at line rate.
 # Line rate less the run's edges (one 64-byte MAC credit over ten rounds is under one permille).
 [[goal]]
 figure = "bench_line_rate_permille"
 min = 998
 
-# jumbo_mix: at least five rounds of one 9,216-byte frame and 150 frames of 60 bytes, MAC always ready.
+# JUMBO MIX
+# At least five rounds of one 9,216-byte frame and 150 frames of 60 bytes, MAC always ready.
 [[goal]]
 figure = "bench_jumbo_mix_beats_per_kcycle"
 min = 1000
+
+# OUTLINE
+# Fixed at the derivative's RTL freeze: 283.77 x 258.39 um less the 139.752 x 126.9 um notch, 48% utilization at the start.
+# The command measures the bounding rectangle.
+[[goal]]
+figure = "die_area_um2"
+max = 73330
