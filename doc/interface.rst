@@ -212,8 +212,9 @@ Generator reset alone (``gen_rst_n`` low, ``port_rst_n`` high):
 
 - ``rx_ready`` falls as soon as ``gen_rst_n`` falls, before the next edge.
 - All 256 rules become invalid, and in release 1.1 the rules are resumed: after the reset, a rule that is written applies to the next frame of its stream, with no resume packet.
-- The frame that the port side is sending, and any frame that it has already started to read, leave whole. Every other frame that was accepted is dropped.
-- After ``gen_rst_n`` rises, ``rx_ready`` stays low until the port side has dropped the stored frames, and then rises. This takes at most 300 ``port_clk`` cycles plus the time that the MAC needs to take the frame being sent.
+- The frame being sent on ``tx`` when ``gen_rst_n`` falls leaves whole. The frames taken whole on ``rx`` before the fall and not yet started on ``tx`` are the waiting frames. The oldest of them leave, whole and in their order with none skipped, and all later ones are dropped, as is a frame that was open on ``rx``. At most 12 waiting frames are kept. They are the frames that the port side had started to read by the third ``port_clk`` edge after the fall, so their number depends on the MAC and on the gaps between the frames as they arrived. Releases 1.0 and 1.1 keep frames by the same rule.
+- With ``tx_ready`` held low from 64 ``port_clk`` cycles before ``gen_rst_n`` falls until after the third ``port_clk`` edge that follows, and no frame open on ``tx``, at least 6 frames are kept, provided that the 6 oldest waiting frames were each taken whole on ``rx`` at least 64 ``port_clk`` cycles before the fall and are one beat long on ``rx`` and on ``tx``.
+- After ``gen_rst_n`` rises, ``rx_ready`` stays low until the port side has dropped the stored frames, and then rises. This takes at most 300 ``port_clk`` cycles plus the time that the MAC needs to take the frame being sent and the kept frames.
 - The generator must restart with the first beat of a new frame. A beat offered in the first cycle after ``gen_rst_n`` rises waits for ``rx_ready`` and is then taken as such.
 
 Port reset alone (``port_rst_n`` low, ``gen_rst_n`` high):

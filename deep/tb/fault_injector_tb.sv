@@ -25,9 +25,17 @@ module fault_injector_tb;
   localparam int LINE_RATE_GOAL_PERMILLE = 998;
   localparam int JUMBO_MIX_GOAL_PER_KCYCLE = 1000;
 
-  // A generator reset drops every stored frame that the port side has not started to read. With the MAC paused,
-  // no more than this many one-beat frames fit in the port side between the entry store and tx.
-  localparam int GEN_RESET_KEPT_LIMIT = 16;
+  // GENERATOR RESET OUTCOME
+  // The port side holds up to 11 frames that it has started to read and that have not reached the MAC: 3 behind the
+  // egress reader's queues, a delete frame's beat in the realigner's window, and one beat each in the realigner's
+  // four output stages, the tx register and the two skid entries. It can start one more in the 3 port cycles that
+  // the reset takes to reach it. Behind a paused MAC the tx register and skid entries always fill and the egress
+  // reader takes 3 more, while the output stages keep whatever gaps the frames arrived with.
+  localparam int GEN_RESET_KEPT_LIMIT = 12;
+  localparam int GEN_RESET_KEPT_PAUSED = 6;      // at least, with the MAC paused and one-beat frames waiting
+  localparam int GEN_RESET_QUIET_CYCLES = 64;    // port cycles of pause and of storage before the paused case
+  localparam int GEN_RESET_PAUSE_AFTER = 4;      // pause cycles left at the reset, covering its 3 port edges
+  localparam int GEN_RESETS = 256;
 
   // ITEM KINDS
   localparam int PACKET = 1;
@@ -372,13 +380,20 @@ module fault_injector_tb;
   endtask
 
   // RESET BOOKKEEPING
-  // A generator reset may drop every frame taken before it. A port reset must drop every frame taken whole
-  // before it and not yet sent, and the frame open on rx; frames with beats taken during its flush may go.
+  // A generator reset may drop frames taken before it, and the frames that it keeps must be the oldest of those
+  // waiting. A port reset must drop every frame taken whole before it and not yet sent, and the frame open on rx;
+  // frames with beats taken during its flush may go.
   longint gen_assert_ps = -1;
-  bit     expected_before_gen_reset [RECORDS];
   int     kept_after_gen_reset = 0;               // frames taken before a generator reset that started after it
-  int     kept_since_gen_reset = 0;
   int     kept_most = 0;                          // most frames kept by one generator reset
+  int     gen_resets = 0;
+  longint gen_reset_ps [GEN_RESETS];
+  int     gen_reset_kept [GEN_RESETS];
+  int     gen_reset_dropped [GEN_RESETS];         // first expected frame that the reset dropped, or -1
+  bit     gen_reset_paused [GEN_RESETS];          // the paused case, with its least count
+  int     gen_reset_violations = 0;
+  int     first_gen_reset [RECORDS];              // first and last reset that found the frame waiting, plus 1
+  int     last_gen_reset [RECORDS];
   bit     gen_flush_pending = 1'b0;
   int     gen_flush_idle_cycles = 0;
   longint port_release_ps = -1;
@@ -389,21 +404,41 @@ module fault_injector_tb;
   bit     rx_ready_release_failed = 1'b0;
 
   function automatic void note_gen_reset();
+    int reset = gen_resets;
+    bit counted = reset < GEN_RESETS;
+    gen_assert_ps = now_ps();
+    if (counted) begin
+      gen_reset_ps[reset] = gen_assert_ps;
+      gen_reset_kept[reset] = 0;
+      gen_reset_dropped[reset] = -1;
+      gen_reset_paused[reset] = paused_case(gen_assert_ps);
+    end else begin
+      gen_reset_violation($sformatf("more than %0d generator resets in one run", GEN_RESETS));
+    end
     for (int index = next_expected; index < expected_count; index++) begin
       int source = int'(records[1 + item_count + index][111:96]);
       if (source <= current_item) begin
         expected_droppable[index] = 1'b1;
-        expected_before_gen_reset[index] = 1'b1;
+        if (counted && item_done[source]) begin
+          if (first_gen_reset[index] == 0) first_gen_reset[index] = reset + 1;
+          last_gen_reset[index] = reset + 1;
+        end
       end
     end
-    gen_assert_ps = now_ps();
-    note_kept();
+    gen_resets++;
     gen_flush_pending = 1'b0;
   endfunction
 
-  function automatic void note_kept();
-    if (kept_since_gen_reset > kept_most) kept_most = kept_since_gen_reset;
-    kept_since_gen_reset = 0;
+  // A port reset drops frames that a generator reset had kept, so the paused case's count no longer applies to a
+  // reset whose kept frames had not all left.
+  function automatic void gen_reset_cut_by_port_reset();
+    for (int reset = 0; reset < gen_resets && reset < GEN_RESETS; reset++) begin
+      if (gen_reset_paused[reset] && gen_reset_kept[reset] < GEN_RESET_KEPT_PAUSED) begin
+        $display("NOTE port_rst_n fell before the frames kept by generator reset %0d had left; its count is not checked",
+                 reset);
+        gen_reset_paused[reset] = 1'b0;
+      end
+    end
   endfunction
 
   function automatic void note_gen_release();
@@ -422,6 +457,7 @@ module fault_injector_tb;
     port_rx_ready_fell = 1'b0;
     rx_ready_release_failed = 1'b0;
     tx_discard_open_frame();
+    gen_reset_cut_by_port_reset();
   endfunction
 
   function automatic void note_port_release();
@@ -436,6 +472,7 @@ module fault_injector_tb;
   bit     pause_active = 1'b0;
   int     pause_frames_min = 0;
   longint pause_start_frames = 0;
+  longint pause_start_ps = -1;
   longint rx_frames_taken = 0;                    // last beats taken on rx
   int     pause_after_beats = 0;
   int     pause_cycles = 0;
@@ -450,6 +487,7 @@ module fault_injector_tb;
   function automatic void pause_started();
     pause_active = 1'b1;
     pause_start_frames = rx_frames_taken;
+    pause_start_ps = now_ps();
   endfunction
 
   // A pause with a frame count must see at least that many frames taken whole on rx, which the stores hold while
@@ -527,6 +565,55 @@ module fault_injector_tb;
     held_valid = 1'b0;
   endfunction
 
+  // The paused case of the interface notes. The MAC has held tx_ready low for the quiet time and keeps it low
+  // through the reset's first port edges, no frame is open on tx, and the oldest waiting frames were each taken
+  // whole at least the quiet time before and are one beat long on rx and on tx. A reset that finds frames that an
+  // earlier one may have dropped is left out, because the bench cannot yet tell which of them are waiting.
+  function automatic bit paused_case(longint now);
+    longint quiet_ps = GEN_RESET_QUIET_CYCLES * PORT_PERIOD_PS;
+    int found = 0;
+    if (!pause_active || pause_cycles < GEN_RESET_PAUSE_AFTER || frame_open) return 1'b0;
+    if (pause_start_ps < 0 || now - pause_start_ps < quiet_ps + PORT_PERIOD_PS) return 1'b0;
+    for (int index = next_expected; index < expected_count && found < GEN_RESET_KEPT_PAUSED; index++) begin
+      logic [127:0] entry = records[1 + item_count + index];
+      int source = int'(entry[111:96]);
+      logic [127:0] item = records[1 + source];
+      if (expected_absent[index]) continue;
+      if (expected_droppable[index] || !item_done[source] || item_last_ps[source] > now - quiet_ps) return 1'b0;
+      if (rx_beat_count(item) != 1 || int'(entry[127:112]) > 64) return 1'b0;
+      found++;
+    end
+    return found == GEN_RESET_KEPT_PAUSED;
+  endfunction
+
+  function automatic void gen_reset_violation(string message);
+    gen_reset_violations++;
+    fail(message);
+  endfunction
+
+  // Frames skipped on tx before the expected frame index were dropped, each by the first generator reset that found
+  // it waiting. The frame itself is kept by every reset that found it waiting, and none of them may have dropped an
+  // earlier frame.
+  function automatic void gen_reset_outcome(int skipped_from, int index);
+    bit kept = 1'b0;
+    for (int skipped = skipped_from; skipped < index; skipped++) begin
+      int reset = first_gen_reset[skipped] - 1;
+      if (reset >= 0 && !expected_absent[skipped] && gen_reset_dropped[reset] < 0) gen_reset_dropped[reset] = skipped;
+    end
+    for (int reset = first_gen_reset[index] - 1; reset >= 0 && reset < last_gen_reset[index]; reset++) begin
+      if (out_first_ps > gen_reset_ps[reset]) begin
+        if (gen_reset_dropped[reset] >= 0) begin
+          gen_reset_violation($sformatf("frame out %0d is expected frame %0d (item %0d), kept by generator reset %0d after it dropped expected frame %0d (item %0d)",
+                                        frames_out, index, item_of(index), reset, gen_reset_dropped[reset],
+                                        item_of(gen_reset_dropped[reset])));
+        end
+        gen_reset_kept[reset]++;
+        kept = 1'b1;
+      end
+    end
+    if (kept) kept_after_gen_reset++;
+  endfunction
+
   function automatic string beat_bytes(logic [511:0] data, int first, int count);
     string text = "";
     for (int k = first; k < first + count && k < 64; k++) text = {text, $sformatf("%02x", data[8*k +: 8])};
@@ -594,6 +681,7 @@ module fault_injector_tb;
         fail($sformatf("frame out %0d is expected frame %0d (item %0d); expected frame %0d (item %0d) and %0d more before it are missing",
                        frames_out, later, item_of(later), index, item_of(index), later - index - 1));
         for (int lost = index; lost < later; lost++) expected_droppable[lost] = 1'b1;
+        gen_reset_outcome(next_expected, later);
         expected_seen[later] = 1'b1;
         next_expected = later + 1;
         frame_accounted(later);
@@ -603,6 +691,7 @@ module fault_injector_tb;
         next_expected = index + 1;
       end
     end else begin
+      gen_reset_outcome(next_expected, index);
       expected_seen[index] = 1'b1;
       next_expected = index + 1;
       frame_accounted(index);
@@ -616,10 +705,6 @@ module fault_injector_tb;
     int source = int'(entry[111:96]);
     logic [127:0] item = records[1 + source];
     int flags = int'(item[95:88]);
-    if (expected_before_gen_reset[index] && out_first_ps > gen_assert_ps) begin
-      kept_after_gen_reset++;
-      kept_since_gen_reset++;
-    end
     if ((flags & FLAG_LATENCY) != 0) begin
       int group = ((flags & FLAG_DELETE_IN_BEAT0) != 0) ? 1 : 0;
       longint written_ps = write_edge_ps(item_last_ps[source]);
@@ -809,6 +894,13 @@ module fault_injector_tb;
 
   // RX DRIVER
 
+  function automatic int rx_beat_count(logic [127:0] record);
+    int length = int'(record[119:104]);
+    int keep_style = int'(record[87:80]);
+    if (keep_style == KEEP_EMPTY_LAST || keep_style == KEEP_ALL_BUT_FIRST) return length / 64 + 1;
+    return (length == 0) ? 1 : (length + 63) / 64;
+  endfunction
+
   task automatic send_packet(int item, int trigger_kind, int trigger_beats, logic [127:0] reset_item);
     logic [127:0] record = records[1 + item];
     int length = int'(record[119:104]);
@@ -819,8 +911,7 @@ module fault_injector_tb;
     int pointer = int'(record[63:48]);
     int explicit_beats = int'(record[47:40]);
     logic [31:0] payload_seed = record[31:0];
-    int beat_count = (keep_style == KEEP_EMPTY_LAST || keep_style == KEEP_ALL_BUT_FIRST) ? length / 64 + 1
-                   : ((length == 0) ? 1 : (length + 63) / 64);
+    int beat_count = rx_beat_count(record);
     longint edge_ps;
 
     current_item = item;
@@ -1039,13 +1130,7 @@ module fault_injector_tb;
     $display("INFO test=%s frames out %0d, cut %0d, expected %0d, frames with a gap %0d, gen_clk cycles %0d",
              test_name, frames_out, frames_cut, expected_count, gaps_in_frames, gen_cycles);
     $display("FIGURE cycles %0d", gen_cycles);
-    note_kept();
-    if (gen_assert_ps >= 0)
-      $display("INFO frames taken before a generator reset that started on tx after it: %0d, at most %0d for one reset",
-               kept_after_gen_reset, kept_most);
-    if (kept_most > GEN_RESET_KEPT_LIMIT)
-      fail($sformatf("%0d frames taken before one generator reset started on tx after it, more than %0d", kept_most,
-                     GEN_RESET_KEPT_LIMIT));
+    check_gen_resets();
     $display("INFO rx beats taken %0d in %0d cycles with rx_valid high", rx_taken_cycles, rx_valid_cycles);
     if (test_name == "workload")
       $display("FIGURE rx_beats_per_kcycle %0d", (rx_valid_cycles > 0) ? rx_taken_cycles * 1000 / rx_valid_cycles : 0);
@@ -1093,7 +1178,36 @@ module fault_injector_tb;
     end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
+    if (gen_reset_violations > 0) $error("%0d generator reset outcomes differ from the interface notes", gen_reset_violations);
     $finish;
+  endfunction
+
+  function automatic void check_gen_resets();
+    int paused = 0;
+    for (int reset = 0; reset < gen_resets && reset < GEN_RESETS; reset++) begin
+      string paused_note = "";
+      string dropped_note = "";
+      if (gen_reset_paused[reset]) paused_note = " in the paused case";
+      if (gen_reset_dropped[reset] >= 0)
+        dropped_note = $sformatf(", first dropped expected frame %0d", gen_reset_dropped[reset]);
+      $display("INFO generator reset %0d at %0d ps: %0d frames kept%s%s", reset, gen_reset_ps[reset],
+               gen_reset_kept[reset], paused_note, dropped_note);
+      if (gen_reset_kept[reset] > kept_most) kept_most = gen_reset_kept[reset];
+      if (gen_reset_kept[reset] > GEN_RESET_KEPT_LIMIT)
+        gen_reset_violation($sformatf("generator reset %0d kept %0d frames, more than %0d", reset,
+                                      gen_reset_kept[reset], GEN_RESET_KEPT_LIMIT));
+      if (gen_reset_paused[reset]) begin
+        paused++;
+        if (gen_reset_kept[reset] < GEN_RESET_KEPT_PAUSED)
+          gen_reset_violation($sformatf("generator reset %0d kept %0d frames in the paused case, fewer than %0d", reset,
+                                        gen_reset_kept[reset], GEN_RESET_KEPT_PAUSED));
+      end
+    end
+    if (gen_resets > 0)
+      $display("INFO frames taken before a generator reset that started on tx after it: %0d, at most %0d for one reset, %0d resets in the paused case",
+               kept_after_gen_reset, kept_most, paused);
+    if (test_name == "gen_reset" && vector_source == "deep" && paused == 0)
+      gen_reset_violation("no generator reset in the paused case, so its least count went unchecked");
   endfunction
 
   // MAIN
@@ -1136,7 +1250,8 @@ module fault_injector_tb;
       expected_absent[index] = 1'b0;
       expected_droppable[index] = 1'b0;
       expected_seen[index] = 1'b0;
-      expected_before_gen_reset[index] = 1'b0;
+      first_gen_reset[index] = 0;
+      last_gen_reset[index] = 0;
     end
     for (int index = 0; index < expected_count; index++) begin
       item_expected[int'(records[1 + item_count + index][111:96])] = index;
