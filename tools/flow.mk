@@ -12,6 +12,9 @@ OPEN_PYTHON = openroad -python -no_splash -exit
 # The tree builder spends skew on timing unless this bounds it (ps).
 export TREE_OPTIONS = -max_skew 60
 
+# The per-net routing layers of the clock trunks, for a level that asks for them (flow/rules.tcl).
+export CLOCK_ROUTING_HOOK := tools/clock_routing.tcl
+
 # A layout log line that says an SDC name matched nothing.
 UNMATCHED = \[WARNING STA-0(35[0-9]|36[0-9]|471)\]
 
