@@ -19,7 +19,7 @@ endif
 SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
 .PHONY: all synth floorplan macros pins power scan global stitch place cts groute route eco final checks equivalence early \
-        check-floorplan check-floorplan-bad final-timing-bad bench ci outline picture picture-final clean equivalence-final \
+        check-floorplan check-floorplan-bad final-timing-bad bench ci outline picture picture-final picture-cells clean equivalence-final \
         congestion-map ci-steps FORCE
 .DELETE_ON_ERROR:
 
@@ -35,7 +35,7 @@ $(B)/stamps/$(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-FLOW_COMMON := flow/setup.tcl $(OUTLINE) constraints/func.sdc constraints/block.sdc tools/flow.mk
+FLOW_COMMON := flow/setup.tcl $(OUTLINE) $(LAYOUT_SETTINGS) $(CLOCK_ROUTING_HOOK) constraints/func.sdc constraints/block.sdc tools/flow.mk
 RUN_LAYOUT = mkdir -p $(B)/logs && BUILD=$(B) SDC_FILE=constraints/func.sdc NETLIST=$(B)/synth.v TOP=$(TOP) \
 	$(LAYOUT) $(1) > $(B)/logs/$(2).log 2>&1 || { tail -20 $(B)/logs/$(2).log; exit 1; }
 
@@ -60,7 +60,7 @@ $(eval $(call stamp,floorplan,$(FLOW_COMMON) flow/floorplan.tcl $(B)/synth.v))
 $(B)/floorplan.odb: $(B)/stamps/floorplan
 	$(call RUN_LAYOUT,flow/floorplan.tcl,floorplan)
 
-$(eval $(call stamp,macros,$(FLOW_COMMON) flow/macros.tcl $(B)/floorplan.odb))
+$(eval $(call stamp,macros,$(FLOW_COMMON) flow/grid_settings.tcl flow/macros.tcl $(B)/floorplan.odb))
 $(B)/macros.odb: $(B)/stamps/macros
 	$(call RUN_LAYOUT,flow/macros.tcl,macros)
 
@@ -68,7 +68,7 @@ $(eval $(call stamp,pins,$(FLOW_COMMON) flow/pins.tcl $(B)/macros.odb))
 $(B)/pins.odb: $(B)/stamps/pins
 	$(call RUN_LAYOUT,flow/pins.tcl,pins)
 
-$(eval $(call stamp,power,$(FLOW_COMMON) flow/rules.tcl flow/power.tcl $(B)/pins.odb))
+$(eval $(call stamp,power,$(FLOW_COMMON) flow/rules.tcl flow/grid_settings.tcl flow/power.tcl $(B)/pins.odb))
 $(B)/power.odb: $(B)/stamps/power
 	$(call RUN_LAYOUT,flow/power.tcl,power)
 
@@ -215,11 +215,31 @@ early: $(B)/placed.odb
 check-floorplan: $(B)/placed.odb
 	$(OPEN_PYTHON) scripts/check_floorplan.py --def $(B)/placed.def --netlist $(B)/synth.v --outline $(OUTLINE) $(FLOORPLAN_OPTIONS)
 
-# The same check on outline settings that miss the targets, which it must refuse.
+# The same check on outline settings that miss the targets, which it must refuse. A level that lists
+# FLOORPLAN_BAD_CASES also has copies of its placed DEF written by scripts/bad_floorplans.py, each breaking one
+# placement rule, and the check must refuse each copy with the fault that the case names. A run that stops before
+# its summary line does not count as a refusal.
+BAD_FLOORPLANS := $(B)/bad_floorplans
 check-floorplan-bad: $(B)/placed.odb
 	@if $(OPEN_PYTHON) scripts/check_floorplan.py --def $(B)/placed.def --netlist $(B)/synth.v \
 		--outline tests/cases/outline_square.tcl $(FLOORPLAN_OPTIONS); then echo "the check passed a bad outline"; exit 1; \
 	else echo "the check refused the bad outline, as it must"; fi
+ifneq ($(FLOORPLAN_BAD_CASES),)
+	python3 scripts/bad_floorplans.py --def $(B)/placed.def --out $(BAD_FLOORPLANS) $(FLOORPLAN_BAD_CASES)
+	@for case in $(FLOORPLAN_BAD_CASES); do \
+		{ $(OPEN_PYTHON) scripts/check_floorplan.py --def $(BAD_FLOORPLANS)/$$case.def --netlist $(B)/synth.v \
+			--outline $(OUTLINE) $(FLOORPLAN_OPTIONS) > $(BAD_FLOORPLANS)/$$case.log 2>&1; \
+			echo $$? > $(BAD_FLOORPLANS)/$$case.status; } & \
+	done; wait
+	@for case in $(FLOORPLAN_BAD_CASES); do \
+		status=$$(cat $(BAD_FLOORPLANS)/$$case.status); \
+		grep -E '^(PASS|FAIL)' $(BAD_FLOORPLANS)/$$case.log; \
+		if [ $$status -ne 1 ] || ! grep -qE '^[0-9]+ passed, [0-9]+ failed$$' $(BAD_FLOORPLANS)/$$case.log \
+			|| ! grep -qE "^FAIL  $$(cat $(BAD_FLOORPLANS)/$$case.fault)" $(BAD_FLOORPLANS)/$$case.log; then \
+			echo "the check did not refuse $$case with the fault $$(cat $(BAD_FLOORPLANS)/$$case.fault)"; exit 1; fi; \
+		echo "the check refused $$case, as it must"; \
+	done
+endif
 
 # The final timing check on a report with the slew violation of run r12, which it must refuse.
 final-timing-bad:
@@ -255,6 +275,11 @@ congestion-map: $(B)/congestion.png
 picture-final:
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$(B)/final.png LAYERS="M6 M7 M8 M9" WIDTH=640 $(OPEN_LAYOUT) flow/picture.tcl \
 		> $(B)/logs/picture_final.log 2>&1
+
+# The final layout's macros and the cells' placement density, with no metal drawn over them.
+picture-cells:
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$(B)/final_cells.png LAYERS="" DENSITY=5 WIDTH=560 $(OPEN_LAYOUT) flow/picture.tcl \
+		> $(B)/logs/picture_cells.log 2>&1
 
 clean:
 	rm -rf $(B)

@@ -8,8 +8,14 @@ SIGNOFF_OUT := build/signoff/$(LEVEL)_ci
 # The layout scripts take the outline from the environment, and release 1.0's when it is not set.
 export LAYOUT_OUTLINE := $(OUTLINE)
 
-# The floorplan check expects the entry macros beside the rule table and the frame buffer.
+# Layout settings of the derivative's own, read after the defaults in flow/setup.tcl.
+export LAYOUT_SETTINGS := flow/settings_deep.tcl
+
+# The floorplan check expects the entry macros beside the rule table and the frame buffer. Its bad cases place
+# them against each of its entry rules in turn: one macro turned, the block across the buffer's read crossing,
+# below the west band and in the notch, and one column mirrored with its pins facing the cells.
 FLOORPLAN_OPTIONS := --entry-macros 8
+FLOORPLAN_BAD_CASES := entry_turned entry_in_crossing entry_below_band entry_in_notch entry_facing_cells
 
 # The simulator runs (bench, reset run) write to the derivative's own folder.
 SIM_DESIGN := $(DESIGN)

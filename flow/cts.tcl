@@ -14,6 +14,41 @@ estimate_parasitics -placement
 set tree_options [expr {[info exists ::env(TREE_OPTIONS)] ? $::env(TREE_OPTIONS) : ""}]
 clock_tree_synthesis -apply_ndr none {*}$tree_options
 
+# CLOCK ROOTS
+# The tree builder left the derivative's gen_clk root buffer 1.8 um from its pin, and the router joined the two
+# on M2 (run r19). A root buffer that stands within root_reach um of its clock pin is moved halfway from the pin
+# to the mean of its loads, so that the pin's net and the buffer's own are both long enough to be routed on the
+# trunk layers.
+set root_reach 10
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach clock [all_clocks] {
+    set bterm [$block findBTerm [get_name $clock]]
+    if {$bterm eq "NULL"} continue
+    set loads [lsearch -all -inline -not [[$bterm getNet] getITerms] NULL]
+    if {[llength $loads] != 1} continue
+    set root [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$root getMaster] getName]]} continue
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    lassign [[lindex $loads 0] getAvgXY] found root_x root_y
+    if {abs($root_x - $pin_x) + abs($root_y - $pin_y) > $root_reach * $dbu} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    set x [expr {round(($pin_x + $sum_x / $count) / 2)}]
+    set y [expr {round(($pin_y + $sum_y / $count) / 2)}]
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    puts [format "clock root %s moved to %.2f %.2f um" [$root getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 # MACRO CLOCK PINS
 source flow/macro_clocks.tcl
 
@@ -194,6 +229,105 @@ foreach {driver load count} [short_clock_spans] {
 detailed_placement
 foreach inst $kept { $inst setPlacementStatus FIRM }
 puts "short clock spans: [llength $kept] cells moved and fixed, [expr {[llength [short_clock_spans]] / 3}] spans left"
+
+# Where the rows beside a cell are full, legalisation can push a cell set beside it away again, or push the
+# partner instead: four clock gate buffers of the derivative ended 1.5 to 2 um from their gates and were wired
+# on M2 and M3 (run r19). With clock_span_rounds above zero, each span left is mended once more. The cell goes
+# to the nearest spot, in the rows up to two above and below its partner with the pins within a few sites, that
+# no fixed cell or blockage takes, and both cells are fixed before legalisation, which then moves other cells.
+proc fixed_boxes {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER}} continue
+        set box [$inst getBBox]
+        lappend boxes [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend boxes [list NULL [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
+}
+
+proc place_free {inst pin boxes} {
+    set block [ord::get_db_block]
+    set site [[lindex [$block getRows] 0] getSite]
+    set step [$site getWidth]
+    set height [$site getHeight]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set own_pin ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getNet] eq [$pin getNet]} { set own_pin [$iterm getMTerm] }
+    }
+    set offset [expr {([[$own_pin getBBox] xMin] + [[$own_pin getBBox] xMax]) / 2}]
+    set width [[$inst getMaster] getWidth]
+    set partner [[$pin getInst] getBBox]
+    set near {}
+    foreach entry $boxes {
+        lassign $entry other x0 y0 x1 y1
+        if {$other eq $inst || $x1 < [$partner xMin] - 4 * $width || $x0 > [$partner xMax] + 4 * $width} continue
+        if {$y1 < [$partner yMin] - 3 * $height || $y0 > [$partner yMax] + 3 * $height} continue
+        lappend near [list [expr {$x0 - $step}] $y0 [expr {$x1 + $step}] $y1]
+    }
+    set candidates {}
+    foreach rows {1 -1 2 -2} {
+        set y [expr {[$partner yMin] + $rows * $height}]
+        foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+            set x [expr {(($pin_x - $offset) / $step + $shift) * $step}]
+            lappend candidates [list [expr {abs($rows) * $height + abs($shift) * $step}] $x $y]
+        }
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate distance x y
+        set row ""
+        foreach each [$block getRows] {
+            set box [$each getBBox]
+            if {[$box yMin] == $y && [$box xMin] <= $x && $x + $width <= [$box xMax]} { set row $each; break }
+        }
+        if {$row eq ""} continue
+        set taken 0
+        foreach box $near {
+            lassign $box x0 y0 x1 y1
+            if {$x < $x1 && $x0 < $x + $width && $y < $y1 && $y0 < $y + $height} { set taken 1; break }
+        }
+        if {$taken} continue
+        $inst setPlacementStatus PLACED
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        [$pin getInst] setPlacementStatus FIRM
+        return 1
+    }
+    return 0
+}
+
+for {set round 0} {$round < $clock_span_rounds} {incr round} {
+    set spans [short_clock_spans]
+    if {![llength $spans]} break
+    set boxes [fixed_boxes]
+    set mended 0
+    foreach {driver load count} $spans {
+        set load_inst [$load getInst]
+        set driver_inst [$driver getInst]
+        if {[regexp {^(BUF|INV|CKINV)} [[$load_inst getMaster] getName]] && [$load_inst getPlacementStatus] ne "FIXED"} {
+            set moved [place_free $load_inst $driver $boxes]
+            set mover $load_inst
+        } elseif {$count == 1 && [regexp {^(BUF|INV|CKINV)} [[$driver_inst getMaster] getName]] \
+                      && [$driver_inst getPlacementStatus] ne "FIXED"} {
+            set moved [place_free $driver_inst $load $boxes]
+            set mover $driver_inst
+        } else {
+            continue
+        }
+        if {!$moved} continue
+        set box [$mover getBBox]
+        lappend boxes [list $mover [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        incr mended
+    }
+    detailed_placement
+    puts "short clock spans, round [expr {$round + 1}]: $mended mended, [expr {[llength [short_clock_spans]] / 3}] left"
+}
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -60,7 +60,7 @@ repair_timing -setup
 # layout, with the same extraction (run r10: -0.16 ps where this stage saw +8.37 ps, the capture branch's leaf
 # buffer slower there), so the margin covers that gap on top of the 8 ps of the earlier ECO.
 set hold_beyond 6
-set hold_margin 12
+set hold_margin $eco_hold_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -hold_beyond $hold_beyond -hold_missed_only
 

@@ -172,6 +172,34 @@ proc group_arrival {pins} {
     expr {$total / [llength $pins]}
 }
 
+# Skew at the slow corner over the register and macro clock pins that the clock reaches now.
+proc domain_skew {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} { lappend arrivals $arrival }
+    }
+    expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+}
+
+# Worst setup slack at the slow corner of the paths that start at the group's macros.
+proc macro_slack {pins} {
+    set cells [lmap iterm $pins { get_cells [string map {\\ {}} [[$iterm getInst] getName]] }]
+    set worst Inf
+    foreach path [find_timing_paths -from $cells -path_delay max -corner ss] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+# ENTRY MACRO CHAINS
+# A fixed lead suits the entry macros badly: their nearest branch brought them 24 ps before the lead with no
+# chain buffer, one buffer overshot it, and the short chain set the port clock's skew at 84.8 ps (run r19).
+# Their chain is chosen instead by the clock's skew with the macro pins, among chains that keep the paths from
+# the macros at least entry_slack ps of setup slack. A shorter chain is kept unless a longer one gains a ps.
+set entry_slack 20
+set entry_lengths {0 1 2 3}
+
 estimate_parasitics -placement
 set dbu [$block getDbUnitsPerMicron]
 set row [expr {round(0.27 * $dbu)}]
@@ -197,7 +225,37 @@ dict for {group pins} $macro_groups {
     set name macro_clock$index
     set limit [expr {$target - 110}]
     set length -1
-    for {set round 0} {$round < 12} {incr round} {
+    if {[string match "* entries" $group]} {
+        set source ""
+        set best Inf
+        foreach branch $branches {
+            lassign $branch net arrival branch_x branch_y
+            if {$arrival > $limit} continue
+            set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
+            if {$distance < $best} { set source $branch; set best $distance }
+        }
+        if {$source eq ""} { error "no branch of $clock arrives by $limit ps" }
+        lassign $source net arrival source_x source_y
+        set chosen ""
+        foreach length $entry_lengths {
+            build_group $name $net $source_x $source_y $pins $x $y $length
+            estimate_parasitics -placement
+            if {[balance_group $name $pins 15]} { estimate_parasitics -placement }
+            set skew [domain_skew $clock]
+            set slack [macro_slack $pins]
+            puts [format "entry chain of %d on %s: skew %.1f ps, slack from the macros %.1f ps" $length $clock $skew $slack]
+            if {$slack >= $entry_slack && ($chosen eq "" || $skew < [lindex $chosen 1] - 1)} {
+                set chosen [list $length $skew]
+            }
+            remove_group $name
+        }
+        if {$chosen eq ""} { error "no chain for $group keeps $entry_slack ps of slack from the macros" }
+        set length [lindex $chosen 0]
+        build_group $name $net $source_x $source_y $pins $x $y $length
+        estimate_parasitics -placement
+        balance_group $name $pins 15
+    }
+    for {set round 0} {$round < 12 && ![string match "* entries" $group]} {incr round} {
         if {$length < 0} {
             set source ""
             set best Inf

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/grid_settings.tcl
 load_design $build/floorplan.odb
 
 set block [ord::get_db_block]
@@ -40,9 +41,10 @@ proc pins_between_tracks {x} {
     return $x
 }
 proc strap_distance {y} {
-    set offset [expr {$y - $::core_bottom - 0.672}]
-    set phase [expr {$offset - floor($offset / 2.56) * 2.56}]
-    expr {min($phase, 2.56 - $phase)}
+    set step [expr {$::m8_strap_pitch / 2}]
+    set offset [expr {$y - $::core_bottom - $::m8_strap_offset}]
+    set phase [expr {$offset - floor($offset / $step) * $step}]
+    expr {min($phase, $step - $phase)}
 }
 proc width_of {inst} { expr {double([[$inst getMaster] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 proc height_of {inst} { expr {double([[$inst getMaster] getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]} }
@@ -98,8 +100,8 @@ if {[dict size $entry_macros]} {
     set x [pins_between_tracks [up [expr {$core_left + $channel}] 0.216]]
     # The block's top and bottom edges stay 0.5 um from the centre of every M8 strap, whose via stacks otherwise
     # land on the ends of the macros' own M5 straps: with the top edge 0.05 um from a strap centre the route
-    # left nine violations there and the grid a failed via (run r19). The straps follow flow/power.tcl, 0.672 um
-    # from the core's corner and 2.56 um apart.
+    # left nine violations there and the grid a failed via (run r19). The strap positions come from the grid
+    # settings that the power grid stage also reads.
     set block_height [expr {[up [height_of $sample] $grid] + [height_of $sample]}]
     set bottom [up [expr {2 * $die_height / 3}] $grid]
     while {[strap_distance $bottom] < 0.5 || [strap_distance [expr {$bottom + $block_height}]] < 0.5} {

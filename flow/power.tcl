@@ -1,6 +1,7 @@
 source flow/setup.tcl
 load_design $build/pins.odb
 source flow/rules.tcl
+source flow/grid_settings.tcl
 
 # TAPS
 # Rows are cut back from the macros by the width of their pin channels, which stay free for routing.
@@ -26,7 +27,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.136 -pitch 5.376 -offset 0.288
-add_pdn_stripe -grid core -layer M8 -width 0.288 -spacing 2.272 -pitch 5.12 -offset 0.672
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing -pitch $m8_strap_pitch \
+    -offset $m8_strap_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.472 -pitch 10.24 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

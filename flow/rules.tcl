@@ -86,3 +86,13 @@ if {!$marked} {
         }
     }
 }
+
+# CLOCK TRUNKS IN DETAILED ROUTING
+# The layer setting above binds the global router alone. The detailed router took short runs of four trunk nets
+# down to M5, off their guides, between an M6 trunk and a leaf buffer's pin (run r19). Where the level sets
+# clock_trunk_routing, the trunk nets are held to M6 and M7 in every routing step by the router's own per-net
+# setting, which the tools' hook applies.
+if {$clock_trunk_routing} {
+    if {![info exists ::env(CLOCK_ROUTING_HOOK)]} { error "clock_trunk_routing is set and CLOCK_ROUTING_HOOK is not" }
+    source $::env(CLOCK_ROUTING_HOOK)
+}

@@ -31,8 +31,19 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
 set hold_cells {HB*xp67_ASAP7*}
 
 # HOLD
-# Slack that hold repair keeps on top of the constraints' 8 ps uncertainty and the derates (ps).
+# Slack that hold repair keeps on top of the constraints' 8 ps uncertainty and the derates (ps), in the tree and
+# global route stages and in the ECO rounds on the routed layout.
 set hold_margin 4
+set eco_hold_margin 12
+
+# CLOCK SPANS AND TRUNKS
+# Rounds of mending for the short clock spans left after the tree stage (flow/cts.tcl), and whether the trunk
+# nets are held to the clock layers in detailed routing as well (flow/rules.tcl).
+set clock_span_rounds 0
+set clock_trunk_routing 0
+
+# A level's own settings replace the defaults above.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} { source $::env(LAYOUT_SETTINGS) }
 
 # FILL
 # The filler beside a cell takes that cell's threshold voltage, so each flavour has its own.

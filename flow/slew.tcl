@@ -16,7 +16,7 @@ read_sdc $sdc_file
 # may become a buffer: the delay cells all drive alike and differ only in their delay.
 foreach corner {ss ff} { read_spef -corner $corner $::env(ECO_SPEF) }
 set slew_margin 0.8
-set hold_margin 12
+set hold_margin $eco_hold_margin
 set candidates {
     HB {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
     BUF {BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
