@@ -12,6 +12,7 @@ read_sdc $sdc_file
 # Nets that the repair changes fall back on the estimate from their routes, which is made first.
 estimate_parasitics -global_routing
 foreach corner {ss ff} { read_spef -corner $corner $::env(ECO_SPEF) }
+if {$port_reference_on_extraction} { read_sdc $sdc_file }
 report_worst_slack -max
 report_worst_slack -min
 

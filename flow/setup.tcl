@@ -36,6 +36,11 @@ set hold_cells {HB*xp67_ASAP7*}
 set hold_margin 4
 set eco_hold_margin 12
 
+# PORT REFERENCE
+# Whether the ECO rounds and the final report read the constraints again once the extraction is loaded, so that
+# each port budget counts from the register that sits nearest the mean on extracted arrivals.
+set port_reference_on_extraction 0
+
 # CLOCK SPANS AND TRUNKS
 # Rounds of mending for the short clock spans left after the tree stage (flow/cts.tcl), and whether the trunk
 # nets are held to the clock layers in detailed routing as well (flow/rules.tcl).

@@ -15,6 +15,7 @@ read_sdc $sdc_file
 # through it at least the hold margin above the hold limit at both corners, and keeps setup met. A delay cell
 # may become a buffer: the delay cells all drive alike and differ only in their delay.
 foreach corner {ss ff} { read_spef -corner $corner $::env(ECO_SPEF) }
+if {$port_reference_on_extraction} { read_sdc $sdc_file }
 set slew_margin 0.8
 set hold_margin $eco_hold_margin
 set candidates {

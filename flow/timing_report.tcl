@@ -4,6 +4,7 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 foreach corner {ss ff} { read_spef -corner $corner $::env(REPORT_SPEF) }
+if {$port_reference_on_extraction} { read_sdc $sdc_file }
 
 # SLACK
 foreach corner {ss ff} {
