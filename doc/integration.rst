@@ -43,7 +43,7 @@ Resets
 Both resets are active low, and may be asserted and released at any time without regard to their clocks. The block synchronizes both edges, and a reset must stay asserted for at least 2 cycles of its own clock. The details are in the interface notes, section Resets.
 
 - Power-up. Both resets must be asserted together for at least 8 cycles of the slower clock (8 ns of ``gen_clk``), with both clocks running. The pointers that cross between the clocks are zeroed only while both resets are asserted, and each side sees the other's reset through a synchronizer. We recommend the same overlap whenever the chip resets both domains to clear all state.
-- Generator reset alone. ``rx_ready`` falls before the next edge, all 256 rules become invalid, and every accepted frame is dropped except the one the port side is sending or has started to read. After ``gen_rst_n`` rises, ``rx_ready`` stays low for at most 300 ``port_clk`` cycles plus the time the MAC takes to accept the frame in progress. The generator must then restart with the first beat of a new frame, because the block has cleared its frame-in-progress state.
+- Generator reset alone. ``rx_ready`` falls before the next edge and all 256 rules become invalid. The frame being sent and the oldest waiting frames, at most 12 of them, leave whole and in order, and every later accepted frame is dropped (interface notes, Resets, which give the rule). After ``gen_rst_n`` rises, ``rx_ready`` stays low for at most 300 ``port_clk`` cycles plus the time the MAC takes to accept the frame in progress and the kept frames. The generator must then restart with the first beat of a new frame, because the block has cleared its frame-in-progress state.
 - Port reset alone. ``tx_valid`` falls before the next edge and the frame being sent is cut, so the MAC must drop an open frame when ``port_rst_n`` is asserted. ``rx_ready`` falls within 4 ``gen_clk`` cycles and every frame not yet sent is dropped, the rest of an open ``rx`` frame included. The rules are kept. ``rx_ready`` rises again within 300 ``port_clk`` cycles of ``port_rst_n`` rising.
 - In scan mode the reset synchronizers pass the pins straight through.
 
