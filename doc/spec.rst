@@ -454,6 +454,8 @@ We tried three places with a global route before the RTL freeze (run r19). A row
 
 Clocks. Each entry macro is a sink of both trees, ``wclk`` on ``gen_clk`` and ``rclk`` on ``port_clk``. ``flow/macro_clocks.tcl`` groups the macros' clock pins by net and master, and puts the entry macros in groups of their own, so they get a driver and leaves of their own on each clock, apart from the frame buffer's. Grouped with the buffer, their mean x would pull the buffer group's driver and leaves into the notch (review finding D-3). Every inserted clock buffer is kept inside the L-shaped core.
 
+The entry groups' chain is chosen by the clock's skew with the macro pins: of chains of zero to three buffers from the nearest branch, the stage keeps the one with the least skew among those that leave the paths from the macros at least 20 ps of setup. The fixed lead of the other groups had left the entry macros' ``rclk`` 24 ps early with no chain buffer (run r19). The derivative's own layout settings (``flow/settings_deep.tcl``) also hold its clock trunk nets to M6 and M7 in detailed routing, mend the short clock spans that legalisation leaves after the tree stage, and read the constraints again once the extraction is loaded, so that the port budgets count from the register that sign-off takes as nearest the mean. A root buffer that the tree builder leaves within 10 um of its clock pin is moved halfway to its loads. The reasons are in run r21.
+
 Power grid. Each entry macro gets the M5 straps of a buffer macro, and the grid is otherwise that of release 1.0. Sign-off charges each two-clock macro its Liberty power on the workload plus 3 mW (8.7 mW for a buffer macro), which is 12.4 mA on each rail at 0.7 V. An entry macro is the same macro with the same straps, and the block has two macros in each column, as the buffer does, so the estimate for a buffer macro above (8.9 mV of the 17.5 mV budget) holds for the entry block as well. The eight entry macros add about 70 mW to the block.
 
 RTL freeze of the derivative

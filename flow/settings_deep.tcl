@@ -4,7 +4,7 @@
 # mean clock arrival. Our stages chose that register before the extraction was read, 10 ps later than the one
 # that sign-off chooses on the final extraction, so the derivative chooses it on the extraction as well. That
 # brought sign-off's hold to +9.1 ps for 176 more cells, where an ECO hold margin of 18 ps in place of 12 had
-# brought it to +4.9 ps for 5,325 more delay cells and 9 ps of setup (run r21).
+# brought it to +4.9 ps for 5,325 more cells and 9 ps of setup (run r21).
 set port_reference_on_extraction 1
 
 # CLOCK SPANS AND TRUNKS
