@@ -204,3 +204,12 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - n/a
      - 45 of the ECO's 49 windows judged, all passing; 4 never drawn
      - n/a
+   * - `r21 <r21_deep_closure.rst>`_
+     - a2b6efc, 92f1cc2, 472a932
+     - the derivative's clock and hold closure: four ECO variants from one routed layout, own checks, sign-off slack and electrical; releases 1.0 and 1.1 rebuilt
+     - +43.4 (own), +46.6 (sign-off, first layout)
+     - 0
+     - +9.1 (sign-off FF, final flow)
+     - 0
+     - 0 router violations; clock layers and skew pass; 1.0 and ECO DEF hashes of r17
+     - 110,228 cells without fill
