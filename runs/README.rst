@@ -207,9 +207,9 @@ Each row is one run of the flow or the bench that decided something. Timing is a
    * - `r21 <r21_deep_closure.rst>`_
      - a2b6efc, 92f1cc2, 472a932
      - the derivative's clock and hold closure: four ECO variants from one routed layout, own checks, sign-off slack and electrical; releases 1.0 and 1.1 rebuilt
-     - +43.4 (own), +46.6 (sign-off, first layout)
+     - +43.4 (own), +51.9 (sign-off)
      - 0
-     - +9.1 (sign-off FF, final flow)
+     - +8.4 (sign-off FF)
      - 0
      - 0 router violations; clock layers and skew pass; 1.0 and ECO DEF hashes of r17
      - 110,228 cells without fill
