@@ -213,3 +213,12 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - 0 router violations; clock layers and skew pass; 1.0 and ECO DEF hashes of r17
      - 110,228 cells without fill
+   * - `r22 <r22_signoff_released.rst>`_
+     - b2d3012
+     - ``make signoff`` of releases 1.0 and 1.1 on a clean checkout
+     - +32.7
+     - 0
+     - +4.8 (FF)
+     - 0
+     - SIGNOFF PASS on both levels, every own check passing; record unchanged
+     - 114,016 and 114,031 cells placed

@@ -1,0 +1,179 @@
+Release history
+===============
+
+Releases 1.0 and 1.1 of ``fault_injector`` are built from this repository as they were signed off, and their targets and results are kept here. The README gives release 2.0. Release 1.0's final layout is pictured in ``runs/layout.png`` (run r14, M6 to M9 shown) and the ECO's cells and nets in ``runs/layout_eco1.png`` (run r17).
+
+Release 1.1
+-----------
+
+Release 1.1, tagged ``v1.1``, adds configuration opcode 0x03, which suspends and resumes every rule at once (``doc/interface.rst``, Configuration packets), as a functional ECO on the routed database of release 1.0. ``make signoff`` on a clean checkout of commit 9bd4909 built release 1.0 and gave it SIGNOFF PASS, then built the ECO on top of it and gave that SIGNOFF PASS as well, with every own check of both levels passing (run r17). The release run of the ECO (``--release``) passed too (run r18). ``make signoff SIGNOFF_LEVELS="fault_injector fault_injector_eco1"`` on a clean checkout of commit b2d3012 signed both levels off again (run r22).
+
+How the ECO is built. The RTL and testbench change is ``eco/suspend.patch``, which the build applies to a copy of ``rtl/`` and ``tb/``. The patched RTL is synthesized, and the fan-in cones of the three registers that the change touches (the new suspend flag and two apply bits of the parser) are copied into the 1.0 routed database, using the layout's own nets where a cone net is proved equal to one. The eight gates that the patch leaves dead are swept, and the 22 new gates and the new scan flip-flop are placed with every other cell locked, and only the nets that they touch are routed again (``flow/eco1.tcl``). Sign-off's frozen table holds the ECO to the 1.0 database: ports, pins and their order, outline, placement, the clock tree and the M8, V8 and M9 supply layers are unchanged, apart from the swept gates and the new register, each listed with its reason. The ECO's goals are 23 cells added, 8 removed, none moved and at most 112 nets routed again; it adds 23, removes 8, moves none and changes 89 nets (run r17, commit 9bd4909).
+
+Release 1.0 is still built, byte for byte, by ``make final``: its RTL and constraints are unchanged, r17 rebuilt its final DEF with the same hash as r14, and r19 and r21 rebuilt both the 1.0 and the ECO's final DEF with r17's hashes after the flow scripts gained the derivative's cases. It lacks the suspend opcode: there, a packet with opcode 0x03 is malformed and discarded.
+
+Release 1.1 against its targets (runs in ``runs/``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 30 24
+
+   * - Target
+     - Specification
+     - Result
+     - Run, commit
+   * - Sign-off of the ECO
+     - SIGNOFF PASS on both levels, and at a release
+     - met: 1.0 and 1.1 pass from a clean checkout; the 1.1 release run passes
+     - r17 (9bd4909), r18 (da464a0)
+   * - Frozen layout
+     - ports, pins, pin order, outline, placement, clock tree, M8, V8 and M9 of 1.0
+     - met: no change but the 8 swept gates and the new register
+     - r17, 9bd4909
+   * - ECO size
+     - the patch's cone: 23 cells added, 8 removed, 0 moved, at most 112 nets rerouted
+     - 23 added, 8 removed, 0 moved, 89 nets
+     - r17, 9bd4909
+   * - Function
+     - suspend and resume as the interface notes specify
+     - met: 12 of 12 bench runs in both simulators, the 1.1 config run compared with the model; it fails on the 1.0 RTL
+     - r17, 9bd4909
+   * - Equivalence
+     - the ECO's final netlist equal to the patched RTL
+     - met (sign-off's proof and our own)
+     - r17, 9bd4909
+   * - Setup and hold
+     - as release 1.0
+     - met: +32.7 ps setup at SS, +4.8 ps hold at FF
+     - r17, 9bd4909
+   * - Slew, clocks, skew, IR drop, power
+     - as release 1.0
+     - met, with 1.0's figures: worst slew 0.297 ns, clock slew 33.5 ps, skew 45.9 / 56.0 ps, IR 1.88% / 1.25%, 210.8 mW
+     - r17, 9bd4909
+   * - Scan
+     - the new register a scan flip-flop in a chain of its own clock
+     - met: chain 0 (``gen_clk``) grows to 2,086; shift run through all 16 chains of the ECO netlist passes
+     - r17, 9bd4909
+   * - Coverage and mutants on the patched RTL
+     - 90% of lines and branches
+     - 99.55% lines, 98.70% branches; 29 of 30 and 18 of 20 mutants caught, the survivors those of 1.0
+     - r17, 9bd4909
+   * - DRC of the ECO's windows
+     - every window that the ECO touches judged
+     - open: sign-off's draws judged 45 of the 49 windows, all passing; the four at the southwest corner, with almost no wiring, are drawn at 1.3% to 4.8% a draw and were in none of 29 draws; our own DRC of all 49, before and after the ECO, finds no broken rule
+     - r17 (9bd4909), r20 (GDS of 9bd4909), r21
+
+What is closed for release 1.1: every sign-off check on both levels, the frozen table and the ECO's goals, the bench with the review's cases (``doc/design_review.rst``, R4-1 to R4-5), equivalence, timing, the views and their checks, scan and the reset run. What is open, or holds only with a caveat:
+
+- Not every DRC window that the ECO touches has been judged by sign-off's DRC, which draws a fifth of the die's windows a run: 45 of 49 after the ECO run's own draw and seeds 2 to 10, 12 to 14 and 29 (runs r17 and r20), which list the windows and the draws. The draw weights each window by its signal wiring, and the other four, at the die's southwest corner, hold almost none: each has a chance of 1.3% to 4.8% a draw (run r21, ``scripts/drc_window_chance.py``), and none was in the 29 draws. The miss stands in ``signoff/pending`` as a fault of the command. Run r18 ran with that list empty, before the row was added. Our own DRC (``make eco1-drc``) judges all 49 by the difference that the ECO makes, which is no substitute for sign-off's.
+- The bench shows that packets are handled in the drain after a port reset only by the frames after it; it does not count them, and which packet lands there depends on the clock phase.
+- Everything listed as open for release 1.0 below holds for 1.1 too.
+
+
+Release 1.0
+-----------
+
+Release 1.0, tagged ``v1.0``, was signed off by ``make signoff`` on a clean checkout of commit 126111a (run r14, SIGNOFF PASS on all 28 checks that apply) and by its release run on commit 74be927 (run r15). After the tag, commit 6018ed1 moved the ECO rounds' placement step into one procedure shared with the slew round; the final DEF and netlist stayed byte-identical. Runs r17 and r22 signed release 1.0 off again from clean checkouts of commits 9bd4909 and b2d3012. The RTL of release 1.0 is frozen at commit 8060104. The table gives each target against the figure measured then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 30 24
+
+   * - Target
+     - Specification
+     - Result
+     - Run, commit
+   * - Setup, both clocks
+     - ``port_clk`` 0.941 ns, ``gen_clk`` 1.000 ns, at SS
+     - met: +32.7 ps at SS in func, +203.8 ps in shift
+     - r14, 126111a
+   * - Hold
+     - at SS, TT and FF, both modes
+     - met: +4.8 ps at FF, +15.8 ps at TT, +23.4 ps at SS
+     - r14, 126111a
+   * - Slew and capacitance
+     - Liberty's limits
+     - met: worst slew 0.297 ns against 0.32 ns, worst load 16.67 fF against 23.04 fF
+     - r14, 126111a
+   * - Port buffers
+     - a buffer at every port
+     - met
+     - r14, 126111a
+   * - Clock skew
+     - 80 ps in each domain, macro pins included
+     - 45.9 ps (gen), 56.0 ps (port)
+     - r14 layout, 126111a
+   * - Clock slew and port skew
+     - sign-off's clock limits
+     - met: clock slew 33.5 ps at TT (limit 60 ps), port skew 8.9 ps (gen) and 11.8 ps (port) at SS
+     - r14, 126111a
+   * - Clock trunks
+     - on M6 and M7 above the leaves
+     - met: 655 trunk nets, none below M6 beyond 1 um of a pin
+     - r14 layout, 126111a
+   * - Reserved tracks, padding
+     - no block metal on them; one site each side
+     - met
+     - r14 layout, 126111a
+   * - Throughput
+     - 1,000 beats per 1,000 cycles
+     - 1,000
+     - r14, 126111a
+   * - First-beat latency
+     - at most 14 port cycles
+     - 11
+     - r14, 126111a
+   * - Line rate behind a jumbo
+     - (review case R2-1)
+     - open: 71.3% with twenty 60-byte frames per jumbo
+     - r14, 126111a
+   * - Size
+     - about 50,000 cells
+     - 97,301 cells with 33,374 registers after synthesis and 114,016 in the final layout, about twice the estimate for the reasons derived in the specification, section Planned size
+     - r09 (synthesis), r14 layout, 126111a
+   * - Outline and utilization
+     - 1.1:1 less a quarter, 48% at start; die area at most 70,300 um2
+     - 277.83 x 252.99 um less 136.728 x 124.2 um (70,288 um2), 48.7% at start, 51.9% final
+     - r14, 126111a
+   * - Scan
+     - 16 chains, 200 MHz shift
+     - 16 chains, shift run passes on the placed and final netlists
+     - r14 layout, 126111a
+   * - SLVT share
+     - at most 35% of cells
+     - 3.8%
+     - r14 layout, 126111a
+   * - Static IR drop
+     - 2.5% per rail
+     - met: 1.88% (VDD, 13.1 mV) and 1.25% (VSS, 8.8 mV) at the frame buffer (estimate: the macros' power is not characterized)
+     - r14, 126111a
+   * - Power
+     - with the workload's activity
+     - 210.8 mW at TT (estimate: the macros have no characterized power)
+     - r14, 126111a
+   * - Routing
+     - clean
+     - met: 0 router markers, sign-off's routing check passes
+     - r14, 126111a
+   * - DRC and LVS
+     - clean
+     - met (DRC on the deck's sample of 146 of 728 windows; the macros taken as their LEF pins)
+     - r14, 126111a
+   * - Equivalence
+     - final netlist equal to the RTL
+     - met (sign-off's proof and our own)
+     - r14, 126111a
+   * - Coverage and mutants
+     - 90% of lines and branches
+     - 99.5% lines, 98.7% branches; 29 of 30 and 18 of 20 mutants caught, the rest argued equivalent in ``tb/mutants.rst``
+     - r14, 126111a
+
+What is closed: every sign-off check, function against the bench in both simulators and on the final netlist, equivalence of the final netlist, crossings, setup, hold, slew and capacitance in both modes at every corner, static IR drop on both rails, DRC and LVS as sign-off runs them, routing, clock trunks on M6 and M7, skew, scan, coverage and mutants, the rule report on the final database, and the hand-off views with their checks. What is open, or holds only with a caveat:
+
+- R2-1: a jumbo followed by many short frames fills the 16 frame entries, and a line-rate MAC then idles (71.3% of line rate).
+- Hold has 4.8 ps at FF. Sign-off times hold between the gated branches of ``gen_clk`` up to 8.5 ps worse than the flow does, so the ECO keeps a 12 ps margin on its own timing.
+- The macros have typical timing only and no layout. Every path through them, their power and the IR drop at them are estimates, and DRC and LVS take them as their LEF pins. DRC judges a sample of 146 of the die's 728 windows.
+- Sign-off counts each buffer macro at 8.7 mW (its Liberty power and the 3 mW that the requirements set), and the grid is sized for that.
+- An M8 supply strap runs 0.1 um below the notch's bottom edge, and the M9 supply pins stop about 2 um inside the die edge (``doc/integration.rst``).
+- The design has about twice the planned cell count, as the specification derives.
+- The ECO prints slack on global-route estimates after its route, which reads worse than the extraction (the extracted figures are in the final timing report). The tree stage has two passes that move clock cells beside their loads, which overlap and could be one.
