@@ -202,7 +202,9 @@ def main():
 
     # CLOCK GATES
     # The testbench holds every gate's enable low through these lines and counts the gates whose output has a
-    # given value.
+    # given value. The force goes on the cell model's own copy of the enable, not on its ENA pin: forcing the pin
+    # forces the whole net, and the repairs can share that net with a chain's path, as an inverter after
+    # u_rx_port.stage_valid fed both u_rx_port.u_out_gate and the next flop's scan input (run r23).
     gates = sorted(name for name, entry in instances.items() if entry["master"].startswith("ICG"))
     if not gates:
         sys.exit(f"{args.netlist}: no clock gates")
@@ -210,7 +212,7 @@ def main():
         header.write(f"localparam int GATES = {len(gates)};\n\n")
         header.write("task automatic hold_enables_low();\n")
         for name in gates:
-            header.write(f"  force u_dut.{escaped(name)}.ENA = 1'b0;\n")
+            header.write(f"  force u_dut.{escaped(name)}.delayed_ENA = 1'b0;\n")
         header.write("endtask\n\nfunction automatic int gates_at(logic value);\n  int count = 0;\n")
         for name in gates:
             header.write(f"  count += int'(u_dut.{escaped(name)}.GCLK === value);\n")
