@@ -20,7 +20,7 @@ Release   Change                                                       Views
 Release 1.1 is a functional ECO on the routed database of release 1.0. Its ports, pins, outline, supply straps and clock tree are those of release 1.0, with the suspend flag as one more sink on a clock leaf, and only the cells of the change and the wires that reach them differ, so the chip needs no change to take it. A frame generator that never sends opcode 0x03 sees the same behaviour from both releases. The suspend flag is reset by ``gen_rst_n`` and kept through ``port_rst_n``. The minimum periods of the 1.1 models differ from those of 1.0 by 0.02 ps at most.
 
 
-Release 2.0 is a level of its own, built from the same checkout with ``LEVEL=fault_injector_deep``. Its ports, pin edges, clocks, modes and port budgets are those of release 1.1, but its outline is 283.77 x 258.39 um less a northeast notch of 139.752 x 126.9 um, derived from its own synthesis, so its pins stand at other places along the same edges and the MAC's notch is 3.0 um wider and 2.7 um taller. Its 27 macros hold the frame entries as well. Its views are written as for release 1.0 and have not yet been checked against the chip.
+Release 2.0 is a level of its own, built from the same checkout with ``LEVEL=fault_injector_deep``. Its ports, pin edges, clocks, modes and port budgets are those of release 1.1, but its outline, pin positions, supply straps and scan chains are its own. They are given in section Release 2.0 below, and the rest of these notes holds for it unless that section says otherwise.
 
 Clocks
 ------
@@ -171,7 +171,49 @@ Chains                                    Clock        Registers a chain Registe
 
 These are the chains of release 1.1. The ECO adds the suspend flag to chain 0, just before ``u_rx_port.out_bytes[1]``, which makes chain 0 2,086 registers long, one more than in release 1.0 (25,025 registers on ``gen_clk``). The other chains are those of release 1.0.
 
-Release 2.0 has fewer registers, split between the clocks by count as in release 1.0. No chain mixes clocks.
+- In functional use ``scan_enable`` and ``scan_mode`` must be tied low.
+- In shift both are high and both clocks run at 5.0 ns. The link inputs are held during shift (``rx_valid`` and ``tx_ready`` high, the others low), and the link outputs are not timed.
+- ``scan_enable`` and ``scan_mode`` have 2.0 ns outside the block on both clocks, and each ``scan_in[i]`` and ``scan_out[i]`` has 2.0 ns on its chain's clock.
+- The chain order, register by register, is written by the layout flow after the clock tree (``scan_chains_cts.txt`` in the build folder).
+
+Release 2.0
+-----------
+
+Release 2.0 stores up to 256 frames, one entry for every buffer beat, in eight more two-clock macros, so the block has 27. A frame's first beat leaves at most 12 ``port_clk`` cycles after the ``gen_clk`` edge that writes its last beat into the buffer, and 13 when the frame has a delete, one cycle more than in release 1.1 because the frame's entry is read from a macro first. A generator reset alone keeps at most 12 waiting frames (interface notes, Resets). Everything else at the ports is as in release 1.1.
+
+Outline. The die is 283.77 x 258.39 um less a northeast notch of 139.752 x 126.9 um, against 277.83 x 252.99 um less 136.728 x 124.2 um in release 1.0: the notch is 3.024 um wider and 2.7 um taller. The MAC abuts the notch's inner vertical edge at x = 144.018 um (141.102 um in release 1.0), and the notch's bottom edge is at y = 131.49 um (128.79 um). The core margin is 2.16 um, as before.
+
+Pins. The pins of release 2.0 stand at the places below, from its final DEF (``make pin-table LEVEL=fault_injector_deep``):
+
+============== ================== ===== ===== ========= =======
+Edge           Pins               Count Layer From (um) To (um)
+============== ================== ===== ===== ========= =======
+west           ``rx_data[511:0]`` 512   M4    18.780    92.988
+west           ``rx_stream[7:0]`` 8     M4    59.100    65.052
+west           ``rx_keep[63:0]``  64    M4    85.500    101.244
+west           ``rx_last``        1     M4    96.828    96.828
+west           ``rx_valid``       1     M4    101.340   101.340
+west           ``gen_clk``        1     M4    129.180   129.180
+west           ``rx_ready``       1     M4    152.796   152.796
+west           ``gen_rst_n``      1     M4    153.180   153.180
+south          ``scan_enable``    1     M5    65.532    65.532
+south          ``scan_in[15:0]``  16    M5    65.628    179.964
+south          ``scan_out[15:0]`` 16    M5    69.084    70.812
+south          ``scan_mode``      1     M5    75.516    75.516
+notch vertical ``tx_data[511:0]`` 512   M4    139.260   250.428
+notch vertical ``tx_keep[63:0]``  64    M4    140.796   250.620
+notch vertical ``port_rst_n``     1     M4    194.556   194.556
+notch vertical ``tx_valid``       1     M4    194.748   194.748
+notch vertical ``port_clk``       1     M4    194.940   194.940
+notch vertical ``tx_ready``       1     M4    195.132   195.132
+notch vertical ``tx_last``        1     M4    195.324   195.324
+============== ================== ===== ===== ========= =======
+
+The pins keep their edges and layers but not their places. On the west edge ``rx_data`` spans 18.780 to 92.988 um (22.332 to 144.732 um in release 1.0) and ``gen_clk`` stands at 129.180 um (126.492 um). On the notch edge the ``tx_`` pins span 139.260 to 250.620 um (135.228 to 246.588 um) and ``port_clk`` stands at 194.940 um (190.908 um). On the south edge the scan ports span 65.532 to 179.964 um (65.532 to 174.300 um). The chip's wiring to the block must follow the new places.
+
+Power. The M9 supply straps keep release 1.0's width, pitch and offsets, 27 for each rail: VDD at 8.432 + 10.24 k um, k = 0 to 12 from y = 2.151 to 256.239 um and k = 13 to 26 to 130.49 um; VSS at 5.36 + 10.24 k um, k = 0 to 13 to 256.239 um and k = 14 to 26 to 130.49 um. The block takes 1.88% on VDD and 2.10% on VSS of the 2.5% static IR-drop limit (run r23), which leaves the chip 0.62% and 0.40%. Power on the workload is 280.9 mW at TT. Both are estimates, because the macros have no characterized power, and the eight entry macros are counted as the buffer macros are, at 8.7 mW each.
+
+Scan. Release 2.0 has fewer registers, split between the clocks by count as in release 1.0. No chain mixes clocks, and the scan ports are timed as in release 1.0.
 
 ========================================= ============ ================= ==========
 Chains (release 2.0)                      Clock        Registers a chain Registers
@@ -180,10 +222,18 @@ Chains (release 2.0)                      Clock        Registers a chain Registe
 4, 6, 8, 9, 11                            ``port_clk`` 1,826 to 1,827    9,133
 ========================================= ============ ================= ==========
 
-- In functional use ``scan_enable`` and ``scan_mode`` must be tied low.
-- In shift both are high and both clocks run at 5.0 ns. The link inputs are held during shift (``rx_valid`` and ``tx_ready`` high, the others low), and the link outputs are not timed.
-- ``scan_enable`` and ``scan_mode`` have 2.0 ns outside the block on both clocks, and each ``scan_in[i]`` and ``scan_out[i]`` has 2.0 ns on its chain's clock.
-- The chain order, register by register, is written by the layout flow after the clock tree (``scan_chains_cts.txt`` in the build folder).
+Views. ``make LEVEL=fault_injector_deep gds views`` writes release 2.0's views into ``build/fault_injector_deep/final/`` and checks them as those of release 1.0 (section Hand-off views). Their port timing, read as for release 1.0 at the 18 ports that the check compares, is (ps):
+
+====== ================== ================== ================ ================ ======================== =========================
+Corner ``rx_`` setup, max ``rx_`` hold, max  ``tx_ready``     ``rx_ready``     ``tx_`` clock to output, ``tx_`` clock to output,
+                                             setup, hold      clock to output  late, max                early, min
+====== ================== ================== ================ ================ ======================== =========================
+SS     15.6               293.0              179.3, 168.2     510.6 to 560.8   633.3                    404.9
+TT     4.0                213.9              127.8, 120.7     355.1 to 391.9   430.8                    283.3
+FF     1.9                171.2              102.3, 93.2      267.9 to 296.3   316.4                    214.3
+====== ================== ================== ================ ================ ======================== =========================
+
+The models' minimum periods are 956.7 ps and 848.2 ps for ``gen_clk`` and ``port_clk`` at SS, and 547.7 ps and 496.8 ps at FF (estimates, as for release 1.0). The views are those of run r23, commit 59519dd.
 
 Hand-off views
 --------------

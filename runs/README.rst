@@ -222,3 +222,12 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - SIGNOFF PASS on both levels, every own check passing; record unchanged
      - 114,016 and 114,031 cells placed
+   * - `r23 <r23_signoff_deep.rst>`_
+     - 59519dd (build), e2140fd (scan testbench)
+     - ``make signoff`` of release 2.0 on a clean checkout; own checks again after the scan testbench fix
+     - +51.9
+     - 0
+     - +8.4 (FF)
+     - 0
+     - SIGNOFF PASS, 28 checks; every own check passing after the fix
+     - 110,228 cells without fill
