@@ -231,3 +231,12 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - SIGNOFF PASS, 28 checks; every own check passing after the fix
      - 110,228 cells without fill
+   * - `r24 <r24_release_2_0.rst>`_
+     - 4d0f7b0
+     - release run of release 2.0 (``--release``)
+     - +51.9
+     - 0
+     - +8.4 (FF)
+     - 0
+     - SIGNOFF PASS, 29 checks; record equal to r23's
+     - 110,228 cells without fill
