@@ -14,7 +14,7 @@ Release   Change                                                       Views
           every rule at once (interface notes, Configuration packets)
 2.0       the derivative ``fault_injector_deep``: release 1.1's        ``build/fault_injector_deep/final/``
           function with 256 frame entries in macros, a larger outline
-          (first full pass, not signed off)
+          (signed off in runs r23 and r24)
 ========= ============================================================ =====================================================
 
 Release 1.1 is a functional ECO on the routed database of release 1.0. Its ports, pins, outline, supply straps and clock tree are those of release 1.0, with the suspend flag as one more sink on a clock leaf, and only the cells of the change and the wires that reach them differ, so the chip needs no change to take it. A frame generator that never sends opcode 0x03 sees the same behaviour from both releases. The suspend flag is reset by ``gen_rst_n`` and kept through ``port_rst_n``. The minimum periods of the 1.1 models differ from those of 1.0 by 0.02 ps at most.

@@ -123,16 +123,24 @@ ECO DRC windows
 ---------------
 
 ``scripts/drc_window_chance.py`` counts the signal wire shapes of the ECO's final layout in each of the 728
-windows and simulates 20,000 draws of 146 windows weighted by them::
+windows and simulates 20,000 draws of 146 windows weighted by them. The windows are those of
+``scripts/eco_windows.py``, 28 columns and 26 rows of equal size; a first count on square 10 um windows from the
+origin gave 77, 116, 248 and 300 shapes and was corrected::
 
     728 windows, 146 a draw, 1093832 signal wire shapes, 20000 simulated draws
-    window 0,0: 77 shapes, chance per draw 0.0134
-    window 0,1: 116 shapes, chance per draw 0.0202
-    window 0,2: 248 shapes, chance per draw 0.0401
-    window 0,3: 300 shapes, chance per draw 0.0483
+    window 0,0: 74 shapes, chance per draw 0.0132
+    window 0,1: 114 shapes, chance per draw 0.0178
+    window 0,2: 234 shapes, chance per draw 0.0390
+    window 0,3: 281 shapes, chance per draw 0.0478
 
 The weighting by signal wiring is how the draw is described to us; the count of shapes is our own stand-in for
 it. The four windows are drawn rarely, not never, and the row in ``signoff/pending`` says so.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 472a932, with an empty HOME, passed 26 steps of 26 in 18 minutes 17 seconds,
+with the five new bad entry placements refused in the derivative's chain.
 
 Not checked
 -----------

@@ -16,3 +16,6 @@ changes no build input, so the build was not rerun. The release bars passed, wit
 
 It took 67 minutes, beside the repeat of our own checks for its first quarter hour and a CI run for its
 second. Release 2.0 is tagged ``v2.0`` on commit 4d0f7b0.
+
+``.ci/run`` on a clean clone of commit e14d0d0, which holds every change of this release but documents, with an
+empty HOME, passed 26 steps of 26 in 20 minutes 3 seconds beside this run.

@@ -17,7 +17,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--windows", nargs="+", required=True, help="column,row of each window, from the die's origin")
-    parser.add_argument("--size", type=float, default=10.0, help="window edge in um")
+    parser.add_argument("--size", type=float, default=10.0, help="window edge before the die is split evenly, in um")
     parser.add_argument("--trials", type=int, default=20000)
     args = parser.parse_args()
 
@@ -25,16 +25,21 @@ def main():
     block = loaded[1] if isinstance(loaded, tuple) else loaded.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
-    size = round(args.size * dbu)
-    columns = math.ceil(die.xMax() / size)
-    rows = math.ceil(die.yMax() / size)
+    # The windows are split as in scripts/eco_windows.py: ceil(edge / size) columns and rows of equal size.
+    size = args.size * dbu
+    columns = math.ceil((die.xMax() - die.xMin()) / size)
+    rows = math.ceil((die.yMax() - die.yMin()) / size)
+    width = (die.xMax() - die.xMin()) / columns
+    height = (die.yMax() - die.yMin()) / rows
     shapes = collections.Counter()
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
             continue
         for layer, box, is_via in check_layout.wire_shapes(net):
             if not is_via:
-                shapes[((box[0] + box[2]) // 2 // size, (box[1] + box[3]) // 2 // size)] += 1
+                column = min(columns - 1, int(((box[0] + box[2]) / 2 - die.xMin()) // width))
+                row = min(rows - 1, int(((box[1] + box[3]) / 2 - die.yMin()) // height))
+                shapes[(column, row)] += 1
     windows = [(column, row) for column in range(columns) for row in range(rows)]
     weights = [shapes[window] for window in windows]
     total = sum(weights)
