@@ -13,9 +13,11 @@ export LAYOUT_SETTINGS := flow/settings_deep.tcl
 
 # The floorplan check expects the entry macros beside the rule table and the frame buffer. Its bad cases place
 # them against each of its entry rules in turn: one macro turned, the block across the buffer's read crossing,
-# below the west band and in the notch, and one column mirrored with its pins facing the cells.
+# below the west band and in the notch, one column mirrored with its pins facing the cells, two columns out of
+# bit order, one column with bank 1 below bank 0, and one column whose banks stand at different x.
 FLOORPLAN_OPTIONS := --entry-macros 8
-FLOORPLAN_BAD_CASES := entry_turned entry_in_crossing entry_below_band entry_in_notch entry_facing_cells
+FLOORPLAN_BAD_CASES := entry_turned entry_in_crossing entry_below_band entry_in_notch entry_facing_cells \
+	entry_columns_swapped entry_banks_swapped entry_column_split
 
 # The simulator runs (bench, reset run) write to the derivative's own folder.
 SIM_DESIGN := $(DESIGN)

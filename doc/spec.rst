@@ -448,7 +448,7 @@ Notch (northeast)       136.728 x 124.2 um   139.752 x 126.9 um
 Starting utilization    48.0%                48.0%
 ======================= ==================== ====================
 
-Every unit keeps its place from release 1.0. The eight entry macros stand unrotated as a block of four columns of two (bank 0 below bank 1, column c holding entry bits 64c to 64c+63) at the west end of the northwest quadrant, above the west band, at x 6.3 to 52.2 um and y 172.8 to 241.0 um. Their pins face west into 4 um channels. The block lies between ``descriptor_builder`` in the west band, which writes it, and ``egress_reader`` in the northwest quadrant, which reads it, and away from the frame buffer's read data, which crosses from the strip above the buffer macros to the egress reader further east. ``flow/macros.tcl`` finds the entry macros by master and the ``u_descriptor_store`` prefix.
+Every unit keeps its place from release 1.0. The eight entry macros stand unrotated as a block of four columns of two (bank 0 below bank 1, column c holding entry bits 64c to 64c+63) at the west end of the northwest quadrant, above the west band, at x 6.3 to 52.2 um and y 181.4 to 249.6 um. Their pins face west into 4 um channels. The block lies between ``descriptor_builder`` in the west band, which writes it, and ``egress_reader`` in the northwest quadrant, which reads it, and away from the frame buffer's read data, which crosses from the strip above the buffer macros to the egress reader further east. ``flow/macros.tcl`` finds the entry macros by master and the ``u_descriptor_store`` prefix.
 
 We tried three places with a global route before the RTL freeze (run r19). A row of all eight across the south side of the northwest quadrant, the place that review finding D-2 warns against, routed without overflow but quadrupled the share of crowded gcells (over 80% of capacity) on the buffer's read crossing, 2.88% against 0.64%. The same block 62 um further east cost 43 ps of port-side slack. The west end was kept.
 

@@ -34,6 +34,7 @@ class Floorplan:
         self.top = max(y for _, _, _, y in self.entries.values()) + self.macro_height
         self.band_top = 2 * self.height // 3
         self.last_column = max(column for _, column, _, _ in self.entries.values())
+        self.places = {(bank, column): (x, y) for bank, column, x, y in self.entries.values()}
 
 
 # CASES
@@ -67,12 +68,39 @@ def facing_cells(plan):
     return lambda bank, column: (shift, 0, "FN") if column == plan.last_column else (0, 0, None)
 
 
+def columns_swapped(plan):
+    # Columns 1 and 2 trade places, banks and channels kept.
+    swap = {1: 2, 2: 1}
+
+    def move(bank, column):
+        other = swap.get(column, column)
+        return (plan.places[(bank, other)][0] - plan.places[(bank, column)][0], 0, None)
+    return move
+
+
+def banks_swapped(plan):
+    # Bank 1 of the east column stands below its bank 0.
+    def move(bank, column):
+        if column != plan.last_column:
+            return (0, 0, None)
+        return (0, plan.places[(1 - bank, column)][1] - plan.places[(bank, column)][1], None)
+    return move
+
+
+def column_split(plan):
+    # Bank 1 of the east column moves one site east. A move west would also put column 2 in its pin channel.
+    return lambda bank, column: (216, 0, None) if (bank, column) == (1, plan.last_column) else (0, 0, None)
+
+
 CASES = {
     "entry_turned": (turned, r"macros: .*is R180, not R0 or MY"),
     "entry_in_crossing": (in_crossing, r"entries: .*blocks the buffer read crossing"),
     "entry_below_band": (below_band, r"entries: .*is not in the northwest quadrant above the west band"),
     "entry_in_notch": (in_notch, r"entries: .*is not in the northwest quadrant above the west band"),
     "entry_facing_cells": (facing_cells, r"channels: .*stands in the pin channel"),
+    "entry_columns_swapped": (columns_swapped, r"entries: .*the entry columns are not in bit order from the west"),
+    "entry_banks_swapped": (banks_swapped, r"entries: .*entry column [0-9]+: bank 0 is not below bank 1"),
+    "entry_column_split": (column_split, r"entries: .*entry column [0-9]+: bank 0 and bank 1 do not share one x"),
 }
 
 

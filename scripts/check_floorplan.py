@@ -244,7 +244,8 @@ def check_macros(report, block, settings, entry_count):
 
 
 def check_entries(report, block, settings, entries, buffers):
-    """The entry macros stand in the northwest quadrant above the west band, clear of the buffer's read crossing.
+    """The entry macros stand in the northwest quadrant above the west band, clear of the buffer's read crossing,
+    as columns of two in bit order from the west with bank 0 below bank 1.
 
     The crossing is the stretch that the 512-bit read data take from the read register, in the strip between the
     buffer macros and the notch, to the egress reader in the northwest quadrant: from the middle of the quadrant's
@@ -259,6 +260,28 @@ def check_entries(report, block, settings, entries, buffers):
     if not entries or not buffers:
         report.check("entries", ["no entry macros or no buffer macros to judge"])
         return
+
+    # Bank and column order
+    columns = collections.defaultdict(dict)
+    for inst in entries:
+        match = re.search(r"g_store_bank\D*(\d+)\D+g_store_column\D*(\d+)", inst.getName())
+        if match:
+            columns[int(match[2])][int(match[1])] = inst
+    count = len(entries) // 2
+    if len(entries) % 2 or sorted(columns) != list(range(count)) or any(sorted(stack) != [0, 1] for stack in columns.values()):
+        faults.append(f"the entry macros are not {count} columns of bank 0 and bank 1")
+    else:
+        lefts = [inst_box(columns[c][0])[0] for c in range(count)]
+        if any(west >= east for west, east in zip(lefts, lefts[1:])):
+            faults.append("the entry columns are not in bit order from the west")
+        for c in range(count):
+            low, high = inst_box(columns[c][0]), inst_box(columns[c][1])
+            if low[0] != high[0]:
+                faults.append(f"entry column {c}: bank 0 and bank 1 do not share one x")
+            if low[1] >= high[1]:
+                faults.append(f"entry column {c}: bank 0 is not below bank 1")
+
+    # Quadrant and crossing
     buffer_west = min(inst_box(inst)[0] for inst in buffers)
     buffer_top = max(inst_box(inst)[3] for inst in buffers)
     crossing = (notch_x // 2, buffer_top, buffer_west, notch_y + (die.yMax() - notch_y) // 3)
@@ -271,7 +294,7 @@ def check_entries(report, block, settings, entries, buffers):
                           f"({um(crossing[0], block):.1f} to {um(crossing[2], block):.1f} um by {um(crossing[1], block):.1f} to {um(crossing[3], block):.1f} um)")
         if box[2] > notch_x or box[1] < band_top:
             faults.append(f"{inst.getName()} is not in the northwest quadrant above the west band")
-    report.check("entries", faults, f"{len(entries)} entry macros above the west band, clear of the buffer read crossing "
+    report.check("entries", faults, f"{len(entries)} entry macros in bit and bank order above the west band, clear of the buffer read crossing "
                  f"({um(crossing[0], block):.1f} to {um(crossing[2], block):.1f} um by {um(crossing[1], block):.1f} to {um(crossing[3], block):.1f} um)")
 
 
