@@ -18,8 +18,11 @@ EXPLICIT_OUT_BEATS = 3
 MASK64 = (1 << 64) - 1
 COMMANDS = {"1.0": "python3 model/gen_vectors.py --out tb/vectors",
             "1.1": "python3 model/gen_vectors.py --release 1.1 --out eco/vectors",
-            "2.0": "python3 model/gen_vectors.py --release 2.0 --out deep/vectors"}
-OUT = {"1.0": "tb/vectors", "1.1": "eco/vectors", "2.0": "deep/vectors"}
+            "2.0": "python3 model/gen_vectors.py --release 2.0 --out deep/vectors",
+            "2.1": "python3 model/gen_vectors.py --release 2.1 --out eco/deep/vectors"}
+OUT = {"1.0": "tb/vectors", "1.1": "eco/vectors", "2.0": "deep/vectors", "2.1": "eco/deep/vectors"}
+RELEASES = fm.RELEASES + ("2.1",)
+MODEL_RELEASE = {"2.1": "2.0"}              # release 2.1 changes only what both resets together leave
 
 # ITEM KINDS
 PACKET = 1
@@ -27,6 +30,7 @@ GEN_RESET = 2
 PORT_RESET = 3
 MAC = 4
 WAIT = 5
+OVERLAP = 6                                 # both resets, each edge at its own offset from a gen_clk edge
 
 # PACKET FLAGS
 FLAG_LATENCY = 0x01
@@ -56,6 +60,12 @@ MAC_RANDOM = 1
 MAC_LINE_RATE = 2
 MAC_PAUSE = 3
 
+# OVERLAP TIMING
+# The bench's clocks: gen_clk edges every 1,000 ps, port_clk edges every 941 ps.
+GEN_PERIOD_PS = 1000
+PORT_PERIOD_PS = 941
+ANY_PHASE = 1023
+
 
 def frame_hash(data):
     """Hash of a frame as the testbench forms it: 64-bit words of whole beats, zero-filled."""
@@ -75,7 +85,7 @@ class Scenario:
         self.name = name
         self.release = release
         self.allow_deletes_into_headers = deletes_into_headers
-        self.block = fm.FaultInjector(header_bytes, release)
+        self.block = fm.FaultInjector(header_bytes, MODEL_RELEASE.get(release, release))
         self.items = []
         self.rx_beats = []
         self.expected = []
@@ -166,6 +176,20 @@ class Scenario:
                           | release_ps << 48 | delay << 32 | gen_clock_stopped << 16)
         if kind == GEN_RESET:
             self.block.generator_reset()
+        if trigger == TRIGGER_RX_BEATS:
+            self.cut_next = True
+
+    def overlap(self, gen, port, phase=ANY_PHASE, tolerance=0, trigger=TRIGGER_NOW, beats=0):
+        """Both resets: gen and port are (fall, rise) in ps from an anchor, a gen_clk edge whose next port_clk edge
+        follows it by phase ps, give or take tolerance. Both together clear what a generator reset clears."""
+        for edge in gen + port:
+            assert -(1 << 19) <= edge < 1 << 19
+        assert phase == ANY_PHASE or 0 <= phase < PORT_PERIOD_PS
+        assert 0 <= tolerance < 64 and trigger != TRIGGER_TX_PAUSED
+        fields = [edge & 0xFFFFF for edge in gen + port]
+        self.items.append(OVERLAP << 120 | trigger << 112 | beats << 96 | fields[0] << 76 | fields[1] << 56
+                          | fields[2] << 36 | fields[3] << 16 | phase << 6 | tolerance)
+        self.block.generator_reset()
         if trigger == TRIGGER_RX_BEATS:
             self.cut_next = True
 
@@ -1631,8 +1655,211 @@ DEEP_RUNS = {"gen_reset": deep_gen_reset, "port_reset": deep_port_reset, "buffer
              "throughput": throughput}
 
 
+# OVERLAPPING RESETS (RELEASE 2.1)
+# Times are in ps from the anchor, a gen_clk edge. With the review's port phase of 346 ps the anchor is the
+# review's 100.000 ns, so gen_clk edges fall on whole ns and port_clk edges at 100.346 + k x 0.941 ns.
+REVIEW_PHASE = 346
+REVIEW_ZERO = 100_000
+ORDERS = {"gen first, gen first": ("gen", "gen"), "gen first, port first": ("gen", "port"),
+          "port first, gen first": ("port", "gen"), "port first, port first": ("port", "port")}
+EDGE_MARGIN = 40                            # ps between a window's end and an edge, beyond the phase tolerance
+SWEEP_TOLERANCE = 29                        # 16 gen_clk cycles reach every phase within 29 ps
+
+
+def review_time(ns):
+    """A time of the review, in ns, as ps from the anchor."""
+    return round(ns * 1000) - REVIEW_ZERO
+
+
+def sweep_tolerance(length):
+    """Phase tolerance of a window: a short one needs the exact phase, which the bench may wait up to 941 gen_clk
+    cycles for, and a longer one is placed within 16 cycles, while the configuration packet is still in flight."""
+    return SWEEP_TOLERANCE if length >= 300 else 0
+
+
+def window_edges(start, length, phase=REVIEW_PHASE, slack=0, tolerance=0):
+    """gen_clk and port_clk edges inside a window, or None where one lies within slack of either end."""
+    edges = {"gen": [k * GEN_PERIOD_PS for k in range(-40, 60)],
+             "port": [phase + k * PORT_PERIOD_PS for k in range(-40, 60)]}
+    counts = {}
+    for clock, times in edges.items():
+        margin = slack + (tolerance if clock == "port" else 0)
+        if any(abs(time - start) <= margin or abs(time - start - length) <= margin for time in times):
+            return None
+        counts[clock] = sum(start < time < start + length for time in times)
+    return counts
+
+
+def place_window(length, wanted):
+    """Start of an overlap window of the given length, near the anchor, that holds edges of the wanted clocks
+    only ("gen", "port", "none" or "both"), or None."""
+    slack = max(0, min(EDGE_MARGIN, (length - 2) // 2))
+    for start in range(-1500, 3000):
+        counts = window_edges(start, length, slack=slack, tolerance=sweep_tolerance(length))
+        if counts is None:
+            continue
+        held = "both" if counts["gen"] and counts["port"] else "gen" if counts["gen"] else \
+            "port" if counts["port"] else "none"
+        if held == wanted:
+            return start
+    return None
+
+
+def overlap_edges(order, start, length, outer=3000):
+    """Fall and rise of each reset for a window of both low. The reset that falls first falls outer ps before
+    the window, and the one that rises last rises outer ps after it."""
+    first_fall, first_rise = ORDERS[order]
+    edges = {"gen": [None, None], "port": [None, None]}
+    second_fall = "port" if first_fall == "gen" else "gen"
+    last_rise = "port" if first_rise == "gen" else "gen"
+    edges[first_fall][0] = start - outer
+    edges[second_fall][0] = start
+    edges[first_rise][1] = start + length
+    edges[last_rise][1] = start + length + outer
+    return tuple(edges["gen"]), tuple(edges["port"])
+
+
+def overlap_sweep():
+    """Cases of the sweep: order, window length and the clocks whose edges the window holds. A window shorter than
+    two cycles of the inner reset's own clock is possible only where the resets are staggered."""
+    cases = []
+    for order, (first_fall, first_rise) in ORDERS.items():
+        nested = first_fall != first_rise
+        lengths = [2050, 2600, 4100, 7300] if nested else [5, 40, 150, 330, 600, 900, 1250, 2600, 5300]
+        for length in lengths:
+            for wanted in ("gen", "port", "none", "both"):
+                start = place_window(length, wanted)
+                if start is not None:
+                    cases.append((order, start, length, wanted))
+    return cases
+
+
+def one_beat_frame(sc, stream=0, gap=0):
+    sc.frame(stack("udp4"), 60, stream, gap=gap)
+
+
+def overlap_case(sc, rng, streams, gen, port, phase, tolerance, trigger, suspend=None, first="rule"):
+    """Traffic and a configuration packet in flight, the overlap, and an access in the first gen_clk cycle after
+    the later release."""
+    traffic(sc, rng, 3, streams, long_share=0.2)
+    if trigger == TRIGGER_TX_BEATS:
+        sc.safe_frame(rng, ["udp4"], 1500, streams)
+    if suspend is not None:
+        sc.packet(suspend_packet(suspend), 0)
+    stream = rng.choice(streams)
+    sc.write_rule(stream, **random_rule(rng, 500))
+    if trigger == TRIGGER_RX_BEATS:
+        sc.overlap(gen, port, phase, tolerance, TRIGGER_RX_BEATS, beats=3)
+        sc.frame(stack("udp4"), 10 * BEAT, stream)
+    else:
+        sc.overlap(gen, port, phase, tolerance, trigger, beats=2 if trigger == TRIGGER_TX_BEATS else 0)
+
+    # FIRST ACCESS
+    if first == "rule":
+        sc.write_rule(stream, correct=True, field=fm.FIELD_UDP_LENGTH, add=True, value=7)
+    sc.frame(stack("udp4"), 200, stream)
+    for other in streams:
+        if other != stream:
+            sc.write_rule(other, **random_rule(rng, 500))
+    traffic(sc, rng, 2, streams, long_share=0)
+
+
+def review_cases(sc):
+    """RS-1 and its mirror as the review gives them, each after one one-beat frame with nothing else stored, and
+    the separated cases at the erratum's gap of one gen_clk cycle."""
+    cases = [("gen", (100.6, 110.0), (90.0, 101.2)),
+             ("port", (90.0, 101.4), (101.1, 120.0)),
+             ("gen", (90.5, 100.5), (101.5, 110.5)),
+             ("port", (101.2, 110.0), (90.2, 100.2))]
+    for stream, gen, port in cases:
+        sc.wait()
+        one_beat_frame(sc)
+        sc.wait()
+        sc.overlap(tuple(review_time(t) for t in gen), tuple(review_time(t) for t in port), REVIEW_PHASE)
+        one_beat_frame(sc)
+        sc.frame(stack("udp4"), 300, 0)
+
+
+def overlap_cases(sc, orders=tuple(ORDERS), suspend=False):
+    """The sweep of every order and window, the triggers taken in turn; with suspend set, a suspend or resume
+    packet is in flight with the rule write."""
+    rng = random.Random(2101 + len(orders) + suspend)
+    streams = [1, 2, 3, 4]
+    sc.mac(MAC_RANDOM, ready_per_256=160)
+    for stream in streams:
+        sc.write_rule(stream, **random_rule(rng, 500))
+    triggers = [TRIGGER_NOW, TRIGGER_RX_BEATS, TRIGGER_TX_BEATS]
+    for number, (order, start, length, wanted) in enumerate(case for case in overlap_sweep() if case[0] in orders):
+        gen, port = overlap_edges(order, start, length)
+        trigger = triggers[number % len(triggers)]
+        overlap_case(sc, rng, streams, gen, port, REVIEW_PHASE, sweep_tolerance(length), trigger,
+                     suspend=(number % 2 == 0) if suspend else None, first="rule" if number % 2 else "frame")
+    sc.wait()
+    sc.mac(MAC_READY)
+
+
+def late_port_resets(sc):
+    """A port reset that falls 11 to 21 ns after a generator reset rises, across the end of the generator
+    reset's flush. Where the flush ends in the first gen_clk edges after the fall, rx_ready rises for up to 3
+    edges and the rule write waiting in the first cycle after is taken, as the interface notes allow."""
+    rng = random.Random(2102)
+    streams = [1, 2, 3, 4]
+    for delay in range(11000, 21000, 450):
+        traffic(sc, rng, 2, streams, long_share=0)
+        sc.overlap((-4000, 0), (delay, delay + 3000))
+        sc.write_rule(2, correct=True, field=fm.FIELD_UDP_LENGTH, add=True, value=7)
+        sc.frame(stack("udp4"), 200, 2)
+        sc.write_rule(1, correct=True, field=fm.FIELD_UDP_LENGTH, add=True, value=3)
+        sc.frame(stack("udp4"), 300, 1)
+        sc.frame(stack("udp4"), 100, 2)
+
+
+def short_port_resets(sc):
+    """A port reset of about two port_clk cycles that falls just before a generator reset and rises 4 to 6 ns
+    before it. Both sides zero their crossing pointers, and the port side leaves reset before the generator
+    side's zeroed write pointer has crossed to it."""
+    rng = random.Random(2103)
+    streams = [1, 2, 3, 4]
+    for port_fall, port_length, gen_after, gen_length, phase in ((-5478, 1983, 213, 6310, 599),
+                                                                  (-5000, 1950, 150, 5900, ANY_PHASE),
+                                                                  (-5200, 2100, 300, 6500, ANY_PHASE),
+                                                                  (-4800, 2000, 250, 6100, ANY_PHASE)):
+        sc.wait()
+        sc.mac(MAC_PAUSE, cycles=60)
+        traffic(sc, rng, 4, streams, long_share=0)
+        sc.overlap((port_fall + gen_after, port_fall + gen_after + gen_length), (port_fall, port_fall + port_length),
+                   phase)
+        sc.write_rule(3, correct=True, field=fm.FIELD_UDP_LENGTH, add=True, value=5)
+        sc.frame(stack("udp4"), 200, 3)
+        traffic(sc, rng, 3, [3], long_share=0)
+
+
+def overlap(release, suspend=False):
+    sc = Scenario("overlap_suspend" if suspend else "overlap", release=release)
+    review_cases(sc)
+    late_port_resets(sc)
+    overlap_cases(sc, suspend=suspend)
+
+    # Last, because on release 2.0 the stale entries that these leave are sent for the rest of the run.
+    short_port_resets(sc)
+    return sc
+
+
+def folded_resets(release):
+    """The overlap cases inside release 2.0's reset runs, gen_clk's reset falling first in gen_reset and
+    port_clk's in port_reset, for a bench that keeps to 12 runs."""
+    gen = deep_gen_reset(release)
+    review_cases(gen)
+    overlap_cases(gen, orders=[order for order in ORDERS if order.startswith("gen")], suspend=True)
+    port = deep_port_reset(release)
+    overlap_cases(port, orders=[order for order in ORDERS if order.startswith("port")], suspend=True)
+    return [gen, port]
+
+
 def describe(name, item, release="1.0"):
-    if release == "2.0":
+    if release == "2.1":
+        scenario = overlap(release, name == "overlap_suspend")
+    elif release == "2.0":
         scenario = DEEP_RUNS[name](release)
     else:
         run = next(run for run in RUNS if run.__name__ == name)
@@ -1653,13 +1880,25 @@ def describe(name, item, release="1.0"):
         print(f"out {out[:192].hex()} ({len(out)} bytes)")
 
 
+def report_scenario(scenario, out):
+    scenario.write(out)
+    print(f"{scenario.name}: {len(scenario.items)} items, {len(scenario.expected)} frames out, "
+          f"{len(scenario.rx_beats) + len(scenario.expected_beats)} beats held, "
+          f"{scenario.deletes_into_header} deletes into a header, "
+          f"{scenario.selected} of {scenario.selected + scenario.passed_over} frames under an enabled rule "
+          f"selected by it")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench's stimulus and expected output.")
-    parser.add_argument("--release", choices=fm.RELEASES, default="1.0",
-                        help="release 1.1 writes only the config run, with the suspend and resume cases, and "
-                             "release 2.0 only the runs that its frame entries extend or add")
+    parser.add_argument("--release", choices=RELEASES, default="1.0",
+                        help="release 1.1 writes only the config run, with the suspend and resume cases, "
+                             "release 2.0 only the runs that its frame entries extend or add, and release 2.1 "
+                             "only the overlapping resets")
+    parser.add_argument("--fold", action="store_true",
+                        help="release 2.1: the overlap cases inside the gen_reset and port_reset runs")
     parser.add_argument("--out", type=pathlib.Path, help="tb/vectors, eco/vectors for release 1.1, deep/vectors "
-                                                          "for release 2.0")
+                                                          "for release 2.0, eco/deep/vectors for release 2.1")
     parser.add_argument("--describe", nargs=2, metavar=("RUN", "ITEM"), help="print one packet of a run and stop")
     args = parser.parse_args()
     if args.describe:
@@ -1672,16 +1911,16 @@ def main():
         runs = RUNS
     elif args.release == "1.1":
         runs = [functools.partial(config, args.release)]
+    elif args.release == "2.1" and args.fold:
+        runs = [functools.partial(folded_resets, args.release)]
+    elif args.release == "2.1":
+        runs = [functools.partial(overlap, args.release), functools.partial(overlap, args.release, True)]
     else:
         runs = [functools.partial(run, args.release) for run in DEEP_RUNS.values()]
     for run in runs:
-        scenario = run()
-        scenario.write(args.out)
-        print(f"{scenario.name}: {len(scenario.items)} items, {len(scenario.expected)} frames out, "
-              f"{len(scenario.rx_beats) + len(scenario.expected_beats)} beats held, "
-              f"{scenario.deletes_into_header} deletes into a header, "
-              f"{scenario.selected} of {scenario.selected + scenario.passed_over} frames under an enabled rule "
-              f"selected by it")
+        made = run()
+        for scenario in made if isinstance(made, list) else [made]:
+            report_scenario(scenario, args.out)
 
 
 if __name__ == "__main__":

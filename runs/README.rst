@@ -240,3 +240,12 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - SIGNOFF PASS, 29 checks; record equal to r23's
      - 110,228 cells without fill
+   * - `r25 <r25_reset_overlap_trace.rst>`_
+     - this commit
+     - RTL bench: overlapping resets on releases 2.0, 1.1 and 1.0, before the fix
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2.0 fails 19 and 20 of 83 cases, 1.1 and 1.0 12 and 13; causes traced

@@ -1,0 +1,295 @@
+--- a/deep/tb/fault_injector_tb.sv
++++ b/deep/tb/fault_injector_tb.sv
+@@ -37,12 +37,18 @@
+   localparam int GEN_RESET_PAUSE_AFTER = 4;      // pause cycles left at the reset, covering its 3 port edges
+   localparam int GEN_RESETS = 256;
+ 
++  // OVERLAPPING RESETS
++  localparam int PORT_RESET_READY_CYCLES = 4;    // gen_clk cycles from the fall of port_rst_n to rx_ready low
++  localparam int REOPEN_LIMIT = 300;             // idle port cycles from the later release to rx_ready high
++  localparam int ANY_PHASE = 1023;
++
+   // ITEM KINDS
+   localparam int PACKET = 1;
+   localparam int GEN_RESET = 2;
+   localparam int PORT_RESET = 3;
+   localparam int MAC = 4;
+   localparam int WAIT = 5;
++  localparam int OVERLAP = 6;                 // both resets, each edge at its own offset from a gen_clk edge
+ 
+   // PACKET FLAGS
+   localparam int FLAG_LATENCY = 'h01;
+@@ -846,6 +852,29 @@
+     forever begin
+       @(gen_sample);
+       gen_cycles++;
++
++      // PORT RESET: RX_READY LOW WITHIN 4 CYCLES, BACK WITHIN 300 PORT CYCLES OF THE RELEASE
++      // The samples count gen_clk edges whatever gen_rst_n holds, and rx_ready may still rise in the first 3 of
++      // them, as when a generator reset's flush ends just after port_rst_n falls. A reset of 2 port cycles ends
++      // before the 4 gen_clk cycles do, so rx_ready is only required to have been low once in them.
++      if (port_flush_pending) begin
++        port_reset_samples++;
++        if (rx_ready !== 1'b1) port_rx_ready_fell = 1'b1;
++        else if (port_reset_active && port_reset_samples > PORT_RESET_READY_CYCLES)
++          fail($sformatf("rx_ready high while port_rst_n is low, %0d gen_clk cycles after it fell", port_reset_samples - 1));
++        if (!port_rx_ready_fell && port_reset_samples > PORT_RESET_READY_CYCLES) begin
++          fail("rx_ready still high 4 gen_clk cycles after port_rst_n fell");
++          port_rx_ready_fell = 1'b1;
++        end
++        if (port_rx_ready_fell && !port_reset_active && rx_ready === 1'b1 && port_reset_samples > PORT_RESET_READY_CYCLES)
++          port_flush_pending = 1'b0;
++        else if (!port_reset_active && !rx_ready_release_failed
++                 && now_ps() - port_release_ps > 300 * PORT_PERIOD_PS) begin
++          fail("rx_ready still low 300 port cycles after port_rst_n rose");
++          rx_ready_release_failed = 1'b1;
++        end
++      end
++
+       if (gen_rst_n !== 1'b1) begin
+         if (rx_ready !== 1'b0) fail("rx_ready high while gen_rst_n is low");
+         continue;
+@@ -871,24 +900,6 @@
+         end
+       end
+ 
+-      // PORT RESET: RX_READY LOW WITHIN 4 CYCLES, BACK WITHIN 300 PORT CYCLES OF THE RELEASE
+-      // A reset of 2 port cycles ends before the 4 gen_clk cycles do, so rx_ready is only required to have
+-      // been low once in them.
+-      if (port_flush_pending) begin
+-        port_reset_samples++;
+-        if (rx_ready !== 1'b1) port_rx_ready_fell = 1'b1;
+-        else if (port_rx_ready_fell && port_reset_active) fail("rx_ready rose again while port_rst_n is low");
+-        if (!port_rx_ready_fell && port_reset_samples >= 5) begin
+-          fail("rx_ready still high 4 gen_clk cycles after port_rst_n fell");
+-          port_rx_ready_fell = 1'b1;
+-        end
+-        if (port_rx_ready_fell && !port_reset_active && rx_ready === 1'b1) port_flush_pending = 1'b0;
+-        else if (!port_reset_active && !rx_ready_release_failed
+-                 && now_ps() - port_release_ps > 300 * PORT_PERIOD_PS) begin
+-          fail("rx_ready still low 300 port cycles after port_rst_n rose");
+-          rx_ready_release_failed = 1'b1;
+-        end
+-      end
+     end
+   end
+ 
+@@ -940,6 +951,14 @@
+         return;
+       end
+ 
++      // An overlap leaves the frame open on rx, with the bus idle, and the generator then starts a new frame.
++      if (trigger_kind == TRIGGER_RX_BEATS && beat == trigger_beats && int'(reset_item[127:120]) == OVERLAP) begin
++        drive_idle();
++        run_overlap(reset_item);
++        gen_drive_point();
++        return;
++      end
++
+       wait_taken(edge_ps);
+       if (beat == 0 && (flags & FLAG_BACK_TO_BACK) != 0) check_back_to_back(item, edge_ps);
+       item_started[item] = 1'b1;
+@@ -979,7 +998,7 @@
+     int hold = int'(record[95:80]);
+     int assert_ps = int'(record[79:64]);
+     int release_ps = int'(record[63:48]);
+-    int delay = int'(record[47:32]);
++    int delay = (kind == OVERLAP) ? 0 : int'(record[47:32]);
+     int waited = 0;
+     case (trigger)
+       TRIGGER_TX_BEATS: begin
+@@ -1006,10 +1025,174 @@
+     endcase
+     if (waited >= 20000) fail($sformatf("item %0d: the tx event that starts the reset never came", current_item));
+     if (kind == GEN_RESET) gen_reset_pulse(assert_ps, hold, release_ps, 1'b0);
+-    else port_reset_item(record);
+-    if (kind == PORT_RESET) gen_drive_point();
++    else if (kind == PORT_RESET) port_reset_item(record);
++    else run_overlap(record);
++    if (kind != GEN_RESET) gen_drive_point();
++  endtask
++
++  // OVERLAPPING RESETS
++  // Each of the four edges is placed at its own offset from an anchor, a gen_clk edge that the port clock's next
++  // edge follows by the item's phase, so the overlap lands where it must between the two clocks' edges.
++  int     overlaps = 0;
++  bit     overlap_active = 1'b0;                  // from the first fall until rx_ready is back after both rise
++  bit     overlap_released = 1'b0;                // both resets released
++  bit     overlap_joint = 1'b0;                   // both were low at once
++  longint overlap_anchor_ps = 0;
++  longint overlap_release_ps = -1;                // the later release
++  longint overlap_port_fall_ps = -1;
++  int     overlap_port_samples = 0;               // gen_clk samples since port_rst_n fell
++  int     overlap_idle_cycles = 0;                // idle port cycles since the later release
++  bit     overlap_reopen_failed = 1'b0;
++  string  overlap_name = "";
++
++  function automatic longint next_gen_edge(longint t);
++    longint first = gen_period_ps / 2;
++    if (t <= first) return first;
++    return first + ((t - first + gen_period_ps - 1) / gen_period_ps) * gen_period_ps;
++  endfunction
++
++  function automatic longint port_phase_after(longint t);
++    longint phase = (port_first_edge_ps - t) % PORT_PERIOD_PS;
++    if (phase < 0) phase += PORT_PERIOD_PS;
++    return phase;
++  endfunction
++
++  function automatic bit phase_near(longint phase, int wanted, int tolerance);
++    longint distance = phase - wanted;
++    if (distance < 0) distance = -distance;
++    if (distance > PORT_PERIOD_PS / 2) distance = PORT_PERIOD_PS - distance;
++    return distance <= tolerance;
++  endfunction
++
++  // Edges of one clock inside a window, from the first edge and the period
++  function automatic int edges_inside(longint from_ps, longint to_ps, longint first_ps, longint period_ps);
++    longint count_to = (to_ps < first_ps) ? 0 : (to_ps - first_ps) / period_ps + 1;
++    longint count_from = (from_ps < first_ps) ? 0 : (from_ps - first_ps) / period_ps + 1;
++    return int'(count_to - count_from);
++  endfunction
++
++  task automatic overlap_edge(longint at_ps, bit port, bit level);
++    #((at_ps - now_ps()) * 1ps);
++    if (!port && !level) begin
++      gen_rst_n = 1'b0;
++      note_gen_reset();
++      #0.001;
++      if (rx_ready !== 1'b0) fail("rx_ready did not fall at once on gen_rst_n");
++    end else if (!port) begin
++      gen_rst_n = 1'b1;
++      note_gen_release();
++    end else if (!level) begin
++      port_rst_n = 1'b0;
++      note_port_reset();
++      overlap_port_fall_ps = now_ps();
++      overlap_port_samples = 0;
++      #0.001;
++      if (tx_valid !== 1'b0) fail("tx_valid did not fall at once on port_rst_n");
++    end else begin
++      port_rst_n = 1'b1;
++      note_port_release();
++    end
+   endtask
+ 
++  task automatic run_overlap(logic [127:0] record);
++    longint gen_fall = longint'($signed(record[95:76]));
++    longint gen_rise = longint'($signed(record[75:56]));
++    longint port_fall = longint'($signed(record[55:36]));
++    longint port_rise = longint'($signed(record[35:16]));
++    int phase = int'(record[15:6]);
++    int tolerance = int'(record[5:0]);           // ps either side of the phase
++    longint earliest;
++    longint anchor;
++    longint window_from;
++    longint window_to;
++    string order;
++    if (gen_rise <= gen_fall || port_rise <= port_fall) begin
++      fail($sformatf("item %0d: an overlap's reset rises before it falls", current_item));
++      return;
++    end
++
++    // ANCHOR
++    earliest = (gen_fall < port_fall) ? gen_fall : port_fall;
++    anchor = next_gen_edge(now_ps() + ((earliest < 0) ? -earliest : 0) + gen_period_ps);
++    if (phase != ANY_PHASE) begin
++      for (int tries = 0; tries < 1000 && !phase_near(port_phase_after(anchor), phase, tolerance); tries++)
++        anchor += gen_period_ps;
++      if (!phase_near(port_phase_after(anchor), phase, tolerance))
++        fail($sformatf("item %0d: no gen_clk edge with port phase %0d ps", current_item, phase));
++    end
++
++    // EDGES
++    order = {(gen_fall < port_fall) ? "gen" : "port", " falls first, ", (gen_rise < port_rise) ? "gen" : "port",
++             " rises first"};
++    window_from = anchor + ((gen_fall > port_fall) ? gen_fall : port_fall);
++    window_to = anchor + ((gen_rise < port_rise) ? gen_rise : port_rise);
++    overlap_name = $sformatf("overlap %0d (item %0d)", overlaps, current_item);
++    if (window_to > window_from) begin
++      $display("INFO %s at anchor %0d ps, port phase %0d ps: gen %0d to %0d, port %0d to %0d ps; %s; both low %0d ps, holding %0d gen_clk and %0d port_clk edges",
++               overlap_name, anchor, port_phase_after(anchor), gen_fall, gen_rise, port_fall, port_rise, order,
++               window_to - window_from, edges_inside(window_from, window_to, gen_period_ps / 2, gen_period_ps),
++               edges_inside(window_from, window_to, port_first_edge_ps, PORT_PERIOD_PS));
++    end else begin
++      $display("INFO %s at anchor %0d ps, port phase %0d ps: gen %0d to %0d, port %0d to %0d ps; %s; apart by %0d ps",
++               overlap_name, anchor, port_phase_after(anchor), gen_fall, gen_rise, port_fall, port_rise, order,
++               window_from - window_to);
++    end
++    overlaps++;
++    overlap_joint = window_to > window_from;
++    overlap_active = 1'b1;
++    overlap_released = 1'b0;
++    overlap_anchor_ps = anchor;
++    overlap_port_fall_ps = -1;
++    overlap_reopen_failed = 1'b0;
++    overlap_idle_cycles = 0;
++    fork
++      overlap_edge(anchor + gen_fall, 1'b0, 1'b0);
++      overlap_edge(anchor + gen_rise, 1'b0, 1'b1);
++      overlap_edge(anchor + port_fall, 1'b1, 1'b0);
++      overlap_edge(anchor + port_rise, 1'b1, 1'b1);
++    join
++    overlap_release_ps = now_ps();
++    overlap_released = 1'b1;
++  endtask
++
++  // rx_ready is low from 4 gen_clk cycles after port_rst_n falls until both resets are released, and high again
++  // within 300 idle port cycles of the later release. The samples count gen_clk edges whatever gen_rst_n holds.
++  initial begin : overlap_gen_monitor
++    wait (init_done);
++    forever begin
++      @(gen_sample);
++      if (!overlap_active) continue;
++      if (overlap_port_fall_ps >= 0) overlap_port_samples++;
++      if (!overlap_released && overlap_port_fall_ps >= 0 && overlap_port_samples > PORT_RESET_READY_CYCLES
++          && (port_rst_n === 1'b0 || overlap_joint) && rx_ready !== 1'b0)
++        fail($sformatf("%s: rx_ready high %0d gen_clk cycles after port_rst_n fell, with a reset still asserted",
++                       overlap_name, overlap_port_samples - 1));
++      if (overlap_released && rx_ready === 1'b1) begin
++        $display("INFO %s: rx_ready back %0d port cycles after the later release, %0d of them idle on tx",
++                 overlap_name, port_edges_until(now_ps()) - port_edges_until(overlap_release_ps), overlap_idle_cycles);
++        overlap_active = 1'b0;
++      end
++    end
++  end
++
++  initial begin : overlap_port_monitor
++    wait (init_done);
++    forever begin
++      @(port_sample);
++      if (!overlap_active || !overlap_released) continue;
++      if (tx_valid !== 1'b1 && !frame_open) overlap_idle_cycles++;
++      if (overlap_idle_cycles > REOPEN_LIMIT && !overlap_reopen_failed) begin
++        fail($sformatf("%s: rx_ready still low %0d idle port cycles after the later release", overlap_name,
++                       REOPEN_LIMIT));
++        overlap_reopen_failed = 1'b1;
++      end
++    end
++  end
++
++  // The pins are watched between samples too.
++  always @(posedge rx_ready) if (init_done && gen_rst_n === 1'b0) fail("rx_ready rose while gen_rst_n is low");
++  always @(posedge tx_valid) if (init_done && port_rst_n === 1'b0) fail("tx_valid rose while port_rst_n is low");
++
+   // All frames before the item are out, dropped, or may be dropped and nothing is coming.
+   task automatic wait_drained(int item);
+     int quiet = 0;
+@@ -1077,7 +1260,7 @@
+       automatic logic [127:0] record = records[1 + item];
+       case (int'(record[127:120]))
+         PACKET: send_packet(item, -1, 0, '0);
+-        GEN_RESET, PORT_RESET: begin
++        GEN_RESET, PORT_RESET, OVERLAP: begin
+           current_item = item;
+           if (int'(record[119:112]) == TRIGGER_RX_BEATS) begin
+             send_packet(item + 1, TRIGGER_RX_BEATS, int'(record[111:96]), record);
+@@ -1176,6 +1359,8 @@
+     end else if (test_name == "linerate" || test_name == "throughput") begin
+       fail("no line-rate window: fewer than two line-rate frames came out");
+     end
++    if (overlap_active) fail($sformatf("%s: rx_ready never came back after the later release", overlap_name));
++    if (overlaps > 0) $display("INFO %0d overlapping resets", overlaps);
+     if (errors == 0) $display("BENCH PASS");
+     else $display("BENCH FAIL %0d errors", errors);
+     if (gen_reset_violations > 0) $error("%0d generator reset outcomes differ from the interface notes", gen_reset_violations);
