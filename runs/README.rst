@@ -241,7 +241,7 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - SIGNOFF PASS, 29 checks; record equal to r23's
      - 110,228 cells without fill
    * - `r25 <r25_reset_overlap_trace.rst>`_
-     - this commit
+     - 4eb8b67
      - RTL bench: overlapping resets on releases 2.0, 1.1 and 1.0, before the fix
      - n/a
      - n/a
