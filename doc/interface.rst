@@ -224,6 +224,16 @@ Port reset alone (``port_rst_n`` low, ``gen_rst_n`` high):
 - Configuration packets that were accepted before ``rx_ready`` fell take effect, and the rules are kept. In release 1.1 the rules also stay suspended or not, as the last suspend or resume packet accepted before ``rx_ready`` fell left them, so frames accepted after the port reset are still left unchanged while suspended.
 - ``tx_valid`` stays low until frames accepted after the reset are ready. ``rx_ready`` rises again after ``port_rst_n`` rises and the flush ends, within 300 ``port_clk`` cycles.
 
+Overlapping resets (both low at once, for any time, in any order of the four edges), in release 2.1:
+
+- ``rx_ready`` falls as soon as ``gen_rst_n`` falls, or within 4 ``gen_clk`` cycles of ``port_rst_n`` if that falls first, and ``tx_valid`` falls as soon as ``port_rst_n`` falls.
+- Until ``port_rst_n`` falls, a generator reset that came first acts as it does alone: the frame being sent and the kept waiting frames may leave. The frame being sent when ``port_rst_n`` falls is cut, and every frame accepted and not yet sent is dropped, a frame open on ``rx`` included. None of them is sent later, and no frame is sent twice.
+- All 256 rules become invalid and are resumed, as after a generator reset alone, whatever configuration packets were accepted before.
+- ``rx_ready`` stays low until both resets are released and the flush has ended, and rises within 300 ``port_clk`` cycles of the later release. No frame is kept past the port reset, so this does not depend on the MAC. ``tx_valid`` stays low until frames accepted after both releases are ready.
+- The generator must restart with the first beat of a new frame. A beat offered in the first cycle after the later release waits for ``rx_ready`` and is then taken as the first beat of a new frame.
+
+Resets that do not overlap act one after the other, each as it does alone on the state that the earlier one left. Releases 1.0, 1.1 and 2.0 meet these rules only when both resets are asserted together for at least 8 cycles of the slower clock, or are separated by at least one cycle of the slower clock; the release history gives the erratum.
+
 Both resets together clear all state, and in release 1.1 resume the rules. A reset of one domain alone never zeroes the pointers that cross between the clocks. Those are zeroed only while both resets are asserted.
 
 Scan

@@ -462,3 +462,27 @@ RTL freeze of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative's RTL (``deep/rtl/`` and the shared files that ``deep/design.json`` lists) is frozen at commit b93ea95, with its outline: a die of 283.77 x 258.39 um (bounding box) less the northeast notch of 139.752 x 126.9 um, an L-shaped core of 53,265 um2 and a starting utilization of 48.0% (``flow/outline_deep.tcl``). Its first full pass (run r19) was built from that RTL. A later change to it needs a reason from a sign-off report, a review finding or a failing test, and is recorded in ``runs/`` with that reason.
+
+Release 2.1: overlapping resets
+-------------------------------
+
+Release 2.1 is a functional ECO of release 2.0 on 2.0's final routed database (level ``fault_injector_deep_eco1``). The change is ``eco/reset_overlap.patch`` to the derivative's RTL and bench, which the build applies to a copy of ``rtl/`` and ``deep/``, so that release 2.0 still builds from its unchanged sources.
+
+Fault. Each side of releases 1.0 to 2.0 zeroes its crossing pointers while its own synchronized reset and its synchronized copy of the other pin are both low. An overlap that holds an edge of only one clock is seen by one side and missed by the other, and the flush then steps the read side across the wrap. Run r25 traced three RTL causes on the overlap cases: the one-sided zero (review case RS-1), the egress reader's read position taken from the buffer read pointer at the edge that zeroes it, and, in release 2.0 only, entries fetched against the old write pointer when the port side leaves a joint reset first, which the flush left in the prefetch FIFO to be sent as frames. The first two reopened ``rx_ready`` up to 530 port cycles after the later release, and the third sent frames that were never offered.
+
+Design. The generator side decides, and the port side follows through the handshake. The generator side's pointers (the entry write pointer, the buffer write pointer and the committed buffer pointer) are zeroed as before, while its domain sees both resets. Every reset of either domain ends in a flush, and in the flush the port side no longer steps its read pointers up to the generator side's. While ``egress_reader`` is in its ``DISCARD`` state (``flush_load``), it loads the buffer read pointer from its read position, which holds the committed buffer pointer that travels with the request, and ``descriptor_store`` loads its read and fetch pointers from the synchronized entry write pointer and clears its prefetch FIFO. After every flush the port side's pointers are therefore copies of the generator side's, whatever each side did at the reset, no flush steps any entry or beat, and no prefetched entry survives it. The port side keeps its own pointer reset, so that every crossing pointer has a known value after both resets together, in the four-state reset run and after scan, and at power-up both sides are zeroed and the flush loads zero.
+
+=========================================== ======================================================= ==========
+Register                                    Loaded in the flush with                                Bits
+=========================================== ======================================================= ==========
+``u_descriptor_store.read_pointer``         the synchronized entry write pointer, decoded           9
+``u_descriptor_store.read_gray``            the synchronized entry write pointer                    9
+``u_descriptor_store.fetch_pointer``        the synchronized entry write pointer, decoded           9
+``u_descriptor_store.fetch_gray``           the synchronized entry write pointer                    9
+``u_descriptor_store.u_prefetch`` pointers  cleared                                                 6
+``u_egress_reader.buffer_read_pointer``     the read position, which holds the committed pointer    9
+=========================================== ======================================================= ==========
+
+One-step loads. The synchronized entry write pointer is read only once the request has passed its synchronizer. The generator side raises the request only from ``DRAIN`` with ``drained`` high, and a push needs the frame's last beat in the pipeline's last stage, so ``drained`` is low in the cycle of any push. The write pointer therefore stands still for at least one ``gen_clk`` cycle before the request rises and until the acknowledge returns. Both pass two-flop synchronizers whose paths the 900 ps maximum delay bounds, so the synchronized pointer has settled when the request is seen, and the load comes at least two port cycles later (``SEND``, ``DRAIN``, ``DISCARD``). The committed buffer pointer is handshake-qualified as in release 2.0. The port side's Gray read pointers may jump at the load, and the generator side reads them only for its admission credit. It admits nothing from a reset until it has seen the acknowledge rise and fall, and the acknowledge rises at least two port cycles after the load, so both Gray copies have settled in the generator domain before they are used.
+
+Bounds. The flush now takes a fixed number of cycles. On the overlap cases of run r25 ``rx_ready`` returns 17 to 20 port cycles after the later release, against 300, and every case passes.

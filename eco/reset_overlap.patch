@@ -1,3 +1,128 @@
+diff --git a/deep/rtl/descriptor_store.sv b/deep/rtl/descriptor_store.sv
+index 48bf9ea..b33367b 100644
+--- a/deep/rtl/descriptor_store.sv
++++ b/deep/rtl/descriptor_store.sv
+@@ -18,6 +18,7 @@ module descriptor_store
+   input  logic                 port_rst_n,
+   input  logic                 port_pointer_rst_n,     // both domains in reset
+   input  logic                 hold,                    // hides the entries until a flush request
++  input  logic                 flush_load,              // takes the generator side's pointer
+   output logic                 desc_valid,
+   output descriptor_t          desc_data,
+   output logic                 desc_pending,            // entries written and not yet popped
+@@ -112,6 +113,7 @@ module descriptor_store
+ 
+   // WRITE POINTER INTO THE PORT CLOCK
+   logic [8:0] write_gray_seen;
++  logic [8:0] write_seen;
+ 
+   for (genvar bit_index = 0; bit_index < 9; bit_index++) begin : g_write_sync
+     sync_cell u_sync (
+@@ -121,6 +123,12 @@ module descriptor_store
+     );
+   end
+ 
++  always_comb begin
++    for (int bit_index = 0; bit_index < 9; bit_index++) begin
++      write_seen[bit_index] = ^(write_gray_seen >> bit_index);
++    end
++  end
++
+   // FETCH POINTER
+   // The macros are given the address of the entry that the fetch pointer will hold after the next edge, so the
+   // read data always belongs to the entry under the fetch pointer and one entry can be fetched in every cycle.
+@@ -145,6 +153,9 @@ module descriptor_store
+     end else if (!port_rst_n) begin
+       fetch_pointer <= read_pointer;
+       fetch_gray <= read_gray;
++    end else if (flush_load) begin
++      fetch_pointer <= write_seen;
++      fetch_gray <= write_gray_seen;
+     end else if (fetch) begin
+       fetch_pointer <= fetch_next;
+       fetch_gray <= fetch_next ^ (fetch_next >> 1);
+@@ -201,7 +212,7 @@ module descriptor_store
+     .DEPTH (PREFETCH_DEPTH)
+   ) u_prefetch (
+     .clk         (port_clk),
+-    .rst_n       (port_rst_n),
++    .rst_n       (port_rst_n & ~flush_load),
+     .scan_enable (scan_enable),
+     .push        (fetch),
+     .push_data   (fetched),
+@@ -218,10 +229,15 @@ module descriptor_store
+   assign read_next = read_pointer + 9'd1;
+   assign desc_pending = read_gray != write_gray_seen;
+ 
++  // A flush takes the generator side's pointer in one step, and its Gray copy may jump. The generator side admits
++  // nothing until the acknowledge, which is raised after the load, has passed its synchronizer.
+   always_ff @(posedge port_clk) begin
+     if (!port_pointer_rst_n) begin
+       read_pointer <= 9'd0;
+       read_gray <= 9'd0;
++    end else if (flush_load) begin
++      read_pointer <= write_seen;
++      read_gray <= write_gray_seen;
+     end else if (pop) begin
+       read_pointer <= read_next;
+       read_gray <= read_next ^ (read_next >> 1);
+diff --git a/deep/rtl/egress_reader.sv b/deep/rtl/egress_reader.sv
+index cc57298..29725d1 100644
+--- a/deep/rtl/egress_reader.sv
++++ b/deep/rtl/egress_reader.sv
+@@ -27,6 +27,7 @@ module egress_reader
+   // FLUSH
+   input  logic                            flush_request,
+   input  logic [8:0]                      flush_write_address,
++  output logic                            flush_load,
+   output logic                            flush_acknowledge,
+ 
+   // BEATS TO THE REALIGNER
+@@ -183,12 +184,16 @@ module egress_reader
+   always_ff @(posedge clk) begin
+     if (!pointer_rst_n) begin
+       buffer_read_pointer <= '0;
++    end else if (flush_load) begin
++      buffer_read_pointer <= read_position;
+     end else if (rst_n && (buffer_read_pointer != read_position)) begin
+       buffer_read_pointer <= buffer_read_pointer + 9'd1;
+     end
+   end
+ 
+   // FLUSH
++  assign flush_load = state == DISCARD;
++
+   always_comb begin
+     state_next = state;
+     case (state)
+diff --git a/deep/rtl/fault_injector.sv b/deep/rtl/fault_injector.sv
+index a971782..3b6f073 100644
+--- a/deep/rtl/fault_injector.sv
++++ b/deep/rtl/fault_injector.sv
+@@ -221,6 +221,7 @@ module fault_injector #(
+   descriptor_t   push_data;
+   logic [8:0]    committed_pointer;
+   logic          port_flush_request;
++  logic          flush_load;
+   logic          flush_acknowledge;
+   logic          descriptor_hold;
+   logic          port_link_enable;
+@@ -269,6 +270,7 @@ module fault_injector #(
+     .port_rst_n         (port_logic_rst_n),
+     .port_pointer_rst_n (port_pointer_rst_n),
+     .hold               (descriptor_hold),
++    .flush_load         (flush_load),
+     .desc_valid         (desc_valid),
+     .desc_data          (desc_data),
+     .desc_pending       (desc_pending),
+@@ -332,6 +334,7 @@ module fault_injector #(
+     .buffer_read_pointer (buffer_read_pointer),
+     .flush_request       (port_flush_request),
+     .flush_write_address (committed_pointer),
++    .flush_load          (flush_load),
+     .flush_acknowledge   (flush_acknowledge),
+     .beat_available      (beat_available),
+     .beat_data           (beat_data),
 --- a/deep/tb/fault_injector_tb.sv
 +++ b/deep/tb/fault_injector_tb.sv
 @@ -37,12 +37,18 @@
