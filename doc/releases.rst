@@ -3,10 +3,20 @@ Release history
 
 Releases 1.0 and 1.1 of ``fault_injector`` are built from this repository as they were signed off, and their targets and results are kept here. The README gives release 2.0. Release 1.0's final layout is pictured in ``runs/layout.png`` (run r14, M6 to M9 shown) and the ECO's cells and nets in ``runs/layout_eco1.png`` (run r17).
 
+Erratum E-1: overlapping resets (releases 1.0, 1.1 and 2.0)
+-----------------------------------------------------------
+
+Each side of these releases zeroes its crossing pointers while its own synchronized reset and its synchronized copy of the other reset pin are both low, so a short overlap of ``gen_rst_n`` and ``port_rst_n`` can be seen by one side and missed by the other. Run r25 reproduced and traced it. Release 2.1 fixes it (specification, Release 2.1).
+
+- Failing case (review case RS-1). ``port_rst_n`` low from 90.0 to 101.2 ns and ``gen_rst_n`` low from 100.6 to 110.0 ns, with ``gen_clk`` edges at whole ns and ``port_clk`` edges at 100.346 + 0.941 k ns, and one frame sent before. Only the ``gen_clk`` edge at 101.0 ns sees both pins low, so only the generator side zeroes its pointers, and the flush steps the port side's pointers across the wrap.
+- What the chip sees. ``rx_ready`` stays low for up to 530 ``port_clk`` cycles after the later release, against 300 for either reset alone, on every release (r25, cases 0, 27, 40, 69 and others). Nothing is lost or duplicated, and the link then works normally. On release 2.0 a port reset of two or three cycles that overlaps a longer generator reset also sends frames that were never offered, without bound, and leaves ``tx_valid`` unknown in a four-state view (r25, case 79).
+- Integration rule. Assert both resets together for at least 8 cycles of the slower clock (8 ns of ``gen_clk``), as at power-up, or keep them apart by at least one cycle of the slower clock (1.0 ns) from the release of one to the assertion of the other. Each side takes both pins from first synchronizer stages clocked on the same edge, and a pin that changes inside a stage's sampling window, some tens of ps wide, may be taken either way. One cycle apart, no edge of either clock can take both pins as low. Eight cycles together hold several edges of each clock, so both sides zero and the zero has crossed before either side leaves its reset. The review found that a rule of "never overlapping" without a gap is not enough (RS-4): 5 ps of skew between one release and the other assertion can put an edge inside both windows.
+- Covered by the 2.1 bench's cases at a gap of 1.0 ns in each order, which pass on release 2.0's RTL (r25, cases 2 and 3, and ``make deep-eco1-gap``), and on the RTL of releases 1.0 and 1.1 (r25).
+
 Release 1.1
 -----------
 
-Release 1.1, tagged ``v1.1``, adds configuration opcode 0x03, which suspends and resumes every rule at once (``doc/interface.rst``, Configuration packets), as a functional ECO on the routed database of release 1.0. ``make signoff`` on a clean checkout of commit 9bd4909 built release 1.0 and gave it SIGNOFF PASS, then built the ECO on top of it and gave that SIGNOFF PASS as well, with every own check of both levels passing (run r17). The release run of the ECO (``--release``) passed too (run r18). ``make signoff SIGNOFF_LEVELS="fault_injector fault_injector_eco1"`` on a clean checkout of commit b2d3012 signed both levels off again (run r22).
+Release 1.1 adds configuration opcode 0x03, which suspends and resumes every rule at once (``doc/interface.rst``, Configuration packets), as a functional ECO on the routed database of release 1.0. ``make signoff`` on a clean checkout of commit 9bd4909 built release 1.0 and gave it SIGNOFF PASS, then built the ECO on top of it and gave that SIGNOFF PASS as well, with every own check of both levels passing (run r17). The release run of the ECO (``--release``) passed too (run r18). ``make signoff SIGNOFF_LEVELS="fault_injector fault_injector_eco1"`` on a clean checkout of commit b2d3012 signed both levels off again (run r22).
 
 How the ECO is built. The RTL and testbench change is ``eco/suspend.patch``, which the build applies to a copy of ``rtl/`` and ``tb/``. The patched RTL is synthesized, and the fan-in cones of the three registers that the change touches (the new suspend flag and two apply bits of the parser) are copied into the 1.0 routed database, using the layout's own nets where a cone net is proved equal to one. The eight gates that the patch leaves dead are swept, and the 22 new gates and the new scan flip-flop are placed with every other cell locked, and only the nets that they touch are routed again (``flow/eco1.tcl``). Sign-off's frozen table holds the ECO to the 1.0 database: ports, pins and their order, outline, placement, the clock tree and the M8, V8 and M9 supply layers are unchanged, apart from the swept gates and the new register, each listed with its reason. The ECO's goals are 23 cells added, 8 removed, none moved and at most 112 nets routed again; it adds 23, removes 8, moves none and changes 89 nets (run r17, commit 9bd4909).
 
@@ -73,7 +83,7 @@ What is closed for release 1.1: every sign-off check on both levels, the frozen 
 Release 1.0
 -----------
 
-Release 1.0, tagged ``v1.0``, was signed off by ``make signoff`` on a clean checkout of commit 126111a (run r14, SIGNOFF PASS on all 28 checks that apply) and by its release run on commit 74be927 (run r15). After the tag, commit 6018ed1 moved the ECO rounds' placement step into one procedure shared with the slew round; the final DEF and netlist stayed byte-identical. Runs r17 and r22 signed release 1.0 off again from clean checkouts of commits 9bd4909 and b2d3012. The RTL of release 1.0 is frozen at commit 8060104. The table gives each target against the figure measured then.
+Release 1.0 was signed off by ``make signoff`` on a clean checkout of commit 126111a (run r14, SIGNOFF PASS on all 28 checks that apply) and by its release run on commit 74be927 (run r15). After the release run, commit 6018ed1 moved the ECO rounds' placement step into one procedure shared with the slew round; the final DEF and netlist stayed byte-identical. Runs r17 and r22 signed release 1.0 off again from clean checkouts of commits 9bd4909 and b2d3012. The RTL of release 1.0 is frozen at commit 8060104. The table gives each target against the figure measured then.
 
 .. list-table::
    :header-rows: 1
