@@ -125,12 +125,11 @@ index a971782..3b6f073 100644
      .beat_data           (beat_data),
 --- a/deep/tb/fault_injector_tb.sv
 +++ b/deep/tb/fault_injector_tb.sv
-@@ -37,12 +37,18 @@
-   localparam int GEN_RESET_PAUSE_AFTER = 4;      // pause cycles left at the reset, covering its 3 port edges
-   localparam int GEN_RESETS = 256;
+@@ -40,12 +40,17 @@
+   // PORT RESET OUTCOME
+   localparam int PORT_RESET_READY_CYCLES = 4;    // gen_clk cycles from the fall of port_rst_n to rx_ready low
  
 +  // OVERLAPPING RESETS
-+  localparam int PORT_RESET_READY_CYCLES = 4;    // gen_clk cycles from the fall of port_rst_n to rx_ready low
 +  localparam int REOPEN_LIMIT = 300;             // idle port cycles from the later release to rx_ready high
 +  localparam int ANY_PHASE = 1023;
 +
@@ -144,62 +143,7 @@ index a971782..3b6f073 100644
  
    // PACKET FLAGS
    localparam int FLAG_LATENCY = 'h01;
-@@ -846,6 +852,29 @@
-     forever begin
-       @(gen_sample);
-       gen_cycles++;
-+
-+      // PORT RESET: RX_READY LOW WITHIN 4 CYCLES, BACK WITHIN 300 PORT CYCLES OF THE RELEASE
-+      // The samples count gen_clk edges whatever gen_rst_n holds, and rx_ready may still rise in the first 3 of
-+      // them, as when a generator reset's flush ends just after port_rst_n falls. A reset of 2 port cycles ends
-+      // before the 4 gen_clk cycles do, so rx_ready is only required to have been low once in them.
-+      if (port_flush_pending) begin
-+        port_reset_samples++;
-+        if (rx_ready !== 1'b1) port_rx_ready_fell = 1'b1;
-+        else if (port_reset_active && port_reset_samples > PORT_RESET_READY_CYCLES)
-+          fail($sformatf("rx_ready high while port_rst_n is low, %0d gen_clk cycles after it fell", port_reset_samples - 1));
-+        if (!port_rx_ready_fell && port_reset_samples > PORT_RESET_READY_CYCLES) begin
-+          fail("rx_ready still high 4 gen_clk cycles after port_rst_n fell");
-+          port_rx_ready_fell = 1'b1;
-+        end
-+        if (port_rx_ready_fell && !port_reset_active && rx_ready === 1'b1 && port_reset_samples > PORT_RESET_READY_CYCLES)
-+          port_flush_pending = 1'b0;
-+        else if (!port_reset_active && !rx_ready_release_failed
-+                 && now_ps() - port_release_ps > 300 * PORT_PERIOD_PS) begin
-+          fail("rx_ready still low 300 port cycles after port_rst_n rose");
-+          rx_ready_release_failed = 1'b1;
-+        end
-+      end
-+
-       if (gen_rst_n !== 1'b1) begin
-         if (rx_ready !== 1'b0) fail("rx_ready high while gen_rst_n is low");
-         continue;
-@@ -871,24 +900,6 @@
-         end
-       end
- 
--      // PORT RESET: RX_READY LOW WITHIN 4 CYCLES, BACK WITHIN 300 PORT CYCLES OF THE RELEASE
--      // A reset of 2 port cycles ends before the 4 gen_clk cycles do, so rx_ready is only required to have
--      // been low once in them.
--      if (port_flush_pending) begin
--        port_reset_samples++;
--        if (rx_ready !== 1'b1) port_rx_ready_fell = 1'b1;
--        else if (port_rx_ready_fell && port_reset_active) fail("rx_ready rose again while port_rst_n is low");
--        if (!port_rx_ready_fell && port_reset_samples >= 5) begin
--          fail("rx_ready still high 4 gen_clk cycles after port_rst_n fell");
--          port_rx_ready_fell = 1'b1;
--        end
--        if (port_rx_ready_fell && !port_reset_active && rx_ready === 1'b1) port_flush_pending = 1'b0;
--        else if (!port_reset_active && !rx_ready_release_failed
--                 && now_ps() - port_release_ps > 300 * PORT_PERIOD_PS) begin
--          fail("rx_ready still low 300 port cycles after port_rst_n rose");
--          rx_ready_release_failed = 1'b1;
--        end
--      end
-     end
-   end
- 
-@@ -940,6 +951,14 @@
+@@ -947,6 +952,14 @@
          return;
        end
  
@@ -214,7 +158,7 @@ index a971782..3b6f073 100644
        wait_taken(edge_ps);
        if (beat == 0 && (flags & FLAG_BACK_TO_BACK) != 0) check_back_to_back(item, edge_ps);
        item_started[item] = 1'b1;
-@@ -979,7 +998,7 @@
+@@ -986,7 +999,7 @@
      int hold = int'(record[95:80]);
      int assert_ps = int'(record[79:64]);
      int release_ps = int'(record[63:48]);
@@ -223,7 +167,7 @@ index a971782..3b6f073 100644
      int waited = 0;
      case (trigger)
        TRIGGER_TX_BEATS: begin
-@@ -1006,10 +1025,174 @@
+@@ -1013,10 +1026,174 @@
      endcase
      if (waited >= 20000) fail($sformatf("item %0d: the tx event that starts the reset never came", current_item));
      if (kind == GEN_RESET) gen_reset_pulse(assert_ps, hold, release_ps, 1'b0);
@@ -296,8 +240,8 @@ index a971782..3b6f073 100644
 +      port_rst_n = 1'b1;
 +      note_port_release();
 +    end
-   endtask
- 
++  endtask
++
 +  task automatic run_overlap(logic [127:0] record);
 +    longint gen_fall = longint'($signed(record[95:76]));
 +    longint gen_rise = longint'($signed(record[75:56]));
@@ -357,8 +301,8 @@ index a971782..3b6f073 100644
 +    join
 +    overlap_release_ps = now_ps();
 +    overlap_released = 1'b1;
-+  endtask
-+
+   endtask
+ 
 +  // rx_ready is low from 4 gen_clk cycles after port_rst_n falls until both resets are released, and high again
 +  // within 300 idle port cycles of the later release. The samples count gen_clk edges whatever gen_rst_n holds.
 +  initial begin : overlap_gen_monitor
@@ -400,7 +344,7 @@ index a971782..3b6f073 100644
    // All frames before the item are out, dropped, or may be dropped and nothing is coming.
    task automatic wait_drained(int item);
      int quiet = 0;
-@@ -1077,7 +1260,7 @@
+@@ -1084,7 +1261,7 @@
        automatic logic [127:0] record = records[1 + item];
        case (int'(record[127:120]))
          PACKET: send_packet(item, -1, 0, '0);
@@ -409,7 +353,7 @@ index a971782..3b6f073 100644
            current_item = item;
            if (int'(record[119:112]) == TRIGGER_RX_BEATS) begin
              send_packet(item + 1, TRIGGER_RX_BEATS, int'(record[111:96]), record);
-@@ -1176,6 +1359,8 @@
+@@ -1183,6 +1360,8 @@
      end else if (test_name == "linerate" || test_name == "throughput") begin
        fail("no line-rate window: fewer than two line-rate frames came out");
      end
@@ -418,3 +362,42 @@ index a971782..3b6f073 100644
      if (errors == 0) $display("BENCH PASS");
      else $display("BENCH FAIL %0d errors", errors);
      if (gen_reset_violations > 0) $error("%0d generator reset outcomes differ from the interface notes", gen_reset_violations);
+@@ -1191,6 +1370,7 @@
+ 
+   function automatic void check_gen_resets();
+     int paused = 0;
++    int paused_least = -1;                       // fewest frames kept by a reset in the paused case
+     for (int reset = 0; reset < gen_resets && reset < GEN_RESETS; reset++) begin
+       string paused_note = "";
+       string dropped_note = "";
+@@ -1205,6 +1385,7 @@
+                                       gen_reset_kept[reset], GEN_RESET_KEPT_LIMIT));
+       if (gen_reset_paused[reset]) begin
+         paused++;
++        if (paused_least < 0 || gen_reset_kept[reset] < paused_least) paused_least = gen_reset_kept[reset];
+         if (gen_reset_kept[reset] < GEN_RESET_KEPT_PAUSED)
+           gen_reset_violation($sformatf("generator reset %0d kept %0d frames in the paused case, fewer than %0d", reset,
+                                         gen_reset_kept[reset], GEN_RESET_KEPT_PAUSED));
+@@ -1213,8 +1394,21 @@
+     if (gen_resets > 0)
+       $display("INFO frames taken before a generator reset that started on tx after it: %0d, at most %0d for one reset, %0d resets in the paused case",
+                kept_after_gen_reset, kept_most, paused);
+-    if (test_name == "gen_reset" && vector_source == "deep" && paused == 0)
++    if (test_name == "gen_reset" && (vector_source == "deep" || vector_source == "eco/deep") && paused == 0)
+       gen_reset_violation("no generator reset in the paused case, so its least count went unchecked");
++
++    // BOTH BOUNDS REACHED
++    // Release 2.1's run holds resets that keep exactly the most frames allowed and exactly the paused case's
++    // least count, so that a bound that the bench no longer reaches fails here rather than going unchecked.
++    if (test_name == "gen_reset" && vector_source == "eco/deep") begin
++      $display("INFO generator reset bounds: most frames kept by one reset %0d (limit %0d), fewest in the paused case %0d (least count %0d)",
++               kept_most, GEN_RESET_KEPT_LIMIT, paused_least, GEN_RESET_KEPT_PAUSED);
++      if (kept_most != GEN_RESET_KEPT_LIMIT)
++        fail($sformatf("no generator reset kept exactly %0d frames, so the limit was not reached", GEN_RESET_KEPT_LIMIT));
++      if (paused_least != GEN_RESET_KEPT_PAUSED)
++        fail($sformatf("no generator reset in the paused case kept exactly %0d frames, so the least count was not reached",
++                       GEN_RESET_KEPT_PAUSED));
++    end
+   endfunction
+ 
+   // MAIN

@@ -1664,6 +1664,7 @@ ORDERS = {"gen first, gen first": ("gen", "gen"), "gen first, port first": ("gen
           "port first, gen first": ("port", "gen"), "port first, port first": ("port", "port")}
 EDGE_MARGIN = 40                            # ps between a window's end and an edge, beyond the phase tolerance
 SWEEP_TOLERANCE = 29                        # 16 gen_clk cycles reach every phase within 29 ps
+KEPT_MOST_CASES = ((120, 1), (120, 14), (120, 28), (60, 5), (60, 14), (200, 13), (30, 2), (200, 3))
 
 
 def review_time(ns):
@@ -1834,31 +1835,107 @@ def short_port_resets(sc):
         traffic(sc, rng, 3, [3], long_share=0)
 
 
-def overlap(release, suspend=False):
-    sc = Scenario("overlap_suspend" if suspend else "overlap", release=release)
-    review_cases(sc)
-    late_port_resets(sc)
-    overlap_cases(sc, suspend=suspend)
+def kept_bounds(sc):
+    """Generator resets at both ends of what the interface notes allow a reset to keep. One-beat frames spaced
+    apart behind a paused MAC keep the paused case's least count, and one-beat frames, most with a delete, behind
+    a slow MAC keep the most at some of these resets. The bench checks that both ends are reached."""
+    rng = random.Random(2104)
 
-    # Last, because on release 2.0 the stale entries that these leave are sent for the rest of the run.
-    short_port_resets(sc)
-    return sc
+    def rules():
+        sc.write_rule(1, correct=True, field=fm.FIELD_UDP_LENGTH, add=True, value=0)
+        sc.write_rule(2, correct=True, realign=REALIGN_DELETE, boundary=BOUNDARY_L4_PAYLOAD, count=4)
+
+    # LEAST COUNT
+    for gap in (8, 16):
+        sc.wait()
+        rules()
+        sc.mac(MAC_PAUSE, cycles=500)
+        for _ in range(10):
+            sc.frame(stack("udp4"), 60, 1, gap=gap)
+        sc.reset(GEN_RESET, TRIGGER_TX_PAUSED, hold=4, assert_ps=300, release_ps=500, delay=150)
+        sc.wait()
+        sc.mac(MAC_READY)
+        one_beat_frame(sc, 1)
+
+    # MOST KEPT
+    for ready, delay in KEPT_MOST_CASES:
+        sc.wait()
+        rules()
+        sc.mac(MAC_RANDOM, ready_per_256=ready)
+        for _ in range(48):
+            sc.frame(stack("udp4"), 60, 2 if rng.random() < 0.75 else 1)
+        sc.reset(GEN_RESET, TRIGGER_NOW, hold=4, assert_ps=rng.randrange(1000), release_ps=500, delay=delay)
+        sc.wait()
+        sc.mac(MAC_READY)
+        one_beat_frame(sc, 1)
+
+
+def erratum_cases(sc):
+    """Release 1.0 to 2.0's integration rule: the resets apart by one gen_clk cycle, the slower clock, in both
+    orders and at port phases across the period, and both held low together for 8 gen_clk cycles in each order
+    of the edges. Every case keeps to the rule, so the earlier releases must pass it."""
+    rng = random.Random(2105)
+    streams = [1, 2, 3, 4]
+    sc.mac(MAC_RANDOM, ready_per_256=160)
+    for stream in streams:
+        sc.write_rule(stream, **random_rule(rng, 500))
+    cases = []
+    for phase in range(46, PORT_PERIOD_PS, 150):
+        cases.append(((-4000, 500), (500 + GEN_PERIOD_PS, 4500), phase))
+        cases.append(((500 + GEN_PERIOD_PS, 4500), (-4000, 500), phase))
+    for order in ORDERS:
+        gen, port = overlap_edges(order, 500, 8 * GEN_PERIOD_PS)
+        cases.append((gen, port, REVIEW_PHASE))
+    triggers = [TRIGGER_NOW, TRIGGER_RX_BEATS, TRIGGER_TX_BEATS]
+    for number, (gen, port, phase) in enumerate(cases):
+        overlap_case(sc, rng, streams, gen, port, phase, 0, triggers[number % len(triggers)],
+                     first="rule" if number % 2 else "frame")
+    sc.wait()
+    sc.mac(MAC_READY)
+
+
+def joint_reset(sc):
+    """Both resets low together for 16 gen_clk cycles, as at power-up, which zeroes the pointers of both sides."""
+    sc.wait()
+    sc.overlap((500, 16500), (700, 16700))
 
 
 def folded_resets(release):
-    """The overlap cases inside release 2.0's reset runs, gen_clk's reset falling first in gen_reset and
-    port_clk's in port_reset, for a bench that keeps to 12 runs."""
+    """Release 2.0's reset runs with every overlap case after them, for a bench that keeps to 12 runs. The
+    generator reset run takes the kept-frame bounds, the review's cases, the late port resets and the sweep's
+    orders in which gen_rst_n falls first, each with and without a suspend or resume packet in flight. The review's
+    cases follow a joint reset, so that RS-1 finds the pointers at 1 as the review gives it. The port reset run
+    takes the short port resets and the orders in which port_rst_n falls first. The short port resets come first,
+    so that on release 2.0 the stale frames that they leave are the run's first failures."""
     gen = deep_gen_reset(release)
+    kept_bounds(gen)
+    joint_reset(gen)
     review_cases(gen)
-    overlap_cases(gen, orders=[order for order in ORDERS if order.startswith("gen")], suspend=True)
+    late_port_resets(gen)
+    gen_first = [order for order in ORDERS if order.startswith("gen")]
+    overlap_cases(gen, orders=gen_first)
+    overlap_cases(gen, orders=gen_first, suspend=True)
     port = deep_port_reset(release)
-    overlap_cases(port, orders=[order for order in ORDERS if order.startswith("port")], suspend=True)
+    short_port_resets(port)
+    port_first = [order for order in ORDERS if order.startswith("port")]
+    overlap_cases(port, orders=port_first)
+    overlap_cases(port, orders=port_first, suspend=True)
     return [gen, port]
+
+
+def erratum(release):
+    sc = Scenario("erratum", release=release)
+    erratum_cases(sc)
+    return sc
+
+
+OVERLAP_RUNS = {"gen_reset": lambda release: folded_resets(release)[0],
+                "port_reset": lambda release: folded_resets(release)[1], "erratum": erratum}
 
 
 def describe(name, item, release="1.0"):
     if release == "2.1":
-        scenario = overlap(release, name == "overlap_suspend")
+        scenario = OVERLAP_RUNS[name](release)
     elif release == "2.0":
         scenario = DEEP_RUNS[name](release)
     else:
@@ -1894,9 +1971,7 @@ def main():
     parser.add_argument("--release", choices=RELEASES, default="1.0",
                         help="release 1.1 writes only the config run, with the suspend and resume cases, "
                              "release 2.0 only the runs that its frame entries extend or add, and release 2.1 "
-                             "only the overlapping resets")
-    parser.add_argument("--fold", action="store_true",
-                        help="release 2.1: the overlap cases inside the gen_reset and port_reset runs")
+                             "only the reset runs that hold the overlapping resets, and the erratum's run")
     parser.add_argument("--out", type=pathlib.Path, help="tb/vectors, eco/vectors for release 1.1, deep/vectors "
                                                           "for release 2.0, eco/deep/vectors for release 2.1")
     parser.add_argument("--describe", nargs=2, metavar=("RUN", "ITEM"), help="print one packet of a run and stop")
@@ -1911,10 +1986,8 @@ def main():
         runs = RUNS
     elif args.release == "1.1":
         runs = [functools.partial(config, args.release)]
-    elif args.release == "2.1" and args.fold:
-        runs = [functools.partial(folded_resets, args.release)]
     elif args.release == "2.1":
-        runs = [functools.partial(overlap, args.release), functools.partial(overlap, args.release, True)]
+        runs = [functools.partial(folded_resets, args.release), functools.partial(erratum, args.release)]
     else:
         runs = [functools.partial(run, args.release) for run in DEEP_RUNS.values()]
     for run in runs:

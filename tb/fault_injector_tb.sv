@@ -21,6 +21,9 @@ module fault_injector_tb;
   localparam int LATENCY_LIMIT = 11;         // port cycles from the buffer write, no delete in beat 0
   localparam int LATENCY_LIMIT_DELETE = 12;  // with a delete in beat 0
 
+  // PORT RESET OUTCOME
+  localparam int PORT_RESET_READY_CYCLES = 4;  // gen_clk cycles from the fall of port_rst_n to rx_ready low
+
   // ITEM KINDS
   localparam int PACKET = 1;
   localparam int GEN_RESET = 2;
@@ -715,6 +718,29 @@ module fault_injector_tb;
     forever begin
       @(gen_sample);
       gen_cycles++;
+
+      // PORT RESET: RX_READY LOW WITHIN 4 CYCLES, BACK WITHIN 300 PORT CYCLES OF THE RELEASE
+      // The samples count gen_clk edges whatever gen_rst_n holds, and rx_ready may still rise in the first 3 of
+      // them, as when a generator reset's flush ends just after port_rst_n falls. A reset of 2 port cycles ends
+      // before the 4 gen_clk cycles do, so rx_ready is only required to have been low once in them.
+      if (port_flush_pending) begin
+        port_reset_samples++;
+        if (rx_ready !== 1'b1) port_rx_ready_fell = 1'b1;
+        else if (port_reset_active && port_reset_samples > PORT_RESET_READY_CYCLES)
+          fail($sformatf("rx_ready high while port_rst_n is low, %0d gen_clk cycles after it fell", port_reset_samples - 1));
+        if (!port_rx_ready_fell && port_reset_samples > PORT_RESET_READY_CYCLES) begin
+          fail("rx_ready still high 4 gen_clk cycles after port_rst_n fell");
+          port_rx_ready_fell = 1'b1;
+        end
+        if (port_rx_ready_fell && !port_reset_active && rx_ready === 1'b1 && port_reset_samples > PORT_RESET_READY_CYCLES)
+          port_flush_pending = 1'b0;
+        else if (!port_reset_active && !rx_ready_release_failed
+                 && now_ps() - port_release_ps > 300 * PORT_PERIOD_PS) begin
+          fail("rx_ready still low 300 port cycles after port_rst_n rose");
+          rx_ready_release_failed = 1'b1;
+        end
+      end
+
       if (gen_rst_n !== 1'b1) begin
         if (rx_ready !== 1'b0) fail("rx_ready high while gen_rst_n is low");
         continue;
@@ -732,25 +758,6 @@ module fault_injector_tb;
         else if (gen_flush_idle_cycles > 300) begin
           fail("rx_ready still low 300 idle port cycles after gen_rst_n rose");
           gen_flush_pending = 1'b0;
-        end
-      end
-
-      // PORT RESET: RX_READY LOW WITHIN 4 CYCLES, BACK WITHIN 300 PORT CYCLES OF THE RELEASE
-      // A reset of 2 port cycles ends before the 4 gen_clk cycles do, so rx_ready is only required to have
-      // been low once in them.
-      if (port_flush_pending) begin
-        port_reset_samples++;
-        if (rx_ready !== 1'b1) port_rx_ready_fell = 1'b1;
-        else if (port_rx_ready_fell && port_reset_active) fail("rx_ready rose again while port_rst_n is low");
-        if (!port_rx_ready_fell && port_reset_samples >= 5) begin
-          fail("rx_ready still high 4 gen_clk cycles after port_rst_n fell");
-          port_rx_ready_fell = 1'b1;
-        end
-        if (port_rx_ready_fell && !port_reset_active && rx_ready === 1'b1) port_flush_pending = 1'b0;
-        else if (!port_reset_active && !rx_ready_release_failed
-                 && now_ps() - port_release_ps > 300 * PORT_PERIOD_PS) begin
-          fail("rx_ready still low 300 port cycles after port_rst_n rose");
-          rx_ready_release_failed = 1'b1;
         end
       end
     end
