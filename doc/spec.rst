@@ -31,7 +31,7 @@ Clocks and resets
 
 No flip-flop has an asynchronous reset, because ASAP7's scan flip-flops have none. Each domain's reset pin passes through ``reset_sync``, which synchronizes both its assertion and its release, so that every register sees the reset change at a clock edge. A reset that is asserted just before an edge would otherwise reach the bits of a pointer at different times and leave a value that is neither the old nor the new one. In scan mode ``reset_sync`` passes the pin straight through. The pins act directly in only two places: ``rx_ready`` and ``tx_valid`` are ANDed after their flip-flops with a link enable, which is the domain's reset pin ANDed with its own synchronized copy. The link therefore closes as soon as a reset is asserted, and opens again only once the synchronized reset has released, so that a reset of two cycles cannot reopen the link before the logic behind it has been reset.
 
-A reset of one domain alone flushes the crossing with a four-phase request and acknowledge. It never zeroes a crossing pointer, because a Gray pointer that jumps can be sampled as a value that it never held.
+A reset of one domain alone flushes the crossing with a four-phase request and acknowledge. It never zeroes a crossing pointer, because a Gray pointer that jumps can be sampled as a value that it never held. This section gives the crossing of releases 1.0 to 2.0. Release 2.1 loads the port side's pointers in the flush instead of stepping them, and answers only a fresh request (section Release 2.1).
 
 - After a generator reset the generator side clears its pipeline and its rules and requests a flush. The port side finishes the frames it has already started, steps its descriptor and buffer read pointers up to the generator side's committed pointers, one step per cycle, and acknowledges. The committed buffer write pointer travels with the request as handshake-qualified data, because an oversize drop rewinds it and so it cannot cross in Gray code.
 - After a port reset the port side's own state is reset, and a port-side flag set by the reset is held until the next flush ends. The generator side sees that flag through a synchronizer, so that it cannot miss a short port reset, even while ``gen_clk`` is stopped. It stops admitting beats, lets its pipeline drain while the write side discards every frame, waits until the port reset is released, and then requests the same flush. Its frame-in-progress flag survives, so the rest of a frame that was open on ``rx`` is discarded up to ``rx_last``.
@@ -384,7 +384,7 @@ Write side. The entry is written into its macro (address bit 7 selects the bank,
 
 Port side. A fetch pointer names the next entry to load. The macros are given, in every port cycle, the address that the fetch pointer will hold after the next edge, so the read data always belongs to the entry under the fetch pointer and an entry can be fetched in every cycle. The read is the macro read, the bank multiplexer and the entry registers of a three-entry prefetch FIFO, with nothing else on that path. An entry is fetched while the synchronized write pointer is ahead of the fetch pointer and the FIFO has room by its registered count. The egress reader pops the FIFO's head, and the read pointer that returns to the generator side moves at the pop. Back-to-back one-beat frames pop one entry per port cycle, with one entry in the FIFO.
 
-Resets. A port reset alone clears the prefetch FIFO and sets the fetch pointer back to the read pointer, which it keeps, so the prefetched entries are fetched again. The flush after either reset pops every entry up to the generator side's committed write pointer, one per cycle, as the FIFO's pointer was stepped, and the egress reader waits until no entry is left unpopped (``desc_pending``), whether prefetched or not. The entries themselves are never cleared, and the macros' outputs are used only behind the FIFO's count. The pointers are zeroed only while both domains are in reset.
+Resets. A port reset alone clears the prefetch FIFO and sets the fetch pointer back to the read pointer, which it keeps, so the prefetched entries are fetched again. In release 2.0 the flush after either reset pops every entry up to the generator side's committed write pointer, one per cycle, as the FIFO's pointer was stepped, and the egress reader waits until no entry is left unpopped (``desc_pending``), whether prefetched or not. The entries themselves are never cleared, and the macros' outputs are used only behind the FIFO's count. The pointers are zeroed only while both domains are in reset.
 
 Latency
 ~~~~~~~
@@ -470,7 +470,9 @@ Release 2.1 is a functional ECO of release 2.0 on 2.0's final routed database (l
 
 Fault. Each side of releases 1.0 to 2.0 zeroes its crossing pointers while its own synchronized reset and its synchronized copy of the other pin are both low. An overlap that holds an edge of only one clock is seen by one side and missed by the other, and the flush then steps the read side across the wrap. Run r25 traced three RTL causes on the overlap cases: the one-sided zero (review case RS-1), the egress reader's read position taken from the buffer read pointer at the edge that zeroes it, and, in release 2.0 only, entries fetched against the old write pointer when the port side leaves a joint reset first, which the flush left in the prefetch FIFO to be sent as frames. The first two reopened ``rx_ready`` up to 530 port cycles after the later release, and the third sent frames that were never offered.
 
-Design. The generator side decides, and the port side follows through the handshake. The generator side's pointers (the entry write pointer, the buffer write pointer and the committed buffer pointer) are zeroed as before, while its domain sees both resets. Every reset of either domain ends in a flush, and in the flush the port side no longer steps its read pointers up to the generator side's. While ``egress_reader`` is in its ``DISCARD`` state (``flush_load``), it loads the buffer read pointer from its read position, which holds the committed buffer pointer that travels with the request, and ``descriptor_store`` loads its read and fetch pointers from the synchronized entry write pointer and clears its prefetch FIFO. After every flush the port side's pointers are therefore copies of the generator side's, whatever each side did at the reset, no flush steps any entry or beat, and no prefetched entry survives it. The port side keeps its own pointer reset, so that every crossing pointer has a known value after both resets together, in the four-state reset run and after scan, and at power-up both sides are zeroed and the flush loads zero.
+Design. The generator side decides, and the port side follows through the handshake. The generator side's pointers (the entry write pointer, the buffer write pointer and the committed buffer pointer) are zeroed as before, while its domain sees both resets. Every reset of either domain ends in a flush, and in the flush the port side no longer steps its read pointers up to the generator side's. While ``egress_reader`` is in its ``DISCARD`` state (``flush_load``), it loads the buffer read pointer from its read position, which holds the committed buffer pointer that travels with the request, and ``descriptor_store`` loads its read and fetch pointers from the synchronized entry write pointer and clears its prefetch FIFO. After every flush the port side's pointers are therefore copies of the generator side's, whatever each side did at the reset, no flush steps any entry or beat, and no prefetched entry survives it.
+
+A flush must also follow every reset. In releases 1.0 to 2.0 the port side answered any request that it saw while a flush was pending. A generator reset of about 2 ns during a port reset's flush withdraws the request, but the port side still saw it when ``gen_alive`` returned, answered it with a one-cycle acknowledge that the generator side could miss, and cleared its pending flag, so the generator side's own request was never answered and ``rx_ready`` stayed low until the next reset (review finding R21-1). The port side of ``flush_control`` now answers only a request that it has seen low since its last reset indication (``request_armed``, cleared while ``port_rst_n`` or ``gen_alive`` is low). The request, the acknowledge and the descriptor hold all use the armed request. The port side keeps its own pointer reset, so that every crossing pointer has a known value after both resets together, in the four-state reset run and after scan, and at power-up both sides are zeroed and the flush loads zero.
 
 =========================================== ======================================================= ==========
 Register                                    Loaded in the flush with                                Bits
@@ -481,8 +483,11 @@ Register                                    Loaded in the flush with            
 ``u_descriptor_store.fetch_gray``           the synchronized entry write pointer                    9
 ``u_descriptor_store.u_prefetch`` pointers  cleared                                                 6
 ``u_egress_reader.buffer_read_pointer``     the read position, which holds the committed pointer    9
+``u_flush_control.request_armed``           new port_clk register: set by the request seen low      1
 =========================================== ======================================================= ==========
 
-One-step loads. The synchronized entry write pointer is read only once the request has passed its synchronizer. The generator side raises the request only from ``DRAIN`` with ``drained`` high, and a push needs the frame's last beat in the pipeline's last stage, so ``drained`` is low in the cycle of any push. The write pointer therefore stands still for at least one ``gen_clk`` cycle before the request rises and until the acknowledge returns. Both pass two-flop synchronizers whose paths the 900 ps maximum delay bounds, so the synchronized pointer has settled when the request is seen, and the load comes at least two port cycles later (``SEND``, ``DRAIN``, ``DISCARD``). The committed buffer pointer is handshake-qualified as in release 2.0. The port side's Gray read pointers may jump at the load, and the generator side reads them only for its admission credit. It admits nothing from a reset until it has seen the acknowledge rise and fall, and the acknowledge rises at least two port cycles after the load, so both Gray copies have settled in the generator domain before they are used.
+One-step loads. The synchronized entry write pointer is read only once the request has passed its synchronizer. The generator side raises the request only from ``DRAIN`` with ``drained`` high, and a push needs the frame's last beat in the pipeline's last stage, so ``drained`` is low in the cycle of any push. The write pointer therefore stands still for at least one ``gen_clk`` cycle before the request rises and until the acknowledge returns. Both pass two-flop synchronizers whose paths the 900 ps maximum delay bounds, so the synchronized pointer has settled when the request is seen, and the load comes at least two port cycles later (``SEND``, ``DRAIN``, ``DISCARD``). The committed buffer pointer is handshake-qualified as in release 2.0. The port side's Gray read pointers may jump at the load (``u_frame_buffer.read_gray`` one edge after the buffer read pointer), and the generator side reads them only for its admission credit. It admits nothing from a reset until it has seen the acknowledge rise and then fall. Both Gray copies have settled at the port side before the acknowledge rises, and the acknowledge falls only after the request has been withdrawn and seen, several cycles later, so they have settled in the generator domain before they are used.
 
-Bounds. The flush now takes a fixed number of cycles. On the overlap cases of run r25 ``rx_ready`` returns 17 to 20 port cycles after the later release, against 300, and every case passes.
+Outside the flush, a port-side zero still leaves the read position at the buffer read pointer's old value, and the buffer read pointer steps towards it while the port side waits for the request (review finding R21-4). The generator side admits nothing then, and the flush's load overrides it, so it is left as it is.
+
+Bounds. The flush now takes a fixed number of cycles. On the overlap cases of run r25, folded into the bench's two reset runs, ``rx_ready`` returns 17 to 21 port cycles after the later release, against 300, and every case passes.

@@ -123,6 +123,56 @@ index a971782..3b6f073 100644
      .flush_acknowledge   (flush_acknowledge),
      .beat_available      (beat_available),
      .beat_data           (beat_data),
+diff --git a/rtl/flush_control.sv b/rtl/flush_control.sv
+index 1ca83af..88d3d06 100644
+--- a/rtl/flush_control.sv
++++ b/rtl/flush_control.sv
+@@ -149,6 +149,8 @@ module flush_control (
+   // request and acknowledge have passed. The descriptors are hidden until the request arrives, and
+   // the egress reader then pops them without reading.
+   logic request_seen;
++  logic request_armed;
++  logic request_valid;
+   logic flush_pending;
+ 
+   sync_cell u_request_sync (
+@@ -157,6 +159,19 @@ module flush_control (
+     .data_out (request_seen)
+   );
+ 
++  // A request that was still seen when a reset reached the port side may already have been withdrawn, and the
++  // generator side may never see an acknowledge of it. Only a request that rises after the port side has seen it
++  // low since its last reset is answered.
++  always_ff @(posedge port_clk) begin
++    if (!port_rst_n || !gen_alive) begin
++      request_armed <= 1'b0;
++    end else if (!request_seen) begin
++      request_armed <= 1'b1;
++    end
++  end
++
++  assign request_valid = request_seen & request_armed;
++
+   // The held level falls once the acknowledge has risen, long before the acknowledge falls, so the generator
+   // side has seen it low by the time it returns to RUN.
+   always_ff @(posedge port_clk) begin
+@@ -178,13 +193,13 @@ module flush_control (
+ 
+       if (!request_seen) begin
+         port_acknowledge <= 1'b0;
+-      end else if (flush_pending && port_flush_acknowledge) begin
++      end else if (flush_pending && request_valid && port_flush_acknowledge) begin
+         port_acknowledge <= 1'b1;
+       end
+     end
+   end
+ 
+-  assign port_flush_request = request_seen & flush_pending;
+-  assign descriptor_hold = flush_pending & ~request_seen;
++  assign port_flush_request = request_valid & flush_pending;
++  assign descriptor_hold = flush_pending & ~request_valid;
+ 
+ endmodule
 --- a/deep/tb/fault_injector_tb.sv
 +++ b/deep/tb/fault_injector_tb.sv
 @@ -40,12 +40,17 @@
