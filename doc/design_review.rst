@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below is a concrete case worked through the plan, with the fix that the plan took and the test or run that covers it. A second reading of the plan and the requirements raised six more cases (R2-1 to R2-6), which were worked through the design and are entered here as well. The rule's frame selection, added at the second RTL freeze, was read once more against the requirements and the interface notes by a reviewer who had no part in it (R3-1 to R3-6). Release 1.1's suspend and resume opcode was read against the requirements, the interface notes and the specification by another such reviewer, who worked each case through the RTL patch and tried four mutants of it on the bench (R4-1 to R4-5). The review found no fault in the RTL. Its findings are cases that the bench did not yet hold, and one stale figure. The derivative's plan (release 2.0, frame entries in macros) was read by one more such reviewer with the specification, interface notes and RTL of release 1.1 (D-1 to D-4).
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below is a concrete case worked through the plan, with the fix that the plan took and the test or run that covers it. A second reading of the plan and the requirements raised six more cases (R2-1 to R2-6), which were worked through the design and are entered here as well. The rule's frame selection, added at the second RTL freeze, was read once more against the requirements and the interface notes by a reviewer who had no part in it (R3-1 to R3-6). Release 1.1's suspend and resume opcode was read against the requirements, the interface notes and the specification by another such reviewer, who worked each case through the RTL patch and tried four mutants of it on the bench (R4-1 to R4-5). The review found no fault in the RTL. Its findings are cases that the bench did not yet hold, and one stale figure. The derivative's plan (release 2.0, frame entries in macros) was read by one more such reviewer with the specification, interface notes and RTL of release 1.1 (D-1 to D-4). The plan of release 2.1 (overlapping resets) was read by another such reviewer with the interface notes, the specification and the RTL of releases 1.1 and 2.0, working the cases by edge times (RS-1 to RS-4). The fix itself was then read before it was placed by one more reviewer who had no part in it, given the interface notes' Resets section, the specification's reset design and the patch, who worked the overlap orders and lengths through it by reading, arithmetic and a random sweep of its own (R21-1 to R21-5).
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +177,48 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - The window runs from the first frame's first transfer on ``tx`` to the start of the last frame, as the bench measured it before.
      - Bench run ``throughput`` on the derivative (``line_rate_permille`` 1000) and its failure on release 1.1's RTL (648)
+   * - RS-1
+     - ``port_rst_n`` low 90.0 to 101.2 ns and ``gen_rst_n`` low 100.6 to 110.0 ns (``gen_clk`` edges at whole ns, ``port_clk`` at 100.346 + 0.941 k ns), one frame sent before: only the ``gen_clk`` edge at 101.0 ns sees both pins low, so only the generator side zeroes its pointers and the flush steps across the wrap (529 port cycles to reopen). The mirror (gen 90.0 to 101.4, port 101.1 to 120.0 ns) zeroes the port side only.
+     - high
+     - Release 2.1: the generator side decides and the port side loads its pointers from the generator side's in every flush, so no flush steps an entry or beat; the erratum E-1 gives releases 1.0 to 2.0 their integration rule.
+     - Release 2.1 bench, ``gen_reset`` and ``port_reset`` runs: both cases and a sweep of each edge order from 5 ps to 7.3 ns, passing on 2.1 (17 to 21 port cycles); ``make deep-eco1-sim-bad``: RS-1's reopening fails on release 2.0's RTL (runs r25, r26)
+   * - RS-2
+     - Two effects seen outside the repository: ``rx_ready`` rising again while ``port_rst_n`` is low, and frames without their rule on releases 1.0 and 1.1.
+     - high
+     - Traced in run r25 before the fix. The first is the released benches' own bookkeeping (fixed in every bench). The second was not reproduced in the committed cases, in 650 random overlaps, or in 36 runs of 60 cases with the released bench's own reset items and triggers on releases 1.0 and 1.1, and stays open.
+     - Run r25; the late port resets of the 2.1 bench's ``gen_reset`` run; the released benches' 12 runs after the fix
+   * - RS-3
+     - Crossing pointers left unreset: both resets held 8 ns at power-up leave them unknown, and the flush's exit, the egress state, ``rx_ready`` and ``tx_valid`` go unknown.
+     - medium
+     - Not taken: every crossing pointer keeps its reset, so both sides are zeroed at power-up and the flush loads zero.
+     - Four-state reset run on release 2.1's RTL (``deep-eco1-reset-sim``); the 2.1 bench's 12 runs in the four-state simulator, with joint resets in ``gen_reset``; equivalence of the ECO's final netlist to that RTL
+   * - RS-4
+     - A rule of "never overlapping" with no gap: a controller that releases one reset and asserts the other on one edge with 5 ps of skew gives RS-1's outcome.
+     - low
+     - The erratum E-1 states a separation of at least one cycle of the slower clock, or both together for 8 cycles.
+     - Erratum E-1 in the release history and the integration notes; ``make deep-eco1-sim-erratum``: resets 1.0 ns apart and 8 ns together, passing on release 2.0's RTL
+   * - R21-1
+     - ``port_rst_n`` low 0 to 2.5 ns and ``gen_rst_n`` low 6.1 to 8.1 ns from a ``gen_clk`` edge, port edges 0.606 ns later: the port side answers the flush request that the generator reset has withdrawn, with an acknowledge that the generator side misses, and the generator side's own request is never answered, so ``rx_ready`` stays low until the next reset. Seen in 12 of 4,800 idle offsets at each of 2.0 and 2.05 ns, and on release 2.0's RTL.
+     - high
+     - ``flush_control`` answers only a request that it has seen low since its last reset indication (``request_armed``); erratum E-2 for releases 1.0 to 2.0 (every reset held for 8 cycles of the slower clock).
+     - Release 2.1 bench, ``port_reset`` run: the idle case and a sweep of generator resets of 2.0 and 2.05 ns after a port reset, passing on 2.1 and failing on release 2.0's RTL and on the fix without ``request_armed``; the ``erratum`` run with 8 ns resets on release 2.0's RTL
+   * - R21-2
+     - Release 2.0's sign-off configuration lists ``u_descriptor_store.read_gray`` and ``u_frame_buffer.read_gray`` as Gray pointers moving one step at a time, and in release 2.1 both jump once at the flush's load.
+     - medium
+     - Release 2.1's configuration lists both as qualified crossings, with the handshake as the reason.
+     - Sign-off's crossing check on release 2.1
+   * - R21-3
+     - The specification said the acknowledge rises two port cycles after the load; ``u_frame_buffer.read_gray`` follows the buffer read pointer one edge later, so the margin there is one cycle.
+     - low
+     - Reworded: both Gray copies settle before the acknowledge rises, and the generator side admits only after the acknowledge falls.
+     - Specification, Release 2.1
+   * - R21-4
+     - After a port-side zero the read position keeps the buffer read pointer's old value, and the pointer steps towards it while the port side waits for the request.
+     - low
+     - None: the generator side admits nothing then and the flush's load overrides it; stated in the specification.
+     - Overlap cases 69 to 76 of run r25 in the 2.1 bench's ``port_reset`` run
+   * - R21-5
+     - The specification's older text still described the stepping flush and the never-zeroed pointers without saying they belong to releases 1.0 to 2.0.
+     - low
+     - Marked as releases 1.0 to 2.0, with a pointer to the release 2.1 section.
+     - Specification, Clocks and resets

@@ -45,7 +45,7 @@ Both resets are active low, and may be asserted and released at any time without
 - Power-up. Both resets must be asserted together for at least 8 cycles of the slower clock (8 ns of ``gen_clk``), with both clocks running. The pointers that cross between the clocks are zeroed only while both resets are asserted, and each side sees the other's reset through a synchronizer. We recommend the same overlap whenever the chip resets both domains to clear all state.
 - Generator reset alone. ``rx_ready`` falls before the next edge and all 256 rules become invalid. The frame being sent and the oldest waiting frames, at most 12 of them, leave whole and in order, and every later accepted frame is dropped (interface notes, Resets, which give the rule). After ``gen_rst_n`` rises, ``rx_ready`` stays low for at most 300 ``port_clk`` cycles plus the time the MAC takes to accept the frame in progress and the kept frames. The generator must then restart with the first beat of a new frame, because the block has cleared its frame-in-progress state.
 - Port reset alone. ``tx_valid`` falls before the next edge and the frame being sent is cut, so the MAC must drop an open frame when ``port_rst_n`` is asserted. ``rx_ready`` falls within 4 ``gen_clk`` cycles and every frame not yet sent is dropped, the rest of an open ``rx`` frame included. The rules are kept. ``rx_ready`` rises again within 300 ``port_clk`` cycles of ``port_rst_n`` rising.
-- Overlapping resets. From release 2.1 the two resets may overlap in any order and for any time, and the interface notes give the outcome: the rules are cleared, every stored frame is dropped, and ``rx_ready`` rises within 300 ``port_clk`` cycles of the later release. Releases 1.0, 1.1 and 2.0 need both resets asserted together for at least 8 cycles of the slower clock, or kept apart by at least one cycle of the slower clock (1.0 ns) from the release of one to the assertion of the other (release history, erratum E-1). Outside that rule they can hold ``rx_ready`` low for up to 530 ``port_clk`` cycles, and release 2.0 can send frames that were never offered.
+- Overlapping resets. From release 2.1 the two resets may overlap in any order and for any time, and the interface notes give the outcome: the rules are cleared, every stored frame is dropped, and ``rx_ready`` rises within 300 ``port_clk`` cycles of the later release. Releases 1.0, 1.1 and 2.0 need both resets asserted together for at least 8 cycles of the slower clock, or kept apart by at least one cycle of the slower clock (1.0 ns) from the release of one to the assertion of the other (release history, erratum E-1), and every reset held for at least 8 cycles of the slower clock (erratum E-2). Outside those rules they can hold ``rx_ready`` low for up to 530 ``port_clk`` cycles, or until the next reset, and release 2.0 can send frames that were never offered.
 - In scan mode the reset synchronizers pass the pins straight through.
 
 Pins

@@ -232,7 +232,7 @@ Overlapping resets (both low at once, for any time, in any order of the four edg
 - ``rx_ready`` stays low until both resets are released and the flush has ended, and rises within 300 ``port_clk`` cycles of the later release. No frame is kept past the port reset, so this does not depend on the MAC. ``tx_valid`` stays low until frames accepted after both releases are ready.
 - The generator must restart with the first beat of a new frame. A beat offered in the first cycle after the later release waits for ``rx_ready`` and is then taken as the first beat of a new frame.
 
-Resets that do not overlap act one after the other, each as it does alone on the state that the earlier one left. Releases 1.0, 1.1 and 2.0 meet these rules only when both resets are asserted together for at least 8 cycles of the slower clock, or are separated by at least one cycle of the slower clock; the release history gives the erratum.
+Resets that do not overlap act one after the other, each as it does alone on the state that the earlier one left. Releases 1.0, 1.1 and 2.0 meet these rules only when both resets are asserted together for at least 8 cycles of the slower clock, or are separated by at least one cycle of the slower clock, and when every reset is held for at least 8 cycles of the slower clock; the release history gives the errata (E-1 and E-2).
 
 Both resets together clear all state, and in release 1.1 resume the rules. A reset of one domain alone never zeroes the pointers that cross between the clocks. Those are zeroed only while both resets are asserted.
 

@@ -13,6 +13,16 @@ Each side of these releases zeroes its crossing pointers while its own synchroni
 - Integration rule. Assert both resets together for at least 8 cycles of the slower clock (8 ns of ``gen_clk``), as at power-up, or keep them apart by at least one cycle of the slower clock (1.0 ns) from the release of one to the assertion of the other. Each side takes both pins from first synchronizer stages clocked on the same edge, and a pin that changes inside a stage's sampling window, some tens of ps wide, may be taken either way. One cycle apart, no edge of either clock can take both pins as low. Eight cycles together hold several edges of each clock, so both sides zero and the zero has crossed before either side leaves its reset. The review found that a rule of "never overlapping" without a gap is not enough (RS-4): 5 ps of skew between one release and the other assertion can put an edge inside both windows.
 - Covered by the 2.1 bench's cases at a gap of 1.0 ns in each order, which pass on release 2.0's RTL (r25, cases 2 and 3, and ``make deep-eco1-gap``), and on the RTL of releases 1.0 and 1.1 (r25).
 
+Erratum E-2: a short reset during a flush (releases 1.0, 1.1 and 2.0)
+---------------------------------------------------------------------
+
+The port side answers any flush request that it sees while a flush is pending, and a request that a new reset has already withdrawn can still be in its synchronizer. Review finding R21-1 found it, and release 2.1 fixes it (specification, Release 2.1).
+
+- Failing case. ``port_rst_n`` low from 0 to 2.5 ns after a ``gen_clk`` edge, ``gen_rst_n`` low from 6.1 to 8.1 ns, ``port_clk`` edges 0.606 ns after the ``gen_clk`` edges. The port side answers the port reset's request after the generator reset has withdrawn it, clears its pending flush, and never answers the generator side's new request. A port reset of 2 cycles during a flush has the same effect.
+- What the chip sees. ``rx_ready`` stays low until the next reset, and no frame is taken. It needs a reset of about 2 ns, the shortest that the interface notes allow, at one of a few phases (12 of 4,800 offsets and phases at 2.0 ns, none at 3 ns and above).
+- Integration rule. Hold every reset for at least 8 cycles of the slower clock (8 ns). The withdrawn request then leaves the port side's synchronizer before the port side sees the reset end. E-1's separation does not avoid this fault.
+- Covered by the 2.1 bench's ``erratum`` run, whose 8 ns resets during a flush pass on release 2.0's RTL (``make deep-eco1-sim-erratum``).
+
 Release 1.1
 -----------
 
