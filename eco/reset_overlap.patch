@@ -175,7 +175,13 @@ index 1ca83af..88d3d06 100644
  endmodule
 --- a/deep/tb/fault_injector_tb.sv
 +++ b/deep/tb/fault_injector_tb.sv
-@@ -40,12 +40,17 @@
+@@ -35,17 +35,23 @@
+   localparam int GEN_RESET_KEPT_PAUSED = 6;      // at least, with the MAC paused and one-beat frames waiting
+   localparam int GEN_RESET_QUIET_CYCLES = 64;    // port cycles of pause and of storage before the paused case
+   localparam int GEN_RESET_PAUSE_AFTER = 4;      // pause cycles left at the reset, covering its 3 port edges
+-  localparam int GEN_RESETS = 256;
++  localparam int GEN_RESETS = 1024;
+ 
    // PORT RESET OUTCOME
    localparam int PORT_RESET_READY_CYCLES = 4;    // gen_clk cycles from the fall of port_rst_n to rx_ready low
  
@@ -190,15 +196,33 @@ index 1ca83af..88d3d06 100644
    localparam int MAC = 4;
    localparam int WAIT = 5;
 +  localparam int OVERLAP = 6;                 // both resets, each edge at its own offset from a gen_clk edge
++  localparam int GEN_PAIR = 7;                // two generator resets, the port fields placing the second
  
    // PACKET FLAGS
    localparam int FLAG_LATENCY = 'h01;
-@@ -947,6 +952,14 @@
+@@ -242,6 +248,7 @@
+   // Periods of 1,000 ps and 941 ps share no factor, so the phase between the clocks walks through every
+   // value in 1 ps steps over the run.
+   bit gen_clock_stop = 1'b0;                 // gen_clk is held low from its next falling edge
++  longint gen_edge_ps = -1;                   // last rising edge of gen_clk
+ 
+   initial begin : gen_clock
+     real half;
+@@ -253,6 +260,7 @@
+       -> gen_sample;
+       #(SAMPLE_NS);
+       gen_clk = 1'b1;
++      gen_edge_ps = now_ps();
+       #(half);
+       gen_clk = 1'b0;
+     end
+@@ -947,6 +955,15 @@
          return;
        end
  
 +      // An overlap leaves the frame open on rx, with the bus idle, and the generator then starts a new frame.
-+      if (trigger_kind == TRIGGER_RX_BEATS && beat == trigger_beats && int'(reset_item[127:120]) == OVERLAP) begin
++      if (trigger_kind == TRIGGER_RX_BEATS && beat == trigger_beats
++          && (int'(reset_item[127:120]) == OVERLAP || int'(reset_item[127:120]) == GEN_PAIR)) begin
 +        drive_idle();
 +        run_overlap(reset_item);
 +        gen_drive_point();
@@ -208,16 +232,16 @@ index 1ca83af..88d3d06 100644
        wait_taken(edge_ps);
        if (beat == 0 && (flags & FLAG_BACK_TO_BACK) != 0) check_back_to_back(item, edge_ps);
        item_started[item] = 1'b1;
-@@ -986,7 +999,7 @@
+@@ -986,7 +1003,7 @@
      int hold = int'(record[95:80]);
      int assert_ps = int'(record[79:64]);
      int release_ps = int'(record[63:48]);
 -    int delay = int'(record[47:32]);
-+    int delay = (kind == OVERLAP) ? 0 : int'(record[47:32]);
++    int delay = (kind == OVERLAP || kind == GEN_PAIR) ? 0 : int'(record[47:32]);
      int waited = 0;
      case (trigger)
        TRIGGER_TX_BEATS: begin
-@@ -1013,10 +1026,174 @@
+@@ -1013,10 +1030,188 @@
      endcase
      if (waited >= 20000) fail($sformatf("item %0d: the tx event that starts the reset never came", current_item));
      if (kind == GEN_RESET) gen_reset_pulse(assert_ps, hold, release_ps, 1'b0);
@@ -243,8 +267,9 @@ index 1ca83af..88d3d06 100644
 +  bit     overlap_reopen_failed = 1'b0;
 +  string  overlap_name = "";
 +
++  // Edges are counted from the last one seen, since a run that stops gen_clk restarts it at another phase.
 +  function automatic longint next_gen_edge(longint t);
-+    longint first = gen_period_ps / 2;
++    longint first = (gen_edge_ps < 0) ? gen_period_ps / 2 : gen_edge_ps;
 +    if (t <= first) return first;
 +    return first + ((t - first + gen_period_ps - 1) / gen_period_ps) * gen_period_ps;
 +  endfunction
@@ -299,6 +324,7 @@ index 1ca83af..88d3d06 100644
 +    longint port_rise = longint'($signed(record[35:16]));
 +    int phase = int'(record[15:6]);
 +    int tolerance = int'(record[5:0]);           // ps either side of the phase
++    bit pair = int'(record[127:120]) == GEN_PAIR;
 +    longint earliest;
 +    longint anchor;
 +    longint window_from;
@@ -308,6 +334,15 @@ index 1ca83af..88d3d06 100644
 +      fail($sformatf("item %0d: an overlap's reset rises before it falls", current_item));
 +      return;
 +    end
++    if (pair && port_fall <= gen_rise) begin
++      fail($sformatf("item %0d: the second generator reset falls before the first rises", current_item));
++      return;
++    end
++
++    // PREVIOUS OUTCOME
++    // The next case waits until the last one has reopened rx_ready or failed, so that a case that leaves
++    // rx_ready low is judged before another reset can release it.
++    wait (!overlap_active || overlap_reopen_failed);
 +
 +    // ANCHOR
 +    earliest = (gen_fall < port_fall) ? gen_fall : port_fall;
@@ -325,7 +360,10 @@ index 1ca83af..88d3d06 100644
 +    window_from = anchor + ((gen_fall > port_fall) ? gen_fall : port_fall);
 +    window_to = anchor + ((gen_rise < port_rise) ? gen_rise : port_rise);
 +    overlap_name = $sformatf("overlap %0d (item %0d)", overlaps, current_item);
-+    if (window_to > window_from) begin
++    if (pair) begin
++      $display("INFO %s at anchor %0d ps, port phase %0d ps: gen %0d to %0d, then gen again %0d to %0d ps",
++               overlap_name, anchor, port_phase_after(anchor), gen_fall, gen_rise, port_fall, port_rise);
++    end else if (window_to > window_from) begin
 +      $display("INFO %s at anchor %0d ps, port phase %0d ps: gen %0d to %0d, port %0d to %0d ps; %s; both low %0d ps, holding %0d gen_clk and %0d port_clk edges",
 +               overlap_name, anchor, port_phase_after(anchor), gen_fall, gen_rise, port_fall, port_rise, order,
 +               window_to - window_from, edges_inside(window_from, window_to, gen_period_ps / 2, gen_period_ps),
@@ -336,7 +374,7 @@ index 1ca83af..88d3d06 100644
 +               window_from - window_to);
 +    end
 +    overlaps++;
-+    overlap_joint = window_to > window_from;
++    overlap_joint = !pair && window_to > window_from;
 +    overlap_active = 1'b1;
 +    overlap_released = 1'b0;
 +    overlap_anchor_ps = anchor;
@@ -346,8 +384,8 @@ index 1ca83af..88d3d06 100644
 +    fork
 +      overlap_edge(anchor + gen_fall, 1'b0, 1'b0);
 +      overlap_edge(anchor + gen_rise, 1'b0, 1'b1);
-+      overlap_edge(anchor + port_fall, 1'b1, 1'b0);
-+      overlap_edge(anchor + port_rise, 1'b1, 1'b1);
++      overlap_edge(anchor + port_fall, !pair, 1'b0);
++      overlap_edge(anchor + port_rise, !pair, 1'b1);
 +    join
 +    overlap_release_ps = now_ps();
 +    overlap_released = 1'b1;
@@ -394,16 +432,16 @@ index 1ca83af..88d3d06 100644
    // All frames before the item are out, dropped, or may be dropped and nothing is coming.
    task automatic wait_drained(int item);
      int quiet = 0;
-@@ -1084,7 +1261,7 @@
+@@ -1084,7 +1279,7 @@
        automatic logic [127:0] record = records[1 + item];
        case (int'(record[127:120]))
          PACKET: send_packet(item, -1, 0, '0);
 -        GEN_RESET, PORT_RESET: begin
-+        GEN_RESET, PORT_RESET, OVERLAP: begin
++        GEN_RESET, PORT_RESET, OVERLAP, GEN_PAIR: begin
            current_item = item;
            if (int'(record[119:112]) == TRIGGER_RX_BEATS) begin
              send_packet(item + 1, TRIGGER_RX_BEATS, int'(record[111:96]), record);
-@@ -1183,6 +1360,8 @@
+@@ -1183,6 +1378,8 @@
      end else if (test_name == "linerate" || test_name == "throughput") begin
        fail("no line-rate window: fewer than two line-rate frames came out");
      end
@@ -412,7 +450,7 @@ index 1ca83af..88d3d06 100644
      if (errors == 0) $display("BENCH PASS");
      else $display("BENCH FAIL %0d errors", errors);
      if (gen_reset_violations > 0) $error("%0d generator reset outcomes differ from the interface notes", gen_reset_violations);
-@@ -1191,6 +1370,7 @@
+@@ -1191,6 +1388,7 @@
  
    function automatic void check_gen_resets();
      int paused = 0;
@@ -420,7 +458,7 @@ index 1ca83af..88d3d06 100644
      for (int reset = 0; reset < gen_resets && reset < GEN_RESETS; reset++) begin
        string paused_note = "";
        string dropped_note = "";
-@@ -1205,6 +1385,7 @@
+@@ -1205,6 +1403,7 @@
                                        gen_reset_kept[reset], GEN_RESET_KEPT_LIMIT));
        if (gen_reset_paused[reset]) begin
          paused++;
@@ -428,7 +466,7 @@ index 1ca83af..88d3d06 100644
          if (gen_reset_kept[reset] < GEN_RESET_KEPT_PAUSED)
            gen_reset_violation($sformatf("generator reset %0d kept %0d frames in the paused case, fewer than %0d", reset,
                                          gen_reset_kept[reset], GEN_RESET_KEPT_PAUSED));
-@@ -1213,8 +1394,21 @@
+@@ -1213,8 +1412,21 @@
      if (gen_resets > 0)
        $display("INFO frames taken before a generator reset that started on tx after it: %0d, at most %0d for one reset, %0d resets in the paused case",
                 kept_after_gen_reset, kept_most, paused);

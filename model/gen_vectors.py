@@ -31,6 +31,7 @@ PORT_RESET = 3
 MAC = 4
 WAIT = 5
 OVERLAP = 6                                 # both resets, each edge at its own offset from a gen_clk edge
+GEN_PAIR = 7                                # two generator resets, the port fields placing the second
 
 # PACKET FLAGS
 FLAG_LATENCY = 0x01
@@ -179,15 +180,18 @@ class Scenario:
         if trigger == TRIGGER_RX_BEATS:
             self.cut_next = True
 
-    def overlap(self, gen, port, phase=ANY_PHASE, tolerance=0, trigger=TRIGGER_NOW, beats=0):
+    def overlap(self, gen, port, phase=ANY_PHASE, tolerance=0, trigger=TRIGGER_NOW, beats=0, second_gen=False):
         """Both resets: gen and port are (fall, rise) in ps from an anchor, a gen_clk edge whose next port_clk edge
-        follows it by phase ps, give or take tolerance. Both together clear what a generator reset clears."""
+        follows it by phase ps, give or take tolerance. Both together clear what a generator reset clears. With
+        second_gen set, port times a second generator reset instead, which must fall after the first rises."""
         for edge in gen + port:
             assert -(1 << 19) <= edge < 1 << 19
         assert phase == ANY_PHASE or 0 <= phase < PORT_PERIOD_PS
         assert 0 <= tolerance < 64 and trigger != TRIGGER_TX_PAUSED
+        assert not second_gen or gen[1] < port[0]
         fields = [edge & 0xFFFFF for edge in gen + port]
-        self.items.append(OVERLAP << 120 | trigger << 112 | beats << 96 | fields[0] << 76 | fields[1] << 56
+        kind = GEN_PAIR if second_gen else OVERLAP
+        self.items.append(kind << 120 | trigger << 112 | beats << 96 | fields[0] << 76 | fields[1] << 56
                           | fields[2] << 36 | fields[3] << 16 | phase << 6 | tolerance)
         self.block.generator_reset()
         if trigger == TRIGGER_RX_BEATS:
@@ -1894,6 +1898,61 @@ def erratum_cases(sc):
     sc.mac(MAC_READY)
 
 
+# RESETS DURING A FLUSH (RELEASE 2.1)
+# Review finding R21-1: a generator reset of about 2 ns that falls while a port reset's flush is requested. Each
+# case is (first reset, second reset, its length in ps, its fall after the first release in ps, port phase, phase
+# tolerance). The cases at exact phases are those that left rx_ready low for good on release 2.0's RTL in a sweep
+# of 20 phases and offsets of 0 to 12 ns in 50 ps steps, with the review's own case first. That sweep found none
+# with the second reset held for 2.15, 2.2, 2.3, 2.5 or 8 ns.
+FLUSH_RESET_FIRST = 2500
+FLUSH_RESET_HITS = [("port", "gen", 2000, 3600, 606, 0)] + [
+    ("port", "gen", 2000, offset - FLUSH_RESET_FIRST, phase, 0) for phase, offset in
+    ((612, 6050), (612, 6100), (659, 7050), (659, 7100), (706, 7050), (706, 7100), (706, 7150), (753, 8050),
+     (753, 8100), (753, 8150), (800, 9050), (800, 9100), (800, 9150), (847, 10050), (847, 10100))] + [
+    ("port", "gen", 2050, offset - FLUSH_RESET_FIRST, phase, 0) for phase, offset in
+    ((612, 6050), (659, 7050), (706, 7050), (706, 7100), (753, 8050), (753, 8100), (800, 9050), (800, 9100),
+     (847, 10050))] + [
+    (first, "gen", 2100, offset - FLUSH_RESET_FIRST, phase, 0) for first in ("port", "gen") for phase, offset in
+    ((706, 7050), (753, 8050), (800, 9050))] + [
+    ("gen", "gen", 2000, offset - FLUSH_RESET_FIRST, phase, 0) for phase, offset in
+    ((612, 6050), (612, 6100), (659, 7050), (659, 7100), (706, 7050), (706, 7100), (706, 7150), (753, 8050),
+     (753, 8100), (753, 8150), (800, 9050), (800, 9100), (800, 9150), (847, 10050), (847, 10100))]
+FLUSH_SWEEP_PHASES = (0, 235, 470, 705)
+
+
+def flush_reset_sweep(pairs, step=500):
+    """A regular sweep: the second reset falls 0 to 12 ns after the first one's release, at four port phases in
+    turn, each placed within the sweep's tolerance."""
+    cases = []
+    for first, second, length in pairs:
+        for number, offset in enumerate(range(0, 12001, step)):
+            if first == second == "gen" and offset == 0:
+                continue
+            phase = FLUSH_SWEEP_PHASES[number % len(FLUSH_SWEEP_PHASES)]
+            cases.append((first, second, length, offset, phase, SWEEP_TOLERANCE))
+    return cases
+
+
+def flush_reset_case(sc, first, second, length, offset, phase, tolerance, first_length=FLUSH_RESET_FIRST):
+    later = (first_length + offset, first_length + offset + length)
+    if first == "port":
+        sc.overlap(later, (0, first_length), phase, tolerance)
+    else:
+        sc.overlap((0, first_length), later, phase, tolerance, second_gen=second == "gen")
+
+
+def flush_resets(sc, cases, first_length=FLUSH_RESET_FIRST):
+    """Idle resets, each falling during the flush of the one before. The bench judges every case before the next
+    one starts, and a one-beat frame every 20 cases is taken in the first cycle that rx_ready allows."""
+    sc.wait()
+    sc.mac(MAC_READY)
+    for number, case in enumerate(cases):
+        flush_reset_case(sc, *case, first_length=first_length)
+        if number % 20 == 19 or number == len(cases) - 1:
+            one_beat_frame(sc)
+    sc.wait()
+
+
 def joint_reset(sc):
     """Both resets low together for 16 gen_clk cycles, as at power-up, which zeroes the pointers of both sides."""
     sc.wait()
@@ -1905,8 +1964,9 @@ def folded_resets(release):
     generator reset run takes the kept-frame bounds, the review's cases, the late port resets and the sweep's
     orders in which gen_rst_n falls first, each with and without a suspend or resume packet in flight. The review's
     cases follow a joint reset, so that RS-1 finds the pointers at 1 as the review gives it. The port reset run
-    takes the short port resets and the orders in which port_rst_n falls first. The short port resets come first,
-    so that on release 2.0 the stale frames that they leave are the run's first failures."""
+    takes the short port resets, the orders in which port_rst_n falls first and the resets during a flush. The
+    short port resets come first, so that on release 2.0 the stale frames that they leave are the run's first
+    failures, and the resets during a flush last."""
     gen = deep_gen_reset(release)
     kept_bounds(gen)
     joint_reset(gen)
@@ -1920,12 +1980,21 @@ def folded_resets(release):
     port_first = [order for order in ORDERS if order.startswith("port")]
     overlap_cases(port, orders=port_first)
     overlap_cases(port, orders=port_first, suspend=True)
+    flush_resets(port, FLUSH_RESET_HITS + flush_reset_sweep(
+        [("port", "gen", 2000), ("port", "gen", 2050), ("gen", "gen", 2000), ("gen", "port", 1900)]))
     return [gen, port]
 
 
 def erratum(release):
+    """Erratum E-1's cases, then E-2's: the resets during a flush with every reset held for 8 gen_clk cycles, at
+    the phases and offsets of release 2.0's failures and in the regular sweep."""
     sc = Scenario("erratum", release=release)
     erratum_cases(sc)
+    held = 8 * GEN_PERIOD_PS
+    cases = [(first, second, held, offset, phase, tolerance)
+             for first, second, _, offset, phase, tolerance in FLUSH_RESET_HITS]
+    cases += flush_reset_sweep([("port", "gen", held), ("gen", "gen", held), ("gen", "port", held)])
+    flush_resets(sc, cases, first_length=held)
     return sc
 
 
