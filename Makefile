@@ -249,10 +249,12 @@ final-timing-bad:
 
 # CONTINUOUS INTEGRATION
 # Each level through placement, with its bench, mutants and coverage, its early sign-off and its equivalence proof.
-# The final layouts of releases 1.0 and 1.1 are built and judged by make signoff, outside CI.
+# The ECO levels run their patched bench and their early sign-off on their synthesized netlists. The final layouts
+# of every release are built and judged by make signoff, outside CI.
 CI_RELEASED := model-test bench synth place checks equivalence early check-floorplan check-floorplan-bad reset-sim \
 	reset-sim-bad final-timing-bad skew-bad layout-checks-bad eco-bench eco-sim-bad eco1-early
-CI_DEEP := bench deep-sim-bad synth place checks equivalence early check-floorplan check-floorplan-bad
+CI_DEEP := bench deep-sim-bad synth place checks equivalence early check-floorplan check-floorplan-bad deep-eco1-bench \
+	deep-eco1-sim-bad deep-eco1-early
 ci:
 	$(MAKE) --no-print-directory LEVEL=fault_injector $(CI_RELEASED)
 	$(MAKE) --no-print-directory LEVEL=fault_injector_deep $(CI_DEEP)
@@ -289,5 +291,8 @@ FORCE:
 include checks.mk
 ifeq ($(LEVEL),fault_injector)
 include eco/eco.mk
+endif
+ifeq ($(LEVEL),fault_injector_deep)
+include eco/deep_eco1.mk
 endif
 -include deep/bench.mk

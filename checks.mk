@@ -73,14 +73,15 @@ skew-bad: $(BAD_LAYOUTS)/written
 SIGNOFF_CORES ?= 4
 OWN_CHECKS := layout-checks layout-checks-bad skew skew-bad check-floorplan check-floorplan-bad final-timing-bad equivalence-final \
 	scan-sim scan-sim-final scan-sim-bad reset-sim reset-sim-bad
-# SIGNOFF_LEVELS selects the levels, in order. The ECO level (release 1.1) is judged on top of release 1.0's final
-# database, and the derivative in its own build folder.
-SIGNOFF_LEVELS ?= fault_injector fault_injector_eco1 fault_injector_deep
+# SIGNOFF_LEVELS selects the levels, in order. The ECO levels are judged on top of their release's final database
+# (release 1.1 on 1.0's, release 2.1 on 2.0's), and the derivative in its own build folder.
+SIGNOFF_LEVELS ?= fault_injector fault_injector_eco1 fault_injector_deep fault_injector_deep_eco1
 .PHONY: level-signoff
 signoff:
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
 		case $$level in \
 			fault_injector_eco1) $(MAKE) --no-print-directory LEVEL=fault_injector eco1-signoff || status=1 ;; \
+			fault_injector_deep_eco1) $(MAKE) --no-print-directory LEVEL=fault_injector_deep deep-eco1-signoff || status=1 ;; \
 			*) $(MAKE) --no-print-directory LEVEL=$$level level-signoff || status=1 ;; \
 		esac; \
 	done; exit $$status

@@ -205,7 +205,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R21-2
      - Release 2.0's sign-off configuration lists ``u_descriptor_store.read_gray`` and ``u_frame_buffer.read_gray`` as Gray pointers moving one step at a time, and in release 2.1 both jump once at the flush's load.
      - medium
-     - Release 2.1's configuration lists both as qualified crossings, with the handshake as the reason.
+     - Release 2.1's configuration gives both a crossing entry of their own: still two-flop synchronizers, moving one step at a time except once in a flush, with the handshake as the reason that the jump is never used.
      - Sign-off's crossing check on release 2.1
    * - R21-3
      - The specification said the acknowledge rises two port cycles after the load; ``u_frame_buffer.read_gray`` follows the buffer read pointer one edge later, so the margin there is one cycle.

@@ -36,10 +36,12 @@ proc is_sweepable {inst} {
 }
 set touched [dict create]
 set removed {}
-set queue $eco_old_d_nets
+# The queue holds names, since a net that feeds two changed pins is queued twice and is gone the second time.
+set queue [lmap net $eco_old_d_nets { $net getName }]
 while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[$net isSpecial]} continue
+    set queue [lassign $queue name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
     if {[net_loads $net]} {
         dict set touched [$net getName] 1
         continue
@@ -60,7 +62,7 @@ while {[llength $queue]} {
     set inputs {}
     foreach iterm [$driver getITerms] {
         set in [$iterm getNet]
-        if {$in ne "NULL" && ![$in isSpecial] && [$iterm isInputSignal]} { lappend inputs $in }
+        if {$in ne "NULL" && ![$in isSpecial] && [$iterm isInputSignal]} { lappend inputs [$in getName] }
     }
     lappend removed [list [$driver getName] [[$driver getMaster] getName]]
     set outputs {}
@@ -112,6 +114,32 @@ for {set pass 0} {$pass < 3} {incr pass} {
         dict set placed [$inst getName] [list [expr {$sx / $n}] [expr {$sy / $n}]]
     }
 }
+
+# A chain of more than three new gates between placed cells is still unplaced after those passes. Its cells take
+# the places of their placed neighbours one step at a time, and the cells placed above keep theirs.
+set waiting {}
+foreach inst $new_cells {
+    if {![dict exists $placed [$inst getName]]} { lappend waiting $inst }
+}
+while {[llength $waiting]} {
+    set still {}
+    set found {}
+    foreach inst $waiting {
+        set points [neighbour_points $inst $placed]
+        if {![llength $points]} {
+            lappend still $inst
+            continue
+        }
+        set sx 0; set sy 0
+        foreach point $points { lassign $point x y; incr sx $x; incr sy $y }
+        set n [llength $points]
+        lappend found [$inst getName] [list [expr {$sx / $n}] [expr {$sy / $n}]]
+    }
+    if {![llength $found]} break
+    foreach {name point} $found { dict set placed $name $point }
+    set waiting $still
+}
+
 foreach inst $new_cells {
     if {![dict exists $placed [$inst getName]]} { error "eco1: no first place for [$inst getName]" }
     $inst setLocation {*}[dict get $placed [$inst getName]]
@@ -121,7 +149,8 @@ foreach inst $new_cells {
 # CLOCK AND SCAN OF THE NEW REGISTERS
 # Each new register joins the nearest register on a leaf of its own clock with no clock gate before it: it
 # takes that leaf, that scan enable net, and the place in the chain just before that register, so that the
-# shift path between the two meets no skew.
+# shift path between the two meets no skew. The chains are stitched within each clock, so the register also
+# joins a chain of its own clock. A patch that gives no clock (eco_register_clocks) places it on gen_clk.
 proc clock_root {net} {
     global clock_roots
     if {[info exists clock_roots([$net getName])]} { return $clock_roots([$net getName]) }
@@ -169,13 +198,17 @@ proc chain_of {inst} {
 set chains $::env(ECO_CHAINS_IN)
 set stitched {}
 foreach register $eco_new_registers {
+    set domain gen_clk
+    if {[info exists eco_register_clocks] && [dict exists $eco_register_clocks [$register getName]]} {
+        set domain [dict get $eco_register_clocks [$register getName]]
+    }
     lassign [$register getLocation] rx ry
     set best ""
     set best_distance Inf
     foreach inst [$block getInsts] {
         if {$inst eq $register || ![regexp {^SDF} [[$inst getMaster] getName]]} continue
         set clock [[$inst findITerm CLK] getNet]
-        if {$clock eq "NULL" || [clock_root $clock] ne "gen_clk"} continue
+        if {$clock eq "NULL" || [clock_root $clock] ne $domain} continue
         lassign [$inst getLocation] x y
         set distance [expr {abs($x - $rx) + abs($y - $ry)}]
         if {$distance < $best_distance} {
@@ -183,7 +216,7 @@ foreach register $eco_new_registers {
             set best_distance $distance
         }
     }
-    if {$best eq ""} { error "eco1: no register on an ungated gen_clk leaf" }
+    if {$best eq ""} { error "eco1: no register on an ungated $domain leaf" }
     lassign [chain_of $best] port position
     foreach pin {CLK SE} { [$register findITerm $pin] connect [[$best findITerm $pin] getNet] }
     set scan_in [[$best findITerm SI] getNet]
@@ -196,6 +229,11 @@ foreach register $eco_new_registers {
         [$register getName] [[[$best findITerm CLK] getNet] getName] $port [$best getName] [expr {$position + 1}] \
         [expr {double($best_distance) / $dbu}]]
 }
+
+# REPAIR
+# A level whose cone misses timing as copied names a script that sizes and buffers the new cells, and adds the
+# buffers that it makes to new_cells.
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) ne ""} { source $::env(ECO_REPAIR) }
 
 # PLACE AND ROUTE
 # Only new cells move. The wires of their nets, and of the nets that lost a load, are taken up and routed again.

@@ -3,10 +3,11 @@
 
 Reads the netlist synthesized from the patched RTL and the one synthesized from the RTL of the released layout.
 A register of the patched netlist is changed when it is new, or when its next-state cone reaches a new
-register's output. Each changed register's cone is copied from the patched netlist, back to register outputs,
-macro outputs and ports, which exist in the released layout under the same names. The result is a Tcl script of
-database commands that builds the cone's cells and nets, rewires the changed registers' D pins and creates the
-new registers, and a JSON summary of the patch.
+register's output, and so is a clock gate's or macro's input pin that a new register's output reaches. A patch that only changes the logic in front of existing registers, clock gates or macros
+names them in a file of changes instead (--changes). Each changed pin's cone is copied from the patched netlist,
+back to register outputs, macro outputs and ports, which exist in the released layout under the same names. The
+result is a Tcl script of database commands that builds the cone's cells and nets, rewires the changed pins and
+creates the new registers, and a JSON summary of the patch.
 
 No tool computes a functional patch; this script finds the cone by structure, and the equivalence proof of the
 ECO's final netlist against the patched RTL is what shows that the cone is complete.
@@ -241,6 +242,59 @@ def same_function(patched, net, layout, candidate, limit):
     return value == layout.signatures(lambda key: tables[key], [candidate], mask)[candidate]
 
 
+def read_changes(path):
+    """(instance pattern, pins) of each line of a file of changes; * is the only wildcard."""
+    changes = []
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) < 2:
+                raise SystemExit(f"eco_patch: {path}:{number}: an instance pattern needs at least one pin")
+            changes.append((words[0], words[1:]))
+    if not changes:
+        raise SystemExit(f"eco_patch: {path} names no change")
+    return changes
+
+
+def pattern_regex(pattern):
+    return re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$")
+
+
+def named_pins(changes, netlist, layout_cells):
+    """Instance and pin of every change; a pattern is matched against names without synthesis's $ suffix."""
+    pins = set()
+    for pattern, pin_patterns in changes:
+        regex = pattern_regex(pattern)
+        instances = [name for name in netlist.cells if regex.match(name.split("$")[0])]
+        if not instances:
+            raise SystemExit(f"eco_patch: no instance of the patched netlist matches {pattern}")
+        for name in instances:
+            if name not in layout_cells:
+                raise SystemExit(f"eco_patch: changed instance {name} is not in the layout")
+            master, connections = netlist.cells[name]
+            for pin_pattern in pin_patterns:
+                pin_regex = pattern_regex(pin_pattern)
+                found = [pin for pin in connections if pin_regex.match(pin) and not netlist.is_output(master, pin)]
+                if not found:
+                    raise SystemExit(f"eco_patch: {name} has no input pin {pin_pattern}")
+                pins.update((name, pin) for pin in found)
+    return pins
+
+
+def clock_port(netlist, register):
+    """The clock port of a register, through buffers and inverters; a gated clock has none that the stage can use."""
+    net = netlist.cells[register][1]["CLK"]
+    while net in netlist.driver:
+        cell, _ = netlist.driver[net]
+        master, pins = netlist.cells[cell]
+        if not re.match(r"^(BUF|INV|CKINV|HB)", master):
+            raise SystemExit(f"eco_patch: new register {register} has a clock through {cell}, a {master}")
+        net = next(n for p, n in pins.items() if not netlist.is_output(master, p))
+    return net
+
+
 def def_positions(path):
     """Placed location of every component of a DEF, in database units."""
     positions = {}
@@ -269,6 +323,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--changes", help="file of changed instances and pins, for a patch that adds no register")
+    parser.add_argument("--register-clocks", action="store_true",
+                        help="give each new register's clock port, for a layout with chains in more than one clock")
     args = parser.parse_args()
 
     lefs = [f"{PLATFORM}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in "L R SL".split()]
@@ -288,12 +345,15 @@ def main():
     gone = sorted(layout_registers - registers)
     if gone:
         raise SystemExit(f"eco_patch: registers of the layout missing from the patched netlist: {gone[:5]}")
-    if not new_registers:
-        raise SystemExit("eco_patch: the patched netlist has no new register")
+    changes = read_changes(args.changes) if args.changes else []
+    if not new_registers and not changes:
+        raise SystemExit("eco_patch: the patched netlist has no new register and no change is named")
 
     # CHANGED REGISTERS
-    # A register whose next state reads a new register's output, through logic alone.
+    # A register whose next state reads a new register's output, through logic alone, and a clock gate's or
+    # macro's input pin that reads it.
     changed = set(new_registers)
+    reached = set()
     seen = set()                 # nets that read a new register; none of them can exist in the layout
     for register in new_registers:
         master, pins = patched.cells[register]
@@ -310,9 +370,17 @@ def main():
                         raise SystemExit(f"eco_patch: a new register reaches {load}/{pin}")
                     changed.add(load)
                 elif MACRO.match(load_master) or CLOCK_GATE.match(load_master):
-                    raise SystemExit(f"eco_patch: a new register reaches {load}/{pin}, which the patch cannot copy")
+                    if load not in layout.cells:
+                        raise SystemExit(f"eco_patch: a new register reaches {load}/{pin}, which the layout lacks")
+                    reached.add((load, pin))
                 else:
                     stack.extend(n for p, n in load_pins.items() if patched.is_output(load_master, p))
+
+    # CHANGED PINS
+    # The D pin of each changed register, and each pin that the file of changes names.
+    named = named_pins(changes, patched, layout.cells) | reached
+    changed |= {name for name, pin in named if REGISTER.match(patched.cells[name][0])}
+    endpoints = sorted({(register, "D") for register in changed} | named)
 
     # SIGNATURES
     # Every leaf (port, register output, macro output) gets the same random word in both netlists; a new
@@ -341,7 +409,7 @@ def main():
     # A wider net is copied, since random words miss the few inputs under which such nets can differ (an enable
     # of 33 inputs ANDed into a reset looks like the reset alone). A net that reads a new register is always
     # copied.
-    anchors = [positions[r] for r in changed if r in positions]
+    anchors = [positions[name] for name in {name for name, _ in endpoints} if name in positions]
     if not anchors:
         raise SystemExit("eco_patch: no changed register is placed in the layout")
     centre = (sum(x for x, _ in anchors) / len(anchors), sum(y for _, y in anchors) / len(anchors))
@@ -352,8 +420,9 @@ def main():
         x, y = positions[driver[0]]
         return abs(x - centre[0]) + abs(y - centre[1])
 
-    patched_values = patched.signatures(leaf_value, [patched.cells[r][1]["D"] for r in changed])
+    patched_values = patched.signatures(leaf_value, [patched.cells[name][1][pin] for name, pin in endpoints])
     cone_cells = []
+    copied = set()
     mapped = {}          # patched net -> ("layout", name) | ("new", register) | ("cone", patched net)
     matches = []
     def resolve(net):
@@ -385,13 +454,17 @@ def main():
                     return
         mapped[net] = ("cone", net)
         cell = patched.driver[net][0]
+        # A cell with two outputs (a full adder's CON and SN) is copied once.
+        if cell in copied:
+            return
+        copied.add(cell)
         cone_cells.append(cell)
         master, pins = patched.cells[cell]
         for pin, in_net in pins.items():
             if not patched.is_output(master, pin):
                 resolve(in_net)
-    for register in sorted(changed):
-        resolve(patched.cells[register][1]["D"])
+    for name, pin in endpoints:
+        resolve(patched.cells[name][1][pin])
 
     # TCL
     def braced(name):
@@ -426,6 +499,10 @@ def main():
         "    return $master",
         "}",
     ]
+    if args.register_clocks:
+        lines.append("set eco_register_clocks [dict create]")
+        for register in new_registers:
+            lines.append(f"dict set eco_register_clocks {braced(register)} {clock_port(patched, register)}")
     for register in new_registers:
         master, pins = patched.cells[register]
         twin = SCAN_TWIN.match(master)
@@ -435,12 +512,19 @@ def main():
         lines.append(f"set inst [odb::dbInst_create $eco_block [eco_master {scan_master}] {braced(register)}]")
         lines.append("lappend eco_new_registers $inst")
         lines.append(f"[$inst findITerm QN] connect [odb::dbNet_create $eco_block {args.prefix}{register.split('.')[-1].split('$')[0]}_qn]")
-    # Every output of a copied cell is a cone net, also those that nothing in the cone reads.
+    # Every output of a copied cell is a cone net, also those that nothing in the cone reads. The other output of
+    # a two-output cell can equal a net of the layout, which the cone then reads instead; the copy's own output
+    # gets a net of its own with no load, so that the layout's net keeps one driver.
+    spare = {}
     for cell in cone_cells:
         master, pins = patched.cells[cell]
         for pin, net in pins.items():
             if patched.is_output(master, pin):
                 mapped.setdefault(net, ("cone", net))
+                if mapped[net][0] != "cone":
+                    spare[(cell, pin)] = cone_net(("spare", cell, pin))
+                    lines.append(f"set eco_nets({spare[(cell, pin)]}) [odb::dbNet_create $eco_block {spare[(cell, pin)]}]")
+                    continue
                 lines.append(f"set eco_nets({cone_net(net)}) [odb::dbNet_create $eco_block {cone_net(net)}]")
     cell_names = {}
     for index, cell in enumerate(cone_cells):
@@ -449,14 +533,17 @@ def main():
         lines.append(f"set inst [odb::dbInst_create $eco_block [eco_master {master}] {cell_names[cell]}]")
         lines.append("lappend eco_new_cells $inst")
         for pin, net in sorted(pins.items()):
+            if (cell, pin) in spare:
+                lines.append(f"[$inst findITerm {pin}] connect $eco_nets({spare[(cell, pin)]})")
+                continue
             lines.append(f"[$inst findITerm {pin}] connect {net_ref(net)}")
-    for register in sorted(changed):
-        d = patched.cells[register][1]["D"]
-        lines.append(f"set iterm [[$eco_block findInst {braced(register)}] findITerm D]")
-        if register not in new_registers:
+    for name, pin in endpoints:
+        net = patched.cells[name][1][pin]
+        lines.append(f"set iterm [[$eco_block findInst {braced(name)}] findITerm {braced(pin) if '[' in pin else pin}]")
+        if name not in new_registers:
             lines.append("lappend eco_old_d_nets [$iterm getNet]")
             lines.append("$iterm disconnect")
-        lines.append(f"$iterm connect {net_ref(d)}")
+        lines.append(f"$iterm connect {net_ref(net)}")
     with open(args.tcl, "w") as tcl:
         tcl.write("\n".join(lines) + "\n")
 
@@ -473,6 +560,8 @@ def main():
         "reused_layout_nets": sorted({name for kind, name in mapped.values() if kind == "layout"}),
         "matched_inside_cone": [f"{a} = {b}" for a, b in matches],
     }
+    if changes:
+        summary["changed_pins"] = [f"{name}/{pin}" for name, pin in endpoints if pin != "D"]
     with open(args.summary, "w") as out:
         json.dump(summary, out, indent=1)
         out.write("\n")
