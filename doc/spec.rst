@@ -490,6 +490,6 @@ One-step loads. The synchronized entry write pointer is read only once the reque
 
 Outside the flush, a port-side zero still leaves the read position at the buffer read pointer's old value, and the buffer read pointer steps towards it while the port side waits for the request (review finding R21-4). The generator side admits nothing then, and the flush's load overrides it, so it is left as it is.
 
-Cone. Synthesis of the patched RTL gives one new register, ``u_flush_control.request_armed``, and 92 other changed registers: the 51 loaded in the flush (named in ``eco/reset_overlap.changes`` with the lines that change them), ``port_acknowledge``, and the egress reader's registers whose next state reads the descriptor hold through ``desc_valid``. Seven clock gate enables of the egress reader's frame and write queues read it as well. ``scripts/eco_patch.py`` copies the fan-in cones of these pins into release 2.0's routed database as for release 1.1, with the layout's own nets wherever a cone net is proved equal to one: 456 gates. Copied as they stand, they miss setup by 395 ps, so ``flow/eco_repair.tcl`` sizes and buffers the cone alone on the release's extraction, with every released cell and net held. Where the cone hangs four or more loads on a net of the layout, those loads first get a buffer of their own (36 nets), because the held driver was sized for its old loads. The ECO then adds 495 cells (456 gates, 36 buffers, 2 repair buffers and the new register), removes the 245 gates of the old cones that are left with no load, moves no cell of the release, and routes again the nets that the added and removed cells touch (1,109). The new register takes the clock leaf, scan enable and chain position of the nearest register on an ungated ``port_clk`` leaf, so ``port_clk`` chain 11 grows by one.
+Cone. Synthesis of the patched RTL gives one new register, ``u_flush_control.request_armed``, and changes 93 registers: the 51 loaded in the flush (named in ``eco/reset_overlap.changes`` with the lines that change them), ``port_acknowledge``, and 41 registers of the egress reader whose next state reads the descriptor hold through ``desc_valid``. Seven clock gate enables of the egress reader's frame and write queues read it as well. ``scripts/eco_patch.py`` copies the fan-in cones of these pins into release 2.0's routed database as for release 1.1, with the layout's own nets wherever a cone net is proved equal to one: 456 gates. Copied as they stand, they miss setup by 395 ps, so ``flow/eco_repair.tcl`` sizes and buffers the cone alone on the release's extraction, with every released cell and net held. Where the cone hangs four or more loads on a net of the layout, those loads first get a buffer of their own (36 nets), because the held driver was sized for its old loads. The ECO then adds 495 cells (456 gates, 36 buffers, 2 repair buffers and the new register), removes the 245 gates of the old cones that are left with no load, moves no cell of the release, and routes again the nets that the added and removed cells touch (1,109). The new register takes the clock leaf, scan enable and chain position of the nearest register on an ungated ``port_clk`` leaf, so ``port_clk`` chain 11 grows by one.
 
 Bounds. The flush now takes a fixed number of cycles. On the overlap cases of run r25, folded into the bench's two reset runs, ``rx_ready`` returns 17 to 21 port cycles after the later release, against 300, and every case passes.

@@ -104,7 +104,7 @@ except = ["_097704_", "_098140_", "_098366_", "_098367_", "_098376_", "_098378_"
 reason = "the 245 removed gates are the old next-state logic of the changed registers and clock gate enables, left with no load by the patch and swept (placement); u_flush_control.request_armed is the patch's new register, a sink added on an existing port_clk leaf (clock_tree)"
 
 # GOALS OF THE ECO
-# From the patch's cone (doc/spec.rst, release 2.1): 456 gates copied for the next state of the 93 changed registers
+# From the patch's cone (doc/spec.rst, release 2.1): 456 gates copied for the next state of the new register and the 93 changed registers
 # and the 7 clock gate enables that read the new register, 36 buffers that give the cone's loads on shared layout
 # nets a driver of their own, 2 slew buffers of the repair and the new register, 495 cells in all; the 245 old
 # gates that they leave dead; no cell of the release moved; and at most twice the 1,109 nets that the added and
