@@ -1,7 +1,7 @@
 Release history
 ===============
 
-Releases 1.0 and 1.1 of ``fault_injector`` are built from this repository as they were signed off, and their targets and results are kept here. The README gives release 2.0. Release 1.0's final layout is pictured in ``runs/layout.png`` (run r14, M6 to M9 shown) and the ECO's cells and nets in ``runs/layout_eco1.png`` (run r17).
+Releases 1.0, 1.1 and 2.0 of ``fault_injector`` are built from this repository as they were signed off, and their targets and results are kept here, with the errata that release 2.1 fixes. The README gives release 2.1. Release 1.0's final layout is pictured in ``runs/layout.png`` (run r14, M6 to M9 shown) and the ECO's cells and nets in ``runs/layout_eco1.png`` (run r17).
 
 Erratum E-1: overlapping resets (releases 1.0, 1.1 and 2.0)
 -----------------------------------------------------------
@@ -22,6 +22,96 @@ The port side answers any flush request that it sees while a flush is pending, a
 - What the chip sees. ``rx_ready`` stays low until the next reset, and no frame is taken. It needs a reset of about 2 ns, the shortest that the interface notes allow, at one of a few phases (12 of 4,800 offsets and phases at 2.0 ns, none at 3 ns and above).
 - Integration rule. Hold every reset for at least 8 cycles of the slower clock (8 ns). The withdrawn request then leaves the port side's synchronizer before the port side sees the reset end. E-1's separation does not avoid this fault.
 - Covered by the 2.1 bench's ``erratum`` run, whose 8 ns resets during a flush pass on release 2.0's RTL (``make deep-eco1-sim-erratum``).
+
+Release 2.0
+-----------
+
+Release 2.0 (``fault_injector_deep``) holds a frame entry for every buffer beat, in eight more two-clock macros, so up to 256 frames can wait and only buffer space holds ``rx_ready`` low. ``make signoff SIGNOFF_LEVELS=fault_injector_deep`` on a clean checkout of commit 59519dd built it from its sources and gave SIGNOFF PASS (run r23). Every own check passed there but the scan shift run on the final netlist, whose testbench forced each clock gate's enable pin and with it a net that the repairs share with a scan input. Commit e2140fd forces the gate model's own copy of the enable instead, and on r23's build all own checks then passed. Commit 4d0f7b0 adds that fix, the documents and the sign-off record to 59519dd and changes no build input, and the release run on it passed (run r24). It is built with ``make LEVEL=fault_injector_deep``, from ``deep/`` and the sources it shares with release 1.1.
+
+The table gives each target against the figure measured then. Its picture is ``runs/layout_deep_cells.png`` (run r23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 30 24
+
+   * - Target
+     - Specification
+     - Result
+     - Run, commit
+   * - Sign-off
+     - SIGNOFF PASS and every own check passing
+     - met: SIGNOFF PASS on 28 checks, the lock among them; every own check passes on the same layout, the scan shift run after its testbench fix (below)
+     - r23, 59519dd and e2140fd
+   * - Release run
+     - ``--release`` passes
+     - met: SIGNOFF PASS on 29 checks, the record equal to r23's
+     - r24, 4d0f7b0
+   * - Outline
+     - die area at most 73,330 um2, fixed at the RTL freeze
+     - 283.77 x 258.39 um less a 139.752 x 126.9 um notch, 73,323 um2 of bounding box; 48.0% at start, 51.1% final
+     - r23, 59519dd
+   * - Line rate behind a jumbo
+     - ``line_rate_permille`` at least 998 (ten rounds, MAC at line rate)
+     - met: 1000; 648 on release 1.1's RTL, which the bad case refuses
+     - r23, 59519dd
+   * - Jumbo mix
+     - ``jumbo_mix_beats_per_kcycle`` at least 1,000 (five rounds, MAC always ready)
+     - met: 1000; 598 on release 1.1's RTL
+     - r23, 59519dd
+   * - First-beat latency
+     - at most 14 port cycles, over all 16 phase bins
+     - met: 12 in sign-off's figure; the bench measures 11, and 12 with a delete in beat 0, against its limits of 12 and 13 from the buffer write
+     - r23, 59519dd
+   * - Function
+     - release 1.1's, with 256 stored frames
+     - met: 12 of 12 bench runs in both simulators and on the gate netlist, with the generator reset's kept frames checked against the interface notes
+     - r23, 59519dd
+   * - Setup and hold
+     - SS setup, SS, TT and FF hold, both modes
+     - met: +51.9 ps setup at SS, +8.4 ps hold at FF
+     - r23, 59519dd
+   * - Skew
+     - 80 ps in each domain, macro clock pins included
+     - met: 58.4 ps on ``gen_clk`` and 53.0 ps on ``port_clk`` (sign-off's register skew 54.7 ps)
+     - r23, 59519dd
+   * - Clock trunks on M6 and M7
+     - every clock net above the leaves
+     - met: 465 trunk nets, none below M6 beyond 1 um of a pin
+     - r23, 59519dd
+   * - Reserved tracks, padding, SLVT
+     - none used; one site each side; at most 35%
+     - met: clear; 15,521 cells padded; 4.8% SLVT
+     - r23, 59519dd
+   * - Static IR drop
+     - 2.5% per rail
+     - met: 1.88% VDD, 2.10% VSS, at the frame buffer (estimate: the macros' power is not characterized)
+     - r23, 59519dd
+   * - Power
+     - with the workload's activity
+     - 280.9 mW at TT (estimate, as for IR drop)
+     - r23, 59519dd
+   * - Equivalence, scan, reset
+     - final netlist equal to the RTL; 16 chains, none mixing clocks
+     - met: sign-off's proof and our own; shift run through all 16 chains; reset run passes
+     - r23, 59519dd and e2140fd
+   * - Coverage and mutants
+     - 90% of lines and branches
+     - met: 99.57% lines, 98.74% branches; 96.7% of mutants and 90% of control mutants caught, the survivors those of release 1.0
+     - r23, 59519dd
+   * - Size
+     - within the cell ceiling of 100,000
+     - 92,018 cells synthesized (release 1.0: 97,301), 110,228 in the final layout without fill
+     - r23, 59519dd
+
+Closed for release 2.0: every sign-off check and every own check on its final layout, the throughput and latency goals, the review's findings (``doc/design_review.rst``, D-1 to D-4), and the hand-off views with their checks. The causes and fixes of the clock and hold misses of its first pass are in run r21. What is open, or holds only with a caveat:
+
+- The macros have typical timing only and no layout. Every path through them, their power and the IR drop at them are estimates, and DRC and LVS take them as their LEF pins. DRC judges a sample of the die's windows.
+- The bench measures line rate and jumbo mix in one run (``throughput``), because sign-off takes at most 12 bench runs and the derivative keeps every run of release 1.1.
+- The three levels were signed off from clean checkouts in two runs on two commits (r22 on b2d3012, r23 on 59519dd), not in one ``make signoff``. Release 1.0's and the ECO's final DEFs were rebuilt with r17's hashes at commit 472a932, and no later commit changes a file that their layouts are built from. r22's clone stood outside the project's working folder, where sign-off could not find the locked limits, so its lock check was not applicable there.
+- The derivative's copies of the units that release 1.1 changed repeat release 1.0's files apart from the change, and the entry store's pointer and synchronizer code repeats the descriptor FIFO's and the frame buffer's. Sharing them would change release 1.0's sources.
+- Releases 1.0 and 1.1 keep the open items listed in their sections below, the ECO's four DRC windows that sign-off's draw has not judged among them (``signoff/pending``).
+
+Three items that were open at release 2.0 were closed for release 2.1: the floorplan check checks the entry macros' bank and column order, the bench reaches 12 kept frames and the paused least count of 6, and the overlapping resets were traced (run r25) and fixed (errata E-1 and E-2 for release 2.0).
 
 Release 1.1
 -----------

@@ -201,3 +201,9 @@ deep-eco1-sim-erratum: $(DEEP_EB)/src/applied
 		design["bench"]["plusargs"] = ["+test=erratum +vectors=eco/deep"]; json.dump(design, open(sys.argv[3], "w"), indent=2)' \
 		$(DEEP_ECO_DESIGN) deep/design.json $(DEEP_ECO_ERRATUM_DESIGN)
 	$(MAKE) --no-print-directory sim SIM_DESIGN=$(DEEP_ECO_ERRATUM_DESIGN) SIM_OUT=$(DEEP_ECO_SIM_OUT)/erratum
+
+# The ECO's layout over the cells' placement density, with the cells and nets of the patch marked.
+.PHONY: deep-eco1-picture
+deep-eco1-picture:
+	QT_QPA_PLATFORM=offscreen DEF=$(DEEP_EB)/final/$(TOP).def IMAGE=$(DEEP_EB)/final.png LAYERS="" DENSITY=5 WIDTH=560 \
+		HIGHLIGHT="deep_eco1_*" $(OPEN_LAYOUT) flow/picture.tcl > $(DEEP_EB)/logs/picture.log 2>&1

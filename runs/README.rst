@@ -249,3 +249,12 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - n/a
      - n/a
      - 2.0 fails 19 and 20 of 83 cases, 1.1 and 1.0 12 and 13; causes traced
+   * - `r26 <r26_eco_deep.rst>`_
+     - 3b834be to 66d9922
+     - release 2.1: bench, ECO on release 2.0's final database, own checks, sign-off's short checks
+     - +26.3 (own extraction)
+     - 0
+     - +10.0 (own extraction)
+     - 0
+     - ECO windows clean
+     - 495 cells added, 245 removed, none moved
