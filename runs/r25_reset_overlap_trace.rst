@@ -236,3 +236,10 @@ Not done
 - At this commit the patch holds only the bench, so its copy of the sources is release 2.0's RTL, and the two
   overlap runs fail there as recorded above. Each release's RTL was given to the simulator in place of the copy's
   (the bench script's ``--files``).
+
+Later runs
+----------
+
+Run r26 folds the overlap cases into release 2.1's ``gen_reset`` and ``port_reset`` runs, where they pass on the
+fixed RTL and fail on release 2.0's (``make deep-eco1-sim-bad``). The mirror of RS-1 with the generator side's
+pointers more than 300 steps ahead was still not run, and frames without their rule stay unreproduced.
