@@ -258,3 +258,12 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - ECO windows clean
      - 495 cells added, 245 removed, none moved
+   * - `r27 <r27_signoff_2_1.rst>`_
+     - ca211fd
+     - ``make signoff`` of releases 2.0 and 2.1 on one checkout
+     - +38.4 (2.1), +51.9 (2.0)
+     - 0
+     - +8.3 (FF)
+     - 0
+     - SIGNOFF PASS on both levels, make exit 0
+     - 495 cells added, 245 removed, none moved
