@@ -23,7 +23,7 @@ Release   Change                                                       Views
 Release 1.1 is a functional ECO on the routed database of release 1.0. Its ports, pins, outline, supply straps and clock tree are those of release 1.0, with the suspend flag as one more sink on a clock leaf, and only the cells of the change and the wires that reach them differ, so the chip needs no change to take it. A frame generator that never sends opcode 0x03 sees the same behaviour from both releases. The suspend flag is reset by ``gen_rst_n`` and kept through ``port_rst_n``. The minimum periods of the 1.1 models differ from those of 1.0 by 0.02 ps at most.
 
 
-Release 2.1 is a functional ECO on the routed database of release 2.0, as release 1.1 is on 1.0's. Its ports, pins, outline, supply straps and clock tree are release 2.0's, with one more register on a ``port_clk`` leaf, and only the cells of the change and the wires that reach them differ, so a chip built for release 2.0 takes it unchanged. A chip that keeps errata E-1's and E-2's integration rules sees the same behaviour from both releases; one that overlaps the resets or asserts a short reset during a flush gets the outcome of the interface notes, Resets. Its scan chains are release 2.0's, with ``port_clk`` chain 11 one register longer (1,827). Its views are built and checked as release 2.0's (``make LEVEL=fault_injector_deep deep-eco1-gds deep-eco1-views``).
+Release 2.1 is a functional ECO on the routed database of release 2.0, as release 1.1 is on 1.0's. Its ports, pins, outline, supply straps and clock tree are release 2.0's, with one more register on a ``port_clk`` leaf, and only the cells of the change and the wires that reach them differ, so a chip built for release 2.0 takes it unchanged. A chip that keeps errata E-1's and E-2's integration rules sees the same behaviour from both releases; one that overlaps the resets or asserts a short reset during a flush gets the outcome of the interface notes, Resets. Its scan chains are release 2.0's, with ``port_clk`` chain 11 one register longer (1,827). Its views are built and checked as release 2.0's (``make LEVEL=fault_injector_deep deep-eco1-gds deep-eco1-views``). Their port timing differs from release 2.0's by at most 7.4 ps at SS, 4.3 ps at TT and 3.0 ps at FF, on the ``tx_`` ports whose wires the router moved (run r27, commit ca211fd).
 
 Release 2.0 is a level of its own, built from the same checkout with ``LEVEL=fault_injector_deep``. Its ports, pin edges, clocks, modes and port budgets are those of release 1.1, but its outline, pin positions, supply straps and scan chains are its own. They are given in section Release 2.0 below, and the rest of these notes holds for it unless that section says otherwise.
 
