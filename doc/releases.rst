@@ -19,7 +19,7 @@ Erratum E-2: a short reset during a flush (releases 1.0, 1.1 and 2.0)
 The port side answers any flush request that it sees while a flush is pending, and a request that a new reset has already withdrawn can still be in its synchronizer. Review finding R21-1 found it, and release 2.1 fixes it (specification, Release 2.1).
 
 - Failing case. ``port_rst_n`` low from 0 to 2.5 ns after a ``gen_clk`` edge, ``gen_rst_n`` low from 6.1 to 8.1 ns, ``port_clk`` edges 0.606 ns after the ``gen_clk`` edges. The port side answers the port reset's request after the generator reset has withdrawn it, clears its pending flush, and never answers the generator side's new request. A port reset of 2 cycles during a flush has the same effect.
-- What the chip sees. ``rx_ready`` stays low until the next reset, and no frame is taken. It needs a reset of about 2 ns, the shortest that the interface notes allow, at one of a few phases (12 of 4,800 offsets and phases at 2.0 ns, none at 3 ns and above).
+- What the chip sees. ``rx_ready`` stays low until the next reset, and no frame is taken. It needs a reset of about 2 ns, the shortest that the interface notes allow, at one of a few phases. The sweep of run r26 found 15 stuck cases of 4,820 at 2.0 ns, 9 at 2.05 ns, 3 at 2.1 ns and none from 2.15 ns up, and none in 14,460 cases with 8 ns resets.
 - Integration rule. Hold every reset for at least 8 cycles of the slower clock (8 ns). The withdrawn request then leaves the port side's synchronizer before the port side sees the reset end. E-1's separation does not avoid this fault.
 - Covered by the 2.1 bench's ``erratum`` run, whose 8 ns resets during a flush pass on release 2.0's RTL (``make deep-eco1-sim-erratum``).
 

@@ -48,6 +48,12 @@ generator reset's bounds are now reached::
      - 12 of 12 for releases 1.0 and 2.0 in both simulators and 1.1 in Verilator; sign-off's bench, mutant and
        coverage checks of all three pass in CI
 
+A scratch sweep bench, kept outside the repository, found R21-1's stuck cases on release 2.0's RTL: of 20
+phases x 241 offsets after a 2.5 ns port reset, 15 stuck with a second reset of 2.0 ns, 9 at 2.05 ns, 3 at
+2.1 ns and none at 2.15, 2.2, 2.3 or 2.5 ns, and none of 14,460 cases with 8 ns resets; the fixed RTL had none of
+19,280. The stuck phases and offsets are the committed cases. The simulators model no metastability, so this
+bounds E-2's rule by example only.
+
 Each check that the bench adds was seen to fail on a bad input in scratch copies: a ``flush_control`` that stays
 in RUN on a port reset fails the reworked ``rx_ready`` check and the overlap's own check, release 2.0's RTL fails
 the reopening bound, an ungated ``rx_ready`` or ``tx_valid`` fails the checks that each falls at once, and the old
