@@ -3,7 +3,7 @@ include tools/sim.mk
 
 # LEVELS
 # Release 1.0 by default. LEVEL=fault_injector_deep builds the derivative (release 2.0) with the same targets, in
-# its own build folder and from its own sources and outline.
+# its own build folder and from its own sources and outline, and LEVEL=fault_injector_low_power release 2.2.
 LEVEL ?= fault_injector
 TOP := fault_injector
 B := build/$(LEVEL)
@@ -13,6 +13,8 @@ OUTLINE := flow/outline.tcl
 SIGNOFF_OUT := build/signoff
 ifeq ($(LEVEL),fault_injector_deep)
 include deep/deep.mk
+else ifeq ($(LEVEL),fault_injector_low_power)
+include lp/lp.mk
 else ifneq ($(LEVEL),fault_injector)
 $(error unknown level $(LEVEL))
 endif

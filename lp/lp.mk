@@ -1,0 +1,34 @@
+# LOW-POWER LEVEL
+# Release 2.2 stops each macro clock while its macros are not accessed. Its sources are release 2.1's (release
+# 2.0's units with eco/reset_overlap.patch) with lp/clock_gating.patch on top, which touches only the frame buffer,
+# the frame entry store and the rule table. Both patches are applied to a copy of rtl/, deep/rtl/ and deep/tb/, so
+# that the sources of releases 1.0 to 2.1 stay as they are. It is a new layout from synthesis on release 2.0's
+# floorplan, macro placement, pins and grid, since a gate at each macro clock pin changes the clock tree.
+DESIGN := lp/design.json
+OUTLINE := flow/outline_deep.tcl
+SIGNOFF_OUT := build/signoff/$(LEVEL)_ci
+LP_PATCHES := eco/reset_overlap.patch lp/clock_gating.patch
+
+export LAYOUT_OUTLINE := $(OUTLINE)
+export LAYOUT_SETTINGS := flow/settings_deep.tcl
+
+# The floorplan check and its bad cases as for release 2.0.
+FLOORPLAN_OPTIONS := --entry-macros 8
+FLOORPLAN_BAD_CASES := entry_turned entry_in_crossing entry_below_band entry_in_notch entry_facing_cells \
+	entry_columns_swapped entry_banks_swapped entry_column_split
+
+SIM_DESIGN := $(DESIGN)
+SIM_OUT := $(B)/sim
+
+.PHONY: lp-src
+$(B)/src/applied: $(LP_PATCHES) $(wildcard rtl/*.sv deep/rtl/*.sv deep/tb/*.sv)
+	rm -rf $(B)/src && mkdir -p $(B)/src/deep
+	cp -r rtl $(B)/src/
+	cp -r deep/rtl deep/tb $(B)/src/deep/
+	cd $(B)/src && for patch in $(LP_PATCHES); do \
+		patch -p1 --no-backup-if-mismatch -s < $(abspath .)/$$patch || exit 1; done
+	touch $@
+lp-src: $(B)/src/applied
+LP_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+$(LP_SOURCES) $(B)/src/deep/tb/fault_injector_tb.sv: $(B)/src/applied ;
+bench: $(B)/src/applied
