@@ -7,6 +7,12 @@
 # the pins macro_lead ps ahead of the registers' mean at the slow corner. The frame buffer's lower bank is
 # reached down a 37 um pin channel, so the leaves of the upper bank get one more buffer to match. The data
 # inputs keep hundreds of ps of setup, and the read data gains the same time.
+#
+# Where a macro's clock comes through a clock gate (release 2.2), the group is keyed by the gate's clock, and the
+# gate is taken off the clock with its macros. After the tree the chain ends at the group's gates, which stand
+# above the group beside their own drivers, each driver feeding the leaves of its gate's macros. The frame
+# buffer's two banks are one group, so their gated branches share a chain and the upper bank's leaves keep their
+# matching buffer.
 set macro_lead 25
 set chain_buffer BUFx6f_ASAP7_75t_R
 set group_driver BUFx12f_ASAP7_75t_R
@@ -15,19 +21,40 @@ set leaf_buffer BUFx4f_ASAP7_75t_R
 if {![info exists macro_groups]} {
     # BEFORE THE TREE
     set macro_groups [dict create]
+    set gate_pins [dict create]
+    set gate_clocks [dict create]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         foreach iterm [$inst getITerms] {
             if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} continue
-            set group "[[$iterm getNet] getName] [[$inst getMaster] getName]"
+            set net [$iterm getNet]
+            set gate ""
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                    set gate [[$driver getInst] getName]
+                }
+            }
+            if {$gate ne "" && ![dict exists $gate_clocks $gate]} {
+                dict set gate_clocks $gate [[[[$block findInst $gate] findITerm CLK] getNet] getName]
+            }
+            set clock [expr {$gate eq "" ? [$net getName] : [dict get $gate_clocks $gate]}]
+            set group "$clock [[$inst getMaster] getName]"
             # The entry macros share the buffer's master and clock nets but stand far from it, so they get groups
             # of their own: joined to the buffer's, the driver would land at the mean x, in the notch.
             if {[string match u_descriptor_store* [$inst getName]]} { append group " entries" }
             dict lappend macro_groups $group $iterm
+            if {$gate ne ""} { dict lappend gate_pins "$group\n$gate" $iterm }
             $iterm disconnect
         }
     }
+    set macro_gates [dict create]
+    dict for {key pins} $gate_pins {
+        lassign [split $key \n] group gate
+        dict set macro_gates $group $gate $pins
+    }
+    dict for {gate clock} $gate_clocks { [[$block findInst $gate] findITerm CLK] disconnect }
     puts "macro clock pins taken off the clock: [llength [concat {*}[dict values $macro_groups]]]"
+    puts "macro clock gates taken off the clock: [dict size $gate_clocks]"
     return
 }
 
@@ -114,12 +141,16 @@ proc new_buffer {master name input x y} {
 
 # A chain of length buffers from the source to the group's driver, spread evenly between them, and a leaf
 # buffer for each pin in the row above its macro.
-proc build_group {name source source_x source_y pins x y length} {
+proc build_group {name source source_x source_y pins x y length {gates {}}} {
     set net $source
     for {set step 1} {$step <= $length} {incr step} {
         set share [expr {double($step) / ($length + 1)}]
         set net [new_buffer $::chain_buffer ${name}_chain$step $net \
                      [expr {$source_x + $share * ($x - $source_x)}] [expr {$source_y + $share * ($y - $source_y)}]]
+    }
+    if {[dict size $gates]} {
+        build_gated_branches $name $net $y $gates
+        return
     }
     set net [new_buffer $::group_driver ${name}_driver $net $x $y]
     set leaf 0
@@ -127,6 +158,37 @@ proc build_group {name source source_x source_y pins x y length} {
         lassign [$iterm getAvgXY] ok pin_x pin_y
         $iterm connect [new_buffer $::leaf_buffer ${name}_leaf$leaf $net $pin_x $y]
         incr leaf
+    }
+}
+
+# GATED BRANCHES
+# Each gate stands a row above its driver, at its macros' mean x, and the second gate of a group and its driver
+# 3 um east of the first, so that legalisation moves neither far.
+proc build_gated_branches {name net y gates} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set index 0
+    set leaf 0
+    dict for {gate pins} $gates {
+        set x [expr {3.0 * $dbu * $index}]
+        foreach iterm $pins {
+            lassign [$iterm getAvgXY] ok pin_x pin_y
+            set x [expr {$x + double($pin_x) / [llength $pins]}]
+        }
+        set inst [$block findInst $gate]
+        [$inst findITerm CLK] connect $net
+        lassign [into_core [expr {round($x)}] [expr {$y + round(0.27 * $dbu)}]] gate_x gate_y
+        $inst setLocation $gate_x $gate_y
+        $inst setPlacementStatus PLACED
+        set gated [[$inst findITerm GCLK] getNet]
+        $gated setSigType CLOCK
+        set driver [new_buffer $::group_driver ${name}_driver[expr {$index ? $index : ""}] $gated $x $y]
+        foreach iterm $pins {
+            lassign [$iterm getAvgXY] ok pin_x pin_y
+            $iterm connect [new_buffer $::leaf_buffer ${name}_leaf$leaf $driver $pin_x $y]
+            incr leaf
+        }
+        incr index
     }
 }
 
@@ -155,8 +217,9 @@ proc driver_of {net} {
     return ""
 }
 
-proc remove_group {name} {
+proc remove_group {name {gates {}}} {
     set block [ord::get_db_block]
+    foreach gate [dict keys $gates] { [[$block findInst $gate] findITerm CLK] disconnect }
     foreach inst [$block getInsts] {
         if {![string match ${name}_* [$inst getName]]} continue
         set net [[$inst findITerm Y] getNet]
@@ -206,6 +269,7 @@ set row [expr {round(0.27 * $dbu)}]
 set index 0
 dict for {group pins} $macro_groups {
     lassign $group clock master
+    set gates [expr {[dict exists $macro_gates $group] ? [dict get $macro_gates $group] : {}}]
     set target [expr {[register_mean $clock] - $macro_lead}]
 
     # The driver stands just north of the group's highest clock pin, above the macros, at the pins' mean x.
@@ -238,7 +302,7 @@ dict for {group pins} $macro_groups {
         lassign $source net arrival source_x source_y
         set chosen ""
         foreach length $entry_lengths {
-            build_group $name $net $source_x $source_y $pins $x $y $length
+            build_group $name $net $source_x $source_y $pins $x $y $length $gates
             estimate_parasitics -placement
             if {[balance_group $name $pins 15]} { estimate_parasitics -placement }
             set skew [domain_skew $clock]
@@ -247,11 +311,11 @@ dict for {group pins} $macro_groups {
             if {$slack >= $entry_slack && ($chosen eq "" || $skew < [lindex $chosen 1] - 1)} {
                 set chosen [list $length $skew]
             }
-            remove_group $name
+            remove_group $name $gates
         }
         if {$chosen eq ""} { error "no chain for $group keeps $entry_slack ps of slack from the macros" }
         set length [lindex $chosen 0]
-        build_group $name $net $source_x $source_y $pins $x $y $length
+        build_group $name $net $source_x $source_y $pins $x $y $length $gates
         estimate_parasitics -placement
         balance_group $name $pins 15
     }
@@ -269,12 +333,12 @@ dict for {group pins} $macro_groups {
             lassign $source net arrival source_x source_y
             set length 0
         }
-        build_group $name $net $source_x $source_y $pins $x $y $length
+        build_group $name $net $source_x $source_y $pins $x $y $length $gates
         estimate_parasitics -placement
         if {[balance_group $name $pins 15]} { estimate_parasitics -placement }
         set reached [group_arrival $pins]
         if {abs($reached - $target) <= 12} break
-        remove_group $name
+        remove_group $name $gates
         if {$reached < $target} {
             incr length
         } elseif {$length > 0} {
@@ -285,7 +349,7 @@ dict for {group pins} $macro_groups {
             set length -1
         }
     }
-    if {[$block findInst ${name}_driver] eq "NULL"} { build_group $name $net $source_x $source_y $pins $x $y $length }
+    if {[$block findInst ${name}_driver] eq "NULL"} { build_group $name $net $source_x $source_y $pins $x $y $length $gates }
     estimate_parasitics -placement
     set reached [group_arrival $pins]
     set arrivals [lmap iterm $pins { get_property [pin_of $iterm] arrival_max_rise }]
@@ -295,4 +359,4 @@ dict for {group pins} $macro_groups {
 }
 puts "macro clock buffers moved into the core: $moved_into_core"
 global_connect
-unset macro_groups
+unset macro_groups macro_gates gate_clocks gate_pins

@@ -32,3 +32,4 @@ lp-src: $(B)/src/applied
 LP_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 $(LP_SOURCES) $(B)/src/deep/tb/fault_injector_tb.sv: $(B)/src/applied ;
 bench: $(B)/src/applied
+-include lp/checks.mk
