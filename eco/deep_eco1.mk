@@ -202,6 +202,42 @@ deep-eco1-sim-erratum: $(DEEP_EB)/src/applied
 		$(DEEP_ECO_DESIGN) deep/design.json $(DEEP_ECO_ERRATUM_DESIGN)
 	$(MAKE) --no-print-directory sim SIM_DESIGN=$(DEEP_ECO_ERRATUM_DESIGN) SIM_OUT=$(DEEP_ECO_SIM_OUT)/erratum
 
+# Two checks of the bench that its own runs never trip, each on a bad input that must trip it in the generator
+# reset run. The link gate of eco/bad/link_gate_reopens.patch gives way as soon as its synchronizer asserts, one
+# gen_clk edge before the logic's reset clears the rx_ready flop, so rx_ready rises again while gen_rst_n is low.
+# A gen_clk period of 941 ps, the port clock's own, holds the phase between the clocks still, so an overlap that
+# asks for another phase finds no anchor edge. A run that could not be built does not count as a refusal.
+DEEP_ECO_CHECKS_OUT := $(DEEP_ECO_SIM_OUT)/checks_bad
+DEEP_ECO_GATE_PATCH := eco/bad/link_gate_reopens.patch
+DEEP_ECO_GATE_FILES = $(patsubst $(DEEP_EB)/src/%,$(DEEP_ECO_CHECKS_OUT)/src/%,$(DEEP_ECO_SOURCES))
+DEEP_ECO_PHASE_DESIGN = $(DEEP_ECO_CHECKS_OUT)/phase.json
+DEEP_ECO_CHECK_BENCH = python3 tools/bench.py verilator --jobs $(SIM_JOBS) --models $(SIM_MODELS) --only '+test=gen_reset'
+.PHONY: deep-eco1-sim-checks-bad
+deep-eco1-sim-checks-bad: $(DEEP_EB)/src/applied
+	@rm -rf $(DEEP_ECO_CHECKS_OUT) && mkdir -p $(DEEP_ECO_CHECKS_OUT)
+	@cp -r $(DEEP_EB)/src $(DEEP_ECO_CHECKS_OUT)/src
+	@cd $(DEEP_ECO_CHECKS_OUT)/src && patch -p1 --no-backup-if-mismatch -s < $(abspath $(DEEP_ECO_GATE_PATCH))
+
+	@$(DEEP_ECO_CHECK_BENCH) --design $(DEEP_ECO_DESIGN) --files $(DEEP_ECO_GATE_FILES) --out $(DEEP_ECO_CHECKS_OUT)/gate \
+		> $(DEEP_ECO_CHECKS_OUT)/gate.log 2>&1; status=$$?; \
+	grep -E ' (PASS|FAIL) ' $(DEEP_ECO_CHECKS_OUT)/gate.log; \
+	if [ $$status -ne 1 ] || grep -q "build failed" $(DEEP_ECO_CHECKS_OUT)/gate.log || ! grep -qE \
+		"^BENCH FAIL [0-9]+ ps test=gen_reset: rx_ready rose while gen_rst_n is low$$" \
+		'$(DEEP_ECO_CHECKS_OUT)/gate/test=gen_reset,vectors=eco_deep.log'; then \
+		echo "the link gate that reopens in reset did not trip the check of rx_ready rising"; exit 1; fi
+
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["clocks"][0]["period_ns"] = 0.941; \
+		design["bench"]["plusargs"] = ["+test=gen_reset +vectors=eco/deep"]; json.dump(design, open(sys.argv[2], "w"), indent=2)' \
+		$(DEEP_ECO_DESIGN) $(DEEP_ECO_PHASE_DESIGN)
+	@$(DEEP_ECO_CHECK_BENCH) --design $(DEEP_ECO_PHASE_DESIGN) --out $(DEEP_ECO_CHECKS_OUT)/phase \
+		> $(DEEP_ECO_CHECKS_OUT)/phase.log 2>&1; status=$$?; \
+	grep -E ' (PASS|FAIL) ' $(DEEP_ECO_CHECKS_OUT)/phase.log; \
+	if [ $$status -ne 1 ] || grep -q "build failed" $(DEEP_ECO_CHECKS_OUT)/phase.log || ! grep -qE \
+		"^BENCH FAIL [0-9]+ ps test=gen_reset: item [0-9]+: no gen_clk edge with port phase [0-9]+ ps$$" \
+		'$(DEEP_ECO_CHECKS_OUT)/phase/test=gen_reset,vectors=eco_deep.log'; then \
+		echo "a gen_clk period of 941 ps did not trip the check of the anchor's phase"; exit 1; fi
+	@echo "the reopening link gate and the fixed phase tripped their own checks, as they must"
+
 # The ECO's layout over the cells' placement density, with the cells and nets of the patch marked.
 .PHONY: deep-eco1-picture
 deep-eco1-picture:
