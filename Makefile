@@ -22,7 +22,7 @@ SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("$
 
 .PHONY: all synth floorplan macros pins power scan global stitch place cts groute route eco final checks equivalence early \
         check-floorplan check-floorplan-bad final-timing-bad bench ci outline picture picture-final picture-cells clean equivalence-final \
-        congestion-map ci-steps FORCE
+        congestion-map ci-steps early-synth FORCE
 .DELETE_ON_ERROR:
 
 all: final checks equivalence equivalence-final check-floorplan
@@ -213,6 +213,10 @@ model-test:
 early: $(B)/placed.odb
 	signoff run $(SIGNOFF) --early $(B)/placed.def --out $(SIGNOFF_OUT)/ci_early
 
+# The constraints against the limits on the synthesized netlist, for a level whose layout CI does not build.
+early-synth: $(B)/synth.v
+	signoff run $(SIGNOFF) --early $(B)/synth.v --out $(SIGNOFF_OUT)/ci_early_synth
+
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(B)/placed.odb
 	$(OPEN_PYTHON) scripts/check_floorplan.py --def $(B)/placed.def --netlist $(B)/synth.v --outline $(OUTLINE) $(FLOORPLAN_OPTIONS)
@@ -250,20 +254,24 @@ final-timing-bad:
 	else echo "the check refused the report with a slew violation, as it must"; fi
 
 # CONTINUOUS INTEGRATION
-# Each level through placement, with its bench, mutants and coverage, its early sign-off and its equivalence proof.
-# The ECO levels run their patched bench and their early sign-off on their synthesized netlists. The final layouts
-# of every release are built and judged by make signoff, outside CI.
-CI_RELEASED := model-test bench synth place checks equivalence early check-floorplan check-floorplan-bad reset-sim \
-	reset-sim-bad final-timing-bad skew-bad layout-checks-bad eco-bench eco-sim-bad eco1-early
-CI_DEEP := bench deep-sim-bad synth place checks equivalence early check-floorplan check-floorplan-bad deep-eco1-bench \
-	deep-eco1-sim-bad deep-eco1-early
+# Release 2.2 through placement, with its bench, mutants and coverage, its bad cases, equivalence, early sign-off
+# and floorplan checks. The frozen releases keep their benches, mutants, coverage, bad cases and early sign-off on
+# their synthesized netlists; their layouts are built and judged, and their final DEFs compared with the released
+# hashes, by make signoff, outside CI.
+CI_RELEASED := model-test bench synth early-synth reset-sim reset-sim-bad final-timing-bad skew-bad layout-checks-bad \
+	eco-bench eco-sim-bad eco1-early
+CI_DEEP := bench deep-sim-bad synth early-synth deep-eco1-bench deep-eco1-sim-bad deep-eco1-sim-checks-bad deep-eco1-early
+CI_LOW_POWER := bench lp-sim-bad lp-reset-sim synth place checks equivalence early check-floorplan check-floorplan-bad \
+	lp-gate-check-placed
 ci:
 	$(MAKE) --no-print-directory LEVEL=fault_injector $(CI_RELEASED)
 	$(MAKE) --no-print-directory LEVEL=fault_injector_deep $(CI_DEEP)
-# .ci/run reads the two lists from here.
+	$(MAKE) --no-print-directory LEVEL=fault_injector_low_power $(CI_LOW_POWER)
+# .ci/run reads the three lists from here.
 ci-steps:
 	@echo "$(CI_RELEASED)"
 	@echo "$(CI_DEEP)"
+	@echo "$(CI_LOW_POWER)"
 
 picture: $(B)/placed.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(B)/placed.def IMAGE=$(B)/placed.png $(OPEN_LAYOUT) flow/picture.tcl > $(B)/logs/picture.log 2>&1
