@@ -33,3 +33,4 @@ LP_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 $(LP_SOURCES) $(B)/src/deep/tb/fault_injector_tb.sv: $(B)/src/applied ;
 bench: $(B)/src/applied
 -include lp/checks.mk
+-include lp/power.mk
