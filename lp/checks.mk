@@ -70,3 +70,16 @@ lp-gate-check-bad:
 .PHONY: lp-gate-check-placed
 lp-gate-check-placed: $(B)/placed.odb
 	$(MAKE) --no-print-directory LP_GATE_DEF=$(B)/placed.def lp-gate-check
+
+# SIGN-OFF
+# Release 2.1's final DEF is the frozen table's start, so releases 2.0 and 2.1 are built first, in their own
+# level, and must keep their released hashes. The layout is then built as its own goal, as for the other levels.
+LP_OWN_CHECKS = $(OWN_CHECKS) lp-sim-bad lp-gate-check lp-gate-check-bad
+.PHONY: lp-signoff
+lp-signoff:
+	$(MAKE) --no-print-directory LEVEL=fault_injector_deep deep-eco1-final
+	grep " build/fault_injector_deep" $(RELEASED_DEFS) | sha256sum -c -
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory gds views
+	@status=0; $(MAKE) --no-print-directory -k $(LP_OWN_CHECKS) || { status=1; echo "an own check failed"; }; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --record --out build/signoff/$(LEVEL) || status=1; exit $$status
