@@ -328,6 +328,31 @@ for {set round 0} {$round < $clock_span_rounds} {incr round} {
     detailed_placement
     puts "short clock spans, round [expr {$round + 1}]: $mended mended, [expr {[llength [short_clock_spans]] / 3}] left"
 }
+
+# A partner fixed in a round is not among that round's fixed boxes, so a later cell of the round can land on it:
+# in release 2.2's first trees three buffers did, and the check below stopped on the overlap. Cells kept in place
+# that overlap are freed for legalisation once more, which leaves those spans unmended.
+if {[catch {check_placement} message]} {
+    set kept_cells {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM"} { lappend kept_cells $inst }
+    }
+    set freed {}
+    foreach first $kept_cells {
+        set a [$first getBBox]
+        foreach second $kept_cells {
+            if {$first eq $second} continue
+            set b [$second getBBox]
+            if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+                lappend freed $first
+                break
+            }
+        }
+    }
+    foreach inst $freed { $inst setPlacementStatus PLACED }
+    detailed_placement
+    puts "kept cells that overlapped, freed: [llength $freed]"
+}
 check_placement -verbose
 
 estimate_parasitics -placement

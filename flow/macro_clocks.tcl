@@ -17,6 +17,7 @@ set macro_lead 25
 set chain_buffer BUFx6f_ASAP7_75t_R
 set group_driver BUFx12f_ASAP7_75t_R
 set leaf_buffer BUFx4f_ASAP7_75t_R
+set gate_master ICGx5_ASAP7_75t_L
 
 if {![info exists macro_groups]} {
     # BEFORE THE TREE
@@ -145,6 +146,7 @@ proc build_group {name source source_x source_y pins x y length {gates {}}} {
     set net $source
     for {set step 1} {$step <= $length} {incr step} {
         set share [expr {double($step) / ($length + 1)}]
+        if {[dict size $gates]} { set share [expr {double($step - 1) / $length}] }
         set net [new_buffer $::chain_buffer ${name}_chain$step $net \
                      [expr {$source_x + $share * ($x - $source_x)}] [expr {$source_y + $share * ($y - $source_y)}]]
     }
@@ -162,8 +164,18 @@ proc build_group {name source source_x source_y pins x y length {gates {}}} {
 }
 
 # GATED BRANCHES
-# Each gate stands a row above its driver, at its macros' mean x, and the second gate of a group and its driver
-# 3 um east of the first, so that legalisation moves neither far.
+# A gated group's chain starts at the root buffer's output, with its first buffer beside the root buffer, so that
+# the register tree carries one buffer's pin rather than the wire to the stack. Hung on the nearest branches, the
+# gated groups of release 2.2's first trees made the registers on those branches up to 35 ps later, and the
+# gate, its buffer and the sized-up gate's leaves leave no branch early enough for a short chain. The chain
+# length that brings the group's mean nearest its target is kept, for the entry groups too: with one buffer
+# driving the whole wire a short chain can come later than a longer one.
+# Each gate is sized up to drive its leaves itself, in the group driver's row at its macros' mean x, and the second
+# gate of a group 3 um east of the first, so that legalisation moves neither far. With a driver of its own behind
+# the gate and a buffer before it, a gated branch came 40 to 70 ps after its target from the nearest branch, and
+# no branch of gen_clk was early enough. A buffer beside each gate takes it off the chain:
+# hung on a tree branch itself, the gate would get the buffer of the clock gate drivers below fed from the level
+# above, and release 2.2's first tree ran the root net 80 um to the buffer's read gates, 20 ps later at every sink.
 proc build_gated_branches {name net y gates} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -176,13 +188,13 @@ proc build_gated_branches {name net y gates} {
             set x [expr {$x + double($pin_x) / [llength $pins]}]
         }
         set inst [$block findInst $gate]
-        [$inst findITerm CLK] connect $net
-        lassign [into_core [expr {round($x)}] [expr {$y + round(0.27 * $dbu)}]] gate_x gate_y
+        lassign [into_core [expr {round($x)}] $y] gate_x gate_y
         $inst setLocation $gate_x $gate_y
         $inst setPlacementStatus PLACED
-        set gated [[$inst findITerm GCLK] getNet]
-        $gated setSigType CLOCK
-        set driver [new_buffer $::group_driver ${name}_driver[expr {$index ? $index : ""}] $gated $x $y]
+        [$inst findITerm CLK] connect [new_buffer $::leaf_buffer ${name}_gate$index $net [expr {$gate_x - $dbu}] $gate_y]
+        $inst swapMaster [[ord::get_db] findMaster $::gate_master]
+        set driver [[$inst findITerm GCLK] getNet]
+        $driver setSigType CLOCK
         foreach iterm $pins {
             lassign [$iterm getAvgXY] ok pin_x pin_y
             $iterm connect [new_buffer $::leaf_buffer ${name}_leaf$leaf $driver $pin_x $y]
@@ -262,6 +274,7 @@ proc macro_slack {pins} {
 # the macros at least entry_slack ps of setup slack. A shorter chain is kept unless a longer one gains a ps.
 set entry_slack 20
 set entry_lengths {0 1 2 3}
+set gated_lengths {1 2 3 4 5 6 7 8 9 10}
 
 estimate_parasitics -placement
 set dbu [$block getDbUnitsPerMicron]
@@ -270,6 +283,7 @@ set index 0
 dict for {group pins} $macro_groups {
     lassign $group clock master
     set gates [expr {[dict exists $macro_gates $group] ? [dict get $macro_gates $group] : {}}]
+    set min_length [expr {[dict size $gates] ? 1 : 0}]
     set target [expr {[register_mean $clock] - $macro_lead}]
 
     # The driver stands just north of the group's highest clock pin, above the macros, at the pins' mean x.
@@ -289,7 +303,8 @@ dict for {group pins} $macro_groups {
     set name macro_clock$index
     set limit [expr {$target - 110}]
     set length -1
-    if {[string match "* entries" $group]} {
+    set chosen_by_skew [expr {[string match "* entries" $group] && ![dict size $gates]}]
+    if {$chosen_by_skew} {
         set source ""
         set best Inf
         foreach branch $branches {
@@ -319,7 +334,27 @@ dict for {group pins} $macro_groups {
         estimate_parasitics -placement
         balance_group $name $pins 15
     }
-    for {set round 0} {$round < 12 && ![string match "* entries" $group]} {incr round} {
+    if {[dict size $gates]} {
+        lassign [lindex $branches 0] net arrival source_x source_y
+        set chosen ""
+        foreach length $gated_lengths {
+            build_group $name $net $source_x $source_y $pins $x $y $length $gates
+            estimate_parasitics -placement
+            if {[balance_group $name $pins 15]} { estimate_parasitics -placement }
+            set reached [group_arrival $pins]
+            puts [format "gated chain of %d on %s: mean %.1f ps, target %.1f" $length $clock $reached $target]
+            if {$chosen eq "" || abs($reached - $target) < [lindex $chosen 1]} {
+                set chosen [list $length [expr {abs($reached - $target)}]]
+            }
+            remove_group $name $gates
+        }
+        set length [lindex $chosen 0]
+        build_group $name $net $source_x $source_y $pins $x $y $length $gates
+        estimate_parasitics -placement
+        balance_group $name $pins 15
+        set chosen_by_skew 1
+    }
+    for {set round 0} {$round < 12 && !$chosen_by_skew} {incr round} {
         if {$length < 0} {
             set source ""
             set best Inf
@@ -331,7 +366,7 @@ dict for {group pins} $macro_groups {
             }
             if {$source eq ""} { error "no branch of $clock arrives by $limit ps" }
             lassign $source net arrival source_x source_y
-            set length 0
+            set length $min_length
         }
         build_group $name $net $source_x $source_y $pins $x $y $length $gates
         estimate_parasitics -placement
@@ -341,7 +376,7 @@ dict for {group pins} $macro_groups {
         remove_group $name $gates
         if {$reached < $target} {
             incr length
-        } elseif {$length > 0} {
+        } elseif {$length > $min_length} {
             incr length -1
             if {$reached - $target < 22} break
         } else {
@@ -349,7 +384,7 @@ dict for {group pins} $macro_groups {
             set length -1
         }
     }
-    if {[$block findInst ${name}_driver] eq "NULL"} { build_group $name $net $source_x $source_y $pins $x $y $length $gates }
+    if {[$block findInst ${name}_driver] eq "NULL" && [$block findInst ${name}_gate0] eq "NULL"} { build_group $name $net $source_x $source_y $pins $x $y $length $gates }
     estimate_parasitics -placement
     set reached [group_arrival $pins]
     set arrivals [lmap iterm $pins { get_property [pin_of $iterm] arrival_max_rise }]
