@@ -222,3 +222,18 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - Marked as releases 1.0 to 2.0, with a pointer to the release 2.1 section.
      - Specification, Clocks and resets
+   * - LP-1
+     - Entry read gate opened only when the presented address changes: the store is drained on the workload, so the macros sample address A before entry A is written, the gate stays closed while the address holds, and the prefetch FIFO loads the stale word. Frame N leaves with frame N-256's count and edit, or with unknown bits after power-up. After 2.1's flush load the fetch pointer names an entry still to be written, so the read at the load is stale as well.
+     - high
+     - The read gate of the bank under the fetch address stays open while the store is drained, on a fetch, at the flush's load and the cycle after it, and in either reset (``read_again`` in ``descriptor_store``). Gating to the cycle after the synchronized pointer moves was rejected: one more port cycle of latency, at the bench's limit of 14.
+     - The locked release 2.1 bench on release 2.2's RTL (``make LEVEL=fault_injector_low_power bench``) and on its synthesized and final netlists (sign-off's gatesim), the latency run over all 16 phase bins; the four-state reset run on 2.2 (``make lp-reset-sim``); ``make lp-sim-bad``: the plan's first gate (``lp/bad/first_entry_gate.patch``), which the workload run refuses at its first frame and the four-state reset run with unknown ``tx_keep``
+   * - LP-2
+     - The macro clock stage takes every macro clock pin off its net and feeds it from the nearest ungated branch, so as released it would leave all nine gates driving nothing and power at 280.9 mW. With one gate per buffer bank the lower bank's driver and leaves, placed two rows above the group's top macro, land inside the upper bank's footprint.
+     - medium
+     - The stage groups a gated pin by its gate's clock and takes the gate's output as its group's source. Both banks' gates and leaves stand above the stack, the upper bank's leaves keep their matching buffer, and the two banks share one chain on each clock.
+     - ``make lp-gate-check`` on the final layout (every macro clock pin through its gate, every gate to the right clock port) and ``make lp-gate-check-bad`` (release 2.1's layout and one rewired pin refused); skew per domain with macro pins (``make skew``, 80 ps); the placement checks of ``make layout-checks``; sign-off's ``macro_power_mw`` and ``power_mw`` against release 2.1's
+   * - LP-3
+     - The plan's fallback for the buffer's read gates assumed that the read enable lies on the pop's one-cycle loop. It does not: the read decision comes from registered credit counts. The fallback as worded (a frame to read, decided a cycle ahead) misses the first read of a frame whose entry arrives while the beat FIFO is full, and the old frame's last beat leaves as the new frame's first.
+     - low
+     - The read gates open on the egress reader's ``buffer_read_enable`` and the bank bit of the read address, both registers. No fallback.
+     - The locked release 2.1 bench on release 2.2 (``stalls`` and ``buffer_full`` runs with a paced MAC); the gating checks at SS in sign-off's slack check

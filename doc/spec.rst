@@ -493,3 +493,190 @@ Outside the flush, a port-side zero still leaves the read position at the buffer
 Cone. Synthesis of the patched RTL gives one new register, ``u_flush_control.request_armed``, and changes 93 registers: the 51 loaded in the flush (named in ``eco/reset_overlap.changes`` with the lines that change them), ``port_acknowledge``, and 41 registers of the egress reader whose next state reads the descriptor hold through ``desc_valid``. Seven clock gate enables of the egress reader's frame and write queues read it as well. ``scripts/eco_patch.py`` copies the fan-in cones of these pins into release 2.0's routed database as for release 1.1, with the layout's own nets wherever a cone net is proved equal to one: 456 gates. Copied as they stand, they miss setup by 395 ps, so ``flow/eco_repair.tcl`` sizes and buffers the cone alone on the release's extraction, with every released cell and net held. Where the cone hangs four or more loads on a net of the layout, those loads first get a buffer of their own (36 nets), because the held driver was sized for its old loads. The ECO then adds 495 cells (456 gates, 36 buffers, 2 repair buffers and the new register), removes the 245 gates of the old cones that are left with no load, moves no cell of the release, and routes again the nets that the added and removed cells touch (1,109). The new register takes the clock leaf, scan enable and chain position of the nearest register on an ungated ``port_clk`` leaf, so ``port_clk`` chain 11 grows by one.
 
 Bounds. The flush now takes a fixed number of cycles. On the overlap cases of run r25, folded into the bench's two reset runs, ``rx_ready`` returns 17 to 21 port cycles after the later release, against 300, and every case passes.
+
+Release 2.2: macro clock gating
+-------------------------------
+
+Release 2.1 draws 280.9 mW on the workload at TT (run r27), and its 27 macros take 223.2 mW of it (same run). The
+macro models charge 1.345 pJ on every edge of a macro clock pin, whether or not the macro is enabled, and all 51
+macro clock pins of release 2.1 run free. Release 2.2 stops each macro clock while its macros are not accessed. Its
+function, ports, pins, outline, macro placement, power grid, clocks, modes, port budgets and rules are those of
+release 2.1, so it replaces 2.1 on the chip with no change around it.
+
+The level ``fault_injector_low_power`` is built from ``lp/design.json``. Its make include ``lp/lp.mk`` copies
+``rtl/``, ``deep/rtl/`` and ``deep/tb/`` and applies ``eco/reset_overlap.patch`` and then ``lp/clock_gating.patch``
+to the copy, so that releases 1.0 to 2.1 still build from their unchanged sources. The second patch touches
+``frame_buffer``, ``descriptor_store`` and ``rule_table`` and no bench file.
+
+A gate in front of every macro clock pin changes the clock tree, so release 2.2 is not an ECO. It is laid out anew
+from synthesis on release 2.0's floorplan, macro placement, pins and grid (``flow/outline_deep.tcl`` and
+``flow/settings_deep.tcl``). Its sign-off configuration has a frozen table against release 2.1's final DEF, which
+keeps the ports, pins, pin order, outline and M8, V8 and M9, to show that the block drops in.
+
+Gates
+~~~~~
+
+Every macro clock pin is fed through ``clock_gate`` (the kit's integrated clock gate, test enable on
+``scan_enable``), one gate for each group of macros that is always accessed together. Each enable comes from its
+gate's own clock domain, so no crossing is added.
+
+=================================================== ============ ============ ======================================================
+Gate                                                Clock        Macros       Enable
+=================================================== ============ ============ ======================================================
+``u_frame_buffer.g_bank[0].u_write_gate``           ``gen_clk``  8 (``wclk``) ``write_enable & (write_address[7] == 0)``
+``u_frame_buffer.g_bank[1].u_write_gate``           ``gen_clk``  8 (``wclk``) ``write_enable & (write_address[7] == 1)``
+``u_frame_buffer.g_bank[0].u_read_gate``            ``port_clk`` 8 (``rclk``) ``buffer_read_enable & (buffer_read_address[7] == 0)``
+``u_frame_buffer.g_bank[1].u_read_gate``            ``port_clk`` 8 (``rclk``) ``buffer_read_enable & (buffer_read_address[7] == 1)``
+``u_descriptor_store.g_store_bank[0].u_write_gate`` ``gen_clk``  4 (``wclk``) ``push & (write_pointer[7] == 0)``
+``u_descriptor_store.g_store_bank[1].u_write_gate`` ``gen_clk``  4 (``wclk``) ``push & (write_pointer[7] == 1)``
+``u_descriptor_store.g_store_bank[0].u_read_gate``  ``port_clk`` 4 (``rclk``) ``(fetch_address[7] == 0) & read_again``
+``u_descriptor_store.g_store_bank[1].u_read_gate``  ``port_clk`` 4 (``rclk``) ``(fetch_address[7] == 1) & read_again``
+``u_rule_table.u_macro_gate``                       ``gen_clk``  3 (``clk``)  ``chip_enable`` (``read | rule_write``)
+=================================================== ============ ============ ======================================================
+
+In the entry store ``read_again`` is the OR of ``drained``, ``fetch``, ``flush_load``, ``flush_loaded`` and the two
+resets. ``drained`` is high while the fetch pointer equals the synchronized write pointer, and ``flush_loaded`` is
+``flush_load`` one port cycle later. The frame buffer's older ``u_read_gate`` clocks its read register and is
+unchanged.
+
+The buffer's read enable is the egress reader's ``buffer_read_enable``, a register that is high in its ``SEND`` and
+``DRAIN`` states, so the read clock of the bank under the read address runs in each such cycle, whether or not a
+beat is read, and the other bank's read clock stops.
+
+Why a stopped clock is safe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both macro models hold their read data while the clock is stopped, as they do with the enable low, and a stopped
+write clock writes nothing. A gate must therefore be open at every edge at which its macros write or must sample an
+address anew.
+
+Held read data. A read is decided only in a cycle with ``buffer_read_enable`` high, so the read edge always clocks
+the bank under the read address. The read register takes the bank's data in the next cycle through its own gate,
+and the macros hold that data even if their clock stops after the read edge. Reads across the bank boundary work as
+in release 2.1.
+
+Entry store while drained. On the workload the port side drains the store, so the fetch pointer usually reaches an
+entry's address before the generator side writes the entry. The entry and the Gray write pointer change on the same
+``gen_clk`` edge, and the two-flop synchronizer shows the new pointer more than one port cycle later. While the
+store is drained the read gate of the bank under the fetch address stays open, and the macros read that address
+again on every port edge. The edge at which the synchronized pointer moves therefore samples the entry after its
+write, and the fetch in the next cycle loads it into the prefetch FIFO. The gate closes only while entries are
+waiting and the prefetch FIFO is full. The entry under the fetch pointer was then sampled at the fetch edge that
+moved the pointer to it, no earlier than the edge at which the synchronized pointer showed the entry, and the
+macros hold its data until the next fetch.
+
+The first gate condition opened the read gate only when the fetch address changed. The macros sampled address A at
+the fetch edge before entry A was written and the gate then stayed closed while the address held, so the FIFO
+loaded the old word, and the frame left with the count and edit of the frame 256 entries earlier, or with unknown
+bits after power-up (review finding LP-1). Gating the read to the cycle after the synchronized pointer moves is
+also safe, but it adds one port cycle to the first-beat latency. The worst case with a delete in release 2.0's
+latency table then reaches 14 port cycles, the goal itself, so it was rejected.
+
+Flush load. Release 2.1's flush loads the fetch pointer from the synchronized write pointer in every cycle of the
+egress reader's ``DISCARD`` state (``flush_load``) and clears the prefetch FIFO. ``flush_load`` is not an input of
+the address multiplexer in front of the macros, so in a load cycle the macros are given the old address, and they
+see the loaded address only in the next cycle. The gate is open in every load cycle, and ``flush_loaded`` holds it
+open in the cycle after the last one, when the macros sample the loaded address. The store is normally drained then
+as well, since the generator side holds its write pointer during a flush, but the gate does not rely on it.
+
+Resets. While the port reset is asserted the address multiplexer gives the macros the read pointer, and while the
+pointer reset is asserted it gives address 0. The gate is open in both cases, so in the first cycle after either
+reset the macros already hold the entry under the fetch pointer. A generator reset alone ends in a flush, which the
+flush load covers. The buffer and rule gates need no reset term, because no read is decided while their domain is
+in reset.
+
+Scan. The test enable of every gate is ``scan_enable``, so in shift every macro clock runs as in release 2.1. In
+capture ``scan_enable`` is low and each gate acts on its functional enable. The macros are not on the chains, so
+shift and the first capture after it are unchanged.
+
+Four-state run. ``flush_loaded`` is reset by the port reset, and the other terms of the enables are registers that
+a reset sets, the read pointers that the pointer reset zeroes, or the reset inputs. Every gate enable is therefore
+known from the end of the power-up reset, which the four-state reset run checks.
+
+Rule macros. Their chip enable is ``read | rule_write``, and it also opens the gate, so every access is clocked. A
+rule write and a frame's rule read never share a cycle. A rule read in the cycle after a rule write is clocked and
+returns the new word. The parser takes the read data in the cycle after the read, while the macros hold it.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+At 1.345 pJ on each edge a macro clock pin costs 2.69 mW on ``gen_clk`` and 2.86 mW on ``port_clk``, 141.3 mW for
+the 51 pins. The 3 mW and 2 mW that sign-off adds for each two-clock and rule macro (78 mW) do not change with
+gating. The workload carries 514 frames and 64 configuration packets in 20,003 beats, about 2,450 bytes or 38 beats
+a frame, so an entry or a rule is accessed about once in 38 cycles and the store is drained most of the time.
+
+==================== ==== =========== ============= ==========================================================
+Group                Pins Release 2.1 Release 2.2   Clocked
+==================== ==== =========== ============= ==========================================================
+Buffer writes        16   43.0 mW     21.5 mW       one bank, on the cycles that write it
+Buffer reads         16   45.8 mW     22.9 mW       the bank under the read address, in ``SEND`` and ``DRAIN``
+Entry writes         8    21.5 mW     about 0.3 mW  one bank, on each push
+Entry reads          8    22.9 mW     about 11.4 mW the bank under the fetch address, while drained
+Rule macros          3    8.1 mW      about 0.3 mW  each rule read or write
+All macro clock pins 51   141.3 mW    about 56.4 mW
+==================== ==== =========== ============= ==========================================================
+
+That is about 85 mW less, or about 196 mW for the block. The goal is ``power_mw`` at most 215 on sign-off's
+workload, whose activity counts clock pins, so a stopped clock counts. The static IR drop falls with the power,
+most at the frame buffer. These figures are estimates, because the macros have no characterized power. The measured
+figures of release 2.2 are in its run records and in the README.
+
+Timing of the enables
+~~~~~~~~~~~~~~~~~~~~~
+
+A gate's enable is checked at the gate's own clock pin. The clock reaches a macro pin through the gate and a leaf
+buffer, so this check comes earlier than the macro's own input checks by those two delays, and the latch-based
+gate adds its setup on top. The enables are the following.
+
+- The buffer's read enable is ``buffer_read_enable`` and bit 7 of the read position, both registers of the egress
+  reader. It has no path from the realigner's pop or its held-over byte count, so the one-cycle loop of the pop is
+  not lengthened (review finding LP-3).
+- The entry read enable comes from the fetch decision (the synchronized write pointer against the fetch pointer,
+  and the prefetch count) through the bank bit of the address multiplexer, the logic that also drives the read
+  address. That address had +179.9 ps of setup at SS in release 2.0 (run r21), which leaves room for the earlier
+  check.
+- The write enables and the rule macros' chip enable are the enables that the macros already took.
+
+Sign-off reports these checks as the gating items of its slack check, and the one that decides is the functional
+mode at the slow corner. The slack of each layout is in its run record.
+
+Clocks of the gated macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/macro_clocks.tcl`` builds the macro clocks as in release 2.0. Before the tree is built it takes every macro
+clock pin off its net. A pin that a gate drives is grouped by the gate's input clock, and the gate is taken off the
+clock with its macros. The groups are therefore those of release 2.0, and the frame buffer's two banks are one
+group on each clock.
+
+After the tree each gate is sized up (``ICGx5``) to drive its own leaves, one leaf buffer for each of its macro
+pins, and stands above its stack at its macros' mean x, in the row of the leaves, with a buffer beside it. The
+second gate of a group stands 3 um further east. So both banks' gates and leaves stay above the stack, and the upper
+bank's leaves keep the extra buffer that matches them to the lower bank, which is reached down a 37 um pin channel.
+
+A gated group's chain starts at the root buffer's output, and its first buffer stands beside the root buffer. Hung
+on the nearest branch, as the ungated groups are, the gated groups made the registers on those branches up to 35 ps
+later, since the branch then carried the wire to the stack. The chain length that brings the group's mean arrival
+nearest its target (the registers' mean less 25 ps) is kept. The gate, its buffer and the leaves make a gated
+branch longer than release 2.0's, so the frame buffer's groups reach the registers' mean rather than 25 ps before
+it even with one chain buffer. The measured arrivals and skew are in the run records.
+
+Skew is held to 80 ps in each domain over the register and macro clock pins. The gate input and output nets are
+clock nets above the leaves, so they route on M6 and M7 only, and the clock layer check counts them. The gate cell
+has four signal pins (``CLK``, ``ENA``, ``SE`` and ``GCLK``), so the padding rule does not apply to it.
+
+Verification
+~~~~~~~~~~~~
+
+- The bench is release 2.1's, locked before the change, with its 12 runs and their goals. It runs on 2.2's RTL and
+  on its synthesized and final netlists. The latency run covers the 16 phase bins, and the stalls and
+  ``buffer_full`` runs pace the MAC (LP-1 and LP-3).
+- ``make lp-reset-sim`` is the four-state reset run on the gated sources. ``make lp-sim-bad`` applies LP-1's first
+  gate condition (``lp/bad/first_entry_gate.patch``) to a copy. The workload run must fail at its first frame, and
+  the four-state reset run must see unknown ``tx_keep`` bits.
+- ``make lp-gate-check`` traces every macro clock pin of the final layout through repeaters to its group's gate,
+  and the gate's clock to the right clock port. ``make lp-gate-check-bad`` must refuse release 2.1's final layout
+  (0 of 51 pins pass) and a copy of 2.2's with one entry read pin moved onto the ungated ``port_clk`` net (50 of 51
+  pass). CI runs it on the placed layout.
+- ``make skew`` measures skew in each domain with the macro pins on the extracted final layout. Sign-off gives
+  ``power_mw`` against the goal, ``macro_power_mw`` and ``clock_power_mw`` to compare with release 2.1, and the
+  static IR drop, along with the gating slack and the frozen table above.
