@@ -102,6 +102,7 @@ proc place_beside {inst pin} {
 # the short net from each buffer to its gate stays within reach of its pins. The buffers stand at the driver's
 # level rather than behind it, so the gated branches keep their latency. The repairs are kept off them.
 set gate_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set gate_tolerance [expr {[info exists ::env(CLOCK_GATE_TOLERANCE)] ? $::env(CLOCK_GATE_TOLERANCE) : ""}]
 set copies 0
 foreach net [clock_trunk_nets] {
     set driver ""
@@ -141,6 +142,93 @@ foreach net [clock_trunk_nets] {
     }
 }
 puts "clock gate buffers: $copies"
+
+# GATE LATENCY
+# Where the level sets a tolerance, the registers behind each clock gate are brought back within it of their
+# domain's mean arrival. The buffer beside the gate takes its driver's level, but not its delay: in release 2.2
+# the gates that the tree had hung one level below the root came 20 ps early, since the root then drove their
+# wire, and the gates behind one long leaf net came late, which left port_clk at 83.6 ps of skew. A late gate's
+# buffer is fed from one level higher, and an early one gets buffers in front of it, each placed beside the next,
+# while its registers stay early. Gates of the macro groups are left as their groups were built.
+proc gated_sinks {gate} {
+    set sinks {}
+    set waiting [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} { return {} }
+            if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+                lappend waiting [[[$iterm getInst] findITerm Y] getNet]
+            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+proc sink_mean {sinks} {
+    set total 0.0
+    foreach iterm $sinks { set total [expr {$total + [get_property [pin_of $iterm] arrival_max_rise]}] }
+    expr {$total / [llength $sinks]}
+}
+if {$gate_tolerance ne ""} {
+    set raised 0
+    set delayed 0
+    estimate_parasitics -placement
+    set domain_mean [dict create]
+    foreach clock [all_clocks] {
+        set total 0.0
+        set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+        foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+        dict set domain_mean [get_name $clock] [expr {$total / [llength $pins]}]
+    }
+    for {set index 0} {$index < $copies} {incr index} {
+        set copy [$block findInst clock_gate_buffer$index]
+        foreach iterm [[[$copy findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { set gate [$iterm getInst] }
+        }
+        set sinks [gated_sinks $gate]
+        if {![llength $sinks]} continue
+        set clock [get_name [lindex [get_property [pin_of [lindex $sinks 0]] clocks] 0]]
+        set wanted [dict get $domain_mean $clock]
+        $copy setDoNotTouch 0
+        set added {}
+        set late [expr {[sink_mean $sinks] - $wanted}]
+        if {$late > $gate_tolerance} {
+            set above [driver_of [[$copy findITerm A] getNet]]
+            if {$above ne "" && [string match BUF* [[[$above getInst] getMaster] getName]]} {
+                set higher [[[$above getInst] findITerm A] getNet]
+                [$copy findITerm A] disconnect
+                [$copy findITerm A] connect $higher
+                incr raised
+                estimate_parasitics -placement
+                set late [expr {[sink_mean $sinks] - $wanted}]
+            }
+        }
+        set next $copy
+        for {set step 0} {$step < 4 && $late < -$gate_tolerance} {incr step} {
+            set delay [odb::dbInst_create $block $gate_buffer clock_gate_delay$delayed]
+            set delay_net [odb::dbNet_create $block clock_gate_delay${delayed}_net]
+            $delay_net setSigType CLOCK
+            set input [[$next findITerm A] getNet]
+            [$next findITerm A] disconnect
+            [$delay findITerm A] connect $input
+            [$delay findITerm Y] connect $delay_net
+            [$next findITerm A] connect $delay_net
+            place_beside $delay [$next findITerm A]
+            lappend added $delay
+            incr delayed
+            set next $delay
+            estimate_parasitics -placement
+            set late [expr {[sink_mean $sinks] - $wanted}]
+        }
+        foreach inst [concat [list $copy] $added] { $inst setDoNotTouch 1 }
+        puts [format "gate %s: registers %.1f ps from the domain's mean" [$gate getName] $late]
+    }
+    puts "gate latency: $raised gate buffers fed from a level higher, $delayed delay buffers"
+}
 
 # SHORT TRUNK NETS
 # The router takes a trunk net whose driver stands a few microns from its only load along M2 and M3, whatever

@@ -46,6 +46,9 @@ puts "eco repair: [llength $held] cells and [llength $held_nets] nets held"
 # A net of the released layout that the patch reuses keeps its driver, which was sized for the old loads and is
 # held below. Where the cone hangs several loads on such a net, those loads get a buffer of their own, which the
 # repairs can then size and multiply; an inverter of the layout otherwise drove 35 new loads at 474 ps of slew.
+# Four new loads is a chosen bound, not a derived one: up to three more input pins add a few fF to a net whose
+# held driver already carries its wire, and on release 2.1 the final slew check found no driver of such a net over
+# the limit (run r26).
 set shared 0
 foreach name [dict keys $cone_nets] {
     set net [$block findNet $name]

@@ -41,6 +41,25 @@ proc path_slack {cell kind corner} {
     return $worst
 }
 
+# A logic gate outside the lists takes the stronger sizes of its own function and threshold voltage that the
+# flow may use, weakest first: in release 2.2 a NOR2x1 was left over the limit.
+proc stronger_cells {from} {
+    if {![regexp {^(.*)x([0-9p]+)(_ASAP7_75t_[A-Z]+)$} $from all function size suffix]} { return {} }
+    set strength [string map {p .} $size]
+    set found {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {![regexp "^${function}x(\[0-9p\]+)${suffix}\$" $name all other]} continue
+            if {[string map {p .} $other] <= $strength} continue
+            set usable 1
+            foreach pattern $::dont_use { if {[string match $pattern $name]} { set usable 0 } }
+            if {$usable} { lappend found [list [string map {p .} $other] $name] }
+        }
+    }
+    lmap entry [lsort -real -index 0 $found] { lindex $entry 1 }
+}
+
 set violators {}
 foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "output"} continue
@@ -56,9 +75,14 @@ foreach name $violators {
     set inst [$block findInst [get_full_name $cell]]
     set from [[$inst getMaster] getName]
     regexp {^[A-Z]+} $from family
-    if {![dict exists $candidates $family]} { error "slew: no resize list for $from ($name)" }
+    if {[dict exists $candidates $family]} {
+        set list [dict get $candidates $family]
+    } else {
+        set list [stronger_cells $from]
+    }
+    if {![llength $list]} { error "slew: no resize list for $from ($name)" }
     set chosen ""
-    foreach master [dict get $candidates $family] {
+    foreach master $list {
         if {$master eq $from} continue
         replace_cell $cell $master
         set ratio [worst_slew_ratio $cell]

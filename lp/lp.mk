@@ -12,6 +12,10 @@ LP_PATCHES := eco/reset_overlap.patch lp/clock_gating.patch
 export LAYOUT_OUTLINE := $(OUTLINE)
 export LAYOUT_SETTINGS := flow/settings_deep.tcl
 
+# The clock tree stage brings the registers behind each clock gate within this many ps of their domain's mean
+# (flow/cts.tcl, gate latency). It is part of the stage's stamp.
+export CLOCK_GATE_TOLERANCE := 20
+
 # The floorplan check and its bad cases as for release 2.0.
 FLOORPLAN_OPTIONS := --entry-macros 8
 FLOORPLAN_BAD_CASES := entry_turned entry_in_crossing entry_below_band entry_in_notch entry_facing_cells \
