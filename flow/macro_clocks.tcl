@@ -147,7 +147,8 @@ proc build_group {name source source_x source_y pins x y length {gates {}}} {
     for {set step 1} {$step <= $length} {incr step} {
         set share [expr {double($step) / ($length + 1)}]
         if {[dict size $gates]} { set share [expr {double($step - 1) / $length}] }
-        set net [new_buffer $::chain_buffer ${name}_chain$step $net \
+        set master [expr {[dict size $gates] && $step == 1 ? $::group_driver : $::chain_buffer}]
+        set net [new_buffer $master ${name}_chain$step $net \
                      [expr {$source_x + $share * ($x - $source_x)}] [expr {$source_y + $share * ($y - $source_y)}]]
     }
     if {[dict size $gates]} {
@@ -161,6 +162,36 @@ proc build_group {name source source_x source_y pins x y length {gates {}}} {
         $iterm connect [new_buffer $::leaf_buffer ${name}_leaf$leaf $net $pin_x $y]
         incr leaf
     }
+}
+
+# The chain that gives the clock the least skew over its registers and the macro pins built so far, among those
+# that leave the paths from the macros entry_slack ps of setup. Each gated group is chosen again once all groups
+# stand, so that a group built early sees the others. The nearest chain to the target was kept at first, and the
+# frame buffer's write clock, slowest of the gated groups even with one chain buffer, then set gen_clk's skew at
+# 85.9 ps against the entry store's writes (release 2.2's second routed layout).
+proc choose_gated_chain {name group net source_x source_y pins x y gates target} {
+    set clock [lindex $group 0]
+    set chosen ""
+    foreach length $::gated_lengths {
+        build_group $name $net $source_x $source_y $pins $x $y $length $gates
+        estimate_parasitics -placement
+        if {[balance_group $name $pins 15]} { estimate_parasitics -placement }
+        set reached [group_arrival $pins]
+        set skew [domain_skew_with_macros $clock]
+        set slack [macro_slack $pins]
+        puts [format "gated chain of %d on %s: mean %.1f ps (target %.1f), skew %.1f ps, slack from the macros %.1f ps" \
+                  $length $clock $reached $target $skew $slack]
+        if {$slack >= $::entry_slack && ($chosen eq "" || $skew < [lindex $chosen 1] - 1)} {
+            set chosen [list $length $skew]
+        }
+        remove_group $name $gates
+    }
+    if {$chosen eq ""} { error "no gated chain for $group keeps $::entry_slack ps of slack from the macros" }
+    set length [lindex $chosen 0]
+    build_group $name $net $source_x $source_y $pins $x $y $length $gates
+    estimate_parasitics -placement
+    balance_group $name $pins 15
+    return $length
 }
 
 # GATED BRANCHES
@@ -257,6 +288,22 @@ proc domain_skew {clock} {
     expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
 }
 
+# The same over the macro clock pins of the clock's groups that hang on a tree now, as the skew check counts them.
+proc domain_skew_with_macros {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} { lappend arrivals $arrival }
+    }
+    dict for {group pins} $::macro_groups {
+        if {[lindex $group 0] ne $clock} continue
+        foreach iterm $pins {
+            if {[$iterm getNet] ne "NULL"} { lappend arrivals [get_property [pin_of $iterm] arrival_max_rise] }
+        }
+    }
+    expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+}
+
 # Worst setup slack at the slow corner of the paths that start at the group's macros.
 proc macro_slack {pins} {
     set cells [lmap iterm $pins { get_cells [string map {\\ {}} [[$iterm getInst] getName]] }]
@@ -274,12 +321,13 @@ proc macro_slack {pins} {
 # the macros at least entry_slack ps of setup slack. A shorter chain is kept unless a longer one gains a ps.
 set entry_slack 20
 set entry_lengths {0 1 2 3}
-set gated_lengths {1 2 3 4 5 6 7 8 9 10}
+set gated_lengths {1 2 3 4 5 6}
 
 estimate_parasitics -placement
 set dbu [$block getDbUnitsPerMicron]
 set row [expr {round(0.27 * $dbu)}]
 set index 0
+set gated_builds [dict create]
 dict for {group pins} $macro_groups {
     lassign $group clock master
     set gates [expr {[dict exists $macro_gates $group] ? [dict get $macro_gates $group] : {}}]
@@ -336,22 +384,8 @@ dict for {group pins} $macro_groups {
     }
     if {[dict size $gates]} {
         lassign [lindex $branches 0] net arrival source_x source_y
-        set chosen ""
-        foreach length $gated_lengths {
-            build_group $name $net $source_x $source_y $pins $x $y $length $gates
-            estimate_parasitics -placement
-            if {[balance_group $name $pins 15]} { estimate_parasitics -placement }
-            set reached [group_arrival $pins]
-            puts [format "gated chain of %d on %s: mean %.1f ps, target %.1f" $length $clock $reached $target]
-            if {$chosen eq "" || abs($reached - $target) < [lindex $chosen 1]} {
-                set chosen [list $length [expr {abs($reached - $target)}]]
-            }
-            remove_group $name $gates
-        }
-        set length [lindex $chosen 0]
-        build_group $name $net $source_x $source_y $pins $x $y $length $gates
-        estimate_parasitics -placement
-        balance_group $name $pins 15
+        set length [choose_gated_chain $name $group $net $source_x $source_y $pins $x $y $gates $target]
+        dict set gated_builds $group [list $name $net $source_x $source_y $pins $x $y $gates $target]
         set chosen_by_skew 1
     }
     for {set round 0} {$round < 12 && !$chosen_by_skew} {incr round} {
@@ -392,6 +426,12 @@ dict for {group pins} $macro_groups {
               [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $reached $target $length]
     incr index
 }
+dict for {group saved} $gated_builds {
+    lassign $saved name net source_x source_y pins x y gates target
+    remove_group $name $gates
+    set length [choose_gated_chain $name $group $net $source_x $source_y $pins $x $y $gates $target]
+    puts [format "gated group %s chosen again: chain of %d, mean %.1f ps" $group $length [group_arrival $pins]]
+}
 puts "macro clock buffers moved into the core: $moved_into_core"
 global_connect
-unset macro_groups macro_gates gate_clocks gate_pins
+unset macro_groups macro_gates gate_clocks gate_pins gated_builds
