@@ -95,7 +95,27 @@ foreach name $violators {
             break
         }
     }
-    if {$chosen eq ""} { error "slew: no cell of the list clears $name" }
+    if {$chosen eq ""} {
+        # A driver that no size clears within the hold margin keeps its cell and gets a buffer for its loads,
+        # whose own delay holds the paths: in release 2.2 the stronger NOR2 cleared the slew but left 5.7 ps of
+        # hold into an entry macro's write data.
+        replace_cell $cell $from
+        set net [get_nets -of_objects [get_pins $name]]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        set buffer_name slew_buffer[llength $changed]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -buffer_name $buffer_name -net_name ${buffer_name}_net
+        set fed [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"]
+        if {[llength $fed] != 1} { error "slew: the buffer for $name was not inserted" }
+        set buffer_cell [get_cells -of_objects $fed]
+        set buffer [$block findInst [get_full_name $buffer_cell]]
+        set ratio [expr {max([worst_slew_ratio $cell], [worst_slew_ratio $buffer_cell])}]
+        set hold [expr {min([path_slack $buffer_cell min ss], [path_slack $buffer_cell min ff])}]
+        set setup [path_slack $buffer_cell max ss]
+        puts [format "slew: %s buffered by %s: slew %.2f of the limit, hold %.2f ps, setup %.2f ps" \
+            [$inst getName] [$buffer getName] $ratio $hold $setup]
+        if {$ratio > $slew_margin || $hold < $hold_margin || $setup < 0} { error "slew: no cell of the list clears $name" }
+        lappend changed $buffer
+    }
     lappend changed $inst
 }
 
