@@ -1,7 +1,7 @@
 Release history
 ===============
 
-Releases 1.0, 1.1 and 2.0 of ``fault_injector`` are built from this repository as they were signed off, and their targets and results are kept here, with the errata that release 2.1 fixes. The README gives release 2.1. Release 1.0's final layout is pictured in ``runs/layout.png`` (run r14, M6 to M9 shown) and the ECO's cells and nets in ``runs/layout_eco1.png`` (run r17).
+Releases 1.0 to 2.1 of ``fault_injector`` are built from this repository as they were signed off, and their targets and results are kept here, with the errata that release 2.1 fixes. The README gives release 2.2. Release 1.0's final layout is pictured in ``runs/layout.png`` (run r14, M6 to M9 shown) and the ECO's cells and nets in ``runs/layout_eco1.png`` (run r17).
 
 Erratum E-1: overlapping resets (releases 1.0, 1.1 and 2.0)
 -----------------------------------------------------------
@@ -22,6 +22,86 @@ The port side answers any flush request that it sees while a flush is pending, a
 - What the chip sees. ``rx_ready`` stays low until the next reset, and no frame is taken. It needs a reset of about 2 ns, the shortest that the interface notes allow, at one of a few phases. The sweep of run r26 found 15 stuck cases of 4,820 at 2.0 ns, 9 at 2.05 ns, 3 at 2.1 ns and none from 2.15 ns up, and none in 14,460 cases with 8 ns resets.
 - Integration rule. Hold every reset for at least 8 cycles of the slower clock (8 ns). The withdrawn request then leaves the port side's synchronizer before the port side sees the reset end. E-1's separation does not avoid this fault.
 - Covered by the 2.1 bench's ``erratum`` run, whose 8 ns resets during a flush pass on release 2.0's RTL (``make deep-eco1-sim-erratum``).
+
+Release 2.1
+-----------
+
+Release 2.1 (``fault_injector_deep_eco1``) is a functional ECO of release 2.0 on 2.0's routed database. Both resets may overlap in any order and for any length, with the outcome that the interface notes give: in every flush the port side takes its crossing pointers from the generator side's, so the two sides cannot disagree, and it answers only a flush request that rose after its last reset. Its final layout is pictured in ``runs/layout_deep_eco1.png`` (run r26), and it is built with ``make LEVEL=fault_injector_deep deep-eco1-final``. Two checks of its bench that its own runs never tripped were seen to fail on bad inputs of their own (run r29, ``deep-eco1-sim-checks-bad``).
+
+Release 2.1 against its targets. Run r27 is ``make signoff SIGNOFF_LEVELS="fault_injector_deep fault_injector_deep_eco1"`` on a checkout of commit ca211fd, which gave SIGNOFF PASS on release 2.0 (28 checks, figures equal to run r23's) and on release 2.1 (29 checks) and exited 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 34 18
+
+   * - Target
+     - Specification
+     - Result
+     - Run, commit
+   * - Sign-off
+     - SIGNOFF PASS on release 2.1 with 2.0 in one ``make signoff``, every own check passing
+     - met: SIGNOFF PASS on both levels, make exit 0, every own check and bad case passing
+     - r27, ca211fd
+   * - Release run
+     - ``--release`` passes
+     - open: not run (the session's time went to the release sign-off)
+     - none
+   * - Overlapping resets
+     - every order and length held to each reset's bounds; no flush steps over 256
+     - met: 80 and 56 overlaps in the bench's reset runs pass in both simulators, reopening 17 to 21 port cycles after the later release (300 allowed); no flush steps an entry or beat
+     - r26, r27, ca211fd
+   * - Release 2.0 refused
+     - the 2.1 bench fails on 2.0's RTL
+     - met: RS-1 reopens after 529 cycles, stale frames, R21-1 stuck cases (``deep-eco1-sim-bad``, in CI)
+     - r26, r27, ca211fd
+   * - Errata rules on 2.0
+     - a case at the stated separation passes on 2.0's RTL
+     - met: 1.0 ns apart, 8 ns together, 8 ns resets during a flush (``deep-eco1-sim-erratum``)
+     - r26, r27, ca211fd
+   * - Generator reset bounds
+     - 12 kept frames reached, paused least count 6
+     - met: 12 and 6 in the ``gen_reset`` run
+     - r26, 3b834be
+   * - ECO goals
+     - cells added, removed, moved; nets rerouted (from the cone)
+     - met: 495, 245, 0 against 495, 245, 0; 1,128 nets against 2,218
+     - r27, ca211fd
+   * - Setup and hold
+     - SS setup, SS/TT/FF hold, both modes
+     - met: +38.4 ps setup at SS, +8.3 ps hold at FF (2.0: +51.9, +8.4)
+     - r27, ca211fd
+   * - Skew
+     - 80 ps per domain with macro pins
+     - met: 58.4 ps ``gen_clk``, 53.0 ps ``port_clk`` (sign-off's register skew 54.7 ps)
+     - r27, ca211fd
+   * - Rules of the mission
+     - padding, no reserved track, clock nets on M6/M7, new flops in own-domain chains
+     - met: 15,574 cells padded, tracks clear, 465 trunk nets on M6/M7; the new register in ``port_clk`` chain 11
+     - r27, ca211fd
+   * - Static IR drop
+     - 2.5% per rail
+     - met: 2.10% worst rail (estimate: the macros' power is not characterized)
+     - r27, ca211fd
+   * - Power
+     - with the workload's activity
+     - 280.9 mW at TT (estimate, as for IR drop)
+     - r27, ca211fd
+   * - Equivalence, scan, reset
+     - final netlist equal to the patched RTL; 16 chains; four-state reset run
+     - met: sign-off's proof and ours; shift through all 16 chains; reset run passes
+     - r27, ca211fd
+   * - Coverage and mutants
+     - 90% of lines and branches
+     - met: 99.86% lines, 99.17% branches; 96.7% and 90% of control mutants caught
+     - r27, ca211fd
+   * - Throughput, latency
+     - line rate 998, jumbo mix 1,000, latency 14
+     - met: 1000, 1000, 12
+     - r27, ca211fd
+   * - Outline and size
+     - 73,330 um2; 100,000 cells
+     - 73,323 um2 (release 2.0's); 91,836 cells synthesized, 110,478 in the final layout
+     - r27, ca211fd
 
 Release 2.0
 -----------

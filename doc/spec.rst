@@ -653,12 +653,20 @@ pins, and stands above its stack at its macros' mean x, in the row of the leaves
 second gate of a group stands 3 um further east. So both banks' gates and leaves stay above the stack, and the upper
 bank's leaves keep the extra buffer that matches them to the lower bank, which is reached down a 37 um pin channel.
 
-A gated group's chain starts at the root buffer's output, and its first buffer stands beside the root buffer. Hung
-on the nearest branch, as the ungated groups are, the gated groups made the registers on those branches up to 35 ps
-later, since the branch then carried the wire to the stack. The chain length that brings the group's mean arrival
-nearest its target (the registers' mean less 25 ps) is kept. The gate, its buffer and the leaves make a gated
-branch longer than release 2.0's, so the frame buffer's groups reach the registers' mean rather than 25 ps before
-it even with one chain buffer. The measured arrivals and skew are in the run records.
+A gated group's chain starts at the root buffer's output, and its first buffer, of the group driver's size, stands
+beside the root buffer. Hung on the nearest branch, as the ungated groups are, the gated groups made the registers
+on those branches up to 35 ps later, since the branch then carried the wire to the stack. The gate, its buffer and
+the leaves make a gated branch longer than release 2.0's, and the frame buffer's write clock comes after the
+registers' mean even with one chain buffer, so a target 25 ps before that mean can't be met for every group. Each
+gated group's chain length is therefore the one that gives its clock the least skew over the registers and the
+macro pins, among those that leave the paths from the macros 20 ps of setup, and it is chosen again once all
+groups stand.
+
+The buffer that the clock tree stage places beside every clock gate takes its driver's level but not its delay.
+Release 2.2 sets a tolerance of 20 ps (``CLOCK_GATE_TOLERANCE`` in ``lp/lp.mk``): the registers behind each
+register clock gate are then brought within it of their domain's mean, a late gate's buffer being fed from one
+level higher and an early one getting buffers in front of it. Releases 1.0 to 2.1 set none, and their layouts are
+unchanged.
 
 Skew is held to 80 ps in each domain over the register and macro clock pins. The gate input and output nets are
 clock nets above the leaves, so they route on M6 and M7 only, and the clock layer check counts them. The gate cell

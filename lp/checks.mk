@@ -83,3 +83,9 @@ lp-signoff:
 	$(MAKE) --no-print-directory gds views
 	@status=0; $(MAKE) --no-print-directory -k $(LP_OWN_CHECKS) || { status=1; echo "an own check failed"; }; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --record --out build/signoff/$(LEVEL) || status=1; exit $$status
+
+# The final layout over the cells' placement density, with the gated macro clock trees marked.
+.PHONY: lp-picture
+lp-picture:
+	QT_QPA_PLATFORM=offscreen DEF=$(B)/final/$(TOP).def IMAGE=$(B)/final.png LAYERS="" DENSITY=5 WIDTH=560 \
+		HIGHLIGHT="macro_clock*" $(OPEN_LAYOUT) flow/picture.tcl > $(B)/logs/picture.log 2>&1
