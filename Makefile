@@ -91,6 +91,7 @@ $(B)/placed.odb: $(B)/stamps/place
 	$(call RUN_LAYOUT,flow/detail_place.tcl,detail_place)
 
 $(eval $(call stamp,cts,$(FLOW_COMMON) flow/rules.tcl flow/cts.tcl flow/macro_clocks.tcl flow/scan_settings.tcl flow/scan_order.tcl $(B)/placed.odb,$(CLOCK_GATE_TOLERANCE)))
+$(B)/cts.odb: export CLOCK_GATE_TOLERANCE := $(CLOCK_GATE_TOLERANCE)
 $(B)/cts.odb: $(B)/stamps/cts
 	$(call RUN_LAYOUT,flow/cts.tcl,cts)
 

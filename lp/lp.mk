@@ -13,8 +13,9 @@ export LAYOUT_OUTLINE := $(OUTLINE)
 export LAYOUT_SETTINGS := flow/settings_deep.tcl
 
 # The clock tree stage brings the registers behind each clock gate within this many ps of their domain's mean
-# (flow/cts.tcl, gate latency). It is part of the stage's stamp.
-export CLOCK_GATE_TOLERANCE := 20
+# (flow/cts.tcl, gate latency). It is part of the stage's stamp, and only that stage is given it: exported to the
+# whole make, it reached release 2.0's tree stage when lp-signoff built release 2.1 first.
+CLOCK_GATE_TOLERANCE := 20
 
 # The floorplan check and its bad cases as for release 2.0.
 FLOORPLAN_OPTIONS := --entry-macros 8
