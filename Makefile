@@ -66,7 +66,8 @@ $(eval $(call stamp,macros,$(FLOW_COMMON) flow/grid_settings.tcl flow/macros.tcl
 $(B)/macros.odb: $(B)/stamps/macros
 	$(call RUN_LAYOUT,flow/macros.tcl,macros)
 
-$(eval $(call stamp,pins,$(FLOW_COMMON) flow/pins.tcl $(B)/macros.odb))
+$(eval $(call stamp,pins,$(FLOW_COMMON) flow/pins.tcl $(PIN_LIST) $(B)/macros.odb))
+$(B)/pins.odb: export PIN_LIST := $(PIN_LIST)
 $(B)/pins.odb: $(B)/stamps/pins
 	$(call RUN_LAYOUT,flow/pins.tcl,pins)
 

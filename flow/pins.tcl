@@ -60,5 +60,22 @@ set_io_pin_constraint -pin_names [get_ports scan_*] -region bottom:[expr {$gap_l
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
+# RELEASED PINS
+# A level that replaces a release on the chip takes every signal pin from that release's list instead: the placer
+# above follows the netlist, and release 2.2's own netlist moved 606 of release 2.1's pins.
+if {[info exists ::env(PIN_LIST)] && $::env(PIN_LIST) ne ""} {
+    set placed 0
+    foreach line [split [read [open $::env(PIN_LIST)]] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lassign $line name layer x y width height
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        incr placed
+    }
+    set ports [llength [lsearch -all -inline -not [lmap bterm [$block getBTerms] { $bterm getSigType }] POWER]]
+    set ports [expr {$ports - [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getSigType }] GROUND]]}]
+    if {$placed != $ports} { error "pins: $placed listed, $ports signal ports" }
+    puts "pins: $placed placed from $::env(PIN_LIST)"
+}
+
 write_db $build/pins.odb
 write_def $build/pins.def

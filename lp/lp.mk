@@ -12,6 +12,9 @@ LP_PATCHES := eco/reset_overlap.patch lp/clock_gating.patch
 export LAYOUT_OUTLINE := $(OUTLINE)
 export LAYOUT_SETTINGS := flow/settings_deep.tcl
 
+# The pins are release 2.1's, from the list that scripts/pin_list.py writes from its final DEF.
+PIN_LIST := lp/pins_release_2_1.txt
+
 # The clock tree stage brings the registers behind each clock gate within this many ps of their domain's mean
 # (flow/cts.tcl, gate latency). It is part of the stage's stamp, and only that stage is given it: exported to the
 # whole make, it reached release 2.0's tree stage when lp-signoff built release 2.1 first.
