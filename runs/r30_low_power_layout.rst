@@ -2,9 +2,9 @@ r30: release 2.2, macro clock gating laid out
 =============================================
 
 Run r30 is release 2.2 (``fault_injector_low_power``) built in the working folder from its RTL (commit 1c55558)
-through four routed layouts, commits cade10e to fee3f3d. Each layout changed the clock tree stage for a cause read
-from the one before; the floorplan, macro placement, pins, grid and placement are release 2.0's scripts and stay
-the same throughout.
+through four routed layouts, commits cade10e to e7e7924. Each layout changed the clock tree, slew or pins stage
+for a cause read from the one before; the floorplan, macro placement, grid and placement are release 2.0's
+scripts throughout.
 
 Bench and power before placement
 --------------------------------
@@ -71,11 +71,19 @@ Result
    * - third (036dfa3, fee3f3d)
      - +69.9 / +12.0
      - 45.2 / 72.5
-     - closed
+     - closed, but its pins are its own (run r31's frozen check)
+   * - fourth (e7e7924)
+     - +52.0 / +12.0
+     - 54.2 / 50.1
+     - closed, on release 2.1's pins
 
-On the last layout every rule check passes (reserved tracks clear, 543 clock nets above the leaves on M6 and M7,
-15,112 padded cells, SLVT 8.7%, 113,258 cells), ``lp-gate-check`` traces all 51 macro clock pins through their
-gates, and the gates' enable checks had 123 ps or more of setup at the second layout's global route (the last
+The third layout went to sign-off (run r31), whose frozen check refused its pins: the pin placer follows the
+netlist, and on release 2.2's netlist it moved 606 of release 2.1's 1,204 pins and changed the order of 601. The
+pins stage now places release 2.1's pins from a list that ``scripts/pin_list.py`` writes from 2.1's final DEF
+(commit e7e7924), and the fourth layout was built from there on. On it every rule check passes (reserved tracks
+clear, 498 clock nets above the leaves on M6 and M7, 15,415 padded cells, SLVT 5.5%, 109,387 cells), its pins equal
+the list, ``lp-gate-check`` traces all 51 macro clock pins through their gates, and the gates' enable checks had 123 ps or more of setup at the second layout's global route (the last
 layout's are in sign-off's slack check, run r31). Releases 1.0 and 2.0 give the
-same clock tree DEF with every changed script (ded04b23, fac620a0), and release 2.0's final DEF and release 2.1's
-keep their hashes with them (0f79666d, 38b4e0d0). The sign-off of this layout is run r31.
+same clock tree and pins DEFs with every changed script (ded04b23, fac620a0; 515006f5, b403893c), and release
+2.0's final DEF and release 2.1's keep their hashes with them (0f79666d, 38b4e0d0). The fourth layout's final DEF
+has sha256 08ef13d6...; its frozen, slack and electrical checks are in run r31.
