@@ -267,3 +267,39 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - SIGNOFF PASS on both levels, make exit 0
      - 495 cells added, 245 removed, none moved
+   * - `r28 <r28_signoff_1_0_1_1.rst>`_
+     - 06677f4
+     - ``make signoff`` of releases 1.0 and 1.1 on a fresh clone
+     - +32.7 (sign-off)
+     - 0
+     - +4.8
+     - 0
+     - SIGNOFF PASS on both levels, make exit 0
+     - 23 cells added, 8 removed, none moved (1.1)
+   * - `r29 <r29_bench_checks_2_1.rst>`_
+     - d38343e
+     - release 2.1 bench, two checks on bad inputs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - both checks fail on their bad inputs
+   * - `r30 <r30_low_power_layout.rst>`_
+     - cade10e to e7e7924
+     - release 2.2, four routed layouts
+     - +52.0 (own extraction, fourth layout)
+     - 0
+     - +12.0
+     - 0
+     - skew 54.2 / 50.1 ps
+     - 109,387 cells
+   * - `r31 <r31_signoff_2_2.rst>`_
+     - 5523724, 3983f1e
+     - ``make signoff`` of release 2.2 (third layout); frozen, slack, electrical on the fourth
+     - +60.4 (fourth)
+     - 0
+     - +6.9 (FF, fourth)
+     - 0
+     - third: SIGNOFF FAIL on frozen pins only, 194.5 mW; fourth: frozen passes
+     - 113,258 / 109,387 cells
