@@ -196,7 +196,7 @@ Three items that were open at release 2.0 were closed for release 2.1: the floor
 Release 1.1
 -----------
 
-Release 1.1 adds configuration opcode 0x03, which suspends and resumes every rule at once (``doc/interface.rst``, Configuration packets), as a functional ECO on the routed database of release 1.0. ``make signoff`` on a clean checkout of commit 9bd4909 built release 1.0 and gave it SIGNOFF PASS, then built the ECO on top of it and gave that SIGNOFF PASS as well, with every own check of both levels passing (run r17). The release run of the ECO (``--release``) passed too (run r18). ``make signoff SIGNOFF_LEVELS="fault_injector fault_injector_eco1"`` on a clean checkout of commit b2d3012 signed both levels off again (run r22).
+Release 1.1 adds configuration opcode 0x03, which suspends and resumes every rule at once (``doc/interface.rst``, Configuration packets), as a functional ECO on the routed database of release 1.0. ``make signoff`` on a clean checkout of commit 9bd4909 built release 1.0 and gave it SIGNOFF PASS, then built the ECO on top of it and gave that SIGNOFF PASS as well, with every own check of both levels passing (run r17). The release run of the ECO (``--release``) passed too (run r18). ``make signoff SIGNOFF_LEVELS="fault_injector fault_injector_eco1"`` on a clean checkout of commit b2d3012 signed both levels off again (run r22). After release 2.1 changed their bench's bookkeeping and the specification, the same command on a fresh clone of commit 06677f4 signed both off once more, with every own check passing and their final DEFs' hashes kept (run r28).
 
 How the ECO is built. The RTL and testbench change is ``eco/suspend.patch``, which the build applies to a copy of ``rtl/`` and ``tb/``. The patched RTL is synthesized, and the fan-in cones of the three registers that the change touches (the new suspend flag and two apply bits of the parser) are copied into the 1.0 routed database, using the layout's own nets where a cone net is proved equal to one. The eight gates that the patch leaves dead are swept, and the 22 new gates and the new scan flip-flop are placed with every other cell locked, and only the nets that they touch are routed again (``flow/eco1.tcl``). Sign-off's frozen table holds the ECO to the 1.0 database: ports, pins and their order, outline, placement, the clock tree and the M8, V8 and M9 supply layers are unchanged, apart from the swept gates and the new register, each listed with its reason. The ECO's goals are 23 cells added, 8 removed, none moved and at most 112 nets routed again; it adds 23, removes 8, moves none and changes 89 nets (run r17, commit 9bd4909).
 
