@@ -27,9 +27,11 @@ The pin placer follows the netlist, and release 2.2's netlist moved 606 of relea
 the M8, V8 and M9 straps passed. The pins stage now places release 2.1's pins from a list written from its final
 DEF (commit e7e7924), and the fourth layout of run r30 was built on them.
 
-The other checks that had reported when this record was written passed: lock, design, size, structure, bench,
-placement, coverage, equiv, crossings, lvs, grid, rtl, macros, power, electrical, parasitics, slack, corners, ir,
-gatesim, exceptions, clocks, constrained, sdc and routing.
+Every other check passed, and make exited 2 on the frozen check::
+
+    SIGNOFF FAIL fault_injector_low_power (not signed off): 28 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults, record
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 1:35:12
+    Maximum resident set size (kbytes): 20459692
 
 .. list-table::
    :header-rows: 1
@@ -57,12 +59,17 @@ Fourth layout, on release 2.1's pins
 ------------------------------------
 
 Sign-off's frozen, slack and electrical checks on the fourth layout (``--only frozen,slack,electrical`` in the
-working folder, commit 3983f1e) passed::
+working folder, commit 3983f1e) passed, and so did its power and IR checks (``--only power,ir``)::
 
     PASS  frozen       7 of 7 items passed, 238 s
     PASS  electrical   13 of 13 items passed, 1493 s
     PASS  slack        36 of 36 items passed, 1498 s
     figures: period_ns=1 setup_slack_ns=0.060382 hold_slack_ns=0.006938
+    PASS  power        4 of 4 items passed, 844 s
+    PASS  ir           2 of 2 items passed, 1309 s
+    figures: power_mw=193.25
+
+Its power is 193.3 mW, 136.5 mW of it in the macros, and its IR drop 1.27% on VDD and 1.42% on VSS.
 
 That is +60.4 ps of setup at SS and +6.9 ps of hold at FF. The whole sign-off of the fourth layout from a fresh
 clone, and release 2.2's release run, have not been run.
