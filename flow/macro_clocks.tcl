@@ -9,10 +9,9 @@
 # inputs keep hundreds of ps of setup, and the read data gains the same time.
 #
 # Where a macro's clock comes through a clock gate (release 2.2), the group is keyed by the gate's clock, and the
-# gate is taken off the clock with its macros. After the tree the chain ends at the group's gates, which stand
-# above the group beside their own drivers, each driver feeding the leaves of its gate's macros. The frame
-# buffer's two banks are one group, so their gated branches share a chain and the upper bank's leaves keep their
-# matching buffer.
+# gate is taken off the clock with its macros. After the tree the group's chain ends at its gates, which stand
+# above the group and drive the leaves of their own macros. The frame buffer's two banks are one group, so their
+# gated branches share a chain and the upper bank's leaves keep their matching buffer.
 set macro_lead 25
 set chain_buffer BUFx6f_ASAP7_75t_R
 set group_driver BUFx12f_ASAP7_75t_R
@@ -164,29 +163,30 @@ proc build_group {name source source_x source_y pins x y length {gates {}}} {
     }
 }
 
-# The chain that gives the clock the least skew over its registers and the macro pins built so far, among those
-# that leave the paths from the macros entry_slack ps of setup. Each gated group is chosen again once all groups
-# stand, so that a group built early sees the others. The nearest chain to the target was kept at first, and the
-# frame buffer's write clock, slowest of the gated groups even with one chain buffer, then set gen_clk's skew at
-# 85.9 ps against the entry store's writes (release 2.2's second routed layout).
-proc choose_gated_chain {name group net source_x source_y pins x y gates target} {
+# CHAIN BY SKEW
+# Of the given chain lengths, the one that gives the clock the least skew, by skew_of, among those that leave the
+# paths from the macros entry_slack ps of setup; a shorter chain is kept unless a longer one gains a ps. The entry
+# groups are chosen so (skew over the registers), and so are the gated groups (skew over the registers and the
+# macro pins that stand), each gated group again once all groups stand, so that a group built early sees the
+# others. The nearest chain to the target had left the frame buffer's write clock, slowest of the gated groups
+# even with one chain buffer, 85.9 ps from the entry store's writes on gen_clk (release 2.2's second layout).
+proc choose_chain {name group net source_x source_y pins x y lengths gates skew_of} {
     set clock [lindex $group 0]
     set chosen ""
-    foreach length $::gated_lengths {
+    foreach length $lengths {
         build_group $name $net $source_x $source_y $pins $x $y $length $gates
         estimate_parasitics -placement
         if {[balance_group $name $pins 15]} { estimate_parasitics -placement }
-        set reached [group_arrival $pins]
-        set skew [domain_skew_with_macros $clock]
+        set skew [$skew_of $clock]
         set slack [macro_slack $pins]
-        puts [format "gated chain of %d on %s: mean %.1f ps (target %.1f), skew %.1f ps, slack from the macros %.1f ps" \
-                  $length $clock $reached $target $skew $slack]
+        puts [format "chain of %d for %s: mean %.1f ps, skew %.1f ps, slack from the macros %.1f ps" \
+                  $length $group [group_arrival $pins] $skew $slack]
         if {$slack >= $::entry_slack && ($chosen eq "" || $skew < [lindex $chosen 1] - 1)} {
             set chosen [list $length $skew]
         }
         remove_group $name $gates
     }
-    if {$chosen eq ""} { error "no gated chain for $group keeps $::entry_slack ps of slack from the macros" }
+    if {$chosen eq ""} { error "no chain for $group keeps $::entry_slack ps of slack from the macros" }
     set length [lindex $chosen 0]
     build_group $name $net $source_x $source_y $pins $x $y $length $gates
     estimate_parasitics -placement
@@ -195,18 +195,14 @@ proc choose_gated_chain {name group net source_x source_y pins x y gates target}
 }
 
 # GATED BRANCHES
-# A gated group's chain starts at the root buffer's output, with its first buffer beside the root buffer, so that
-# the register tree carries one buffer's pin rather than the wire to the stack. Hung on the nearest branches, the
-# gated groups of release 2.2's first trees made the registers on those branches up to 35 ps later, and the
-# gate, its buffer and the sized-up gate's leaves leave no branch early enough for a short chain. The chain
-# length that brings the group's mean nearest its target is kept, for the entry groups too: with one buffer
-# driving the whole wire a short chain can come later than a longer one.
-# Each gate is sized up to drive its leaves itself, in the group driver's row at its macros' mean x, and the second
-# gate of a group 3 um east of the first, so that legalisation moves neither far. With a driver of its own behind
-# the gate and a buffer before it, a gated branch came 40 to 70 ps after its target from the nearest branch, and
-# no branch of gen_clk was early enough. A buffer beside each gate takes it off the chain:
-# hung on a tree branch itself, the gate would get the buffer of the clock gate drivers below fed from the level
-# above, and release 2.2's first tree ran the root net 80 um to the buffer's read gates, 20 ps later at every sink.
+# A gated group's chain starts at the root buffer's output, with its first buffer, of the group driver's size,
+# beside the root buffer, so that the register tree carries one buffer's pin rather than the wire to the stack:
+# hung on the nearest branches, the gated groups of release 2.2's first trees made the registers on those
+# branches up to 35 ps later. Each gate is sized up to drive its leaves itself, in the leaves' row at its macros'
+# mean x, and the second gate of a group 3 um east of the first, so that legalisation moves neither far. With a
+# driver of its own behind the gate, a gated branch came 40 to 70 ps after its target. A buffer beside each gate
+# takes it off the chain, so that the clock gate drivers of the tree stage find a buffer to copy at the gate's own
+# level.
 proc build_gated_branches {name net y gates} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -331,7 +327,6 @@ set gated_builds [dict create]
 dict for {group pins} $macro_groups {
     lassign $group clock master
     set gates [expr {[dict exists $macro_gates $group] ? [dict get $macro_gates $group] : {}}]
-    set min_length [expr {[dict size $gates] ? 1 : 0}]
     set target [expr {[register_mean $clock] - $macro_lead}]
 
     # The driver stands just north of the group's highest clock pin, above the macros, at the pins' mean x.
@@ -363,29 +358,13 @@ dict for {group pins} $macro_groups {
         }
         if {$source eq ""} { error "no branch of $clock arrives by $limit ps" }
         lassign $source net arrival source_x source_y
-        set chosen ""
-        foreach length $entry_lengths {
-            build_group $name $net $source_x $source_y $pins $x $y $length $gates
-            estimate_parasitics -placement
-            if {[balance_group $name $pins 15]} { estimate_parasitics -placement }
-            set skew [domain_skew $clock]
-            set slack [macro_slack $pins]
-            puts [format "entry chain of %d on %s: skew %.1f ps, slack from the macros %.1f ps" $length $clock $skew $slack]
-            if {$slack >= $entry_slack && ($chosen eq "" || $skew < [lindex $chosen 1] - 1)} {
-                set chosen [list $length $skew]
-            }
-            remove_group $name $gates
-        }
-        if {$chosen eq ""} { error "no chain for $group keeps $entry_slack ps of slack from the macros" }
-        set length [lindex $chosen 0]
-        build_group $name $net $source_x $source_y $pins $x $y $length $gates
-        estimate_parasitics -placement
-        balance_group $name $pins 15
+        set length [choose_chain $name $group $net $source_x $source_y $pins $x $y $entry_lengths {} domain_skew]
     }
     if {[dict size $gates]} {
         lassign [lindex $branches 0] net arrival source_x source_y
-        set length [choose_gated_chain $name $group $net $source_x $source_y $pins $x $y $gates $target]
-        dict set gated_builds $group [list $name $net $source_x $source_y $pins $x $y $gates $target]
+        set length [choose_chain $name $group $net $source_x $source_y $pins $x $y $gated_lengths $gates \
+                        domain_skew_with_macros]
+        dict set gated_builds $group [list $name $net $source_x $source_y $pins $x $y $gates]
         set chosen_by_skew 1
     }
     for {set round 0} {$round < 12 && !$chosen_by_skew} {incr round} {
@@ -400,7 +379,7 @@ dict for {group pins} $macro_groups {
             }
             if {$source eq ""} { error "no branch of $clock arrives by $limit ps" }
             lassign $source net arrival source_x source_y
-            set length $min_length
+            set length 0
         }
         build_group $name $net $source_x $source_y $pins $x $y $length $gates
         estimate_parasitics -placement
@@ -410,7 +389,7 @@ dict for {group pins} $macro_groups {
         remove_group $name $gates
         if {$reached < $target} {
             incr length
-        } elseif {$length > $min_length} {
+        } elseif {$length > 0} {
             incr length -1
             if {$reached - $target < 22} break
         } else {
@@ -427,9 +406,10 @@ dict for {group pins} $macro_groups {
     incr index
 }
 dict for {group saved} $gated_builds {
-    lassign $saved name net source_x source_y pins x y gates target
+    lassign $saved name net source_x source_y pins x y gates
     remove_group $name $gates
-    set length [choose_gated_chain $name $group $net $source_x $source_y $pins $x $y $gates $target]
+    set length [choose_chain $name $group $net $source_x $source_y $pins $x $y $::gated_lengths $gates \
+                    domain_skew_with_macros]
     puts [format "gated group %s chosen again: chain of %d, mean %.1f ps" $group $length [group_arrival $pins]]
 }
 puts "macro clock buffers moved into the core: $moved_into_core"

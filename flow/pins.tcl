@@ -71,8 +71,8 @@ if {[info exists ::env(PIN_LIST)] && $::env(PIN_LIST) ne ""} {
         place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
         incr placed
     }
-    set ports [llength [lsearch -all -inline -not [lmap bterm [$block getBTerms] { $bterm getSigType }] POWER]]
-    set ports [expr {$ports - [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getSigType }] GROUND]]}]
+    set ports 0
+    foreach bterm [$block getBTerms] { if {[$bterm getSigType] ni {POWER GROUND}} { incr ports } }
     if {$placed != $ports} { error "pins: $placed listed, $ports signal ports" }
     puts "pins: $placed placed from $::env(PIN_LIST)"
 }
