@@ -42,9 +42,9 @@ Clock           Period    Source                                    Registers
 ``port_clk``    0.941 ns  the port's 400GbE line rate (1.0625 GHz)  buffer read side, to the MAC link
 =============== ========= ========================================= ====================================
 
-- The two clocks are asynchronous, and no phase or frequency relation between them is assumed. Every path between them ends in a two-flop synchronizer or carries data that a synchronized signal qualifies, and each is bounded to 900 ps inside the block.
+- The two clocks are asynchronous, and no phase relation between them is assumed. Every path between them ends in a two-flop synchronizer or carries data that a synchronized signal qualifies, and each is bounded to 900 ps inside the block.
 - Each clock has its own tree inside the block, so the chip delivers each one to a single pin and balances nothing inside. The tree's insertion delay is part of every arc of the timing models.
-- A clock must run while its domain's reset is asserted.
+- From the assertion of either reset until ``rx_ready`` has risen after it, both clocks must run, and ``port_clk``'s period must be at most 1.5 times ``gen_clk``'s.
 - In scan shift both clocks run at 200 MHz (5.0 ns).
 
 Resets

@@ -206,7 +206,7 @@ An insert adds up to 64 bytes, so a frame can need one more beat on ``tx`` than 
 Resets
 ------
 
-Both resets may be asserted and released at any time, without regard to their clocks, and the block synchronizes both edges. The clock of a domain must run while its reset is asserted, and a reset must stay asserted for at least 2 cycles of its own clock. At power-up both resets must be asserted together for at least 8 cycles of the slower clock.
+Both resets may be asserted and released at any time, without regard to their clocks, and the block synchronizes both edges. From the assertion of either reset until ``rx_ready`` has risen after it, both clocks must run, and ``port_clk``'s period must be at most 1.5 times ``gen_clk``'s. A reset must stay asserted for at least 2 cycles of its own clock. At power-up both resets must be asserted together for at least 8 cycles of the slower clock.
 
 Generator reset alone (``gen_rst_n`` low, ``port_rst_n`` high):
 
@@ -232,7 +232,7 @@ Overlapping resets (both low at once, for any time, in any order of the four edg
 - ``rx_ready`` stays low until both resets are released and the flush has ended, and rises within 300 ``port_clk`` cycles of the later release. No frame is kept past the port reset, so this does not depend on the MAC. ``tx_valid`` stays low until frames accepted after both releases are ready.
 - The generator must restart with the first beat of a new frame. A beat offered in the first cycle after the later release waits for ``rx_ready`` and is then taken as the first beat of a new frame.
 
-Resets that do not overlap act one after the other, each as it does alone on the state that the earlier one left. Releases 1.0, 1.1 and 2.0 meet these rules only when both resets are asserted together for at least 8 cycles of the slower clock, or are separated by at least one cycle of the slower clock, and when every reset is held for at least 8 cycles of the slower clock; the release history gives the errata (E-1 and E-2).
+Resets that do not overlap act one after the other, each as it does alone on the state that the earlier one left. Releases 1.0, 1.1 and 2.0 meet these rules only when both resets are asserted together for at least 8 cycles of the slower clock, in any order of the four edges, or are separated by at least one cycle of the slower clock, and when every reset is held for at least 8 cycles of the slower clock; the release history gives the errata (E-1 and E-2).
 
 Both resets together clear all state, and in release 1.1 resume the rules. A reset of one domain alone never zeroes the pointers that cross between the clocks. Those are zeroed only while both resets are asserted.
 

@@ -10,7 +10,7 @@ Each side of these releases zeroes its crossing pointers while its own synchroni
 
 - Failing case (review case RS-1). ``port_rst_n`` low from 90.0 to 101.2 ns and ``gen_rst_n`` low from 100.6 to 110.0 ns, with ``gen_clk`` edges at whole ns and ``port_clk`` edges at 100.346 + 0.941 k ns, and one frame sent before. Only the ``gen_clk`` edge at 101.0 ns sees both pins low, so only the generator side zeroes its pointers, and the flush steps the port side's pointers across the wrap.
 - What the chip sees. ``rx_ready`` stays low for up to 530 ``port_clk`` cycles after the later release, against 300 for either reset alone, on every release (r25, cases 0, 27, 40, 69 and others). Nothing is lost or duplicated, and the link then works normally. On release 2.0 a port reset of two or three cycles that overlaps a longer generator reset also sends frames that were never offered, without bound, and leaves ``tx_valid`` unknown in a four-state view (r25, case 79).
-- Integration rule. Assert both resets together for at least 8 cycles of the slower clock (8 ns of ``gen_clk``), as at power-up, or keep them apart by at least one cycle of the slower clock (1.0 ns) from the release of one to the assertion of the other. Each side takes both pins from first synchronizer stages clocked on the same edge, and a pin that changes inside a stage's sampling window, some tens of ps wide, may be taken either way. One cycle apart, no edge of either clock can take both pins as low. Eight cycles together hold several edges of each clock, so both sides zero and the zero has crossed before either side leaves its reset. The review found that a rule of "never overlapping" without a gap is not enough (RS-4): 5 ps of skew between one release and the other assertion can put an edge inside both windows.
+- Integration rule. Assert both resets together for at least 8 cycles of the slower clock (8 ns of ``gen_clk``), in any order of the four edges, as at power-up, or keep them apart by at least one cycle of the slower clock (1.0 ns) from the release of one to the assertion of the other. Each side takes both pins from first synchronizer stages clocked on the same edge, and a pin that changes inside a stage's sampling window, some tens of ps wide, may be taken either way. One cycle apart, no edge of either clock can take both pins as low. Eight cycles together hold several edges of each clock, so both sides zero and the zero has crossed before either side leaves its reset. The review found that a rule of "never overlapping" without a gap is not enough (RS-4): 5 ps of skew between one release and the other assertion can put an edge inside both windows.
 - Covered by the 2.1 bench's cases at a gap of 1.0 ns in each order, which pass on release 2.0's RTL (r25, cases 2 and 3, and ``make deep-eco1-gap``), and on the RTL of releases 1.0 and 1.1 (r25).
 
 Erratum E-2: a short reset during a flush (releases 1.0, 1.1 and 2.0)
