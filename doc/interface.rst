@@ -43,7 +43,7 @@ On ``rx``, the keep bus is read on the last beat only, and is expected to be con
 
 On ``tx``, ``tx_keep`` is all ones except on the last beat, where it is contiguous from byte 0 and holds from 1 to 64 ones. Bytes that ``tx_keep`` does not enable are zero.
 
-Frames are 1 to 9,216 bytes long on ``rx``. A frame of more than 9,216 bytes (145 beats or more) is dropped whole: ``rx_ready`` stays high, its beats are taken and discarded up to ``rx_last``, and nothing of it reaches ``tx``. A frame leaves on ``tx`` with 1 to 9,280 bytes.
+Frames are 1 to 9,216 bytes long on ``rx``. A frame of more than 9,216 bytes (145 beats or more) is dropped whole, and nothing of it reaches ``tx``. Its first 144 beats are admitted like those of any frame, and can wait in the input skid buffer for space, with ``rx_ready`` low. Once none waits, ``rx_ready`` is high from the third ``gen_clk`` edge after the 145th beat is taken, and the remaining beats are taken and discarded up to ``rx_last``. A frame leaves on ``tx`` with 1 to 9,280 bytes.
 
 Configuration packets
 ---------------------
@@ -74,16 +74,16 @@ Rules
 
 A frame's rule is the one whose number equals ``rx_stream`` on the frame's first beat. A frame leaves unchanged when its rule is invalid, has the enable bit low or a reserved bit set, or does not select the frame (see frame selection below), and in release 1.1 also when the rules are suspended.
 
-====== ====== ========== ==================================================================
+====== ====== ========== ================================================================================
 Byte   Bits   Name       Meaning
-====== ====== ========== ==================================================================
+====== ====== ========== ================================================================================
 0      0      enable     1 applies the rule
 0      1      correct    1 corrects dependent lengths and checksums, 0 leaves them stale
 0      2      add        0 sets the field to ``value``, 1 adds ``value`` to it
 1      4:0    field      Field code, from the table below
 2-3           value      16-bit value, byte 2 the most significant
 4      2:0    realign    0 none, 1 insert, 2 delete, 3 truncate, 4 pad, 5 to 7 none
-5      2:0    boundary   Insert or delete position, from the table below
+5      2:0    boundary   Insert or delete position, from the table below; truncate and pad do not read it
 6      6:0    count      Bytes to insert or delete, 0 to 64; a larger count acts as 64
 8-9           length     Truncate or pad length in bytes, byte 8 the most significant
 10-11         min_length Smallest received length to which the rule applies, 0 for no limit
@@ -91,7 +91,7 @@ Byte   Bits   Name       Meaning
 14-15         offset     Byte offset in the frame of the first of the four matched bytes
 16-19         match      Four bytes compared with frame bytes ``offset`` to ``offset`` + 3
 20-23         mask       Bits of ``match`` that are compared, 0 for none
-====== ====== ========== ==================================================================
+====== ====== ========== ================================================================================
 
 Multi-byte values are big-endian, so byte 10 is the most significant byte of ``min_length``, byte 16 is compared with frame byte ``offset`` and byte 20 is its mask.
 
@@ -141,7 +141,7 @@ Code  Boundary              Position
 Header window and parsing
 -------------------------
 
-Only the first ``HEADER_BYTES`` bytes of a frame are parsed (96 in this build, set at synthesis between 64 and 128). A header is recognized only when it lies wholly inside both the window and the frame, and when every header before it was recognized. A field or boundary is present only when its header is recognized. The parser follows this order:
+Only the first ``HEADER_BYTES`` bytes of a frame are parsed (96 in this build, set at synthesis between 64 and 128). A header is recognized only when it lies wholly inside both the window and the frame, and when every header before it was recognized. A field or boundary is present only when its header is recognized. When a VLAN tag or an MPLS label is not recognized, there is no L3 start. The parser follows this order:
 
 - Ethernet: 14 bytes. Up to two VLAN tags follow, each recognized by a type of 0x8100 or 0x88A8 and 4 bytes long. The type after the tags selects what follows: 0x0800 IPv4, 0x86DD IPv6, 0x8847 or 0x8848 MPLS. A type below 0x0600 is an 802.3 length, and nothing after it is parsed. The L3 start boundary is the byte after the type, or after the last MPLS label.
 - MPLS: up to four labels of 4 bytes, ending at the label whose bottom-of-stack bit (bit 0 of label byte 2) is set. The first nibble after it selects IPv4 (4) or IPv6 (6). A stack of more than four labels ends the parse, with no L3 start.
@@ -151,9 +151,9 @@ Only the first ``HEADER_BYTES`` bytes of a frame are parsed (96 in this build, s
 - TCP: data offset of 5 or more, and 4 x data offset bytes.
 - VXLAN: 8 bytes, then an inner Ethernet header.
 - GENEVE: 8 + 4 x option length bytes, version 0. An inner Ethernet header follows only when the protocol type (bytes 2-3) is 0x6558.
-- Inner Ethernet: 14 bytes and at most one VLAN tag, then inner IPv4 or IPv6, then inner UDP or TCP. No further tunnel is parsed.
+- Inner Ethernet: 14 bytes and at most one VLAN tag, recognized by a type of 0x8100 or 0x88A8, then inner IPv4 or IPv6, then inner UDP or TCP. No further tunnel is parsed.
 
-A field that is not present is never written. When the chosen field is not present the frame keeps its fields, and the realignment still applies. When the boundary is not present, or lies beyond the end of the frame, the frame is not realigned.
+A field that is not present is never written. When the chosen field is not present the frame keeps its fields, and the realignment still applies. When the boundary of an insert or delete is not present, or lies beyond the end of the frame, the frame is not realigned.
 
 Checksums
 ---------
@@ -188,18 +188,18 @@ Correct mode (``correct`` set). The chosen field is written exactly as in stale 
 
 The positions of headers are those of the received frame, moved by the realignment. The frame is not parsed again after the edit, so an edited IHL, data offset or option length does not move any header.
 
-When a delete removes the first byte of a header, the checksum of that header (its IPv4 header checksum, or its UDP or TCP checksum) is left as received, and its fields are not looked for at their moved places. Span lengths are still corrected by the rule above, written at their received places, and lost if their bytes are removed. When the IP header's first byte is deleted and the UDP or TCP header survives, the IP packet is taken to start at the delete position, with the IP lengths after the field edit. The pseudo-header of every UDP or TCP checksum takes the source and destination addresses as received, even when a delete has removed them. A write to a byte that the realignment removes is lost with that byte.
+When a delete removes the first byte of a header, the checksum of that header (its IPv4 header checksum, or its UDP or TCP checksum) is left as received, and its fields are not looked for at their moved places. Span lengths are still corrected by the rule above, written at their received places, and lost if their bytes are removed. When the IP header's first byte is deleted and the UDP or TCP header survives, the IP packet is taken to start at the delete position, with the IP lengths of the edited frame, after the field edit and the span-length correction. The pseudo-header of every UDP or TCP checksum takes the source and destination addresses as received, even when a delete has removed them. A write to a byte that the realignment removes is lost with that byte.
 
 Order, storage and flow control
 -------------------------------
 
 Frames leave in the order in which they arrived. Configuration packets and dropped frames leave nothing. The block stores up to 16,384 bytes of frames as 256 beats of 64 bytes, and up to 16 frames (256 frames in release 2.0). A beat is accepted only while it fits: the buffer must have a free beat for it after every beat already accepted, and the frame store must have room for one more frame after every frame already accepted. A dropped frame's beats free their space when the drop is decided. When either store is full, ``rx_ready`` is low until the MAC has taken enough. A frame is sent only once its last beat has been stored, so a frame is never started on ``tx`` and then held for lack of data from ``rx``.
 
-With the MAC always ready, frames that do not grow keep ``rx_ready`` high under any mix of lengths from 64 to 9,216 bytes, as long as no more than 16 frames wait at once. Behind a 9,216-byte frame, about 140 one-beat frames can arrive while it drains, so a run of short frames after a jumbo fills the 16 frame entries and ``rx_ready`` falls until they leave. With a MAC paced at line rate, the MAC is never left idle while a complete frame is stored.
+With the MAC always ready, frames that do not grow keep ``rx_ready`` high under any mix of lengths from 64 to 9,216 bytes, as long as no more than 16 frames wait at once. Behind a 9,216-byte frame, about 140 one-beat frames can arrive while it drains, so a run of short frames after a jumbo fills the 16 frame entries and ``rx_ready`` falls until they leave. With a MAC paced at line rate, the MAC is never left idle once a complete frame's first beat can have reached it, as the latency below gives.
 
 Release 2.0 holds a frame entry for every buffer beat. Every stored frame holds at least one beat, so the frame count never limits before the buffer does, and only buffer space holds ``rx_ready`` low. With the MAC always ready, a 9,216-byte frame followed by 150 frames of 60 bytes keeps ``rx_ready`` high throughout, and with a MAC paced at line rate one 9,216-byte frame and twenty 60-byte frames a round keep the MAC at line rate.
 
-Latency. With no frame ahead, the first beat of a frame is taken by an always-ready MAC within 11 ``port_clk`` cycles of the ``gen_clk`` edge that writes its last beat into the buffer, at the worst clock phase, and within 12 when the frame has a delete. In release 2.0 the frame's entry is read from a macro first, which adds one cycle: 12, and 13 with a delete. While the buffer and the frame entries have room, the write takes place exactly 17 ``gen_clk`` cycles after the edge at which the last beat is taken on ``rx``, because the generator-side pipeline never stalls. When a store is full, an accepted beat can wait in the input skid buffer, and the write comes later.
+Latency. With no frame ahead, the first beat of a frame is taken by an always-ready MAC within 11 ``port_clk`` cycles of the ``gen_clk`` edge that writes its last beat into the buffer, at the worst clock phase, and within 12 when a delete acts on the frame. In release 2.0 the frame's entry is read from a macro first, which adds one cycle: 12, and 13 with a delete. While the buffer and the frame entries have room, the write takes place exactly 17 ``gen_clk`` cycles after the edge at which the last beat is taken on ``rx``, because the generator-side pipeline never stalls. When a store is full, an accepted beat can wait in the input skid buffer, and the write comes later.
 
 An insert adds up to 64 bytes, so a frame can need one more beat on ``tx`` than on ``rx``, and a pad can add many. Such edits use ``port_clk`` cycles that are not available to the next frame.
 
