@@ -190,7 +190,7 @@ These are the chains of release 1.1. The ECO adds the suspend flag to chain 0, j
 Release 2.0
 -----------
 
-Release 2.0 stores up to 256 frames, one entry for every buffer beat, in eight more two-clock macros, so the block has 27. A frame's first beat leaves at most 12 ``port_clk`` cycles after the ``gen_clk`` edge that writes its last beat into the buffer, and 13 when the frame has a delete, one cycle more than in release 1.1 because the frame's entry is read from a macro first. A generator reset alone keeps at most 12 waiting frames (interface notes, Resets). Everything else at the ports is as in release 1.1.
+Release 2.0 stores up to 256 frames, one entry for every buffer beat, in eight more two-clock macros, so the block has 27. A frame's first beat leaves at most 12 ``port_clk`` cycles after the ``gen_clk`` edge that writes its last beat into the buffer, and 13 when a delete acts on the frame, one cycle more than in release 1.1 because the frame's entry is read from a macro first. A generator reset alone keeps at most 12 waiting frames (interface notes, Resets). Everything else at the ports is as in release 1.1.
 
 Outline. The die is 283.77 x 258.39 um less a northeast notch of 139.752 x 126.9 um, against 277.83 x 252.99 um less 136.728 x 124.2 um in release 1.0: the notch is 3.024 um wider and 2.7 um taller. The MAC abuts the notch's inner vertical edge at x = 144.018 um (141.102 um in release 1.0), and the notch's bottom edge is at y = 131.49 um (128.79 um). The core margin is 2.16 um, as before.
 

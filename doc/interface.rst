@@ -199,7 +199,7 @@ With the MAC always ready, frames that do not grow keep ``rx_ready`` high under 
 
 Release 2.0 holds a frame entry for every buffer beat. Every stored frame holds at least one beat, so the frame count never limits before the buffer does, and only buffer space holds ``rx_ready`` low. With the MAC always ready, a 9,216-byte frame followed by 150 frames of 60 bytes keeps ``rx_ready`` high throughout, and with a MAC paced at line rate one 9,216-byte frame and twenty 60-byte frames a round keep the MAC at line rate.
 
-Latency. With no frame ahead, the first beat of a frame is taken by an always-ready MAC within 11 ``port_clk`` cycles of the ``gen_clk`` edge that writes its last beat into the buffer, at the worst clock phase, and within 12 when a delete acts on the frame. In release 2.0 the frame's entry is read from a macro first, which adds one cycle: 12, and 13 with a delete. While the buffer and the frame entries have room, the write takes place exactly 17 ``gen_clk`` cycles after the edge at which the last beat is taken on ``rx``, because the generator-side pipeline never stalls. When a store is full, an accepted beat can wait in the input skid buffer, and the write comes later.
+Latency. With no frame ahead, the first beat of a frame is taken by an always-ready MAC within 11 ``port_clk`` cycles of the ``gen_clk`` edge that writes its last beat into the buffer, at the worst clock phase, and within 12 when a delete acts on the frame. In release 2.0 the frame's entry is read from a macro first, which adds one cycle: 12, and 13 when a delete acts. While the buffer and the frame entries have room, the write takes place exactly 17 ``gen_clk`` cycles after the edge at which the last beat is taken on ``rx``, because the generator-side pipeline never stalls. When a store is full, an accepted beat can wait in the input skid buffer, and the write comes later.
 
 An insert adds up to 64 bytes, so a frame can need one more beat on ``tx`` than on ``rx``, and a pad can add many. Such edits use ``port_clk`` cycles that are not available to the next frame.
 
@@ -212,7 +212,7 @@ Generator reset alone (``gen_rst_n`` low, ``port_rst_n`` high):
 
 - ``rx_ready`` falls as soon as ``gen_rst_n`` falls, before the next edge.
 - All 256 rules become invalid, and in release 1.1 the rules are resumed: after the reset, a rule that is written applies to the next frame of its stream, with no resume packet.
-- The frame being sent on ``tx`` when ``gen_rst_n`` falls leaves whole. The frames taken whole on ``rx`` before the fall and not yet started on ``tx`` are the waiting frames. The oldest of them leave, whole and in their order with none skipped, and all later ones are dropped, as is a frame that was open on ``rx``. At most 12 waiting frames are kept. They are the frames that the port side had started to read by the third ``port_clk`` edge after the fall, so their number depends on the MAC and on the gaps between the frames as they arrived. Releases 1.0 and 1.1 keep frames by the same rule.
+- The frame being sent on ``tx`` when ``gen_rst_n`` falls leaves whole. A frame is being sent from the edge at which the MAC takes its first beat, so a frame whose first beat ``tx_valid`` offers and the MAC has not taken is a waiting frame. The frames taken whole on ``rx`` before the fall and not yet started on ``tx`` are the waiting frames. The oldest of them leave, whole and in their order with none skipped, and all later ones are dropped, as is a frame that was open on ``rx``. At most 12 waiting frames are kept. They are the frames that the port side had started to read by the third ``port_clk`` edge after the fall, so their number depends on the MAC and on the gaps between the frames as they arrived. Releases 1.0 and 1.1 keep frames by the same rule.
 - With ``tx_ready`` held low from 64 ``port_clk`` cycles before ``gen_rst_n`` falls until after the third ``port_clk`` edge that follows, and no frame open on ``tx``, at least 6 frames are kept, provided that the 6 oldest waiting frames were each taken whole on ``rx`` at least 64 ``port_clk`` cycles before the fall and are one beat long on ``rx`` and on ``tx``.
 - After ``gen_rst_n`` rises, ``rx_ready`` stays low until the port side has dropped the stored frames, and then rises. This takes at most 300 ``port_clk`` cycles plus the time that the MAC needs to take the frame being sent and the kept frames.
 - The generator must restart with the first beat of a new frame. A beat offered in the first cycle after ``gen_rst_n`` rises waits for ``rx_ready`` and is then taken as such.
