@@ -4,8 +4,12 @@ import fnmatch
 import json
 import re
 import sys
+from pathlib import Path
 
 import klayout.db as db
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+from rules_view import view_text  # noqa: E402
 
 PLATFORM = "/opt/orfs/flow/platforms/asap7"
 TECH_LEF = f"{PLATFORM}/lef/asap7_tech_1x_201209.lef"
@@ -624,8 +628,11 @@ def check_sdc(mode, path, design):
 
 def check_rules(path):
     copy = open(path).read()
-    if copy != open(RULES).read():
-        fault(f"rules {path}: differs from {RULES}")
+    try:
+        if copy != view_text(open(RULES).read()):
+            fault(f"rules {path}: differs from the view that scripts/rules_view.py writes from {RULES}")
+    except ValueError as error:
+        fault(f"rules {RULES}: {error}")
     match = re.search(r"set reserved_rules \{([^}]*)\}", copy)
     rules = match.group(1).split() if match else []
     reserved = {layer: int(every) for layer, every in zip(rules[0::2], rules[1::2])}

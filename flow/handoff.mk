@@ -63,11 +63,16 @@ $(VIEWS_DIR)/$(TOP)_shift.sdc: $(FINAL_ODB) constraints/shift.sdc constraints/bl
 		|| { tail -20 $(VIEWS_WORK)/netlist_shift.log; exit 1; }
 
 # RULE SCRIPT
-$(VIEWS_DIR)/$(TOP)_rules.tcl: flow/rules.tcl
-	cp $< $@
+# Written from the flow's script without the flow's settings and hook, so that it runs on its own with the notch's
+# size alone (scripts/rules_view.py). The flow's script stays as it is, which keeps every stage's stamp.
+$(VIEWS_DIR)/$(TOP)_rules.tcl: flow/rules.tcl scripts/rules_view.py
+	@mkdir -p $(@D)
+	python3 scripts/rules_view.py $< -o $@
+include tools/rule_view.mk
 
 # CHECKS
-# The netlist view is proved equal to the final netlist, and every view is read back against the DEF.
+# The netlist view is proved equal to the final netlist, every view is read back against the DEF, and the rule
+# script is sourced on a small floorplan of its own (tools/rule_view.mk).
 $(VIEWS_WORK)/equivalence.passed: $(VIEWS_DIR)/$(TOP).v $(FINAL_NETLIST) tools/view_equivalence.mk
 	$(call view_equivalence,$(VIEWS_WORK)/equivalence,$<) \
 		|| { tail -5 $(abspath $(VIEWS_WORK))/equivalence/run.log; exit 1; }
@@ -82,7 +87,7 @@ CHECK_ALL = $(CHECK_VIEWS) --lef $(VIEWS_DIR)/$(TOP).lef \
 	--netlist $(VIEWS_DIR)/$(TOP).v --rules $(VIEWS_DIR)/$(TOP)_rules.tcl
 
 $(VIEWS_WORK)/views.checked: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/ports_$(corner).txt) \
-		$(VIEWS_WORK)/equivalence.passed $(FINAL_DEF) flow/check_views.py
+		$(VIEWS_WORK)/equivalence.passed $(VIEWS_WORK)/rule_view.passed $(FINAL_DEF) flow/check_views.py scripts/rules_view.py
 	$(CHECK_ALL) > $(VIEWS_WORK)/views_check.log || { cat $(VIEWS_WORK)/views_check.log; exit 1; }
 	touch $@
 views: $(VIEWS_WORK)/views.checked
@@ -111,7 +116,7 @@ views-bad: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_WORK)/views.checked
 	awk '/^ +AND2x2_ASAP7_75t_R / && !done { skip = 1 } !skip { print } skip && /\);$$/ { skip = 0; done = 1 }' \
 		$(VIEWS_DIR)/$(TOP).v > $(BAD)/missing.v
 	sed '0,/^\( \+\)AND2x2_ASAP7_75t_R /s//\1OR2x2_ASAP7_75t_R /' $(VIEWS_DIR)/$(TOP).v > $(BAD)/gate.v
-	sed 's/^set reserved_rules {M7 4 M6 8}/set reserved_rules {M7 4 M6 4}/' flow/rules.tcl > $(BAD)/rules.tcl
+	sed 's/^set reserved_rules {M7 4 M6 8}/set reserved_rules {M7 4 M6 4}/' $(VIEWS_DIR)/$(TOP)_rules.tcl > $(BAD)/rules.tcl
 	@for case in "--gds $(BAD)/bad.gds" "--lef $(VIEWS_WORK)/$(TOP)_occupied.lef" "--lef $(BAD)/edge.lef" \
 		"--lib ss=$(VIEWS_DIR)/$(TOP)_ff.lib ff=$(VIEWS_DIR)/$(TOP)_ss.lib" \
 		"--lib ss=$(VIEWS_DIR)/$(TOP)_ss.lib --port-timing ss=$(VIEWS_WORK)/ports_tt.txt --sdc func=$(VIEWS_DIR)/$(TOP)_func.sdc" \

@@ -74,7 +74,8 @@ lp-gate-check-placed: $(B)/placed.odb
 # SIGN-OFF
 # Release 2.1's final DEF is the frozen table's start, so releases 2.0 and 2.1 are built first, in their own
 # level, and must keep their released hashes. The layout is then built as its own goal, as for the other levels.
-LP_OWN_CHECKS = $(OWN_CHECKS) lp-sim-bad lp-gate-check lp-gate-check-bad
+# The views include the rule script's own run, and its bad case joins the own checks.
+LP_OWN_CHECKS = $(OWN_CHECKS) lp-sim-bad lp-gate-check lp-gate-check-bad rule-view-check-bad
 .PHONY: lp-signoff
 lp-signoff:
 	$(MAKE) --no-print-directory LEVEL=fault_injector_deep deep-eco1-final
