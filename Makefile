@@ -257,9 +257,9 @@ final-timing-bad:
 
 # CONTINUOUS INTEGRATION
 # Release 2.2 through placement, with its bench, mutants and coverage, its bad cases, the rule script's own run,
-# equivalence, early sign-off and floorplan checks. The frozen releases keep their benches, mutants, coverage, bad cases and early sign-off on
-# their synthesized netlists; their layouts are built and judged, and their final DEFs compared with the released
-# hashes, by make signoff, outside CI.
+# equivalence, early sign-off and floorplan checks. The frozen releases keep their benches, mutants, coverage, bad
+# cases and early sign-off on their synthesized netlists; their layouts are built and judged, and their final DEFs
+# compared with the released hashes, by make signoff, outside CI.
 CI_RELEASED := model-test bench synth early-synth reset-sim reset-sim-bad final-timing-bad skew-bad layout-checks-bad \
 	eco-bench eco-sim-bad eco1-early
 CI_DEEP := bench deep-sim-bad synth early-synth deep-eco1-bench deep-eco1-sim-bad deep-eco1-sim-checks-bad deep-eco1-early
