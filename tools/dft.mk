@@ -35,3 +35,11 @@ reset-sim:
 
 reset-sim-bad:
 	$(RESET_RUN) --replace $(RESET_BAD_CASE) --expect-fail
+
+# FLUSH GAP RUN
+# The bench of a port reset that a generator reset follows 1.0 to 2.0 ns after its release, on the sources $(1),
+# into the folder $(2). Only the summary of each gap is shown; every run and its first errors are in the log.
+# $(3) may be --expect-fail.
+FLUSH_GAP_BENCH := tests/reset/flush_gap_tb.sv
+flush_gap_run = python3 tools/dft_sim.py reset --bench $(FLUSH_GAP_BENCH) --tag FLUSH-GAP-SIM --show INFO \
+	--sources $(1) --models $(SIM_MODELS) --threads $(DFT_THREADS) --out $(2) $(3)

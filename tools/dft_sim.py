@@ -85,8 +85,9 @@ def reset(args):
         sources[matches[0]] = args.replace
     out = args.out / (pathlib.Path(args.replace).stem if args.replace else "rtl")
     out.mkdir(parents=True, exist_ok=True)
-    process, started = start("reset_tb", args.models + sources + ["tests/reset/reset_tb.sv"], out, args.threads)
-    return verdict(out, process, started, "RESET-SIM", args.expect_fail, ("INFO", "ERROR", "RESET-SIM"))
+    bench = pathlib.Path(args.bench)
+    process, started = start(bench.stem, args.models + sources + [str(bench)], out, args.threads)
+    return verdict(out, process, started, args.tag, args.expect_fail, tuple(args.show) + (args.tag,))
 
 
 def main():
@@ -99,6 +100,9 @@ def main():
     reset_parser = commands.add_parser("reset")
     reset_parser.add_argument("--sources", nargs="+", required=True)
     reset_parser.add_argument("--replace", help="a file that stands in for the design source with the same modules")
+    reset_parser.add_argument("--bench", default="tests/reset/reset_tb.sv", help="testbench, whose module is its stem")
+    reset_parser.add_argument("--tag", default="RESET-SIM", help="the testbench's verdict word")
+    reset_parser.add_argument("--show", nargs="*", default=["INFO", "ERROR"], help="log lines shown, by first word")
     for sub in (scan_parser, reset_parser):
         sub.add_argument("--models", nargs="*", default=[], help="models of macros and of kit cells")
         sub.add_argument("--out", required=True, type=pathlib.Path)
