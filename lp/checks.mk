@@ -30,6 +30,46 @@ lp-sim-bad: $(LP_BAD_GATE)/applied
 		|| { echo "the four-state reset run saw no unknown tx_keep on LP-1's gate"; exit 1; }
 	@echo "the bench and the four-state reset run refused LP-1's entry read gate, as they must"
 
+# PORT RESET FOLLOWED CLOSELY BY A GENERATOR RESET
+# port_rst_n low 19.6 ns, then gen_rst_n low 8.3 ns from 1.0 to 2.0 ns after its release, with frames flowing
+# before and after: 480 runs of five gaps, six MAC stalls before the port reset and sixteen phases. Every frame
+# sent must be one taken whole, in order. Releases 2.2 and 2.1 must pass. Each run's line and first errors are
+# in the run's sim.log.
+LP_FLUSH_GAP_OUT := $(SIM_OUT)/flush_gap
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+.PHONY: lp-flush-gap-sim lp-flush-gap-sim-bad
+lp-flush-gap-sim: $(B)/src/applied
+	$(MAKE) --no-print-directory LEVEL=fault_injector_deep deep-eco1-src
+	@status=0; \
+	echo "release 2.2"; $(call flush_gap_run,$(LP_SOURCES),$(LP_FLUSH_GAP_OUT)/release_2_2) || status=1; \
+	echo "release 2.1"; $(call flush_gap_run,$(call design_files,eco/deep_design.json),$(LP_FLUSH_GAP_OUT)/release_2_1) \
+		|| status=1; \
+	exit $$status
+
+# Releases 1.1, 1.0 and 2.0 keep the port-side flush that answers a request which the generator reset has
+# already withdrawn, and each must fail with a frame sent that was not offered. Every release runs even where an
+# earlier one was not refused. Release 2.0 is not refused, so the target fails: its egress reader leaves the
+# discard state only once no entry is pending, so the withdrawn request's flush still waits for the generator
+# reset's request and drops the stale entries.
+define lp_flush_gap_refused
+	@echo "release $(1)"; \
+	$(call flush_gap_run,$(call design_files,$(2)),$(LP_FLUSH_GAP_OUT)/release_$(subst .,_,$(1)),--expect-fail) \
+		&& grep -qE "^ERROR [0-9]+ ps: a frame of [0-9]+ bytes left that was not offered" \
+			$(LP_FLUSH_GAP_OUT)/release_$(subst .,_,$(1))/rtl/sim.log \
+		|| { echo "release $(1): no frame sent that was not offered"; echo $(1) >> $(LP_FLUSH_GAP_OUT)/not_refused; }
+endef
+
+lp-flush-gap-sim-bad:
+	$(MAKE) --no-print-directory LEVEL=fault_injector eco-src
+	@mkdir -p $(LP_FLUSH_GAP_OUT) && rm -f $(LP_FLUSH_GAP_OUT)/not_refused
+	$(call lp_flush_gap_refused,1.1,eco/design.json)
+	$(call lp_flush_gap_refused,1.0,design.json)
+	$(call lp_flush_gap_refused,2.0,deep/design.json)
+	@if [ -s $(LP_FLUSH_GAP_OUT)/not_refused ]; then \
+		echo "the bench did not refuse release $$(paste -sd, $(LP_FLUSH_GAP_OUT)/not_refused)"; exit 1; fi; \
+	echo "the bench refused releases 1.1, 1.0 and 2.0, as it must"
+
 # MACRO CLOCK GATES IN THE LAYOUT
 # Every macro clock pin must trace back through repeaters to its group's gate, and the gate's clock to the right
 # port. Before the clock tree stage the pins hang directly on the gate outputs, so only the final layout shows the
