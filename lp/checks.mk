@@ -33,8 +33,8 @@ lp-sim-bad: $(LP_BAD_GATE)/applied
 # PORT RESET FOLLOWED CLOSELY BY A GENERATOR RESET
 # port_rst_n low 19.6 ns, then gen_rst_n low 8.3 ns from 1.0 to 2.0 ns after its release, with frames flowing
 # before and after: 480 runs of five gaps, six MAC stalls before the port reset and sixteen phases. Every frame
-# sent must be one taken whole, in order. Releases 2.2 and 2.1 must pass. Each run's line and first errors are
-# in the run's sim.log.
+# sent must be one taken whole, in order. Releases 2.2, 2.1 and 2.0 must pass. Each run's line and first errors
+# are in the run's sim.log.
 LP_FLUSH_GAP_OUT := $(SIM_OUT)/flush_gap
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -45,13 +45,14 @@ lp-flush-gap-sim: $(B)/src/applied
 	echo "release 2.2"; $(call flush_gap_run,$(LP_SOURCES),$(LP_FLUSH_GAP_OUT)/release_2_2) || status=1; \
 	echo "release 2.1"; $(call flush_gap_run,$(call design_files,eco/deep_design.json),$(LP_FLUSH_GAP_OUT)/release_2_1) \
 		|| status=1; \
+	echo "release 2.0"; $(call flush_gap_run,$(call design_files,deep/design.json),$(LP_FLUSH_GAP_OUT)/release_2_0) \
+		|| status=1; \
 	exit $$status
 
-# Releases 1.1, 1.0 and 2.0 keep the port-side flush that answers a request which the generator reset has
-# already withdrawn, and each must fail with a frame sent that was not offered. Every release runs even where an
-# earlier one was not refused. Release 2.0 is not refused, so the target fails: its egress reader leaves the
-# discard state only once no entry is pending, so the withdrawn request's flush still waits for the generator
-# reset's request and drops the stale entries.
+# Releases 1.1 and 1.0 answer a flush request which the generator reset has already withdrawn, and each must fail
+# with a frame sent that was not offered. Release 2.0 answers it too, but its egress reader leaves the discard
+# state only once no entry is pending, so that flush still waits for the generator reset's request and drops the
+# stale entries; it runs with the releases that must pass.
 define lp_flush_gap_refused
 	@echo "release $(1)"; \
 	$(call flush_gap_run,$(call design_files,$(2)),$(LP_FLUSH_GAP_OUT)/release_$(subst .,_,$(1)),--expect-fail) \
@@ -65,10 +66,9 @@ lp-flush-gap-sim-bad:
 	@mkdir -p $(LP_FLUSH_GAP_OUT) && rm -f $(LP_FLUSH_GAP_OUT)/not_refused
 	$(call lp_flush_gap_refused,1.1,eco/design.json)
 	$(call lp_flush_gap_refused,1.0,design.json)
-	$(call lp_flush_gap_refused,2.0,deep/design.json)
 	@if [ -s $(LP_FLUSH_GAP_OUT)/not_refused ]; then \
 		echo "the bench did not refuse release $$(paste -sd, $(LP_FLUSH_GAP_OUT)/not_refused)"; exit 1; fi; \
-	echo "the bench refused releases 1.1, 1.0 and 2.0, as it must"
+	echo "the bench refused releases 1.1 and 1.0, as it must"
 
 # MACRO CLOCK GATES IN THE LAYOUT
 # Every macro clock pin must trace back through repeaters to its group's gate, and the gate's clock to the right
@@ -115,7 +115,8 @@ lp-gate-check-placed: $(B)/placed.odb
 # Release 2.1's final DEF is the frozen table's start, so releases 2.0 and 2.1 are built first, in their own
 # level, and must keep their released hashes. The layout is then built as its own goal, as for the other levels.
 # The views include the rule script's own run, and its bad case joins the own checks.
-LP_OWN_CHECKS = $(OWN_CHECKS) lp-sim-bad lp-gate-check lp-gate-check-bad rule-view-check-bad
+LP_OWN_CHECKS = $(OWN_CHECKS) lp-sim-bad lp-flush-gap-sim lp-flush-gap-sim-bad lp-gate-check lp-gate-check-bad \
+	rule-view-check-bad
 .PHONY: lp-signoff
 lp-signoff:
 	$(MAKE) --no-print-directory LEVEL=fault_injector_deep deep-eco1-final
