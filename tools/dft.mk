@@ -8,8 +8,9 @@ DFT_THREADS ?= 4
 SCAN_RUN = python3 tools/dft_sim.py scan --netlist $(B)/placed.v --chains $(B)/scan_chains.txt --models $(SCAN_MODELS) \
 	--threads $(DFT_THREADS)
 RESET_SOURCES ?= $(SOURCES)
-RESET_RUN = python3 tools/dft_sim.py reset --sources $(RESET_SOURCES) --models $(SIM_MODELS) --threads $(DFT_THREADS) \
-	--out $(SIM_OUT)/reset
+RESET_BENCH ?= tests/reset/reset_tb.sv
+RESET_RUN = python3 tools/dft_sim.py reset --bench $(RESET_BENCH) --sources $(RESET_SOURCES) --models $(SIM_MODELS) \
+	--threads $(DFT_THREADS) --out $(SIM_OUT)/reset
 
 .PHONY: scan-sim scan-sim-final scan-sim-bad reset-sim reset-sim-bad
 

@@ -85,8 +85,8 @@ def reset(args):
         sources[matches[0]] = args.replace
     out = args.out / (pathlib.Path(args.replace).stem if args.replace else "rtl")
     out.mkdir(parents=True, exist_ok=True)
-    bench = pathlib.Path(args.bench)
-    process, started = start(bench.stem, args.models + sources + [str(bench)], out, args.threads)
+    top = MODULE.search(pathlib.Path(args.bench).read_text()).group(1)
+    process, started = start(top, args.models + sources + [args.bench], out, args.threads)
     return verdict(out, process, started, args.tag, args.expect_fail, tuple(args.show) + (args.tag,))
 
 
@@ -100,7 +100,7 @@ def main():
     reset_parser = commands.add_parser("reset")
     reset_parser.add_argument("--sources", nargs="+", required=True)
     reset_parser.add_argument("--replace", help="a file that stands in for the design source with the same modules")
-    reset_parser.add_argument("--bench", default="tests/reset/reset_tb.sv", help="testbench, whose module is its stem")
+    reset_parser.add_argument("--bench", default="tests/reset/reset_tb.sv", help="the testbench, whose first module is the top")
     reset_parser.add_argument("--tag", default="RESET-SIM", help="the testbench's verdict word")
     reset_parser.add_argument("--show", nargs="*", default=["INFO", "ERROR"], help="log lines shown, by first word")
     for sub in (scan_parser, reset_parser):
