@@ -7,6 +7,7 @@
     "build/fault_injector_low_power/src/rtl/clock_gate.sv",
     "build/fault_injector_low_power/src/rtl/sync_cell.sv",
     "build/fault_injector_low_power/src/rtl/reset_sync.sv",
+    "build/fault_injector_low_power/src/rtl/reset_sample.sv",
     "build/fault_injector_low_power/src/rtl/sram_256x64.sv",
     "build/fault_injector_low_power/src/rtl/sram_128x64.sv",
     "build/fault_injector_low_power/src/deep/rtl/rx_port.sv",
