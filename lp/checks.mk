@@ -1,8 +1,36 @@
 # OWN CHECKS OF RELEASE 2.2
-# The four-state reset run on the gated sources.
-.PHONY: lp-reset-sim lp-sim-bad lp-gate-check lp-gate-check-bad
+# The four-state reset run on the gated sources, then resets of exactly two cycles at the link gates, whose fall
+# lands in the first stages' sampling window.
+.PHONY: lp-reset-sim lp-sim-bad lp-link-gate-bad lp-gate-check lp-gate-check-bad
+LINK_GATE_BENCH := tests/reset/link_gate_tb.sv
+
 lp-reset-sim: $(B)/src/applied
 	$(MAKE) --no-print-directory RESET_SOURCES="$(LP_SOURCES)" SIM_OUT=$(SIM_OUT) reset-sim
+	$(MAKE) --no-print-directory RESET_SOURCES="$(LP_SOURCES)" RESET_BENCH=$(LINK_GATE_BENCH) SIM_OUT=$(SIM_OUT)/link_gate \
+		reset-sim
+
+# BAD CASE OF THE LINK GATES
+# Release 2.2's flush control without lp/link_gate.patch, whose gates follow the pin and its synchronized copy
+# alone. A first stage that takes the fall late must let a beat through on rx and the cut frame through on tx.
+LP_BAD_LINK := $(B)/bad_link_gate
+LP_BAD_LINK_PATCHES := $(filter-out lp/link_gate.patch,$(LP_PATCHES))
+
+$(LP_BAD_LINK)/applied: $(LP_BAD_LINK_PATCHES) $(wildcard rtl/*.sv deep/rtl/*.sv deep/tb/*.sv)
+	rm -rf $(LP_BAD_LINK) && mkdir -p $(LP_BAD_LINK)/src/deep
+	cp -r rtl $(LP_BAD_LINK)/src/
+	cp -r deep/rtl deep/tb $(LP_BAD_LINK)/src/deep/
+	cd $(LP_BAD_LINK)/src && for patch in $(LP_BAD_LINK_PATCHES); do \
+		patch -p1 --no-backup-if-mismatch -s < $(abspath .)/$$patch || exit 1; done
+	touch $@
+
+lp-link-gate-bad: $(B)/src/applied $(LP_BAD_LINK)/applied
+	$(MAKE) --no-print-directory RESET_SOURCES="$(LP_SOURCES)" RESET_BENCH=$(LINK_GATE_BENCH) \
+		RESET_BAD_CASE=$(LP_BAD_LINK)/src/rtl/flush_control.sv SIM_OUT=$(LP_BAD_LINK)/sim reset-sim-bad
+	@grep -qE "^ERROR [0-9]+ ps: generator reset, link stage late: rx_ready high before the generator logic was reset, frame [0-9]+ taken" \
+		$(LP_BAD_LINK)/sim/reset/flush_control/sim.log || { echo "no beat was taken on rx before the reset acted"; exit 1; }
+	@grep -qE "^ERROR [0-9]+ ps: port reset, link stage late: frame [0-9]+, cut by the port reset, taken on tx" \
+		$(LP_BAD_LINK)/sim/reset/flush_control/sim.log || { echo "the cut frame was not taken on tx"; exit 1; }
+	@echo "the link gate run refused release 2.2's gates without lp/link_gate.patch, as it must"
 
 # BAD CASE OF THE ENTRY READ GATE
 # Review finding LP-1: the read gate of the entry store opened only when the fetch address moves. The store is
@@ -115,8 +143,8 @@ lp-gate-check-placed: $(B)/placed.odb
 # Release 2.1's final DEF is the frozen table's start, so releases 2.0 and 2.1 are built first, in their own
 # level, and must keep their released hashes. The layout is then built as its own goal, as for the other levels.
 # The views include the rule script's own run, and its bad case joins the own checks.
-LP_OWN_CHECKS = $(OWN_CHECKS) lp-sim-bad lp-flush-gap-sim lp-flush-gap-sim-bad lp-gate-check lp-gate-check-bad \
-	rule-view-check-bad
+LP_OWN_CHECKS = $(OWN_CHECKS) lp-reset-sim lp-sim-bad lp-link-gate-bad lp-flush-gap-sim lp-flush-gap-sim-bad lp-gate-check \
+	lp-gate-check-bad rule-view-check-bad
 .PHONY: lp-signoff
 lp-signoff:
 	$(MAKE) --no-print-directory LEVEL=fault_injector_deep deep-eco1-final
