@@ -111,6 +111,7 @@ class Span:
     code: int                               # field code of the span length
     field_offset: int
     start: int                              # S: first byte that the length counts
+    after_header: bool = False              # counts from the byte after its own header, so S itself is inside
 
 
 @dataclass
@@ -190,7 +191,7 @@ def _parse_ip(walk, start, inner, ethertype=None, nibble=None):
         result.headers.append(prefix + "ipv6")
         result.extents.append((start, 40))
         result.fields[FIELD_IPV6_PAYLOAD_LENGTH + code_shift] = Field(start + 4, 2, 0xFFFF)
-        result.spans.append(Span(FIELD_IPV6_PAYLOAD_LENGTH + code_shift, start + 4, start + 40))
+        result.spans.append(Span(FIELD_IPV6_PAYLOAD_LENGTH + code_shift, start + 4, start + 40, True))
         return ip, frame[start + 6]
     return None
 
@@ -254,7 +255,7 @@ def parse(frame, header_bytes=HEADER_BYTES):
     l3 = type_offset + 2
     if ethertype < 0x0600:
         result.fields[FIELD_8023_LENGTH] = Field(type_offset, 2, 0xFFFF)
-        result.spans.append(Span(FIELD_8023_LENGTH, type_offset, l3))
+        result.spans.append(Span(FIELD_8023_LENGTH, type_offset, l3, True))
         result.boundaries[BOUNDARY_L3] = l3
         return result
 
@@ -470,16 +471,19 @@ class _Realignment:
             return max(self.position, offset - self.count)
         return offset
 
-    def span_change(self, start, length, frame_length):
+    def span_change(self, start, length, frame_length, after_header=False):
+        """Bytes that the realignment adds to the span from start. A span that starts after its own header
+        takes an insert or pad at start, and one that starts at its header's first byte does not."""
         end = start + length
+        first = start if after_header else start + 1
         if self.kind == REALIGN_INSERT:
-            return self.count if start < self.position <= end else 0
+            return self.count if first <= self.position <= end else 0
         if self.kind == REALIGN_DELETE:
             return -_overlap(self.position, self.position + self.count, start, end)
         if self.kind == REALIGN_TRUNCATE:
             return -_overlap(self.length, frame_length, start, end)
         if self.kind == REALIGN_PAD:
-            return self.length - frame_length if start < frame_length <= end else 0
+            return self.length - frame_length if first <= frame_length <= end else 0
         return 0
 
 
@@ -530,6 +534,14 @@ def _window(data, start, size):
     return piece + bytes(size - len(piece)) if size > 0 else b""
 
 
+def _ip_end(work, realignment, ip):
+    """Edited position of the end of the IP packet. The packet starts where its first byte went, which is the
+    delete position when a delete removed that byte, and its length is the one written, modulo 2 to the 16."""
+    if ip.version == 4:
+        return realignment.map(ip.start) + be16(work, ip.start + 2)
+    return realignment.map(ip.start) + 40 + be16(work, ip.start + 4)
+
+
 def _compute_checksum(frame, work, edited, realignment, item):
     """Checksum of item over the edited frame. Lengths are read from work, the received frame after the field
     writes and before the realignment, so that a length whose bytes were removed still counts."""
@@ -545,15 +557,13 @@ def _compute_checksum(frame, work, edited, realignment, item):
     ip = item.ip
     if ip.version == 4:
         addresses = bytes(frame[ip.start + 12:ip.start + 20])
-        ip_end = realignment.map(ip.start) + be16(work, ip.start + 2)
     else:
         addresses = bytes(frame[ip.start + 8:ip.start + 40])
-        ip_end = realignment.map(ip.start) + 40 + be16(work, ip.start + 4)
     if item.kind == "udp":
         l4_length = be16(work, item.start + 4)
         protocol = PROTO_UDP
     else:
-        l4_length = max(0, ip_end - start)
+        l4_length = max(0, _ip_end(work, realignment, ip) - start)
         protocol = PROTO_TCP
     if ip.version == 4:
         pseudo = addresses + bytes([0, protocol]) + (l4_length & 0xFFFF).to_bytes(2, "big")
@@ -597,7 +607,7 @@ def edit_frame(frame, raw_rule, header_bytes=HEADER_BYTES):
             if span.code == rule.field:
                 continue
             received = be16(frame, span.field_offset)
-            change = realignment.span_change(span.start, received, len(frame))
+            change = realignment.span_change(span.start, received, len(frame), span.after_header)
             Field(span.field_offset, 2, 0xFFFF).write(work, (received + change) & 0xFFFF)
 
     # REALIGN AND RECOMPUTE

@@ -73,11 +73,49 @@ def case_ipv6_zero_udp_checksum(model):
 
 
 def case_ipv6_insert_at_span_start(model):
-    # An insert exactly at S of the IPv6 payload length (the L4 start) is outside S < E <= S + length.
+    # An insert exactly at S of the IPv6 payload length (the L4 start) is inside the payload, which counts from
+    # the byte after the header. The UDP length counts from the UDP header's first byte, so it keeps 66.
     frame = frames.build([frames.Ethernet(), frames.IPv6(), frames.UDP()], 120, seed=3)
     rule = encode_rule(correct=True, realign=REALIGN_INSERT, boundary=BOUNDARY_L4, count=8)
     edited = model.edit_frame(frame, rule)
-    return (edited[18:20], edited[62 + 4:62 + 6]), ((120 - 54).to_bytes(2, "big"), (120 - 54).to_bytes(2, "big"))
+    return (edited[18:20], edited[62 + 4:62 + 6]), ((120 - 54 + 8).to_bytes(2, "big"), (120 - 54).to_bytes(2, "big"))
+
+
+def case_8023_insert_at_span_start(model):
+    # 34-byte 802.3 frame, length 20; 4 bytes inserted at L3, the first data byte, make it 24.
+    frame = frames.build([frames.Ethernet(length_field=True)], 34, seed=5)
+    rule = encode_rule(correct=True, realign=REALIGN_INSERT, boundary=BOUNDARY_L3, count=4)
+    return model.edit_frame(frame, rule), frame[:12] + bytes.fromhex("0018") + bytes(4) + frame[14:]
+
+
+def case_ipv4_insert_at_span_start(model):
+    # The IPv4 total length counts from the header's first byte, so an insert at L3 leaves every field as it was.
+    frame = ipv4_udp_1234()
+    rule = encode_rule(correct=True, realign=REALIGN_INSERT, boundary=BOUNDARY_L3, count=2)
+    return model.edit_frame(frame, rule), frame[:14] + bytes(2) + frame[14:]
+
+
+def case_ipv6_pad_at_span_start(model):
+    # A 54-byte IPv6 frame that ends with its header (payload length 0) padded to 100: payload length 46.
+    frame = frames.build([frames.Ethernet(), frames.IPv6(next_header=59)], 54, seed=6)
+    rule = encode_rule(correct=True, realign=REALIGN_PAD, length=100)
+    return model.edit_frame(frame, rule), frame[:18] + bytes.fromhex("002e") + frame[20:] + bytes(46)
+
+
+def case_8023_pad_at_span_start(model):
+    # A 14-byte 802.3 frame (length 0) padded to 60: length 46.
+    frame = frames.build([frames.Ethernet(length_field=True)], 14, seed=6)
+    rule = encode_rule(correct=True, realign=REALIGN_PAD, length=60)
+    return model.edit_frame(frame, rule), frame[:12] + bytes.fromhex("002e") + bytes(46)
+
+
+def case_tcp6_insert_at_span_start(model):
+    # IPv6/TCP, 6 bytes inserted at L4: the payload length grows by 6 and the packet end moves with the TCP
+    # header, so the TCP checksum covers the same segment with the same length and keeps its received value.
+    frame = frames.build([frames.Ethernet(), frames.IPv6(), frames.TCP()], 150, seed=8)
+    rule = encode_rule(correct=True, realign=REALIGN_INSERT, boundary=BOUNDARY_L4, count=6)
+    expected = frame[:18] + (150 - 54 + 6).to_bytes(2, "big") + frame[20:54] + bytes(6) + frame[54:]
+    return model.edit_frame(frame, rule), expected
 
 
 def case_last_beat_without_byte(model):
@@ -115,9 +153,87 @@ def case_pseudo_addresses_removed(model):
     return model.edit_frame(frame, rule), expected
 
 
+# INTERNET CHECKSUM FOR THE CASES BELOW
+# Written apart from the model's arithmetic, so that the expected bytes do not rest on it.
+
+def reference_checksum(data, pseudo):
+    words = bytes(pseudo) + bytes(data) + bytes(len(data) % 2)
+    total = sum(int.from_bytes(words[i:i + 2], "big") for i in range(0, len(words), 2))
+    while total > 0xFFFF:
+        total = (total & 0xFFFF) + (total >> 16)
+    return (~total & 0xFFFF).to_bytes(2, "big")
+
+
+def tcp6_pseudo(frame, length):
+    return frame[22:54] + length.to_bytes(4, "big") + bytes([0, 0, 0, 6])
+
+
+def udp4_pseudo(frame, length):
+    return frame[26:34] + bytes([0, 17]) + length.to_bytes(2, "big")
+
+
+def case_tcp6_delete_ip_first_byte(model):
+    # IPv6/TCP of 374 bytes, payload length set to 40, 1 byte deleted at L3. The packet starts at the delete
+    # position (byte 14) and ends at 14 + 40 + 40 = 94, so the TCP checksum covers edited bytes 53 to 93, which
+    # are received bytes 54 to 94, with 41 in the pseudo-header.
+    frame = frames.build([frames.Ethernet(), frames.IPv6(), frames.TCP(urgent=0x55)], 374, seed=9)
+    rule = encode_rule(correct=True, field=5, value=40, realign=REALIGN_DELETE, boundary=BOUNDARY_L3, count=1)
+    expected = bytearray(frame)
+    expected[18:20] = (40).to_bytes(2, "big")
+    expected[70:72] = bytes(2)
+    expected[70:72] = reference_checksum(expected[54:95], tcp6_pseudo(frame, 41))
+    del expected[14]
+    return model.edit_frame(frame, rule), bytes(expected)
+
+
+def case_tcp6_delete_ip_header_bytes(model):
+    # IPv6/TCP with 200 bytes after the packet, 14 bytes deleted at L3, payload length corrected (unchanged). The
+    # packet runs from byte 14 for 40 + 96 bytes, so the TCP coverage takes the first 14 bytes after the received
+    # packet, with 110 in the pseudo-header.
+    frame = frames.build([frames.Ethernet(), frames.IPv6(), frames.TCP()], 350, seed=10, trailer=200)
+    rule = encode_rule(correct=True, realign=REALIGN_DELETE, boundary=BOUNDARY_L3, count=14)
+    expected = bytearray(frame)
+    expected[70:72] = bytes(2)
+    expected[70:72] = reference_checksum(expected[54:164], tcp6_pseudo(frame, 110))
+    del expected[14:28]
+    return model.edit_frame(frame, rule), bytes(expected)
+
+
+def case_udp_length_wraps_under_pad(model):
+    # IPv4/UDP of 542 bytes whose UDP length reads 0xFF40, padded to 1,142: the UDP length becomes
+    # 0xFF40 + 600 - 0x10000 = 408, and the UDP checksum covers 408 bytes with 408 in the pseudo-header. The IPv4
+    # total length grows from 528 to 1,128.
+    frame = frames.build([frames.Ethernet(), frames.IPv4(), frames.UDP(length=0xFF40)], 542, seed=11)
+    rule = encode_rule(correct=True, realign=REALIGN_PAD, length=1142)
+    expected = bytearray(frame) + bytes(600)
+    expected[16:18] = (1128).to_bytes(2, "big")
+    expected[24:26] = bytes(2)
+    expected[24:26] = reference_checksum(expected[14:34], b"")
+    expected[38:40] = (408).to_bytes(2, "big")
+    expected[40:42] = bytes(2)
+    expected[40:42] = reference_checksum(expected[34:442], udp4_pseudo(frame, 408))
+    return model.edit_frame(frame, rule), bytes(expected)
+
+
+def case_tcp6_length_wraps_under_insert(model):
+    # IPv6/TCP whose payload length reads 0xFFF0, 20 bytes inserted at the L4 payload: the payload length becomes
+    # 4, so the packet ends 4 bytes into the TCP header, which the checksum covers with 4 in the pseudo-header.
+    frame = frames.build([frames.Ethernet(), frames.IPv6(payload_length=0xFFF0), frames.TCP()], 200, seed=12)
+    rule = encode_rule(correct=True, realign=REALIGN_INSERT, boundary=BOUNDARY_L4_PAYLOAD, count=20)
+    expected = bytearray(frame)
+    expected[18:20] = (4).to_bytes(2, "big")
+    expected[70:72] = bytes(2)
+    expected[70:72] = reference_checksum(expected[54:58], tcp6_pseudo(frame, 4))
+    expected[74:74] = bytes(20)
+    return model.edit_frame(frame, rule), bytes(expected)
+
+
 HAND_CHECKED = [case_ipv4_header_checksum, case_odd_delete, case_odd_delete_stale, case_udp_zero_sent_as_ffff,
-                case_ipv6_zero_udp_checksum, case_ipv6_insert_at_span_start, case_last_beat_without_byte,
-                case_delete_takes_ipv4_first_byte, case_pseudo_addresses_removed]
+                case_ipv6_zero_udp_checksum, case_ipv6_insert_at_span_start, case_8023_insert_at_span_start,
+                case_ipv4_insert_at_span_start, case_ipv6_pad_at_span_start, case_8023_pad_at_span_start,
+                case_tcp6_insert_at_span_start, case_last_beat_without_byte, case_delete_takes_ipv4_first_byte,
+                case_pseudo_addresses_removed, case_tcp6_delete_ip_first_byte, case_tcp6_delete_ip_header_bytes,
+                case_udp_length_wraps_under_pad, case_tcp6_length_wraps_under_insert]
 
 
 def failures(model):
@@ -164,20 +280,80 @@ def test_checker_fails_on_a_wrong_model(monkeypatch, wrong_sum, caught):
     assert caught in found
 
 
-def test_checker_fails_on_a_wrong_span_rule(monkeypatch):
+def span_start_rule(inside):
+    """span_change with an insert or pad at S inside every span (inside=True) or none (the rule before the
+    802.3 and IPv6 payload spans took them)."""
+    original = fi_model._Realignment.span_change
+
+    def span_change(self, start, length, frame_length, after_header=False):
+        return original(self, start, length, frame_length, inside)
+    return span_change
+
+
+@pytest.mark.parametrize("inside, caught", [
+    (True, ["case_ipv6_insert_at_span_start", "case_ipv4_insert_at_span_start"]),
+    (False, ["case_ipv6_insert_at_span_start", "case_8023_insert_at_span_start", "case_ipv6_pad_at_span_start",
+             "case_8023_pad_at_span_start", "case_tcp6_insert_at_span_start"]),
+])
+def test_checker_fails_on_a_wrong_span_rule(monkeypatch, inside, caught):
     wrong = importlib.reload(fi_model)
-    original = wrong._Realignment.span_change
-
-    def counts_insert_at_start(self, start, length, frame_length):
-        if self.kind == REALIGN_INSERT and start == self.position:
-            return self.count
-        return original(self, start, length, frame_length)
-
-    monkeypatch.setattr(wrong._Realignment, "span_change", counts_insert_at_start)
+    monkeypatch.setattr(wrong._Realignment, "span_change", span_start_rule(inside))
     found = failures(wrong)
     monkeypatch.undo()
     importlib.reload(fi_model)
-    assert found == ["case_ipv6_insert_at_span_start"]
+    assert found == caught
+
+
+def test_checker_fails_on_an_ipv6_end_from_the_payload(monkeypatch):
+    # With the IPv6 header's first byte deleted, the packet's end taken from its payload's received start, moved,
+    # as if the packet had not started at the delete position.
+    wrong = importlib.reload(fi_model)
+    original = wrong._ip_end
+
+    def end_from_payload(work, realignment, ip):
+        if ip.version == 6 and realignment.deletes(ip.start):
+            return realignment.map(ip.start + 40) + wrong.be16(work, ip.start + 4)
+        return original(work, realignment, ip)
+
+    monkeypatch.setattr(wrong, "_ip_end", end_from_payload)
+    found = failures(wrong)
+    monkeypatch.undo()
+    importlib.reload(fi_model)
+    assert found == ["case_tcp6_delete_ip_first_byte", "case_tcp6_delete_ip_header_bytes"]
+
+
+def test_checker_fails_on_an_unwrapped_coverage(monkeypatch):
+    # The UDP or TCP coverage runs to the corrected length before it is taken modulo 2 to the 16, while the
+    # written length and the pseudo-header wrap: the checksum takes the 2^16 bytes past the wrapped end as well.
+    wrong = importlib.reload(fi_model)
+    original = wrong._compute_checksum
+
+    def unwrapped_coverage(frame, work, edited, realignment, item):
+        value = original(frame, work, edited, realignment, item)
+        if item.kind == "ipv4":
+            return value
+        ip = item.ip
+        if item.kind == "udp":
+            offset, start, after_header = item.start + 4, item.start, False
+        elif ip.version == 4:
+            offset, start, after_header = ip.start + 2, ip.start, False
+        else:
+            offset, start, after_header = ip.start + 4, ip.start + 40, True
+        received = wrong.be16(frame, offset)
+        corrected = received + realignment.span_change(start, received, len(frame), after_header)
+        if corrected <= 0xFFFF or corrected & 0xFFFF != wrong.be16(work, offset):
+            return value
+        if item.kind == "udp":
+            end = realignment.map(item.start) + wrong.be16(work, offset)
+        else:
+            end = wrong._ip_end(work, realignment, ip)
+        return wrong.checksum(wrong._window(edited, end, 0x10000), ~value & 0xFFFF)
+
+    monkeypatch.setattr(wrong, "_compute_checksum", unwrapped_coverage)
+    found = failures(wrong)
+    monkeypatch.undo()
+    importlib.reload(fi_model)
+    assert found == ["case_udp_length_wraps_under_pad", "case_tcp6_length_wraps_under_insert"]
 
 
 def test_checker_fails_on_a_kept_empty_last_beat(monkeypatch):
@@ -224,7 +400,8 @@ def test_checker_fails_on_moved_pseudo_addresses(monkeypatch):
     found = failures(wrong)
     monkeypatch.undo()
     importlib.reload(fi_model)
-    assert found == ["case_delete_takes_ipv4_first_byte", "case_pseudo_addresses_removed"]
+    assert found == ["case_delete_takes_ipv4_first_byte", "case_pseudo_addresses_removed",
+                     "case_tcp6_delete_ip_first_byte", "case_tcp6_delete_ip_header_bytes"]
 
 
 # BUILDERS
