@@ -36,6 +36,8 @@ def main():
     parser.add_argument("--design", default="design.json", type=pathlib.Path)
     parser.add_argument("--out", default="build/sim", type=pathlib.Path)
     parser.add_argument("--only", help="run only the runs whose plusargs contain this text")
+    parser.add_argument("--run", action="append", help="plusargs of a run in place of the design's runs; "
+                                                       "may be given more than once")
     parser.add_argument("--files", nargs="+", help="design sources in place of design.json's")
     parser.add_argument("--models", nargs="*", default=[], help="models of kit cells and macros")
     parser.add_argument("--jobs", type=int, default=4, help="build threads")
@@ -50,7 +52,7 @@ def main():
         defines = dict(item.split("=", 1) if "=" in item else (item, None) for item in defines)
     timescale = bench.get("timescale") or "1ns/1ps"
     period_ns = design["clocks"][0]["period_ns"]
-    runs = [entry for entry in bench["plusargs"] if not args.only or args.only in entry]
+    runs = [entry for entry in (args.run or bench["plusargs"]) if not args.only or args.only in entry]
     if not runs:
         sys.exit(f"no run matches {args.only!r}")
     for path in sources:

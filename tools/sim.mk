@@ -27,3 +27,10 @@ sim-bad:
 	if [ $$status -ne 1 ] || grep -q "build failed" $(SIM_OUT)/bad.log || ! grep -q " FAIL " $(SIM_OUT)/bad.log; then \
 		echo "the bench did not refuse the run $(RUN) on $(firstword $(SIM_BAD_FILES)) and the rest"; exit 1; fi; \
 	echo "the bench refused the run $(RUN) on the sources without the change, as it must"
+
+# A run of the bench that is not among the design's sign-off runs, in the simulator: SIM_RUN its plusargs,
+# SIM_FILES the sources in place of the design's.
+.PHONY: sim-run
+sim-run:
+	python3 tools/bench.py poppy --design $(SIM_DESIGN) --out $(SIM_OUT) --models $(SIM_MODELS) --run '$(SIM_RUN)' \
+		$(if $(SIM_FILES),--files $(SIM_FILES))
