@@ -19,10 +19,12 @@ MASK64 = (1 << 64) - 1
 COMMANDS = {"1.0": "python3 model/gen_vectors.py --out tb/vectors",
             "1.1": "python3 model/gen_vectors.py --release 1.1 --out eco/vectors",
             "2.0": "python3 model/gen_vectors.py --release 2.0 --out deep/vectors",
-            "2.1": "python3 model/gen_vectors.py --release 2.1 --out eco/deep/vectors"}
-OUT = {"1.0": "tb/vectors", "1.1": "eco/vectors", "2.0": "deep/vectors", "2.1": "eco/deep/vectors"}
-RELEASES = fm.RELEASES + ("2.1",)
-MODEL_RELEASE = {"2.1": "2.0"}              # release 2.1 changes only what both resets together leave
+            "2.1": "python3 model/gen_vectors.py --release 2.1 --out eco/deep/vectors",
+            "2.2": "python3 model/gen_vectors.py --release 2.2 --out lp/vectors"}
+OUT = {"1.0": "tb/vectors", "1.1": "eco/vectors", "2.0": "deep/vectors", "2.1": "eco/deep/vectors",
+       "2.2": "lp/vectors"}
+RELEASES = fm.RELEASES + ("2.1", "2.2")
+MODEL_RELEASE = {"2.1": "2.0", "2.2": "2.0"}    # release 2.1 changes only what both resets together leave, 2.2 power
 
 # ITEM KINDS
 PACKET = 1
@@ -2002,8 +2004,122 @@ OVERLAP_RUNS = {"gen_reset": lambda release: folded_resets(release)[0],
                 "port_reset": lambda release: folded_resets(release)[1], "erratum": erratum}
 
 
+# SPAN LENGTH RULES (RELEASE 2.2)
+# Directed frames for the span lengths in correct mode: an insert or pad at the first byte of the 802.3 data and
+# of the IPv6 payload, TCP over IPv6 with the IPv6 header's first byte deleted, and corrected lengths that an
+# insert or pad carries past 0xFFFF. Each group has cases around it that the rule leaves as before.
+
+def span_case(sc, streams, layers, size, trailer=0, **rule):
+    stream = streams.next()
+    sc.write_rule(stream, **rule)
+    sc.frame(layers, size, stream, trailer=trailer)
+
+
+def length_rules(release):
+    sc = Scenario("length_rules", deletes_into_headers=True, release=release)
+    streams = Streams()
+
+    def case(layers, size, trailer=0, correct=True, **rule):
+        span_case(sc, streams, layers, size, trailer, correct=correct, **rule)
+
+    # INSERT AT THE FIRST BYTE OF A SPAN
+    # The IPv6 payload starts at L4 and the 802.3 data at L3. The IPv4 total length and the UDP length start at
+    # their own header, so an insert there leaves them as they are.
+    insert = dict(realign=REALIGN_INSERT)
+    case([Ethernet(), IPv6(), UDP()], 82, boundary=BOUNDARY_L4, count=4, **insert)
+    case([Ethernet(length_field=True)], 34, boundary=BOUNDARY_L3, count=4, **insert)
+    for count in (1, 6, 7, 64):
+        case([Ethernet(), IPv6(), TCP()], 150, boundary=BOUNDARY_L4, count=count, **insert)
+        case([Ethernet(), IPv6(), UDP()], 150, boundary=BOUNDARY_L4, count=count, **insert)
+    case([Ethernet(), IPv6(), TCP()], 374, boundary=BOUNDARY_L4, count=6, **insert)
+    case([Ethernet(vlans=[0x88A8, 0x8100]), IPv6(), TCP()], 300, boundary=BOUNDARY_L4, count=33, **insert)
+    case([Ethernet(mpls=2), IPv6(), TCP()], 200, boundary=BOUNDARY_L4, count=5, **insert)
+    case([Ethernet(mpls=4), IPv6(), UDP()], 200, boundary=BOUNDARY_L4, count=2, **insert)
+    case([Ethernet(), IPv6(next_header=59)], 54, boundary=BOUNDARY_L4, count=8, **insert)
+    case([Ethernet(length_field=True)], 14, boundary=BOUNDARY_L3, count=3, **insert)
+    case([Ethernet(vlans=[0x8100], length_field=True)], 120, boundary=BOUNDARY_L3, count=9, **insert)
+    case([Ethernet(length_field=True)], 200, trailer=40, boundary=BOUNDARY_L3, count=64, **insert)
+    case([Ethernet(), IPv6(), TCP()], 150, boundary=BOUNDARY_L4, count=6, field=5, value=80, **insert)
+    case([Ethernet(), IPv6(), TCP()], 150, boundary=BOUNDARY_L4, count=6, field=5, value=3, **insert)
+    case([Ethernet(), IPv6(), TCP()], 150, boundary=BOUNDARY_L4, count=6, correct=False, **insert)
+    case([Ethernet(), IPv4(), UDP()], 100, boundary=BOUNDARY_L3, count=4, **insert)
+    case([Ethernet(), IPv4(), TCP()], 100, boundary=BOUNDARY_L3, count=7, **insert)
+    case([Ethernet(), IPv6(), UDP()], 100, boundary=BOUNDARY_L3, count=4, **insert)
+    case([Ethernet(), IPv4(), UDP()], 100, boundary=BOUNDARY_L4, count=4, **insert)
+
+    # PAD FROM THE FIRST BYTE OF A SPAN
+    pad = dict(realign=REALIGN_PAD)
+    case([Ethernet(), IPv6(next_header=59)], 54, length=100, **pad)
+    case([Ethernet(length_field=True)], 14, length=60, **pad)
+    case([Ethernet(vlans=[0x8100], length_field=True)], 18, length=64, **pad)
+    case([Ethernet(mpls=1), IPv6(next_header=59)], 58, length=130, **pad)
+    case([Ethernet(), IPv6(next_header=59)], 54, length=9300, **pad)
+    case([Ethernet(), IPv6(next_header=59)], 54, length=100, field=5, value=9, **pad)
+    case([Ethernet(), IPv4(protocol=59)], 34, length=80, **pad)
+    case([Ethernet(), IPv6(), UDP()], 62, length=90, **pad)
+
+    # TCP OVER IPV6 WITH THE HEADER'S FIRST BYTE DELETED
+    # The packet starts at the delete position, so its end and the TCP coverage sit count bytes later in the
+    # received frame, with the payload length chosen or corrected, and with bytes after the packet.
+    delete = dict(realign=REALIGN_DELETE, boundary=BOUNDARY_L3)
+    for count in (1, 14, 27, 40):
+        case([Ethernet(), IPv6(), TCP()], 374, field=5, value=40, count=count, **delete)
+    for count in (1, 2, 13, 27, 39, 40, 41):
+        case([Ethernet(), IPv6(), TCP()], 400, trailer=200, count=count, **delete)
+    case([Ethernet(), IPv6(), TCP()], 300, count=9, **delete)
+    case([Ethernet(vlans=[0x8100]), IPv6(), TCP()], 300, trailer=60, count=5, **delete)
+    case([Ethernet(mpls=3), IPv6(), TCP()], 300, trailer=60, count=21, field=5, value=100, **delete)
+    case([Ethernet(), IPv6(), UDP()], 300, trailer=60, count=3, **delete)
+    case([Ethernet(), IPv4(), TCP()], 300, trailer=60, count=3, **delete)
+    case([Ethernet(), IPv4(), TCP()], 300, trailer=60, count=3, field=3, value=100, **delete)
+
+    # CORRECTED LENGTHS THAT AN INSERT WRAPS
+    # The written length is taken modulo 2 to the 16, and the coverage with it: it ends before the insert, at it
+    # or among its zeros.
+    wrap = dict(realign=REALIGN_INSERT, boundary=BOUNDARY_L4_PAYLOAD)
+    case([Ethernet(), IPv4(), UDP(length=0xFFFE)], 200, count=4, **wrap)
+    case([Ethernet(), IPv4(), UDP(length=0xFFFF)], 200, count=64, **wrap)
+    case([Ethernet(), IPv4(), UDP(length=0xFFC8)], 200, count=64, **wrap)
+    case([Ethernet(), IPv4(), UDP(length=0xFFFA)], 200, count=7, **wrap)
+    case([Ethernet(), IPv4(total_length=0xFFF8), TCP()], 200, count=20, **wrap)
+    case([Ethernet(), IPv4(total_length=0xFFE0), TCP()], 200, count=64, **wrap)
+    case([Ethernet(), IPv4(total_length=0xFFEF), TCP()], 200, count=33, **wrap)
+    case([Ethernet(), IPv6(payload_length=0xFFF0), TCP()], 200, count=20, **wrap)
+    case([Ethernet(), IPv6(payload_length=0xFFFF), TCP()], 200, count=63, **wrap)
+    case([Ethernet(), IPv6(payload_length=0xFFF0), TCP()], 200, count=20, boundary=BOUNDARY_L4,
+         realign=REALIGN_INSERT)
+    case([Ethernet(), IPv6(payload_length=0xFFF0), UDP(length=0xFFF0)], 200, count=20, **wrap)
+    case([Ethernet(), IPv4(), UDP(length=0xFFFE)], 200, count=4, field=3, value=300, **wrap)
+    case([Ethernet(), IPv4(), UDP(length=0xFFF0)], 200, count=4, **wrap)
+
+    # CORRECTED LENGTHS THAT A PAD WRAPS PAST THE RECEIVED FRAME
+    # The wrapped end lies at or beyond the last received byte, so the coverage takes every received byte.
+    case([Ethernet(), IPv4(), UDP(length=0xFFF0)], 100, length=400, **pad)
+    case([Ethernet(), IPv4(total_length=0xFFF0), TCP()], 100, length=600, **pad)
+    case([Ethernet(), IPv6(payload_length=0xFFE0), TCP()], 120, length=1000, **pad)
+    return sc
+
+
+def length_wrap_pad(release):
+    """Corrected lengths that a pad carries past 0xFFFF, with the wrapped end inside the received frame."""
+    sc = Scenario("length_wrap_pad", release=release)
+    streams = Streams()
+    pad = dict(correct=True, realign=REALIGN_PAD)
+    span_case(sc, streams, [Ethernet(), IPv4(), UDP(length=0xFF40)], 542, length=1142, **pad)
+    span_case(sc, streams, [Ethernet(), IPv4(), UDP(length=0xFF00)], 300, length=700, **pad)
+    span_case(sc, streams, [Ethernet(), IPv4(total_length=0xFF00), TCP()], 300, length=700, **pad)
+    span_case(sc, streams, [Ethernet(), IPv6(payload_length=0xFF00), TCP()], 300, length=700, **pad)
+    span_case(sc, streams, [Ethernet(), IPv4(), UDP(length=0xFFF0)], 60, length=100, **pad)
+    return sc
+
+
+SPAN_RUNS = [length_rules, length_wrap_pad]
+
+
 def describe(name, item, release="1.0"):
-    if release == "2.1":
+    if release == "2.2":
+        scenario = next(run for run in SPAN_RUNS if run.__name__ == name)(release)
+    elif release == "2.1":
         scenario = OVERLAP_RUNS[name](release)
     elif release == "2.0":
         scenario = DEEP_RUNS[name](release)
@@ -2039,10 +2155,12 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench's stimulus and expected output.")
     parser.add_argument("--release", choices=RELEASES, default="1.0",
                         help="release 1.1 writes only the config run, with the suspend and resume cases, "
-                             "release 2.0 only the runs that its frame entries extend or add, and release 2.1 "
-                             "only the reset runs that hold the overlapping resets, and the erratum's run")
+                             "release 2.0 only the runs that its frame entries extend or add, release 2.1 only "
+                             "the reset runs that hold the overlapping resets and the erratum's run, and release "
+                             "2.2 only the span length runs")
     parser.add_argument("--out", type=pathlib.Path, help="tb/vectors, eco/vectors for release 1.1, deep/vectors "
-                                                          "for release 2.0, eco/deep/vectors for release 2.1")
+                                                          "for release 2.0, eco/deep/vectors for release 2.1, "
+                                                          "lp/vectors for release 2.2")
     parser.add_argument("--describe", nargs=2, metavar=("RUN", "ITEM"), help="print one packet of a run and stop")
     args = parser.parse_args()
     if args.describe:
@@ -2057,6 +2175,8 @@ def main():
         runs = [functools.partial(config, args.release)]
     elif args.release == "2.1":
         runs = [functools.partial(folded_resets, args.release), functools.partial(erratum, args.release)]
+    elif args.release == "2.2":
+        runs = [functools.partial(run, args.release) for run in SPAN_RUNS]
     else:
         runs = [functools.partial(run, args.release) for run in DEEP_RUNS.values()]
     for run in runs:

@@ -897,3 +897,16 @@ def test_release_2_0_vectors_are_current(tmp_path):
                            for kind in ("rec", "beat"))
     for name in names:
         assert (ROOT / "deep" / "vectors" / name).read_bytes() == (tmp_path / name).read_bytes(), name
+
+
+# RELEASE 2.2
+
+def test_release_2_2_vectors_are_current(tmp_path):
+    subprocess.run([sys.executable, str(ROOT / "model" / "gen_vectors.py"), "--release", "2.2", "--out", str(tmp_path)],
+                   check=True)
+    names = sorted(path.name for path in tmp_path.iterdir())
+    runs = ("length_rules", "length_wrap_pad")
+    assert names == sorted(f"{run}.{kind}.hex" for run in runs for kind in ("rec", "beat"))
+    for name in names:
+        assert (ROOT / "lp" / "vectors" / name).read_bytes() == (tmp_path / name).read_bytes(), name
+
