@@ -263,8 +263,9 @@ final-timing-bad:
 CI_RELEASED := model-test bench synth early-synth reset-sim reset-sim-bad final-timing-bad skew-bad layout-checks-bad \
 	eco-bench eco-sim-bad eco1-early
 CI_DEEP := bench deep-sim-bad synth early-synth deep-eco1-bench deep-eco1-sim-bad deep-eco1-sim-checks-bad deep-eco1-early
-CI_LOW_POWER := bench lp-sim-bad lp-reset-sim lp-link-gate-bad lp-flush-gap-sim lp-flush-gap-sim-bad rule-view-check \
-	rule-view-check-bad synth place checks equivalence early check-floorplan check-floorplan-bad lp-gate-check-placed
+CI_LOW_POWER := bench lp-sim-bad lp-reset-sim lp-link-gate-bad lp-flush-gap-sim lp-flush-gap-sim-bad lp-length-rules \
+	lp-length-rules-bad rule-view-check rule-view-check-bad synth place checks equivalence early check-floorplan \
+	check-floorplan-bad lp-gate-check-placed
 ci:
 	$(MAKE) --no-print-directory LEVEL=fault_injector $(CI_RELEASED)
 	$(MAKE) --no-print-directory LEVEL=fault_injector_deep $(CI_DEEP)

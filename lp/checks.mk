@@ -98,6 +98,58 @@ lp-flush-gap-sim-bad:
 		echo "the bench did not refuse release $$(paste -sd, $(LP_FLUSH_GAP_OUT)/not_refused)"; exit 1; fi; \
 	echo "the bench refused releases 1.1 and 1.0, as it must"
 
+# SPAN LENGTH RUNS
+# Directed frames for the span lengths and the L4 coverage in correct mode, which the model's generator writes into
+# lp/vectors, run in the simulator on the level's sources.
+LP_SPAN_RUN := +test=length_rules +vectors=lp
+LP_SPAN_OUT := $(B)/sim/length_rules
+.PHONY: lp-length-rules lp-length-rules-bad lp-length-wrap-pad
+
+lp-length-rules: $(B)/src/applied
+	@mkdir -p $(LP_SPAN_OUT)
+	$(MAKE) --no-print-directory sim-run SIM_DESIGN=$(DESIGN) SIM_OUT=$(LP_SPAN_OUT) SIM_RUN='$(LP_SPAN_RUN)'
+
+# BAD CASE OF THE SPAN LENGTHS
+# The same run on the level's sources without lp/span_lengths.patch must fail, and on one frame of each rule at
+# least: frame 0 (an insert at the IPv6 payload's first byte), 25 (a pad from it), 33 (TCP over IPv6 with the
+# header's first byte deleted) and 50 (a UDP length that an insert wraps). A run that could not be built prints no
+# error count and does not count as a refusal.
+LP_SPAN_BAD := $(B)/bad_span_lengths
+LP_SPAN_BAD_PATCHES := $(filter-out lp/span_lengths.patch,$(LP_PATCHES))
+LP_SPAN_BAD_SOURCES = $(subst $(B)/src/,$(LP_SPAN_BAD)/src/,$(LP_SOURCES))
+LP_SPAN_BAD_FRAMES := 0 25 33 50
+LP_SPAN_BAD_LOG = $(LP_SPAN_BAD)/sim/test=length_rules,vectors=lp,max_errors=100.log
+
+$(LP_SPAN_BAD)/applied: $(LP_SPAN_BAD_PATCHES) $(wildcard rtl/*.sv deep/rtl/*.sv deep/tb/*.sv)
+	rm -rf $(LP_SPAN_BAD) && mkdir -p $(LP_SPAN_BAD)/src/deep
+	cp -r rtl $(LP_SPAN_BAD)/src/
+	cp -r deep/rtl deep/tb $(LP_SPAN_BAD)/src/deep/
+	cd $(LP_SPAN_BAD)/src && for patch in $(LP_SPAN_BAD_PATCHES); do \
+		patch -p1 --no-backup-if-mismatch -s < $(abspath .)/$$patch || exit 1; done
+	touch $@
+
+lp-length-rules-bad: $(LP_SPAN_BAD)/applied $(B)/src/applied
+	@mkdir -p $(LP_SPAN_BAD)/sim
+	@$(MAKE) --no-print-directory sim-run SIM_DESIGN=$(DESIGN) SIM_OUT=$(LP_SPAN_BAD)/sim \
+		SIM_RUN='$(LP_SPAN_RUN) +max_errors=100' SIM_FILES="$(LP_SPAN_BAD_SOURCES)" > $(LP_SPAN_BAD)/sim.log 2>&1; \
+	status=$$?; grep -E 'PASS|FAIL' $(LP_SPAN_BAD)/sim.log | head -3; \
+	if [ $$status -eq 0 ] || ! grep -qE '^BENCH FAIL [0-9]+ errors' '$(LP_SPAN_BAD_LOG)'; then \
+		echo "the bench did not refuse the span lengths without lp/span_lengths.patch"; exit 1; fi; \
+	for frame in $(LP_SPAN_BAD_FRAMES); do \
+		grep -qE "^BENCH FAIL [0-9]+ ps test=length_rules: frame out $$frame differs from expected frame $$frame " \
+			'$(LP_SPAN_BAD_LOG)' || { echo "frame $$frame did not fail without lp/span_lengths.patch"; exit 1; }; \
+	done; \
+	echo "the bench refused the span lengths without lp/span_lengths.patch, as it must"
+
+# A PAD THAT WRAPS A LENGTH
+# This run fails on release 2.2 and stands in signoff/pending. A pad that carries a corrected length past 0xFFFF,
+# with the wrapped end inside the received frame, needs the frame length before the bytes in front of that end are
+# summed, and the ingress pipeline has it only at the last beat. The coverage then takes every received byte.
+LP_WRAP_PAD_RUN := +test=length_wrap_pad +vectors=lp
+lp-length-wrap-pad: $(B)/src/applied
+	@mkdir -p $(B)/sim/length_wrap_pad
+	$(MAKE) --no-print-directory sim-run SIM_DESIGN=$(DESIGN) SIM_OUT=$(B)/sim/length_wrap_pad SIM_RUN='$(LP_WRAP_PAD_RUN)'
+
 # MACRO CLOCK GATES IN THE LAYOUT
 # Every macro clock pin must trace back through repeaters to its group's gate, and the gate's clock to the right
 # port. Before the clock tree stage the pins hang directly on the gate outputs, so only the final layout shows the
@@ -143,8 +195,8 @@ lp-gate-check-placed: $(B)/placed.odb
 # Release 2.1's final DEF is the frozen table's start, so releases 2.0 and 2.1 are built first, in their own
 # level, and must keep their released hashes. The layout is then built as its own goal, as for the other levels.
 # The views include the rule script's own run, and its bad case joins the own checks.
-LP_OWN_CHECKS = $(OWN_CHECKS) lp-reset-sim lp-sim-bad lp-link-gate-bad lp-flush-gap-sim lp-flush-gap-sim-bad lp-gate-check \
-	lp-gate-check-bad rule-view-check-bad
+LP_OWN_CHECKS = $(OWN_CHECKS) lp-reset-sim lp-sim-bad lp-link-gate-bad lp-flush-gap-sim lp-flush-gap-sim-bad \
+	lp-length-rules lp-length-rules-bad lp-length-wrap-pad lp-gate-check lp-gate-check-bad rule-view-check-bad
 .PHONY: lp-signoff
 lp-signoff:
 	$(MAKE) --no-print-directory LEVEL=fault_injector_deep deep-eco1-final
