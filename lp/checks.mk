@@ -150,6 +150,14 @@ lp-length-wrap-pad: $(B)/src/applied
 	@mkdir -p $(B)/sim/length_wrap_pad
 	$(MAKE) --no-print-directory sim-run SIM_DESIGN=$(DESIGN) SIM_OUT=$(B)/sim/length_wrap_pad SIM_RUN='$(LP_WRAP_PAD_RUN)'
 
+# How far after the port reset's release the generator reset still shows the fault on release 1.1: gaps of 2.5,
+# 4, 6, 8 and 40 ns. It reports counts and is not a check.
+.PHONY: lp-flush-gap-sweep
+lp-flush-gap-sweep: FLUSH_GAP_BENCH = tests/reset/flush_gap_sweep_tb.sv
+lp-flush-gap-sweep:
+	$(MAKE) --no-print-directory LEVEL=fault_injector eco-src
+	-@$(call flush_gap_run,$(call design_files,eco/design.json) tests/reset/flush_gap_tb.sv,$(LP_FLUSH_GAP_OUT)/sweep_1_1)
+
 # MACRO CLOCK GATES IN THE LAYOUT
 # Every macro clock pin must trace back through repeaters to its group's gate, and the gate's clock to the right
 # port. Before the clock tree stage the pins hang directly on the gate outputs, so only the final layout shows the

@@ -1,6 +1,8 @@
 // Every frame sent across a port reset that a generator reset follows closely must be one taken whole, in order.
 `timescale 1ps/1ps
-module flush_gap_tb;
+module flush_gap_tb #(
+  parameter bit WIDE_GAPS = 1'b0                 // gaps from 2.5 to 40 ns, to see how far the fault reaches
+);
 
   localparam int GEN_PERIOD_PS = 1000;
   localparam int PORT_PERIOD_PS = 941;
@@ -21,6 +23,14 @@ module flush_gap_tb;
   localparam int SHOWN_PER_RUN = 3;
 
   function automatic int gap_ps(int gap);
+    if (WIDE_GAPS)
+      case (gap)
+        0: return 2500;
+        1: return 4000;
+        2: return 6000;
+        3: return 8000;
+        default: return 40000;
+      endcase
     case (gap)
       0: return 1000;
       1: return 1350;
