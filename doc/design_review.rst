@@ -185,8 +185,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - RS-2
      - Two effects seen outside the repository: ``rx_ready`` rising again while ``port_rst_n`` is low, and frames without their rule on releases 1.0 and 1.1.
      - high
-     - Traced in run r25 before the fix. The first is the released benches' own bookkeeping (fixed in every bench). The second was not reproduced in the committed cases, in 650 random overlaps, or in 36 runs of 60 cases with the released bench's own reset items and triggers on releases 1.0 and 1.1, and stays open.
-     - Run r25; the late port resets of the 2.1 bench's ``gen_reset`` run; the released benches' 12 runs after the fix
+     - Traced in run r25 before the fix. The first is the released benches' own bookkeeping (fixed in every bench). The second was not reproduced in run r25's overlaps; it comes from a generator reset that follows a port reset's release by 1 to 6 ns, with a few beats waiting, on releases 1.0 and 1.1 (erratum E-5). Release 2.0 does not show it, and release 2.1 answers only a fresh request.
+     - Run r25; the late port resets of the 2.1 bench's ``gen_reset`` run; the released benches' 12 runs after the fix; ``make lp-flush-gap-sim-bad`` and ``lp-flush-gap-sweep`` (run r32)
    * - RS-3
      - Crossing pointers left unreset: both resets held 8 ns at power-up leave them unknown, and the flush's exit, the egress state, ``rx_ready`` and ``tx_valid`` go unknown.
      - medium

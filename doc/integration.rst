@@ -269,8 +269,9 @@ File                                             Made by                        
                                                  and decap cells                                 netlist by the equivalence checker, register by register
 ``fault_injector_func.sdc``, ``_shift.sdc``      one layout session for each mode, from the      the mode's clocks and periods, the ports held by case analysis as
                                                  constraints of that mode                        in the mode's constraints, every other port delayed or bounded
-``fault_injector_rules.tcl``                     a copy of the manufacturing rule script         equal to the script, with the reserved tracks the abstract leaves
-                                                                                                 open
+``fault_injector_rules.tcl``                     the manufacturing rule script, written from the sourced on a small floorplan with only the notch's size set, in
+                                                 flow's by ``scripts/rules_view.py``             the router and in OpenROAD, with padding, reserved tracks and
+                                                                                                 clock layers read back; reserved tracks as the abstract leaves open
 ================================================ =============================================== ===================================================================
 
 The 2 ps tolerance of the model check covers the model's linear interpolation between its load points and the four significant digits of the timing report, which together came to 0.52 ps at most. The slow model read against the typical corner's port timing is off by up to 184.8 ps. ``make views-bad`` runs each check on a damaged copy and fails if any copy passes:
@@ -284,7 +285,7 @@ The 2 ps tolerance of the model check covers the model's linear interpolation be
 - the functional constraints given as the shift mode's,
 - a rule script that reserves every fourth M6 track.
 
-The abstract can't carry the L-shape as an outline, because the kit's technology LEF has no OVERLAP layer. Its ``SIZE`` is the bounding rectangle, and the notch is the part of that rectangle with no obstruction on any layer. The rule script expects the notch's size in ``notch_width`` and ``notch_height``, as the block's outline script sets them.
+The abstract can't carry the L-shape as an outline, because the kit's technology LEF has no OVERLAP layer. Its ``SIZE`` is the bounding rectangle, and the notch is the part of that rectangle with no obstruction on any layer. The rule script expects the notch's size in ``notch_width`` and ``notch_height``, as the block's outline script sets them, and needs nothing else. It gives the clock nets M6 and M7 by ``set_routing_layers -clock``. The flow also holds each clock trunk net to M6 and M7 through the router's own per-net layers, which OpenROAD has no command for, so the script does not carry that; in OpenROAD's global router a trunk that ends at a clock gate can then drop below M6, and the chip's flow must check its trunk layers itself. Releases 1.0 to 2.1 handed off the flow's own script (erratum E-6).
 
 Limits
 ------

@@ -29,7 +29,7 @@ Clocks and resets
 
 ``gen_clk`` and ``port_clk`` are asynchronous. Every crossing is a two-flop synchronizer on a Gray pointer, a handshake or a reset indication, or data held stable and qualified by a synchronized signal. The SDC bounds these paths with ``set_max_delay -ignore_clock_latency`` of 900 ps and ``set_false_path -hold``.
 
-No flip-flop has an asynchronous reset, because ASAP7's scan flip-flops have none. Each domain's reset pin passes through ``reset_sync``, which synchronizes both its assertion and its release, so that every register sees the reset change at a clock edge. A reset that is asserted just before an edge would otherwise reach the bits of a pointer at different times and leave a value that is neither the old nor the new one. In scan mode ``reset_sync`` passes the pin straight through. The pins act directly in only two places: ``rx_ready`` and ``tx_valid`` are ANDed after their flip-flops with a link enable, which is the domain's reset pin ANDed with its own synchronized copy. The link therefore closes as soon as a reset is asserted, and opens again only once the synchronized reset has released, so that a reset of two cycles cannot reopen the link before the logic behind it has been reset.
+No flip-flop has an asynchronous reset, because ASAP7's scan flip-flops have none. Each domain's reset pin passes through ``reset_sync``, which synchronizes both its assertion and its release, so that every register sees the reset change at a clock edge. A reset that is asserted just before an edge would otherwise reach the bits of a pointer at different times and leave a value that is neither the old nor the new one. In scan mode ``reset_sync`` passes the pin straight through. The pins act directly in only two places: ``rx_ready`` and ``tx_valid`` are ANDed after their flip-flops with a link enable, which is the domain's reset pin ANDed with its own synchronized copy. The link therefore closes as soon as a reset is asserted, and opens again only once the synchronized reset has released. Release 2.2 also ANDs in the pin as sampled at the last edge, by a flop of its own, so that a reset of two cycles cannot reopen the link before the logic behind it has been reset even when a synchronizer's first stage takes the fall one edge late (section Release 2.2). Release 2.1, which allows resets of two cycles, lacks that flop (erratum E-4).
 
 A reset of one domain alone flushes the crossing with a four-phase request and acknowledge. It never zeroes a crossing pointer, because a Gray pointer that jumps can be sampled as a value that it never held. This section gives the crossing of releases 1.0 to 2.0. Release 2.1 loads the port side's pointers in the flush instead of stepping them, and answers only a fresh request (section Release 2.1).
 
@@ -499,14 +499,16 @@ Release 2.2: macro clock gating
 
 Release 2.1 draws 280.9 mW on the workload at TT (run r27), and its 27 macros take 223.2 mW of it (same run). The
 macro models charge 1.345 pJ on every edge of a macro clock pin, whether or not the macro is enabled, and all 51
-macro clock pins of release 2.1 run free. Release 2.2 stops each macro clock while its macros are not accessed. Its
-function, ports, pins, outline, macro placement, power grid, clocks, modes, port budgets and rules are those of
-release 2.1, so it replaces 2.1 on the chip with no change around it.
+macro clock pins of release 2.1 run free. Release 2.2 stops each macro clock while its macros are not accessed, and
+mends the span lengths, the L4 coverage and the link gates (section Mends). Its ports, pins, outline, macro
+placement, power grid, clocks, modes, port budgets and rules are those of release 2.1, so it replaces 2.1 on the
+chip with no change around it.
 
 The level ``fault_injector_low_power`` is built from ``lp/design.json``. Its make include ``lp/lp.mk`` copies
-``rtl/``, ``deep/rtl/`` and ``deep/tb/`` and applies ``eco/reset_overlap.patch`` and then ``lp/clock_gating.patch``
-to the copy, so that releases 1.0 to 2.1 still build from their unchanged sources. The second patch touches
-``frame_buffer``, ``descriptor_store`` and ``rule_table`` and no bench file.
+``rtl/``, ``deep/rtl/`` and ``deep/tb/`` and applies ``eco/reset_overlap.patch``, ``lp/clock_gating.patch``,
+``lp/span_lengths.patch`` and ``lp/link_gate.patch`` to the copy in that order, so that releases 1.0 to 2.1 still
+build from their unchanged sources. The clock gating patch touches ``frame_buffer``, ``descriptor_store`` and
+``rule_table`` and no bench file.
 
 A gate in front of every macro clock pin changes the clock tree, so release 2.2 is not an ECO. It is laid out anew
 from synthesis on release 2.0's floorplan, macro placement, pins and grid (``flow/outline_deep.tcl`` and
@@ -672,6 +674,33 @@ Skew is held to 80 ps in each domain over the register and macro clock pins. The
 clock nets above the leaves, so they route on M6 and M7 only, and the clock layer check counts them. The gate cell
 has four signal pins (``CLK``, ``ENA``, ``SE`` and ``GCLK``), so the padding rule does not apply to it.
 
+Mends
+~~~~~
+
+Release 2.2 mends three faults of release 2.1 in correct mode and one in the link gates (errata E-3 and E-4 give
+what releases 1.0 to 2.1 do).
+
+- Span starts (``lp/span_lengths.patch``). Each span carries a flag, set in the header parser's stage 6, that is
+  high for the 802.3 length and the outer and inner IPv6 payload length. Stage 7's ``grows`` and the descriptor
+  builder's ``span_pad`` compare the position with the span's start one bit wider, with the flag as the low bit, so
+  an insert or pad at the first byte of those spans grows them and adds no logic level.
+- L4 coverage (same patch, stage 7). The IPv6 packet's end moves with an insert at its payload's first byte. For TCP
+  over IPv6 with the IPv6 header's first byte deleted, the coverage ends at the packet that starts at the delete
+  position (its end plus 40 plus the payload length). A corrected span that an insert carries past 0xFFFF ends the
+  coverage at its wrapped end. Both ends are computed beside the existing adders.
+- Link gates (``lp/link_gate.patch``). ``flush_control`` ANDs each link enable with ``reset_sample``, one flop that
+  takes the pin at every edge. It shuts the gate at the first edge after a two-cycle reset whose fall a
+  synchronizer's first stage took one edge late, and the synchronized copy shuts it at the second, the latest edge
+  at which the domain's logic is reset. The flop can be metastable only in a cycle in which the pin or the
+  synchronized copy is low, so its output never opens the gate by itself. Sign-off's crossing check takes no
+  single-stage scheme, so both flops are listed as scheme ``other`` with that reason.
+
+Not mended. When a pad carries a corrected UDP length, IPv4 total length or IPv6 payload length past 0xFFFF and the
+wrapped end lies inside the received frame, the L4 checksum still covers every received byte. That end depends on
+the frame's length, which the ingress pipeline knows only at the last beat, after the beats ahead of the end have
+been summed, so the mend needs another way of summing. ``make lp-length-wrap-pad`` runs five such frames and fails
+on each.
+
 Verification
 ~~~~~~~~~~~~
 
@@ -688,3 +717,14 @@ Verification
 - ``make skew`` measures skew in each domain with the macro pins on the extracted final layout. Sign-off gives
   ``power_mw`` against the goal, ``macro_power_mw`` and ``clock_power_mw`` to compare with release 2.1, and the
   static IR drop, along with the gating slack and the frozen table above.
+- ``make lp-length-rules`` runs the model's ``length_rules`` vectors (``lp/vectors``: inserts and pads at the span
+  starts, the deleted IPv6 first byte over TCP, lengths that an insert wraps) in the simulator, and
+  ``make lp-length-rules-bad`` must fail on them without ``lp/span_lengths.patch``.
+- ``make lp-reset-sim`` also runs ``tests/reset/link_gate_tb.sv``: resets of exactly two cycles falling 5 ps before
+  an edge, with a synchronizer's first stage forced to its old value for that edge, on each side.
+  ``make lp-link-gate-bad`` must fail on the sources without ``lp/link_gate.patch``.
+- ``make lp-flush-gap-sim`` runs a port reset followed 1.0 to 2.0 ns after its release by a generator reset (480
+  runs) on releases 2.2, 2.1 and 2.0, and ``make lp-flush-gap-sim-bad`` must fail on releases 1.0 and 1.1
+  (erratum E-5).
+- ``make rule-view-check`` sources the hand-off rule script on a small floorplan in the router and in OpenROAD, and
+  ``make rule-view-check-bad`` must fail on ``flow/rules.tcl`` (erratum E-6).
