@@ -40,7 +40,7 @@ Erratum E-4: a reset of two cycles can reopen the link for one edge (release 2.1
 The link enable is the reset pin ANDed with its own two-flop synchronized copy. When the copy's first stage takes the fall of a reset of exactly two cycles one edge late, the copy falls only after the pin has risen again, so ``rx_ready`` or ``tx_valid`` is high at the first edge after the release while the domain's logic is reset at that edge or the next.
 
 - Failing case. ``gen_clk`` edges at whole ns plus 0.5, one-beat frames back to back, MAC always ready; ``gen_rst_n`` falls 5 ps before the edge at 603.5 ns and rises 2.000 ns later, and the first stage keeps its old value for that edge. The beat taken at 605.5 ns never leaves on ``tx``. On the port side, ``port_rst_n`` low for 1.882 ns with the MAC stalled lets the MAC take the cut frame at the first edge after the release.
-- Integration rule. Hold every reset for at least 3 cycles of its own clock. The synchronized copy then falls before the pin rises, even with a late first stage, so the link stays shut until the logic has been reset. This rule is derived from the gate's logic and was not simulated on release 2.1. Releases 1.0 to 2.0 require resets of 8 cycles and are not affected.
+- Integration rule. Hold every reset for at least 3 cycles of its own clock. The synchronized copy then falls before the pin rises, even with a late first stage, so the link stays shut until the logic has been reset. ``make lp-link-gate-2-1`` runs the link gate cases with resets of three cycles on release 2.1, and they pass (run r32). Releases 1.0 to 2.0 require resets of 8 cycles and are not affected.
 - Covered by ``tests/reset/link_gate_tb.sv`` (run by ``make lp-reset-sim``), which ``make lp-link-gate-bad`` runs on release 2.2's sources without the mend, where it must fail.
 
 Erratum E-5: a generator reset soon after a port reset's release (releases 1.0 and 1.1)

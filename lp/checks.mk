@@ -1,13 +1,20 @@
 # OWN CHECKS OF RELEASE 2.2
 # The four-state reset run on the gated sources, then resets of exactly two cycles at the link gates, whose fall
 # lands in the first stages' sampling window.
-.PHONY: lp-reset-sim lp-sim-bad lp-link-gate-bad lp-gate-check lp-gate-check-bad
+.PHONY: lp-reset-sim lp-sim-bad lp-link-gate-bad lp-link-gate-2-1 lp-gate-check lp-gate-check-bad
 LINK_GATE_BENCH := tests/reset/link_gate_tb.sv
 
 lp-reset-sim: $(B)/src/applied
 	$(MAKE) --no-print-directory RESET_SOURCES="$(LP_SOURCES)" SIM_OUT=$(SIM_OUT) reset-sim
 	$(MAKE) --no-print-directory RESET_SOURCES="$(LP_SOURCES)" RESET_BENCH=$(LINK_GATE_BENCH) SIM_OUT=$(SIM_OUT)/link_gate \
 		reset-sim
+
+# Release 2.1's link gates with resets of three cycles, erratum E-4's integration rule, must pass.
+.PHONY: lp-link-gate-2-1
+lp-link-gate-2-1:
+	$(MAKE) --no-print-directory LEVEL=fault_injector_deep deep-eco1-src
+	$(MAKE) --no-print-directory RESET_SOURCES="$(call design_files,eco/deep_design.json) $(LINK_GATE_BENCH)" \
+		RESET_BENCH=tests/reset/link_gate_3_tb.sv SIM_OUT=$(SIM_OUT)/link_gate_2_1 reset-sim
 
 # BAD CASE OF THE LINK GATES
 # Release 2.2's flush control without lp/link_gate.patch, whose gates follow the pin and its synchronized copy
@@ -203,7 +210,7 @@ lp-gate-check-placed: $(B)/placed.odb
 # Release 2.1's final DEF is the frozen table's start, so releases 2.0 and 2.1 are built first, in their own
 # level, and must keep their released hashes. The layout is then built as its own goal, as for the other levels.
 # The views include the rule script's own run, and its bad case joins the own checks.
-LP_OWN_CHECKS = $(OWN_CHECKS) lp-reset-sim lp-sim-bad lp-link-gate-bad lp-flush-gap-sim lp-flush-gap-sim-bad \
+LP_OWN_CHECKS = $(OWN_CHECKS) lp-reset-sim lp-sim-bad lp-link-gate-bad lp-link-gate-2-1 lp-flush-gap-sim lp-flush-gap-sim-bad \
 	lp-length-rules lp-length-rules-bad lp-length-wrap-pad lp-gate-check lp-gate-check-bad rule-view-check-bad
 .PHONY: lp-signoff
 lp-signoff:

@@ -1,6 +1,8 @@
-// Resets of exactly two cycles whose fall lands in the first stages' sampling window, on each side.
+// Resets of exactly two cycles (RESET_CYCLES) whose fall lands in the first stages' sampling window, on each side.
 `timescale 1ps/1ps
-module link_gate_tb;
+module link_gate_tb #(
+  parameter int RESET_CYCLES = 2        // each reset's length in cycles of its own clock
+);
 
   localparam int GEN_PERIOD_PS = 1000;
   localparam int PORT_PERIOD_PS = 941;
@@ -174,7 +176,7 @@ module link_gate_tb;
     $display("INFO %s: rx_ready rose %0d gen_clk cycles after %s", case_name, cycles, after);
   endtask
 
-  // Generator reset of exactly two cycles with frames flowing and the MAC always ready. The frame on offer when
+  // Generator reset of exactly RESET_CYCLES cycles with frames flowing and the MAC always ready. The frame on offer when
   // the pin falls must be taken after the flush and leave on tx.
   task automatic generator_reset(reset_case_t reset_case);
     int waiting;
@@ -194,7 +196,7 @@ module link_gate_tb;
     release u_dut.u_flush_control.u_gen_link_sync.stage1;
     release u_dut.u_gen_reset.stage1;
 
-    #(2 * GEN_PERIOD_PS - EARLY_PS - 100);
+    #(RESET_CYCLES * GEN_PERIOD_PS - EARLY_PS - 100);
     gen_rst_n = 1'b1;
     if (reset_case.logic_release_late) force u_dut.u_gen_reset.stage1 = 1'b0;
     #(EARLY_PS + 100);
@@ -208,7 +210,7 @@ module link_gate_tb;
              last_taken, last_sent);
   endtask
 
-  // Port reset of exactly two port cycles with the MAC stalled on a frame, which the reset cuts. The MAC is
+  // Port reset of exactly RESET_CYCLES port cycles with the MAC stalled on a frame, which the reset cuts. The MAC is
   // ready again from the release on.
   task automatic port_reset(reset_case_t reset_case);
     int frames_before;
@@ -233,7 +235,7 @@ module link_gate_tb;
     release u_dut.u_flush_control.u_port_link_sync.stage1;
     release u_dut.u_port_reset.stage1;
 
-    #(2 * PORT_PERIOD_PS - EARLY_PS - 100);
+    #(RESET_CYCLES * PORT_PERIOD_PS - EARLY_PS - 100);
     port_rst_n = 1'b1;
     tx_ready = 1'b1;
     if (reset_case.logic_release_late) force u_dut.u_port_reset.stage1 = 1'b0;
