@@ -67,7 +67,7 @@ scheme = "other"
 modes = ["func"]
 from = ["gen_rst_n", "port_rst_n"]
 to = ["u_flush_control.u_gen_reset_sample.stage1", "u_flush_control.u_port_reset_sample.stage1"]
-reason = "each reset pin sampled by one flop for its link gate, which ANDs the sample with the pin and the two-flop copy, so that the gate stays shut until the logic has been reset when a first stage takes the fall of a two-cycle reset late; the flop can be metastable only in the cycle after the pin changes near an edge, and then the pin (after a fall) or the two-flop copy (after a release) holds the gate low, for any reset of a cycle or more. The structure is not verified by the crossing check, which takes no single-stage scheme, and the link gate testbench tests both resolutions of every first stage"
+reason = "each reset pin sampled by one flop for its link gate, which ANDs the sample with the pin and the two-flop copy, so that the gate stays shut until the logic has been reset when a first stage takes the fall of a two-cycle reset late; the flop can be metastable only in the cycle after the pin changes near an edge, and then the pin (after a fall) or the two-flop copy (after a release) holds the gate low, for any reset of a cycle or more. The structure is not verified by the crossing check, which takes no single-stage scheme, and the link gate testbench forces the link and logic synchronizers' first stages to either value at the sampled edge; it does not force the sample flop itself"
 
 [[crossing]]
 scheme = "qualified"
