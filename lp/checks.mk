@@ -19,6 +19,7 @@ lp-link-gate-2-1:
 # BAD CASE OF THE LINK GATES
 # Release 2.2's flush control without lp/link_gate.patch, whose gates follow the pin and its synchronized copy
 # alone. A first stage that takes the fall late must let a beat through on rx and the cut frame through on tx.
+# Then the port gate alone without its sample, which is sign-off's mutant of the sample stuck at 1.
 LP_BAD_LINK := $(B)/bad_link_gate
 LP_BAD_LINK_PATCHES := $(filter-out lp/link_gate.patch,$(LP_PATCHES))
 
@@ -38,6 +39,16 @@ lp-link-gate-bad: $(B)/src/applied $(LP_BAD_LINK)/applied
 	@grep -qE "^ERROR [0-9]+ ps: port reset, link stage late: frame [0-9]+, cut by the port reset, taken on tx" \
 		$(LP_BAD_LINK)/sim/reset/flush_control/sim.log || { echo "the cut frame was not taken on tx"; exit 1; }
 	@echo "the link gate run refused release 2.2's gates without lp/link_gate.patch, as it must"
+	@mkdir -p $(LP_BAD_LINK)/port_sample
+	sed 's/assign port_link_enable = port_reset_pin & port_link_sampled & port_link_open;/assign port_link_enable = port_reset_pin \& port_link_open;/' \
+		$(B)/src/rtl/flush_control.sv > $(LP_BAD_LINK)/port_sample/flush_control.sv
+	@! cmp -s $(B)/src/rtl/flush_control.sv $(LP_BAD_LINK)/port_sample/flush_control.sv \
+		|| { echo "the port sample mutant was not written"; exit 1; }
+	$(MAKE) --no-print-directory RESET_SOURCES="$(LP_SOURCES)" RESET_BENCH=$(LINK_GATE_BENCH) \
+		RESET_BAD_CASE=$(LP_BAD_LINK)/port_sample/flush_control.sv SIM_OUT=$(LP_BAD_LINK)/port_sample/sim reset-sim-bad
+	@grep -qE "^ERROR [0-9]+ ps: port reset, link stage late: frame [0-9]+, cut by the port reset, taken on tx" \
+		$(LP_BAD_LINK)/port_sample/sim/reset/flush_control/sim.log || { echo "the port sample mutant was not refused"; exit 1; }
+	@echo "the link gate run refused the port gate without its sample (sign-off's surviving mutant), as it must"
 
 # BAD CASE OF THE ENTRY READ GATE
 # Review finding LP-1: the read gate of the entry store opened only when the fetch address moves. The store is
