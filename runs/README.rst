@@ -303,3 +303,21 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - third: SIGNOFF FAIL on frozen pins only, 194.5 mW; fourth: frozen passes
      - 113,258 / 109,387 cells
+   * - `r32 <r32_mends_2_2.rst>`_
+     - 8a4dcc7 to bdc04a4
+     - release 2.2's mends on the RTL; own tests before and after; reset faults of releases 1.0 to 2.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench, coverage, mutants pass on 2.2; pad wrap run fails (open)
+   * - `r33 <r33_layout_2_2_mended.rst>`_
+     - 3c2cfc4
+     - release 2.2 laid out again with its mends; frozen, crossings, slack, electrical
+     - +48.4 (sign-off, SS)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - frozen 7 of 7, layout checks pass
+     - 109,281 cells
