@@ -256,16 +256,16 @@ final-timing-bad:
 	else echo "the check refused the report with a slew violation, as it must"; fi
 
 # CONTINUOUS INTEGRATION
-# Release 2.2 through placement, with its bench, mutants and coverage, its bad cases, the rule script's own run,
-# equivalence, early sign-off and floorplan checks. The frozen releases keep their benches, mutants, coverage, bad
+# Release 2.2 through placement, with its bench, mutants and coverage, its own reset, flush gap, span length and
+# rule script runs with their bad cases, equivalence, early sign-off and floorplan checks. The frozen releases keep their benches, mutants, coverage, bad
 # cases and early sign-off on their synthesized netlists; their layouts are built and judged, and their final DEFs
 # compared with the released hashes, by make signoff, outside CI.
 CI_RELEASED := model-test bench synth early-synth reset-sim reset-sim-bad final-timing-bad skew-bad layout-checks-bad \
 	eco-bench eco-sim-bad eco1-early
 CI_DEEP := bench deep-sim-bad synth early-synth deep-eco1-bench deep-eco1-sim-bad deep-eco1-sim-checks-bad deep-eco1-early
-CI_LOW_POWER := bench lp-sim-bad lp-reset-sim lp-link-gate-bad lp-flush-gap-sim lp-flush-gap-sim-bad lp-length-rules \
-	lp-length-rules-bad rule-view-check rule-view-check-bad synth place checks equivalence early check-floorplan \
-	check-floorplan-bad lp-gate-check-placed
+CI_LOW_POWER := bench lp-sim-bad lp-reset-sim lp-link-gate-bad lp-link-gate-2-1 lp-flush-gap-sim lp-flush-gap-sim-bad \
+	lp-length-rules lp-length-rules-bad rule-view-check rule-view-check-bad synth place checks equivalence early \
+	check-floorplan check-floorplan-bad lp-gate-check-placed
 ci:
 	$(MAKE) --no-print-directory LEVEL=fault_injector $(CI_RELEASED)
 	$(MAKE) --no-print-directory LEVEL=fault_injector_deep $(CI_DEEP)
