@@ -321,3 +321,12 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - frozen 7 of 7, layout checks pass
      - 109,281 cells
+   * - `r34 <r34_signoff_2_2_mended.rst>`_
+     - bdc04a4
+     - ``make signoff`` of release 2.2 with its mends, fresh clone
+     - +48.4 (SS)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - SIGNOFF PASS, 29 checks; 193.7 mW; one own check fails (pad wrap, listed)
+     - 109,281 cells
