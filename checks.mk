@@ -75,7 +75,7 @@ OWN_CHECKS := layout-checks layout-checks-bad skew skew-bad check-floorplan chec
 	scan-sim scan-sim-final scan-sim-bad reset-sim reset-sim-bad
 # SIGNOFF_LEVELS selects the levels, in order. The ECO levels are judged on top of their release's final database
 # (release 1.1 on 1.0's, release 2.1 on 2.0's), and the derivative in its own build folder.
-# The final DEFs of the frozen releases must keep their released hashes (signoff/released_defs.sha256).
+# The final DEFs of the released levels must keep their released hashes (signoff/released_defs.sha256).
 SIGNOFF_LEVELS ?= fault_injector fault_injector_eco1 fault_injector_deep fault_injector_deep_eco1 fault_injector_low_power
 RELEASED_DEFS := signoff/released_defs.sha256
 .PHONY: level-signoff

@@ -330,3 +330,12 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - SIGNOFF PASS, 29 checks; 193.7 mW; one own check fails (pad wrap, listed)
      - 109,281 cells
+   * - `r35 <r35_release_2_2.rst>`_
+     - 6dbad57
+     - release run of release 2.2 (``--release``)
+     - +48.4 (SS)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - SIGNOFF PASS, 30 checks, record equal to r34's
+     - 109,281 cells
