@@ -24,11 +24,8 @@ LP_BAD_LINK := $(B)/bad_link_gate
 LP_BAD_LINK_PATCHES := $(filter-out lp/link_gate.patch,$(LP_PATCHES))
 
 $(LP_BAD_LINK)/applied: $(LP_BAD_LINK_PATCHES) $(wildcard rtl/*.sv deep/rtl/*.sv deep/tb/*.sv)
-	rm -rf $(LP_BAD_LINK) && mkdir -p $(LP_BAD_LINK)/src/deep
-	cp -r rtl $(LP_BAD_LINK)/src/
-	cp -r deep/rtl deep/tb $(LP_BAD_LINK)/src/deep/
-	cd $(LP_BAD_LINK)/src && for patch in $(LP_BAD_LINK_PATCHES); do \
-		patch -p1 --no-backup-if-mismatch -s < $(abspath .)/$$patch || exit 1; done
+	rm -rf $(LP_BAD_LINK)
+	$(call patched_copy,$(LP_BAD_LINK)/src,$(LP_BAD_LINK_PATCHES))
 	touch $@
 
 lp-link-gate-bad: $(B)/src/applied $(LP_BAD_LINK)/applied
@@ -139,11 +136,8 @@ LP_SPAN_BAD_FRAMES := 0 25 33 50
 LP_SPAN_BAD_LOG = $(LP_SPAN_BAD)/sim/test=length_rules,vectors=lp,max_errors=100.log
 
 $(LP_SPAN_BAD)/applied: $(LP_SPAN_BAD_PATCHES) $(wildcard rtl/*.sv deep/rtl/*.sv deep/tb/*.sv)
-	rm -rf $(LP_SPAN_BAD) && mkdir -p $(LP_SPAN_BAD)/src/deep
-	cp -r rtl $(LP_SPAN_BAD)/src/
-	cp -r deep/rtl deep/tb $(LP_SPAN_BAD)/src/deep/
-	cd $(LP_SPAN_BAD)/src && for patch in $(LP_SPAN_BAD_PATCHES); do \
-		patch -p1 --no-backup-if-mismatch -s < $(abspath .)/$$patch || exit 1; done
+	rm -rf $(LP_SPAN_BAD)
+	$(call patched_copy,$(LP_SPAN_BAD)/src,$(LP_SPAN_BAD_PATCHES))
 	touch $@
 
 lp-length-rules-bad: $(LP_SPAN_BAD)/applied $(B)/src/applied
@@ -220,8 +214,9 @@ lp-gate-check-placed: $(B)/placed.odb
 # SIGN-OFF
 # Release 2.1's final DEF is the frozen table's start, so releases 2.0 and 2.1 are built first, in their own
 # level, and must keep their released hashes. The layout is then built as its own goal, as for the other levels.
-# The views include the rule script's own run, and its bad case joins the own checks.
-LP_OWN_CHECKS = $(OWN_CHECKS) lp-reset-sim lp-sim-bad lp-link-gate-bad lp-link-gate-2-1 lp-flush-gap-sim lp-flush-gap-sim-bad \
+# The views include the rule script's own run, and its bad case joins the own checks. lp-reset-sim runs the
+# four-state reset run that reset-sim would, and the link gate cases after it.
+LP_OWN_CHECKS = $(filter-out reset-sim,$(OWN_CHECKS)) lp-reset-sim lp-sim-bad lp-link-gate-bad lp-link-gate-2-1 lp-flush-gap-sim lp-flush-gap-sim-bad \
 	lp-length-rules lp-length-rules-bad lp-length-wrap-pad lp-gate-check lp-gate-check-bad rule-view-check-bad
 .PHONY: lp-signoff
 lp-signoff:

@@ -32,12 +32,13 @@ SIM_DESIGN := $(DESIGN)
 SIM_OUT := $(B)/sim
 
 .PHONY: lp-src
+# A copy of rtl/, deep/rtl/ and deep/tb/ in the folder $(1), with the patches $(2) applied in turn. The bad cases
+# build their copies the same way with one patch left out.
+patched_copy = rm -rf $(1) && mkdir -p $(1)/deep && cp -r rtl $(1)/ && cp -r deep/rtl deep/tb $(1)/deep/ \
+	&& cd $(1) && for patch in $(2); do patch -p1 --no-backup-if-mismatch -s < $(abspath .)/$$patch || exit 1; done
+
 $(B)/src/applied: $(LP_PATCHES) $(wildcard rtl/*.sv deep/rtl/*.sv deep/tb/*.sv)
-	rm -rf $(B)/src && mkdir -p $(B)/src/deep
-	cp -r rtl $(B)/src/
-	cp -r deep/rtl deep/tb $(B)/src/deep/
-	cd $(B)/src && for patch in $(LP_PATCHES); do \
-		patch -p1 --no-backup-if-mismatch -s < $(abspath .)/$$patch || exit 1; done
+	$(call patched_copy,$(B)/src,$(LP_PATCHES))
 	touch $@
 lp-src: $(B)/src/applied
 LP_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
