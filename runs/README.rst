@@ -313,7 +313,7 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - n/a
      - bench, coverage, mutants pass on 2.2; pad wrap run fails (open)
    * - `r33 <r33_layout_2_2_mended.rst>`_
-     - 3c2cfc4
+     - 3520e5f, 371b779, 3c2cfc4
      - release 2.2 laid out again with its mends; frozen, crossings, slack, electrical
      - +48.4 (sign-off, SS)
      - 0

@@ -2,8 +2,9 @@ r33: release 2.2 laid out again with its mends
 ==============================================
 
 Run r33 is ``make LEVEL=fault_injector_low_power final`` in the working folder at commit 3520e5f (the
-span length and link gate patches on top of the clock gating), followed by the layout checks and sign-off's frozen,
-crossings, slack and electrical checks (commit 3c2cfc4). The mends change the header parser's stage 7, the
+span length and link gate patches on top of the clock gating), followed by sign-off's frozen, crossings, slack
+and electrical checks and the skew run (commit 371b779) and the layout checks (commit 3c2cfc4). No build input
+changed between those commits. The mends change the header parser's stage 7, the
 descriptor builder's stage 1 and the flush control, so the layout is built anew from synthesis with the flow,
 floorplan, pins and settings of the fourth layout of run r30; no flow script changed and no ECO was needed.
 
