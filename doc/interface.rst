@@ -178,7 +178,7 @@ Stale mode (``correct`` clear). Only the chosen field and the realignment change
 
 Correct mode (``correct`` set). The chosen field is written exactly as in stale mode, and is never corrected. The other fields are then made to agree with the edited frame:
 
-- Each present span length other than the chosen field is corrected by the bytes that the realignment adds to or removes from its span. The span lengths and their spans, counted from the received fields, are: the 802.3 length (from the byte after the field), IPv4 total length (from the IPv4 header's first byte), IPv6 payload length (from the byte after the 40-byte header) and UDP length (from the UDP header's first byte), outer and inner. Let a span run from S to S + length. An insert at E adds ``count`` when S < E <= S + length, and a pad to L adds its bytes when S < L <= S + length. The 802.3 length and the IPv6 payload length count from the byte after their own header, so for them the start is inside the span: an insert at E = S and a pad to L = S add their bytes too. A delete or a truncation removes the bytes of its range that lie inside the span. The result is taken modulo 2 to the power of 16. Releases 1.0 to 2.1 take the start as outside every span (erratum E-3).
+- Each present span length other than the chosen field is corrected by the bytes that the realignment adds to or removes from its span. The span lengths and their spans, counted from the received fields, are: the 802.3 length (from the byte after the field), IPv4 total length (from the IPv4 header's first byte), IPv6 payload length (from the byte after the 40-byte header) and UDP length (from the UDP header's first byte), outer and inner. Let a span run from S to S + length. An insert at E adds ``count`` when S < E <= S + length, and a pad adds its bytes when S < L <= S + length. The 802.3 length and the IPv6 payload length count from the byte after their own header, so for them the start is inside the span: an insert at E = S and a pad of a frame of L = S bytes add their bytes too. A delete or a truncation removes the bytes of its range that lie inside the span. The result is taken modulo 2 to the power of 16. Releases 1.0 to 2.1 take the start as outside every span (erratum E-3).
 - Each present checksum is then computed afresh over the edited frame, as a receiver checks it, with the checksum field itself taken as zero. Inner checksums are computed first, since the outer UDP or TCP checksum covers them.
 
   - The IPv4 header checksum covers 4 x IHL bytes from the header's first byte, with the IHL as received even when the IHL is the chosen field.
