@@ -7,7 +7,7 @@ KIT_LIBERTY = $(wildcard $(foreach vt,L R SL,$(foreach group,INVBUF AO OA SIMPLE
 comma = ,
 # Macros whose simulation model stands among the sources stay boxes, and every box stays, as synthesis keeps
 # the macros whose outputs nothing reads yet.
-MODELLED_MACROS = $(foreach macro,fakeram_256x64 fakeregfile_128x64,$(if $(shell grep -lE 'module\s+$(macro)\b' $(SOURCES)),--blackbox $(macro)))
+MODELLED_MACROS = $(foreach macro,fakeram_256x64 fakeregfile_128x64,$(if $(shell grep -lE 'module\s+$(macro)\b' $(SOURCES) 2>/dev/null),--blackbox $(macro)))
 
 # REFERENCE
 # Written once from the RTL and shared by every proof: $(1) names the stamp, $(2) the folder, $(3) the sources.
