@@ -2,8 +2,9 @@ include tools/flow.mk
 include tools/sim.mk
 
 # LEVELS
-# Release 1.0 by default. LEVEL=fault_injector_deep builds the derivative (release 2.0) with the same targets, in
-# its own build folder and from its own sources and outline, and LEVEL=fault_injector_low_power release 2.2.
+# Release 1.0 by default. LEVEL names the release: fault_injector_eco1 (1.1), fault_injector_deep (2.0),
+# fault_injector_deep_eco1 (2.1) and fault_injector_low_power (2.2), each with the same targets, in its own build
+# folder and from its own sources and outline.
 LEVEL ?= fault_injector
 TOP := fault_injector
 B := build/$(LEVEL)
@@ -11,16 +12,52 @@ DESIGN := design.json
 SIGNOFF := signoff/$(LEVEL).toml
 OUTLINE := flow/outline.tcl
 SIGNOFF_OUT := build/signoff
-ifeq ($(LEVEL),fault_injector_deep)
+
+# MENDS
+# Every level is laid out from a copy of rtl/, tb/, deep/rtl/ and deep/tb/ with its patches applied in turn, so
+# that a bad case can build the same copy with one patch left out. Releases 1.0 and 1.1 share their mends, as do
+# releases 2.1 and 2.2.
+MENDS_1 := lp/span_lengths.patch mend/span_lengths_1.patch mend/flush_1.patch
+MENDS_2_0 := lp/span_lengths.patch
+RELEASE_2_1_PATCHES := eco/reset_overlap.patch lp/span_lengths.patch lp/link_gate.patch mend/pad_wrap.patch
+LEVEL_PATCHES := $(MENDS_1)
+
+# Releases 1.0 and 1.1 keep the pins of release 1.0's first layout.
+PIN_LIST := mend/pins_release_1_0.txt
+
+ifeq ($(LEVEL),fault_injector_eco1)
+include eco/release_1_1.mk
+else ifeq ($(LEVEL),fault_injector_deep)
 include deep/deep.mk
+else ifeq ($(LEVEL),fault_injector_deep_eco1)
+include eco/release_2_1.mk
 else ifeq ($(LEVEL),fault_injector_low_power)
 include lp/lp.mk
-else ifneq ($(LEVEL),fault_injector)
+else ifeq ($(LEVEL),fault_injector)
+LEVEL_OWN_CHECKS := flush-gap-sim flush-gap-sim-bad edits-bad length-rules length-rules-bad length-wrap-pad length-wrap-pad-bad
+LENGTH_DESIGN := eco/design.json
+LENGTH_BENCH := build/fault_injector_eco1/src/applied
+$(LENGTH_BENCH): FORCE
+	$(MAKE) --no-print-directory LEVEL=fault_injector_eco1 src
+include mend/flush_gap.mk
+include mend/edits.mk
+include mend/lengths.mk
+else
 $(error unknown level $(LEVEL))
 endif
 SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-.PHONY: all synth floorplan macros pins power scan global stitch place cts groute route eco final checks equivalence early \
+# $(1) is the folder, $(2) the patches.
+patched_copy = rm -rf $(1) && mkdir -p $(1)/deep && cp -r rtl tb $(1)/ && cp -r deep/rtl deep/tb $(1)/deep/ \
+	&& cd $(1) && for patch in $(2); do patch -p1 --no-backup-if-mismatch -s < $(abspath .)/$$patch || exit 1; done
+$(B)/src/applied: $(LEVEL_PATCHES) $(wildcard rtl/*.sv tb/*.sv deep/rtl/*.sv deep/tb/*.sv)
+	$(call patched_copy,$(B)/src,$(LEVEL_PATCHES))
+	touch $@
+src: $(B)/src/applied
+$(SOURCES) $(B)/src/tb/fault_injector_tb.sv $(B)/src/deep/tb/fault_injector_tb.sv: $(B)/src/applied ;
+
+.PHONY: all src synth floorplan macros pins power scan global stitch place cts groute route eco final checks equivalence early \
         check-floorplan check-floorplan-bad final-timing-bad bench ci outline picture picture-final picture-cells clean equivalence-final \
         congestion-map ci-steps early-synth FORCE
 .DELETE_ON_ERROR:
@@ -206,7 +243,7 @@ equivalence: $(B)/equivalence/passed
 equivalence-final: $(B)/equivalence_final/passed
 
 # SIGN-OFF
-bench:
+bench: $(B)/src/applied
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_bench
 
 model-test:
@@ -256,25 +293,31 @@ final-timing-bad:
 	else echo "the check refused the report with a slew violation, as it must"; fi
 
 # CONTINUOUS INTEGRATION
-# Release 2.2 through placement, with its bench, mutants and coverage, its own reset, flush gap, span length and
-# rule script runs with their bad cases, equivalence, early sign-off and floorplan checks. The frozen releases keep their benches, mutants, coverage, bad
-# cases and early sign-off on their synthesized netlists; their layouts are built and judged, and their final DEFs
-# compared with the released hashes, by make signoff, outside CI.
-CI_RELEASED := model-test bench synth early-synth reset-sim reset-sim-bad final-timing-bad skew-bad layout-checks-bad \
-	eco-bench eco-sim-bad eco1-early
-CI_DEEP := bench deep-sim-bad synth early-synth deep-eco1-bench deep-eco1-sim-bad deep-eco1-sim-checks-bad deep-eco1-early
-CI_LOW_POWER := bench lp-sim-bad lp-reset-sim lp-link-gate-bad lp-link-gate-2-1 lp-flush-gap-sim lp-flush-gap-sim-bad \
-	lp-length-rules lp-length-rules-bad rule-view-check rule-view-check-bad synth place checks equivalence early \
-	check-floorplan check-floorplan-bad lp-gate-check-placed
+# Release 2.2 through placement, with its bench, mutants and coverage, its own reset, link gate, flush gap, span
+# length and rule script runs with their bad cases, equivalence, early sign-off and floorplan checks. Releases 1.0
+# to 2.1 run their benches, mutants, coverage, mends' runs and bad cases, and early sign-off on their synthesized
+# netlists; their layouts are built and judged by make signoff, outside CI.
+CI_1_0 := model-test bench synth early-synth reset-sim reset-sim-bad final-timing-bad skew-bad layout-checks-bad flush-gap-sim \
+	flush-gap-sim-bad edits-bad length-rules length-rules-bad length-wrap-pad length-wrap-pad-bad
+CI_1_1 := bench release-1-0-sim-bad synth early-synth flush-gap-sim flush-gap-sim-bad edits-bad length-rules length-wrap-pad
+CI_2_0 := bench deep-sim-bad synth early-synth length-rules length-rules-bad length-wrap-pad length-wrap-pad-bad
+CI_2_1 := bench reset-runs-bad bench-checks-bad synth early-synth link-gate-sim link-gate-bad length-rules length-wrap-pad
+CI_2_2 := bench lp-sim-bad reset-sim link-gate-sim link-gate-bad flush-gap-sim length-rules length-rules-bad length-wrap-pad \
+	length-wrap-pad-bad rule-view-check rule-view-check-bad synth place checks equivalence early check-floorplan \
+	check-floorplan-bad lp-gate-check-placed
 ci:
-	$(MAKE) --no-print-directory LEVEL=fault_injector $(CI_RELEASED)
-	$(MAKE) --no-print-directory LEVEL=fault_injector_deep $(CI_DEEP)
-	$(MAKE) --no-print-directory LEVEL=fault_injector_low_power $(CI_LOW_POWER)
-# .ci/run reads the three lists from here.
+	$(MAKE) --no-print-directory LEVEL=fault_injector $(CI_1_0)
+	$(MAKE) --no-print-directory LEVEL=fault_injector_eco1 $(CI_1_1)
+	$(MAKE) --no-print-directory LEVEL=fault_injector_deep $(CI_2_0)
+	$(MAKE) --no-print-directory LEVEL=fault_injector_deep_eco1 $(CI_2_1)
+	$(MAKE) --no-print-directory LEVEL=fault_injector_low_power $(CI_2_2)
+# .ci/run reads one line for each level from here: the level, then its steps.
 ci-steps:
-	@echo "$(CI_RELEASED)"
-	@echo "$(CI_DEEP)"
-	@echo "$(CI_LOW_POWER)"
+	@echo "fault_injector $(CI_1_0)"
+	@echo "fault_injector_eco1 $(CI_1_1)"
+	@echo "fault_injector_deep $(CI_2_0)"
+	@echo "fault_injector_deep_eco1 $(CI_2_1)"
+	@echo "fault_injector_low_power $(CI_2_2)"
 
 picture: $(B)/placed.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(B)/placed.def IMAGE=$(B)/placed.png $(OPEN_LAYOUT) flow/picture.tcl > $(B)/logs/picture.log 2>&1
@@ -302,10 +345,4 @@ clean:
 FORCE:
 
 include checks.mk
-ifeq ($(LEVEL),fault_injector)
-include eco/eco.mk
-endif
-ifeq ($(LEVEL),fault_injector_deep)
-include eco/deep_eco1.mk
-endif
 -include deep/bench.mk

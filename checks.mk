@@ -73,25 +73,25 @@ skew-bad: $(BAD_LAYOUTS)/written
 SIGNOFF_CORES ?= 4
 OWN_CHECKS := layout-checks layout-checks-bad skew skew-bad check-floorplan check-floorplan-bad final-timing-bad equivalence-final \
 	scan-sim scan-sim-final scan-sim-bad reset-sim reset-sim-bad
-# SIGNOFF_LEVELS selects the levels, in order. The ECO levels are judged on top of their release's final database
-# (release 1.1 on 1.0's, release 2.1 on 2.0's), and the derivative in its own build folder.
-# The final DEFs of the released levels must keep their released hashes (signoff/released_defs.sha256).
+# SIGNOFF_LEVELS selects the levels, in order. A level whose frozen table starts from another level's final DEF
+# (FROZEN_BASE) has that level built first. The final DEFs of the released levels must keep their released hashes
+# (signoff/released_defs.sha256).
 SIGNOFF_LEVELS ?= fault_injector fault_injector_eco1 fault_injector_deep fault_injector_deep_eco1 fault_injector_low_power
 RELEASED_DEFS := signoff/released_defs.sha256
 .PHONY: level-signoff
 signoff:
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
-		case $$level in \
-			fault_injector_eco1) $(MAKE) --no-print-directory LEVEL=fault_injector eco1-signoff || status=1 ;; \
-			fault_injector_deep_eco1) $(MAKE) --no-print-directory LEVEL=fault_injector_deep deep-eco1-signoff || status=1 ;; \
-			fault_injector_low_power) $(MAKE) --no-print-directory LEVEL=$$level lp-signoff || status=1 ;; \
-			*) $(MAKE) --no-print-directory LEVEL=$$level level-signoff || status=1 ;; \
-		esac; \
+		$(MAKE) --no-print-directory LEVEL=$$level level-signoff || status=1; \
 		if grep -q " build/$$level/" $(RELEASED_DEFS); then \
 			grep " build/$$level/" $(RELEASED_DEFS) | sha256sum -c - || { status=1; echo "$$level: the final DEF lost its released hash"; }; \
 		fi; \
 	done; exit $$status
 
-level-signoff: final gds views
-	@status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS) || { status=1; echo "an own check failed"; }; \
+level-signoff:
+ifneq ($(FROZEN_BASE),)
+	$(MAKE) --no-print-directory LEVEL=$(FROZEN_BASE) final
+endif
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory gds views
+	@status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS) $(LEVEL_OWN_CHECKS) || { status=1; echo "an own check failed"; }; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --record --out build/signoff/$(LEVEL) || status=1; exit $$status

@@ -1,33 +1,33 @@
 {
   "top": "fault_injector",
   "files": [
-    "rtl/fi_pkg.sv",
-    "rtl/ingress_pkg.sv",
-    "rtl/egress_pkg.sv",
-    "rtl/clock_gate.sv",
-    "rtl/sync_cell.sv",
-    "rtl/reset_sync.sv",
-    "rtl/sram_256x64.sv",
-    "rtl/sram_128x64.sv",
-    "rtl/rx_port.sv",
-    "rtl/config_decoder.sv",
-    "rtl/rule_table.sv",
-    "rtl/beat_delay_line.sv",
-    "rtl/parse_stage.sv",
-    "rtl/carry_save_tree.sv",
-    "rtl/header_parser.sv",
-    "rtl/checksum_unit.sv",
-    "rtl/descriptor_builder.sv",
-    "rtl/buffer_writer.sv",
-    "rtl/frame_buffer.sv",
-    "rtl/descriptor_fifo.sv",
-    "rtl/flush_control.sv",
-    "rtl/gated_queue.sv",
-    "rtl/egress_reader.sv",
-    "rtl/rewrite_unit.sv",
-    "rtl/realigner.sv",
-    "rtl/tx_port.sv",
-    "rtl/fault_injector.sv"
+    "build/fault_injector/src/rtl/fi_pkg.sv",
+    "build/fault_injector/src/rtl/ingress_pkg.sv",
+    "build/fault_injector/src/rtl/egress_pkg.sv",
+    "build/fault_injector/src/rtl/clock_gate.sv",
+    "build/fault_injector/src/rtl/sync_cell.sv",
+    "build/fault_injector/src/rtl/reset_sync.sv",
+    "build/fault_injector/src/rtl/sram_256x64.sv",
+    "build/fault_injector/src/rtl/sram_128x64.sv",
+    "build/fault_injector/src/rtl/rx_port.sv",
+    "build/fault_injector/src/rtl/config_decoder.sv",
+    "build/fault_injector/src/rtl/rule_table.sv",
+    "build/fault_injector/src/rtl/beat_delay_line.sv",
+    "build/fault_injector/src/rtl/parse_stage.sv",
+    "build/fault_injector/src/rtl/carry_save_tree.sv",
+    "build/fault_injector/src/rtl/header_parser.sv",
+    "build/fault_injector/src/rtl/checksum_unit.sv",
+    "build/fault_injector/src/rtl/descriptor_builder.sv",
+    "build/fault_injector/src/rtl/buffer_writer.sv",
+    "build/fault_injector/src/rtl/frame_buffer.sv",
+    "build/fault_injector/src/rtl/descriptor_fifo.sv",
+    "build/fault_injector/src/rtl/flush_control.sv",
+    "build/fault_injector/src/rtl/gated_queue.sv",
+    "build/fault_injector/src/rtl/egress_reader.sv",
+    "build/fault_injector/src/rtl/rewrite_unit.sv",
+    "build/fault_injector/src/rtl/realigner.sv",
+    "build/fault_injector/src/rtl/tx_port.sv",
+    "build/fault_injector/src/rtl/fault_injector.sv"
   ],
   "inc": [],
   "clocks": [
@@ -57,7 +57,7 @@
   "bench": {
     "top": "fault_injector_tb",
     "files": [
-      "tb/fault_injector_tb.sv"
+      "build/fault_injector/src/tb/fault_injector_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -2,6 +2,7 @@
 # Release 2.0 keeps the top module, ports, constraints and rules of release 1.1, with the frame entries in eight
 # more buffer macros. Its sources and outline are its own.
 DESIGN := deep/design.json
+LEVEL_PATCHES := $(MENDS_2_0)
 OUTLINE := flow/outline_deep.tcl
 SIGNOFF_OUT := build/signoff/$(LEVEL)_ci
 
@@ -10,6 +11,9 @@ export LAYOUT_OUTLINE := $(OUTLINE)
 
 # Layout settings of the derivative's own, read after the defaults in flow/setup.tcl.
 export LAYOUT_SETTINGS := flow/settings_deep.tcl
+
+# Releases 2.0 to 2.2 keep the pins of release 2.0's first layout, from the list that scripts/pin_list.py writes.
+PIN_LIST := mend/pins_release_2_0.txt
 
 # The floorplan check expects the entry macros beside the rule table and the frame buffer. Its bad cases place
 # them against each of its entry rules in turn: one macro turned, the block across the buffer's read crossing,
@@ -22,3 +26,7 @@ FLOORPLAN_BAD_CASES := entry_turned entry_in_crossing entry_below_band entry_in_
 # The simulator runs (bench, reset run) write to the derivative's own folder.
 SIM_DESIGN := $(DESIGN)
 SIM_OUT := $(B)/sim
+
+LEVEL_OWN_CHECKS := deep-sim-bad length-rules length-rules-bad length-wrap-pad length-wrap-pad-bad flush-gap-sim
+include mend/lengths.mk
+include mend/flush_gap.mk

@@ -226,7 +226,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Entry read gate opened only when the presented address changes: the store is drained on the workload, so the macros sample address A before entry A is written, the gate stays closed while the address holds, and the prefetch FIFO loads the stale word. Frame N leaves with frame N-256's count and edit, or with unknown bits after power-up. After 2.1's flush load the fetch pointer names an entry still to be written, so the read at the load is stale as well.
      - high
      - The read gate of the bank under the fetch address stays open while the store is drained, on a fetch, at the flush's load and the cycle after it, and in either reset (``read_again`` in ``descriptor_store``). Gating to the cycle after the synchronized pointer moves was rejected: one more port cycle of latency, at the bench's limit of 14.
-     - The locked release 2.1 bench on release 2.2's RTL (``make LEVEL=fault_injector_low_power bench``) and on its synthesized and final netlists (sign-off's gatesim), the latency run over all 16 phase bins; the four-state reset run on 2.2 (``make lp-reset-sim``); ``make lp-sim-bad``: the plan's first gate (``lp/bad/first_entry_gate.patch``), which the workload run refuses at its first frame and the four-state reset run with unknown ``tx_keep``
+     - The locked release 2.1 bench on release 2.2's RTL (``make LEVEL=fault_injector_low_power bench``) and on its synthesized and final netlists (sign-off's gatesim), the latency run over all 16 phase bins; the four-state reset run on 2.2 (``make lp-reset-sim``); ``make lp-sim-bad``: the plan's first gate (``lp/bad/first_entry_gate.patch``), which the workload run refuses at its first frame and the four-state reset run with no frame after the power-up reset
    * - LP-2
      - The macro clock stage takes every macro clock pin off its net and feeds it from the nearest ungated branch, so as released it would leave all nine gates driving nothing and power at 280.9 mW. With one gate per buffer bank the lower bank's driver and leaves, placed two rows above the group's top macro, land inside the upper bank's footprint.
      - medium

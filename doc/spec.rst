@@ -677,7 +677,7 @@ has four signal pins (``CLK``, ``ENA``, ``SE`` and ``GCLK``), so the padding rul
 Mends
 ~~~~~
 
-Release 2.2 mends three faults of release 2.1 in correct mode and one in the link gates (errata E-3 and E-4 give
+Release 2.2 mends four faults of release 2.1 in correct mode and one in the link gates (errata E-3 and E-4 give
 what releases 1.0 to 2.1 do).
 
 - Span starts (``lp/span_lengths.patch``). Each span carries a flag, set in the header parser's stage 6, that is
@@ -688,18 +688,27 @@ what releases 1.0 to 2.1 do).
   over IPv6 with the IPv6 header's first byte deleted, the coverage ends at the packet that starts at the delete
   position (its end plus 40 plus the payload length). A corrected span that an insert carries past 0xFFFF ends the
   coverage at its wrapped end. Both ends are computed beside the existing adders.
+- Pads that wrap a length (``mend/pad_wrap.patch``). A pad that carries a corrected UDP length, IPv4 total length
+  or IPv6 payload length past 0xFFFF ends the L4 coverage at e, the span's start plus the wrapped length, and that
+  end depends on the frame length L, which the ingress learns only at the last beat. The ingress still sums every
+  received byte. The descriptor builder flags each level whose e lies below L (stage 2 takes the carry beside the
+  corrected length's adder, stage 3 adds the span's start beside the carry-save tree, stage 5 compares with L), and
+  the entry carries the flag, the kind of span (UDP, IPv4 or IPv6) and, when only the inner level wraps, which bytes
+  of the inner checksum the outer coverage holds (6 of the 8 spare bits of the four 64-bit columns). Before a
+  flagged frame is popped, the egress reader derives e from the length write's offset and value, reads the stored
+  beats from the one that holds e to the last, and then the beat of each write slot, with nothing pushed to the
+  prefetch FIFO. It sums the bytes from e to L, takes out the received bytes of written fields there and puts in
+  the values that the ingress counted, and writes ~(~C + ~T) in place of the checksum C, where T is that sum (a UDP
+  result of zero is sent as 0xFFFF). The inner level goes first, and the outer pass then also replaces the inner
+  checksum's ingress value by the new one where the outer coverage holds it. A flagged frame whose beats from the
+  one that holds e number n waits about n + 17 port cycles per level before its pop. Other frames are read as
+  before.
 - Link gates (``lp/link_gate.patch``). ``flush_control`` ANDs each link enable with ``reset_sample``, one flop that
   takes the pin at every edge. It shuts the gate at the first edge after a two-cycle reset whose fall a
   synchronizer's first stage took one edge late, and the synchronized copy shuts it at the second, the latest edge
   at which the domain's logic is reset. The flop can be metastable only in a cycle in which the pin or the
   synchronized copy is low, so its output never opens the gate by itself. Sign-off's crossing check takes no
   single-stage scheme, so both flops are listed as scheme ``other`` with that reason.
-
-Not mended. When a pad carries a corrected UDP length, IPv4 total length or IPv6 payload length past 0xFFFF and the
-wrapped end lies inside the received frame, the L4 checksum still covers every received byte. That end depends on
-the frame's length, which the ingress pipeline knows only at the last beat, after the beats ahead of the end have
-been summed, so the mend needs another way of summing. ``make lp-length-wrap-pad`` runs five such frames and fails
-on each.
 
 Verification
 ~~~~~~~~~~~~
@@ -709,7 +718,8 @@ Verification
   ``buffer_full`` runs pace the MAC (LP-1 and LP-3).
 - ``make lp-reset-sim`` is the four-state reset run on the gated sources. ``make lp-sim-bad`` applies LP-1's first
   gate condition (``lp/bad/first_entry_gate.patch``) to a copy. The workload run must fail at its first frame, and
-  the four-state reset run must see unknown ``tx_keep`` bits.
+  the four-state reset run must send no frame after the power-up reset, because the unwritten entry's unknown
+  wrap bits hold its pop.
 - ``make lp-gate-check`` traces every macro clock pin of the final layout through repeaters to its group's gate,
   and the gate's clock to the right clock port. ``make lp-gate-check-bad`` must refuse release 2.1's final layout
   (0 of 51 pins pass) and a copy of 2.2's with one entry read pin moved onto the ungated ``port_clk`` net (50 of 51
@@ -720,6 +730,10 @@ Verification
 - ``make lp-length-rules`` runs the model's ``length_rules`` vectors (``lp/vectors``: inserts and pads at the span
   starts, the deleted IPv6 first byte over TCP, lengths that an insert wraps) in the simulator, and
   ``make lp-length-rules-bad`` must fail on them without ``lp/span_lengths.patch``.
+- ``make lp-length-wrap-pad`` runs the model's ``length_wrap_pad`` vectors (17 frames: pads that wrap a UDP length,
+  an IPv4 total length over TCP and an IPv6 payload length over TCP, ends at odd bytes, at the frame's last byte,
+  before the TCP header and among written fields, and both levels of a VXLAN tunnel). ``make lp-length-wrap-pad-bad``
+  must fail on its first frame without ``mend/pad_wrap.patch``.
 - ``make lp-reset-sim`` also runs ``tests/reset/link_gate_tb.sv``: resets of exactly two cycles falling 5 ps before
   an edge, with a synchronizer's first stage forced to its old value for that edge, on each side.
   ``make lp-link-gate-bad`` must fail on the sources without ``lp/link_gate.patch``.

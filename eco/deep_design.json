@@ -7,6 +7,7 @@
     "build/fault_injector_deep_eco1/src/rtl/clock_gate.sv",
     "build/fault_injector_deep_eco1/src/rtl/sync_cell.sv",
     "build/fault_injector_deep_eco1/src/rtl/reset_sync.sv",
+    "build/fault_injector_deep_eco1/src/rtl/reset_sample.sv",
     "build/fault_injector_deep_eco1/src/rtl/sram_256x64.sv",
     "build/fault_injector_deep_eco1/src/rtl/sram_128x64.sv",
     "build/fault_injector_deep_eco1/src/deep/rtl/rx_port.sv",

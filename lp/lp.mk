@@ -10,13 +10,13 @@
 DESIGN := lp/design.json
 OUTLINE := flow/outline_deep.tcl
 SIGNOFF_OUT := build/signoff/$(LEVEL)_ci
-LP_PATCHES := eco/reset_overlap.patch lp/clock_gating.patch lp/span_lengths.patch lp/link_gate.patch
+LP_PATCHES := $(RELEASE_2_1_PATCHES) lp/clock_gating.patch
+LEVEL_PATCHES := $(LP_PATCHES)
 
 export LAYOUT_OUTLINE := $(OUTLINE)
 export LAYOUT_SETTINGS := flow/settings_deep.tcl
 
-# The pins are release 2.1's, from the list that scripts/pin_list.py writes from its final DEF.
-PIN_LIST := lp/pins_release_2_1.txt
+PIN_LIST := mend/pins_release_2_0.txt
 
 # The clock tree stage brings the registers behind each clock gate within this many ps of their domain's mean
 # (flow/cts.tcl, gate latency). It is part of the stage's stamp, and only that stage is given it: exported to the
@@ -32,17 +32,8 @@ SIM_DESIGN := $(DESIGN)
 SIM_OUT := $(B)/sim
 
 .PHONY: lp-src
-# A copy of rtl/, deep/rtl/ and deep/tb/ in the folder $(1), with the patches $(2) applied in turn. The bad cases
-# build their copies the same way with one patch left out.
-patched_copy = rm -rf $(1) && mkdir -p $(1)/deep && cp -r rtl $(1)/ && cp -r deep/rtl deep/tb $(1)/deep/ \
-	&& cd $(1) && for patch in $(2); do patch -p1 --no-backup-if-mismatch -s < $(abspath .)/$$patch || exit 1; done
-
-$(B)/src/applied: $(LP_PATCHES) $(wildcard rtl/*.sv deep/rtl/*.sv deep/tb/*.sv)
-	$(call patched_copy,$(B)/src,$(LP_PATCHES))
-	touch $@
 lp-src: $(B)/src/applied
-LP_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
-$(LP_SOURCES) $(B)/src/deep/tb/fault_injector_tb.sv: $(B)/src/applied ;
+LP_SOURCES = $(SOURCES)
 bench: $(B)/src/applied
 -include lp/checks.mk
 -include lp/power.mk

@@ -11,7 +11,7 @@ RELEASE_21_DESIGN := eco/deep_design.json
 # and one file for each release feeds the power report below.
 $(MACRO_ACTIVITY): lp/activity_probe.sv scripts/macro_clock_activity.py $(RELEASE_21_DESIGN) $(DESIGN) $(SIM_MODELS) \
 		$(B)/src/applied
-	$(MAKE) --no-print-directory LEVEL=fault_injector_deep deep-eco1-src
+	$(MAKE) --no-print-directory LEVEL=fault_injector_deep_eco1 src
 	@mkdir -p $(POWER_OUT)
 	python3 scripts/macro_clock_activity.py --release 2.1 $(RELEASE_21_DESIGN) --release 2.2 $(DESIGN) \
 		--probe lp/activity_probe.sv --models $(SIM_MODELS) --out $(POWER_OUT) --jobs $(SIM_JOBS) \
@@ -36,9 +36,8 @@ lp-macro-activity-bad: $(MACRO_ACTIVITY)
 # FLOW POWER REPORT
 # Power at the typical corner on a database before routing, with the macro clock pins annotated from the counts.
 # lp-power-report reads this level's placed database with release 2.2's counts, and lp-power-report-deep release
-# 2.0's placed database with release 2.1's, since release 2.1 only changes 2.0's routed layout (make
-# LEVEL=fault_injector_deep place builds it). POWER_DB names another database of this level, such as
-# $(B)/grouted.odb.
+# 2.1's with release 2.1's (make LEVEL=fault_injector_deep_eco1 place builds it). POWER_DB names another database
+# of this level, such as $(B)/grouted.odb.
 POWER_DB ?= $(B)/placed.odb
 # $(1) is the target, $(2) the database, $(3) the release whose counts annotate it.
 define power_report
@@ -51,7 +50,7 @@ $(1): $(2) $(MACRO_ACTIVITY)
 	@cat $$(POWER_REPORT)
 endef
 $(eval $(call power_report,lp-power-report,$(POWER_DB),2.2))
-$(eval $(call power_report,lp-power-report-deep,build/fault_injector_deep/placed.odb,2.1))
+$(eval $(call power_report,lp-power-report-deep,build/fault_injector_deep_eco1/placed.odb,2.1))
 
 # Release 2.0's database with release 2.2's counts, which the report must refuse: its macro clock pins hang
 # straight on the clock ports and keep the clocks' full activity, so the read-back differs from the counts.

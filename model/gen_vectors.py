@@ -2110,6 +2110,35 @@ def length_wrap_pad(release):
     span_case(sc, streams, [Ethernet(), IPv4(total_length=0xFF00), TCP()], 300, length=700, **pad)
     span_case(sc, streams, [Ethernet(), IPv6(payload_length=0xFF00), TCP()], 300, length=700, **pad)
     span_case(sc, streams, [Ethernet(), IPv4(), UDP(length=0xFFF0)], 60, length=100, **pad)
+
+    # The wrapped end at an odd byte of the first beat read again, at the frame's last byte, and inside the UDP
+    # header, where the written length and checksum lie past it.
+    span_case(sc, streams, [Ethernet(), IPv4(), UDP(length=0xFF00)], 300, length=657, **pad)
+    span_case(sc, streams, [Ethernet(), IPv4(), UDP(length=0xFF00)], 300, length=821, **pad)
+    span_case(sc, streams, [Ethernet(), IPv4(), UDP(length=0xFF00)], 300, length=559, **pad)
+    span_case(sc, streams, [Ethernet(), IPv4(), UDP(length=0xFF00)], 300, length=556, **pad)
+    span_case(sc, streams, [Ethernet(), IPv6(), UDP(length=0xFFC0)], 1000, length=1999, **pad)
+
+    # TCP: the end before the TCP header, between the checksum's two bytes with the urgent pointer chosen after
+    # it, and in a middle beat over IPv6.
+    span_case(sc, streams, [Ethernet(), IPv4(total_length=0xFF00), TCP()], 300, length=566, **pad)
+    span_case(sc, streams, [Ethernet(), IPv4(total_length=0xFF00), TCP()], 300, length=593, field=8, value=7,
+              **pad)
+    span_case(sc, streams, [Ethernet(), IPv6(payload_length=0xFF00), TCP()], 600, length=1135, **pad)
+
+    # Both levels of a tunnel, the outer end before the inner headers and after them, and the inner level alone,
+    # whose checksum change the outer UDP checksum follows.
+    vxlan = dict(destination_port=fm.PORT_VXLAN)
+    inner = [VXLAN(), Ethernet(), IPv4(source=bytes([192, 168, 0, 1]), destination=bytes([192, 168, 0, 2]))]
+    span_case(sc, streams, [Ethernet(), IPv4(), UDP(length=0xFF00, **vxlan)] + inner + [UDP(length=0xFFD0)], 400,
+              length=696, **pad)
+    span_case(sc, streams, [Ethernet(), IPv4(), UDP(length=0xFF00, **vxlan)] + inner + [UDP(length=0xFF00)], 400,
+              length=756, **pad)
+    span_case(sc, streams, [Ethernet(), IPv4(), UDP(length=0xFF00, **vxlan), VXLAN(), Ethernet(),
+                            IPv4(total_length=0xFF00, source=bytes([192, 168, 0, 1]),
+                                 destination=bytes([192, 168, 0, 2])), TCP()], 400, length=806, **pad)
+    span_case(sc, streams, [Ethernet(), IPv4(), UDP(**vxlan)] + inner + [UDP(length=0xFF00)], 400, length=756,
+              **pad)
     return sc
 
 

@@ -19,6 +19,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# MENDS' RUNS
+# The span length and wrapped pad frames of lp/vectors, on release 1.1's bench, since release 1.0's reads only tb/vectors, the level's own RTL. The twelve runs of the
+# design file leave no room for them, and without them the wrapped pad's tail pass is not reached.
+[[extra_bench]]
+top = "fault_injector_tb"
+files = ["build/fault_injector_eco1/src/tb/fault_injector_tb.sv"]
+plusargs = ["+test=length_rules +vectors=lp", "+test=length_wrap_pad +vectors=lp"]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"

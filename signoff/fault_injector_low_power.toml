@@ -21,6 +21,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# MENDS' RUNS
+# The span length and wrapped pad frames of lp/vectors, on the level's own RTL. The twelve runs of the
+# design file leave no room for them, and without them the wrapped pad's tail pass is not reached.
+[[extra_bench]]
+top = "fault_injector_tb"
+files = ["build/fault_injector_low_power/src/deep/tb/fault_injector_tb.sv"]
+plusargs = ["+test=length_rules +vectors=lp", "+test=length_wrap_pad +vectors=lp"]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"

@@ -1,0 +1,76 @@
+# SPAN LENGTH RUNS
+# Directed frames for the span lengths and the L4 coverage in correct mode, which the model's generator writes into
+# lp/vectors, run in the simulator on the level's sources. LENGTH_DESIGN names the design file whose bench runs
+# them: release 1.0's bench reads only tb/vectors, so release 1.0 takes release 1.1's.
+LENGTH_DESIGN ?= $(DESIGN)
+SPAN_RUN := +test=length_rules +vectors=lp
+SPAN_OUT := $(B)/sim/length_rules
+.PHONY: length-rules length-rules-bad length-wrap-pad
+
+length-rules: $(B)/src/applied $(LENGTH_BENCH)
+	@mkdir -p $(SPAN_OUT)
+	$(MAKE) --no-print-directory sim-run SIM_DESIGN=$(LENGTH_DESIGN) SIM_OUT=$(SPAN_OUT) SIM_RUN='$(SPAN_RUN)' \
+		SIM_FILES="$(SOURCES)"
+
+# BAD CASE OF THE SPAN LENGTHS
+# The same run on the level's sources without the span length patches must fail, and on one frame of each rule at
+# least: frame 0 (an insert at the IPv6 payload's first byte), 25 (a pad from it), 33 (TCP over IPv6 with the
+# header's first byte deleted) and 50 (a UDP length that an insert wraps). A run that could not be built prints no
+# error count and does not count as a refusal.
+SPAN_BAD := $(B)/bad_span_lengths
+SPAN_BAD_PATCHES := $(filter-out lp/span_lengths.patch mend/span_lengths_1.patch mend/pad_wrap%,$(LEVEL_PATCHES))
+SPAN_BAD_SOURCES = $(subst $(B)/src/,$(SPAN_BAD)/src/,$(SOURCES))
+SPAN_BAD_FRAMES := 0 25 33 50
+SPAN_BAD_LOG = $(SPAN_BAD)/sim/test=length_rules,vectors=lp,max_errors=100.log
+
+$(SPAN_BAD)/applied: $(SPAN_BAD_PATCHES) $(wildcard rtl/*.sv tb/*.sv deep/rtl/*.sv deep/tb/*.sv)
+	rm -rf $(SPAN_BAD)
+	$(call patched_copy,$(SPAN_BAD)/src,$(SPAN_BAD_PATCHES))
+	touch $@
+
+length-rules-bad: $(SPAN_BAD)/applied $(B)/src/applied $(LENGTH_BENCH)
+	@mkdir -p $(SPAN_BAD)/sim
+	@$(MAKE) --no-print-directory sim-run SIM_DESIGN=$(LENGTH_DESIGN) SIM_OUT=$(SPAN_BAD)/sim \
+		SIM_RUN='$(SPAN_RUN) +max_errors=100' SIM_FILES="$(SPAN_BAD_SOURCES)" > $(SPAN_BAD)/sim.log 2>&1; \
+	status=$$?; grep -E 'PASS|FAIL' $(SPAN_BAD)/sim.log | head -3; \
+	if [ $$status -eq 0 ] || ! grep -qE '^BENCH FAIL [0-9]+ errors' '$(SPAN_BAD_LOG)'; then \
+		echo "the bench did not refuse the span lengths without their patches"; exit 1; fi; \
+	for frame in $(SPAN_BAD_FRAMES); do \
+		grep -qE "^BENCH FAIL [0-9]+ ps test=length_rules: frame out $$frame differs from expected frame $$frame " \
+			'$(SPAN_BAD_LOG)' || { echo "frame $$frame did not fail without the span length patches"; exit 1; }; \
+	done; \
+	echo "the bench refused the span lengths without their patches, as it must"
+
+# A PAD THAT WRAPS A LENGTH
+# Pads that carry a corrected length past 0xFFFF to an end inside the received frame, at both levels of a tunnel,
+# over UDP and TCP, with the end in the first beat read again, at the frame's last byte and among written fields.
+WRAP_PAD_RUN := +test=length_wrap_pad +vectors=lp
+.PHONY: length-wrap-pad-bad
+length-wrap-pad: $(B)/src/applied $(LENGTH_BENCH)
+	@mkdir -p $(B)/sim/length_wrap_pad
+	$(MAKE) --no-print-directory sim-run SIM_DESIGN=$(LENGTH_DESIGN) SIM_OUT=$(B)/sim/length_wrap_pad SIM_RUN='$(WRAP_PAD_RUN)' \
+		SIM_FILES="$(SOURCES)"
+
+# BAD CASE OF THE WRAPPED PAD
+# The same run on the level's sources without its wrapped pad patch must fail on its first frame, whose checksum
+# then covers every received byte. A run that could not be built prints no error count and does not count.
+WRAP_BAD := $(B)/bad_pad_wrap
+WRAP_BAD_PATCHES := $(filter-out mend/pad_wrap%,$(LEVEL_PATCHES))
+WRAP_BAD_SOURCES = $(subst $(B)/src/,$(WRAP_BAD)/src/,$(SOURCES))
+WRAP_BAD_LOG = $(WRAP_BAD)/sim/test=length_wrap_pad,vectors=lp,max_errors=100.log
+
+$(WRAP_BAD)/applied: $(WRAP_BAD_PATCHES) $(wildcard rtl/*.sv tb/*.sv deep/rtl/*.sv deep/tb/*.sv)
+	rm -rf $(WRAP_BAD)
+	$(call patched_copy,$(WRAP_BAD)/src,$(WRAP_BAD_PATCHES))
+	touch $@
+
+length-wrap-pad-bad: $(WRAP_BAD)/applied $(B)/src/applied $(LENGTH_BENCH)
+	@mkdir -p $(WRAP_BAD)/sim
+	@$(MAKE) --no-print-directory sim-run SIM_DESIGN=$(LENGTH_DESIGN) SIM_OUT=$(WRAP_BAD)/sim \
+		SIM_RUN='$(WRAP_PAD_RUN) +max_errors=100' SIM_FILES="$(WRAP_BAD_SOURCES)" > $(WRAP_BAD)/sim.log 2>&1; \
+	status=$$?; grep -E 'PASS|FAIL' $(WRAP_BAD)/sim.log | head -3; \
+	if [ $$status -eq 0 ] || ! grep -qE '^BENCH FAIL [0-9]+ errors' '$(WRAP_BAD_LOG)' \
+		|| ! grep -qE "^BENCH FAIL [0-9]+ ps test=length_wrap_pad: frame out 0 differs from expected frame 0 " \
+			'$(WRAP_BAD_LOG)'; then \
+		echo "the bench did not refuse the wrapped pads without their patch"; exit 1; fi; \
+	echo "the bench refused the wrapped pads without their patch, as it must"
