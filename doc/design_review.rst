@@ -191,12 +191,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Crossing pointers left unreset: both resets held 8 ns at power-up leave them unknown, and the flush's exit, the egress state, ``rx_ready`` and ``tx_valid`` go unknown.
      - medium
      - Not taken: every crossing pointer keeps its reset, so both sides are zeroed at power-up and the flush loads zero.
-     - Four-state reset run on release 2.1's RTL (``deep-eco1-reset-sim``); the 2.1 bench's 12 runs in the four-state simulator, with joint resets in ``gen_reset``; equivalence of the ECO's final netlist to that RTL
+     - Four-state reset run on release 2.1's RTL (``make LEVEL=fault_injector_deep_eco1 reset-sim``); the 2.1 bench's 12 runs in the four-state simulator, with joint resets in ``gen_reset``; equivalence of the ECO's final netlist to that RTL
    * - RS-4
      - A rule of "never overlapping" with no gap: a controller that releases one reset and asserts the other on one edge with 5 ps of skew gives RS-1's outcome.
      - low
      - The erratum E-1 states a separation of at least one cycle of the slower clock, or both together for 8 cycles.
-     - Erratum E-1 in the release history and the integration notes; ``make deep-eco1-sim-erratum``: resets 1.0 ns apart and 8 ns together, passing on release 2.0's RTL
+     - Erratum E-1 in the release history and the integration notes; ``make LEVEL=fault_injector_deep_eco1 reset-runs-erratum``: resets 1.0 ns apart and 8 ns together, passing on release 2.0's RTL
    * - R21-1
      - ``port_rst_n`` low 0 to 2.5 ns and ``gen_rst_n`` low 6.1 to 8.1 ns from a ``gen_clk`` edge, port edges 0.606 ns later: the port side answers the flush request that the generator reset has withdrawn, with an acknowledge that the generator side misses, and the generator side's own request is never answered, so ``rx_ready`` stays low until the next reset. Seen in 12 of 4,800 idle offsets at each of 2.0 and 2.05 ns, and on release 2.0's RTL.
      - high
@@ -226,7 +226,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Entry read gate opened only when the presented address changes: the store is drained on the workload, so the macros sample address A before entry A is written, the gate stays closed while the address holds, and the prefetch FIFO loads the stale word. Frame N leaves with frame N-256's count and edit, or with unknown bits after power-up. After 2.1's flush load the fetch pointer names an entry still to be written, so the read at the load is stale as well.
      - high
      - The read gate of the bank under the fetch address stays open while the store is drained, on a fetch, at the flush's load and the cycle after it, and in either reset (``read_again`` in ``descriptor_store``). Gating to the cycle after the synchronized pointer moves was rejected: one more port cycle of latency, at the bench's limit of 14.
-     - The locked release 2.1 bench on release 2.2's RTL (``make LEVEL=fault_injector_low_power bench``) and on its synthesized and final netlists (sign-off's gatesim), the latency run over all 16 phase bins; the four-state reset run on 2.2 (``make lp-reset-sim``); ``make lp-sim-bad``: the plan's first gate (``lp/bad/first_entry_gate.patch``), which the workload run refuses at its first frame and the four-state reset run with no frame after the power-up reset
+     - The locked release 2.1 bench on release 2.2's RTL (``make LEVEL=fault_injector_low_power bench``) and on its synthesized and final netlists (sign-off's gatesim), the latency run over all 16 phase bins; the four-state reset run on 2.2 (``make reset-sim``); ``make lp-sim-bad``: the plan's first gate (``lp/bad/first_entry_gate.patch``), which the workload run refuses at its first frame and the four-state reset run with no frame after the power-up reset
    * - LP-2
      - The macro clock stage takes every macro clock pin off its net and feeds it from the nearest ungated branch, so as released it would leave all nine gates driving nothing and power at 280.9 mW. With one gate per buffer bank the lower bank's driver and leaves, placed two rows above the group's top macro, land inside the upper bank's footprint.
      - medium

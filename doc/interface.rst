@@ -178,7 +178,7 @@ Stale mode (``correct`` clear). Only the chosen field and the realignment change
 
 Correct mode (``correct`` set). The chosen field is written exactly as in stale mode, and is never corrected. The other fields are then made to agree with the edited frame:
 
-- Each present span length other than the chosen field is corrected by the bytes that the realignment adds to or removes from its span. The span lengths and their spans, counted from the received fields, are: the 802.3 length (from the byte after the field), IPv4 total length (from the IPv4 header's first byte), IPv6 payload length (from the byte after the 40-byte header) and UDP length (from the UDP header's first byte), outer and inner. Let a span run from S to S + length. An insert at E adds ``count`` when S < E <= S + length, and a pad adds its bytes when S < L <= S + length. The 802.3 length and the IPv6 payload length count from the byte after their own header, so for them the start is inside the span: an insert at E = S and a pad of a frame of L = S bytes add their bytes too. A delete or a truncation removes the bytes of its range that lie inside the span. The result is taken modulo 2 to the power of 16. Releases 1.0 to 2.1 take the start as outside every span (erratum E-3).
+- Each present span length other than the chosen field is corrected by the bytes that the realignment adds to or removes from its span. The span lengths and their spans, counted from the received fields, are: the 802.3 length (from the byte after the field), IPv4 total length (from the IPv4 header's first byte), IPv6 payload length (from the byte after the 40-byte header) and UDP length (from the UDP header's first byte), outer and inner. Let a span run from S to S + length. An insert at E adds ``count`` when S < E <= S + length, and a pad adds its bytes when S < L <= S + length. The 802.3 length and the IPv6 payload length count from the byte after their own header, so for them the start is inside the span: an insert at E = S and a pad of a frame of L = S bytes add their bytes too. A delete or a truncation removes the bytes of its range that lie inside the span. The result is taken modulo 2 to the power of 16.
 - Each present checksum is then computed afresh over the edited frame, as a receiver checks it, with the checksum field itself taken as zero. Inner checksums are computed first, since the outer UDP or TCP checksum covers them.
 
   - The IPv4 header checksum covers 4 x IHL bytes from the header's first byte, with the IHL as received even when the IHL is the chosen field.
@@ -201,7 +201,7 @@ Release 2.0 holds a frame entry for every buffer beat. Every stored frame holds 
 
 Latency. With no frame ahead, the first beat of a frame is taken by an always-ready MAC within 11 ``port_clk`` cycles of the ``gen_clk`` edge that writes its last beat into the buffer, at the worst clock phase, and within 12 when a delete acts on the frame. In release 2.0 the frame's entry is read from a macro first, which adds one cycle: 12, and 13 when a delete acts. While the buffer and the frame entries have room, the write takes place exactly 17 ``gen_clk`` cycles after the edge at which the last beat is taken on ``rx``, because the generator-side pipeline never stalls. When a store is full, an accepted beat can wait in the input skid buffer, and the write comes later.
 
-An insert adds up to 64 bytes, so a frame can need one more beat on ``tx`` than on ``rx``, and a pad can add many. Such edits use ``port_clk`` cycles that are not available to the next frame.
+An insert adds up to 64 bytes, so a frame can need one more beat on ``tx`` than on ``rx``, and a pad can add many. Such edits use ``port_clk`` cycles that are not available to the next frame. A pad that carries a corrected UDP length, IPv4 total length or IPv6 payload length past 0xFFFF to an end inside the received frame needs its L4 checksum over the bytes before that end, so the frame's stored beats from the one holding the end are read again before its first beat is offered. For each L4 level so corrected, this adds about 17 ``port_clk`` cycles and one for each such beat to the frame's latency.
 
 Resets
 ------

@@ -1,7 +1,7 @@
 Release history
 ===============
 
-Releases 1.0 to 2.1 of ``fault_injector`` are built from this repository as they were signed off, and their targets and results are kept here, with their errata. Release 2.1 fixes E-1 and E-2, and release 2.2 fixes E-3 (but for one case), E-4 and E-6; E-5 does not occur from release 2.0 on. The README gives release 2.2. Release 1.0's final layout is pictured in ``runs/layout.png`` (run r14, M6 to M9 shown) and the ECO's cells and nets in ``runs/layout_eco1.png`` (run r17).
+Releases 1.0 to 2.2 of ``fault_injector`` were signed off as this history gives them, and are built as they were at commit 3a1b3b7, the last before their mends. Releases 1.0.1, 1.1.1, 2.0.1, 2.1.1 and 2.2.1 replace them, each with its release's ports, pins, outline and grid, and fix errata E-3 to E-7 (section Releases 1.0.1 to 2.2.1). Release 2.1 fixes E-1 and E-2. The README gives the results of the mended releases. Release 1.0's final layout is pictured in ``runs/layout.png`` (run r14, M6 to M9 shown) and the ECO's cells and nets in ``runs/layout_eco1.png`` (run r17).
 
 Erratum E-1: overlapping resets (releases 1.0, 1.1 and 2.0)
 -----------------------------------------------------------
@@ -11,7 +11,7 @@ Each side of these releases zeroes its crossing pointers while its own synchroni
 - Failing case (review case RS-1). ``port_rst_n`` low from 90.0 to 101.2 ns and ``gen_rst_n`` low from 100.6 to 110.0 ns, with ``gen_clk`` edges at whole ns and ``port_clk`` edges at 100.346 + 0.941 k ns, and one frame sent before. Only the ``gen_clk`` edge at 101.0 ns sees both pins low, so only the generator side zeroes its pointers, and the flush steps the port side's pointers across the wrap.
 - What the chip sees. ``rx_ready`` stays low for up to 530 ``port_clk`` cycles after the later release, against 300 for either reset alone, on every release (r25, cases 0, 27, 40, 69 and others). Nothing is lost or duplicated, and the link then works normally. On release 2.0 a port reset of two or three cycles that overlaps a longer generator reset also sends frames that were never offered, without bound, and leaves ``tx_valid`` unknown in a four-state view (r25, case 79).
 - Integration rule. Assert both resets together for at least 8 cycles of the slower clock (8 ns of ``gen_clk``), in any order of the four edges, as at power-up, or keep them apart by at least one cycle of the slower clock (1.0 ns) from the release of one to the assertion of the other. Each side takes both pins from first synchronizer stages clocked on the same edge, and a pin that changes inside a stage's sampling window, some tens of ps wide, may be taken either way. One cycle apart, no edge of either clock can take both pins as low. Eight cycles together hold several edges of each clock, so both sides zero and the zero has crossed before either side leaves its reset. The review found that a rule of "never overlapping" without a gap is not enough (RS-4): 5 ps of skew between one release and the other assertion can put an edge inside both windows.
-- Covered by the 2.1 bench's cases at a gap of 1.0 ns in each order, which pass on release 2.0's RTL (r25, cases 2 and 3, and ``make deep-eco1-gap``), and on the RTL of releases 1.0 and 1.1 (r25).
+- Covered by the 2.1 bench's cases at a gap of 1.0 ns in each order, which pass on release 2.0's RTL (r25, cases 2 and 3), and on the RTL of releases 1.0 and 1.1 (r25).
 
 Erratum E-2: a short reset during a flush (releases 1.0, 1.1 and 2.0)
 ---------------------------------------------------------------------
@@ -21,18 +21,18 @@ The port side answers any flush request that it sees while a flush is pending, a
 - Failing case. ``port_rst_n`` low from 0 to 2.5 ns after a ``gen_clk`` edge, ``gen_rst_n`` low from 6.1 to 8.1 ns, ``port_clk`` edges 0.606 ns after the ``gen_clk`` edges. The port side answers the port reset's request after the generator reset has withdrawn it, clears its pending flush, and never answers the generator side's new request. A port reset of 2 cycles during a flush has the same effect.
 - What the chip sees. ``rx_ready`` stays low until the next reset, and no frame is taken. It needs a reset of about 2 ns, the shortest that the interface notes allow, at one of a few phases. The sweep of run r26 found 15 stuck cases of 4,820 at 2.0 ns, 9 at 2.05 ns, 3 at 2.1 ns and none from 2.15 ns up, and none in 14,460 cases with 8 ns resets.
 - Integration rule. Hold every reset for at least 8 cycles of the slower clock (8 ns). The withdrawn request then leaves the port side's synchronizer before the port side sees the reset end. E-1's separation does not avoid this fault.
-- Covered by the 2.1 bench's ``erratum`` run, whose 8 ns resets during a flush pass on release 2.0's RTL (``make deep-eco1-sim-erratum``).
+- Covered by the 2.1 bench's ``erratum`` run, whose 8 ns resets during a flush pass on release 2.0's RTL (``make LEVEL=fault_injector_deep_eco1 reset-runs-erratum``).
 
 Erratum E-3: span lengths and L4 coverage in correct mode (releases 1.0 to 2.1)
 -------------------------------------------------------------------------------
 
-Three faults of the header parser's span and coverage stage and the descriptor builder, each against the interface notes, Edits. Release 2.2 mends all three but for one case (specification, Release 2.2, Mends).
+Three faults of the header parser's span and coverage stage and the descriptor builder, each against the interface notes, Edits. Release 2.2 fixes them but for a pad (erratum E-7), and releases 1.0.1 to 2.1.1 fix all three (specification, Mends).
 
 - Span starts. An insert at the first byte of the 802.3 data or of the IPv6 payload, or a pad from there, leaves that length unchanged, because every span's start is taken as outside it. An insert of 4 bytes at L4 start on an 82-byte IPv6/UDP frame keeps payload length 28 (should be 32), and at L3 start on a 34-byte 802.3 frame keeps length 20 (should be 24); over TCP the checksum misses the grown bytes. The edits run's vectors hold eight such frames, and each release's edits run misses on them (the open list of ``signoff/pending``).
 - TCP over IPv6 with the IPv6 header's first byte deleted. The TCP checksum ends at the received payload start plus the payload length, ``count`` bytes short of the packet that starts at the delete position, while the pseudo-header carries the full TCP length. A 374-byte frame with the payload length set to 40 and 1 byte deleted at L3 start gives 0xA083 (should be 0xC482).
-- Wrapped lengths. When the correction carries a length past 0xFFFF, the length is written wrapped but the L4 checksum covers the unwrapped span. Release 2.2 mends this for an insert, and keeps it for a pad whose wrapped end lies inside the received frame (a 542-byte frame whose UDP length reads 0xFF40, padded to 1,142 bytes, gives 0x4D71, should be 0x7930).
+- Wrapped lengths. When an insert carries a length past 0xFFFF, the length is written wrapped but the L4 checksum covers the unwrapped span (a 542-byte IPv4/UDP frame with UDP length 0xFFE0 and 64 bytes inserted at L4 payload). The same for a pad is erratum E-7.
 - Integration rule. In correct mode, a rule that inserts or pads at L3 start over 802.3 or at L4 start over IPv6 leaves that length stale, and a rule that deletes the IPv6 header's first byte of a TCP packet, or carries a length past 0xFFFF, leaves the L4 checksum wrong. The test port's software must not count on those fields for such rules.
-- Covered by the edits run (every release) and by ``make lp-length-rules-bad``, which must fail on release 2.2's sources without the mend.
+- Covered by the edits run (every release), ``make length-rules`` and ``make length-rules-bad``, which must fail on each level's sources without the mend, and ``make edits-bad`` on releases 1.0.1 and 1.1.1, whose edits run must miss frame 207 without their own parser's mend.
 
 Erratum E-4: a reset of two cycles can reopen the link for one edge (release 2.1)
 ---------------------------------------------------------------------------------
@@ -40,26 +40,36 @@ Erratum E-4: a reset of two cycles can reopen the link for one edge (release 2.1
 The link enable is the reset pin ANDed with its own two-flop synchronized copy. When the copy's first stage takes the fall of a reset of exactly two cycles one edge late, the copy falls only after the pin has risen again, so ``rx_ready`` or ``tx_valid`` is high at the first edge after the release while the domain's logic is reset at that edge or the next.
 
 - Failing case. ``gen_clk`` edges at whole ns plus 0.5, one-beat frames back to back, MAC always ready; ``gen_rst_n`` falls 5 ps before the edge at 603.5 ns and rises 2.000 ns later, and the first stage keeps its old value for that edge. The beat taken at 605.5 ns never leaves on ``tx``. On the port side, ``port_rst_n`` low for 1.882 ns with the MAC stalled lets the MAC take the cut frame at the first edge after the release.
-- Integration rule. Hold every reset for at least 3 cycles of its own clock. The synchronized copy then falls before the pin rises, even with a late first stage, so the link stays shut until the logic has been reset. ``make lp-link-gate-2-1`` runs the link gate cases with resets of three cycles on release 2.1, and they pass (run r32). Releases 1.0 to 2.0 require resets of 8 cycles and are not affected.
-- Covered by ``tests/reset/link_gate_tb.sv`` (run by ``make lp-reset-sim``), which ``make lp-link-gate-bad`` runs on release 2.2's sources without the mend, where it must fail.
+- Integration rule for release 2.1. Hold every reset for at least 3 cycles of its own clock. The synchronized copy then falls before the pin rises, even with a late first stage, so the link stays shut until the logic has been reset (run r32). Releases 1.0 to 2.0 require resets of 8 cycles and are not affected. Releases 2.1.1 and 2.2 fix it.
+- Covered by ``tests/reset/link_gate_tb.sv`` (``make link-gate-sim``), which ``make link-gate-bad`` runs on the level's sources without the mend, where it must fail.
 
 Erratum E-5: a generator reset soon after a port reset's release (releases 1.0 and 1.1)
 ---------------------------------------------------------------------------------------
 
 The port side answers any flush request that it sees while a flush is pending (as in E-2). After a port reset the generator side raises the port reset's request and withdraws it a cycle later when its own reset arrives, and the port side still runs that flush: the egress reader loads its read position from the committed pointer and steps the buffer read pointer there while the stale entries are hidden, and the entries are then read against the moved pointer. It fails when the discard state ends in the cycle in which the generator reset's own request arrives, which needs a few beats (about 3 to 8) waiting in the buffer at the port reset.
 
-- Failing case. ``port_rst_n`` low for 19.6 ns, ``gen_rst_n`` falling 1.0 to 2.0 ns after its release and low for 8.3 ns, frames flowing both ways, the MAC stalled for 12 to 28 port cycles before the port reset. ``make lp-flush-gap-sim-bad`` fails 41 of its 480 runs on each release.
+- Failing case. ``port_rst_n`` low for 19.6 ns, ``gen_rst_n`` falling 1.0 to 2.0 ns after its release and low for 8.3 ns, frames flowing both ways, the MAC stalled for 12 to 28 port cycles before the port reset. The flush gap run fails 41 of its 480 runs on each release.
 - What the chip sees. Frames sent before they could have been written, frames that were never offered (often starting with a beat of another frame), frames with another frame's edit, and ``rx_ready`` stuck low or a frame missing until the next reset. This explains review case RS-2's frames without their rule.
-- Integration rule. E-1's separation of one cycle does not avoid it: ``make lp-flush-gap-sweep`` still fails 3, 7 and 3 of 96 runs at gaps of 2.5, 4 and 6 ns, and none at 8 or 40 ns. After a port reset, keep ``gen_rst_n`` high until ``rx_ready`` has risen, when no flush is pending. This rule follows from the cause; the sweep shows only where the fault stops at its own phases and stalls.
-- Release 2.0 answers the withdrawn request too, but its egress reader leaves the discard state only once no entry is pending, so that flush waits for the generator reset's request and drops the stale entries. None of its 480 runs fails, nor do those of releases 2.1 and 2.2 (``make lp-flush-gap-sim``).
+- Integration rule for releases 1.0 and 1.1. E-1's separation of one cycle does not avoid it: the sweep (``make flush-gap-sweep`` at commit 3a1b3b7) fails 3, 7 and 3 of 96 runs at gaps of 2.5, 4 and 6 ns, and none at 8 or 40 ns. After a port reset, keep ``gen_rst_n`` high until ``rx_ready`` has risen, when no flush is pending.
+- Release 2.0 answers the withdrawn request too, but its egress reader leaves the discard state only once no entry is pending, so that flush waits for the generator reset's request and drops the stale entries. None of its 480 runs fails, nor do those of later releases.
+- Releases 1.0.1 and 1.1.1 fix it with release 2.1's flush (``mend/flush_1.patch``): in every flush the port side loads its buffer read pointer and its entry read pointer from the generator side's, and answers only a request that it has seen low since its last reset. ``make flush-gap-sim`` passes all 480 runs on both, and ``make flush-gap-sim-bad`` must fail on each without the patch.
 
 Erratum E-6: the hand-off rule script does not run on its own (releases 1.0 to 2.1)
 -----------------------------------------------------------------------------------
 
 The rule script handed off with the views was a copy of the flow's own, which reads the flow's clock trunk setting, sources the tools' clock routing hook, and gives the padding command master objects where OpenROAD takes names. Sourced with only ``notch_width`` and ``notch_height`` set, it stops at the padding command (DPL-0039).
 
-- Integration rule. Use release 2.2's rule script, which ``scripts/rules_view.py`` writes from the flow's and which runs with those two variables alone. Its rules are those of every release.
+- Integration rule. Use the rule script of releases 1.0.1 to 2.2.1 or 2.2, which ``scripts/rules_view.py`` writes from the flow's and which runs with those two variables alone. Its rules are those of every release.
 - Covered by ``make rule-view-check`` and ``make rule-view-check-bad``, which sources the flow's own script and must fail.
+
+Erratum E-7: a pad that wraps a corrected length (releases 1.0 to 2.2)
+----------------------------------------------------------------------
+
+When a pad carries a corrected UDP length, IPv4 total length or IPv6 payload length past 0xFFFF, the length is written wrapped, and the L4 coverage must end at the wrapped end, which can lie inside the received frame. That end depends on the frame length, which the ingress pipeline learns only at the last beat, after the beats ahead of the end have been summed, so these releases sum every received byte.
+
+- Failing case. A rule for stream 3 with correct mode, field 0, pad to 1,142 bytes, and a 542-byte IPv4/UDP frame on stream 3 whose UDP length reads 0xFF40, its other lengths and checksums consistent. The frame leaves with 1,142 bytes and UDP length 0x0198 (right) and UDP checksum 0x4D71, the sum over all 508 received UDP bytes, where 0x7930, the sum over the 408 bytes that the written length covers, is right.
+- Releases 1.0.1 to 2.2.1 fix it (specification, Mends). The descriptor builder flags each L4 level whose wrapped end lies inside the received frame, and the egress reader, before it offers such a frame, reads its stored beats from the one holding the end again and takes the bytes past the end out of the checksum.
+- Covered by ``make length-wrap-pad`` (17 frames: UDP and TCP over IPv4 and IPv6, both levels of a tunnel, the end at an odd byte, at the frame's last byte and among written fields), which ``make length-wrap-pad-bad`` runs on the level's sources without the mend, where it must fail from the first frame on.
 
 Release 2.1
 -----------

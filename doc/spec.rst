@@ -677,8 +677,8 @@ has four signal pins (``CLK``, ``ENA``, ``SE`` and ``GCLK``), so the padding rul
 Mends
 ~~~~~
 
-Release 2.2 mends four faults of release 2.1 in correct mode and one in the link gates (errata E-3 and E-4 give
-what releases 1.0 to 2.1 do).
+Release 2.2.1 mends four faults of release 2.1 in correct mode and one in the link gates (errata E-3, E-4 and E-7
+give what the earlier releases do). Release 2.2 has all but the pads that wrap a length.
 
 - Span starts (``lp/span_lengths.patch``). Each span carries a flag, set in the header parser's stage 6, that is
   high for the 802.3 length and the outer and inner IPv6 payload length. Stage 7's ``grows`` and the descriptor
@@ -716,7 +716,7 @@ Verification
 - The bench is release 2.1's, locked before the change, with its 12 runs and their goals. It runs on 2.2's RTL and
   on its synthesized and final netlists. The latency run covers the 16 phase bins, and the stalls and
   ``buffer_full`` runs pace the MAC (LP-1 and LP-3).
-- ``make lp-reset-sim`` is the four-state reset run on the gated sources. ``make lp-sim-bad`` applies LP-1's first
+- ``make reset-sim`` is the four-state reset run on the gated sources. ``make lp-sim-bad`` applies LP-1's first
   gate condition (``lp/bad/first_entry_gate.patch``) to a copy. The workload run must fail at its first frame, and
   the four-state reset run must send no frame after the power-up reset, because the unwritten entry's unknown
   wrap bits hold its pop.
@@ -727,18 +727,56 @@ Verification
 - ``make skew`` measures skew in each domain with the macro pins on the extracted final layout. Sign-off gives
   ``power_mw`` against the goal, ``macro_power_mw`` and ``clock_power_mw`` to compare with release 2.1, and the
   static IR drop, along with the gating slack and the frozen table above.
-- ``make lp-length-rules`` runs the model's ``length_rules`` vectors (``lp/vectors``: inserts and pads at the span
+- ``make length-rules`` runs the model's ``length_rules`` vectors (``lp/vectors``: inserts and pads at the span
   starts, the deleted IPv6 first byte over TCP, lengths that an insert wraps) in the simulator, and
-  ``make lp-length-rules-bad`` must fail on them without ``lp/span_lengths.patch``.
-- ``make lp-length-wrap-pad`` runs the model's ``length_wrap_pad`` vectors (17 frames: pads that wrap a UDP length,
+  ``make length-rules-bad`` must fail on them without ``lp/span_lengths.patch``.
+- ``make length-wrap-pad`` runs the model's ``length_wrap_pad`` vectors (17 frames: pads that wrap a UDP length,
   an IPv4 total length over TCP and an IPv6 payload length over TCP, ends at odd bytes, at the frame's last byte,
-  before the TCP header and among written fields, and both levels of a VXLAN tunnel). ``make lp-length-wrap-pad-bad``
-  must fail on its first frame without ``mend/pad_wrap.patch``.
-- ``make lp-reset-sim`` also runs ``tests/reset/link_gate_tb.sv``: resets of exactly two cycles falling 5 ps before
+  before the TCP header and among written fields, and both levels of a VXLAN tunnel). ``make length-wrap-pad-bad``
+  must fail on its first frame without ``mend/pad_wrap.patch``. The sign-off configuration runs both as an extra
+  bench, so that its coverage and mutants reach the tail pass.
+- ``make link-gate-sim`` runs ``tests/reset/link_gate_tb.sv``: resets of exactly two cycles falling 5 ps before
   an edge, with a synchronizer's first stage forced to its old value for that edge, on each side.
-  ``make lp-link-gate-bad`` must fail on the sources without ``lp/link_gate.patch``.
-- ``make lp-flush-gap-sim`` runs a port reset followed 1.0 to 2.0 ns after its release by a generator reset (480
-  runs) on releases 2.2, 2.1 and 2.0, and ``make lp-flush-gap-sim-bad`` must fail on releases 1.0 and 1.1
-  (erratum E-5).
+  ``make link-gate-bad`` must fail on the sources without ``lp/link_gate.patch``.
+- ``make flush-gap-sim`` runs a port reset followed 1.0 to 2.0 ns after its release by a generator reset (480
+  runs, erratum E-5).
 - ``make rule-view-check`` sources the hand-off rule script on a small floorplan in the router and in OpenROAD, and
   ``make rule-view-check-bad`` must fail on ``flow/rules.tcl`` (erratum E-6).
+
+Releases 1.0.1 to 2.2.1: the mends in every release
+---------------------------------------------------
+
+Every release that is handed off takes the mends of its faults, so that a chip on any of them sees the function
+of the interface notes. Each level builds its sources as a copy of ``rtl/``, ``tb/``, ``deep/rtl/`` and
+``deep/tb/`` with its patches applied in turn:
+
+=========== ================================ ======================================================================
+Release     Level                            Patches, in order
+=========== ================================ ======================================================================
+1.0.1       ``fault_injector``               ``lp/span_lengths.patch``, ``mend/span_lengths_1.patch``,
+                                             ``mend/flush_1.patch``, ``mend/pad_wrap_1.patch``
+1.1.1       ``fault_injector_eco1``          ``eco/suspend.patch``, then those of release 1.0.1
+2.0.1       ``fault_injector_deep``          ``lp/span_lengths.patch``, ``mend/pad_wrap_2_0.patch``
+2.1.1       ``fault_injector_deep_eco1``     ``eco/reset_overlap.patch``, ``lp/span_lengths.patch``,
+                                             ``lp/link_gate.patch``, ``mend/pad_wrap.patch``
+2.2.1       ``fault_injector_low_power``     those of release 2.1.1, then ``lp/clock_gating.patch``
+=========== ================================ ======================================================================
+
+Releases 1.0 and 1.1 have their own header parser, egress reader and descriptor FIFO. ``mend/span_lengths_1.patch``
+makes release 2.0's parser change in theirs, in the same stages. ``mend/flush_1.patch`` gives them release 2.1's
+flush: while the egress reader is in ``DISCARD`` it loads the buffer read pointer from its read position, which
+holds the committed pointer, the descriptor FIFO loads its read pointer and Gray copy from the synchronized write
+pointer, and ``flush_control`` answers only a request that it has seen low since its last reset indication
+(``request_armed``). Their FIFO reads entries from registers, so there is no prefetch to clear. ``mend/pad_wrap_1.patch``
+and ``mend/pad_wrap_2_0.patch`` carry the tail pass of ``mend/pad_wrap.patch`` into the egress readers and entry
+stores of releases 1.0 and 2.0.
+
+Each release is laid out from synthesis with its release's outline, macro placement and grid, and its pins from a
+list written from its release's first final DEF (``mend/pins_release_1_0.txt``, ``mend/pins_release_2_0.txt``).
+Releases 1.1.1 and 2.1.1 are no longer ECOs: their cones would now hold the mends too, so they take the same flow
+as the other levels, and their frozen tables hold ports, pins, pin order, outline and the M8, V8 and M9 straps
+to releases 1.0.1 and 2.0.1. The ECO flows of releases 1.1 and 2.1 (``eco/eco.mk``, ``eco/deep_eco1.mk``,
+``flow/eco1.tcl``, ``flow/eco_repair.tcl``, ``scripts/eco_patch.py``) stay in the tree and run at commit 3a1b3b7.
+
+Releases 1.0.1 and 1.1.1 take release 2.1's flush, which fixed errata E-1 and E-2 there, but their bench has no
+overlapping-reset runs, so the rules of E-1 and E-2 still stand for them, as for release 2.0.1.
