@@ -17,8 +17,8 @@ SIGNOFF_OUT := build/signoff
 # Every level is laid out from a copy of rtl/, tb/, deep/rtl/ and deep/tb/ with its patches applied in turn, so
 # that a bad case can build the same copy with one patch left out. Releases 1.0 and 1.1 share their mends, as do
 # releases 2.1 and 2.2.
-MENDS_1 := lp/span_lengths.patch mend/span_lengths_1.patch mend/flush_1.patch
-MENDS_2_0 := lp/span_lengths.patch
+MENDS_1 := lp/span_lengths.patch mend/span_lengths_1.patch mend/flush_1.patch mend/pad_wrap_1.patch
+MENDS_2_0 := lp/span_lengths.patch mend/pad_wrap_2_0.patch
 RELEASE_2_1_PATCHES := eco/reset_overlap.patch lp/span_lengths.patch lp/link_gate.patch mend/pad_wrap.patch
 LEVEL_PATCHES := $(MENDS_1)
 
