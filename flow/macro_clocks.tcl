@@ -310,6 +310,26 @@ proc macro_slack {pins} {
     return $worst
 }
 
+# The branch nearest the driver's place among those that arrive by the limit. Where none does, the earliest
+# branch is taken, since no source can bring the pins sooner; the group then comes late by the difference.
+proc nearest_branch {branches limit x y} {
+    set source ""
+    set best Inf
+    set earliest ""
+    foreach branch $branches {
+        lassign $branch net arrival branch_x branch_y
+        if {$earliest eq "" || $arrival < [lindex $earliest 1]} { set earliest $branch }
+        if {$arrival > $limit} continue
+        set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
+        if {$distance < $best} { set source $branch; set best $distance }
+    }
+    if {$source eq ""} {
+        puts "no branch arrives by [format %.1f $limit] ps: the earliest, at [format %.1f [lindex $earliest 1]] ps, is taken"
+        return $earliest
+    }
+    return $source
+}
+
 # ENTRY MACRO CHAINS
 # A fixed lead suits the entry macros badly: their nearest branch brought them 24 ps before the lead with no
 # chain buffer, one buffer overshot it, and the short chain set the port clock's skew at 84.8 ps (run r19).
@@ -348,16 +368,7 @@ dict for {group pins} $macro_groups {
     set length -1
     set chosen_by_skew [expr {[string match "* entries" $group] && ![dict size $gates]}]
     if {$chosen_by_skew} {
-        set source ""
-        set best Inf
-        foreach branch $branches {
-            lassign $branch net arrival branch_x branch_y
-            if {$arrival > $limit} continue
-            set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
-            if {$distance < $best} { set source $branch; set best $distance }
-        }
-        if {$source eq ""} { error "no branch of $clock arrives by $limit ps" }
-        lassign $source net arrival source_x source_y
+        lassign [nearest_branch $branches $limit $x $y] net arrival source_x source_y
         set length [choose_chain $name $group $net $source_x $source_y $pins $x $y $entry_lengths {} domain_skew]
     }
     if {[dict size $gates]} {
@@ -369,16 +380,7 @@ dict for {group pins} $macro_groups {
     }
     for {set round 0} {$round < 12 && !$chosen_by_skew} {incr round} {
         if {$length < 0} {
-            set source ""
-            set best Inf
-            foreach branch $branches {
-                lassign $branch net arrival branch_x branch_y
-                if {$arrival > $limit} continue
-                set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
-                if {$distance < $best} { set source $branch; set best $distance }
-            }
-            if {$source eq ""} { error "no branch of $clock arrives by $limit ps" }
-            lassign $source net arrival source_x source_y
+            lassign [nearest_branch $branches $limit $x $y] net arrival source_x source_y
             set length 0
         }
         build_group $name $net $source_x $source_y $pins $x $y $length $gates
