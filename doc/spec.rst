@@ -697,12 +697,13 @@ give what the earlier releases do). Release 2.2 has all but the pads that wrap a
   of the inner checksum the outer coverage holds (6 of the 8 spare bits of the four 64-bit columns). Before a
   flagged frame is popped, the egress reader derives e from the length write's offset and value, reads the stored
   beats from the one that holds e to the last, and then the beat of each write slot, with nothing pushed to the
-  prefetch FIFO. It sums the bytes from e to L, takes out the received bytes of written fields there and puts in
-  the values that the ingress counted, and writes ~(~C + ~T) in place of the checksum C, where T is that sum (a UDP
-  result of zero is sent as 0xFFFF). The inner level goes first, and the outer pass then also replaces the inner
-  checksum's ingress value by the new one where the outer coverage holds it. A flagged frame whose beats from the
-  one that holds e number n waits about n + 17 port cycles per level before its pop. Other frames are read as
-  before.
+  prefetch FIFO. Each beat is read eight times and summed 8 bytes a read through a small carry-save tree, because
+  the pass is rare and a tree over the whole beat costs about 2,000 cells. The reader sums the bytes from e to L,
+  takes out the received bytes of written fields there and puts in the values that the ingress counted, and writes
+  ~(~C + ~T) in place of the checksum C, where T is that sum (a UDP result of zero is sent as 0xFFFF). The inner
+  level goes first, and the outer pass then also replaces the inner checksum's ingress value by the new one where
+  the outer coverage holds it. A flagged frame waits about 8 port cycles for each beat from the one that holds e,
+  plus about 20, for each level, before its pop. Other frames are read as before.
 - Link gates (``lp/link_gate.patch``). ``flush_control`` ANDs each link enable with ``reset_sample``, one flop that
   takes the pin at every edge. It shuts the gate at the first edge after a two-cycle reset whose fall a
   synchronizer's first stage took one edge late, and the synchronized copy shuts it at the second, the latest edge
