@@ -365,7 +365,7 @@ def clock_root(iterm):
 
 def reached(net, flops):
     """Scan flops whose SI the net reaches, and ports, through buffers and inverters, with the inversions on the
-    way. Repair puts inverter pairs on long chain wires."""
+    way. Repair puts inverter pairs on long chain wires, clock inverters among them."""
     loads, ends, waiting = [], {}, [(net, 0)]
     while waiting:
         net, inverted = waiting.pop()
@@ -375,8 +375,8 @@ def reached(net, flops):
             master = inst.getMaster().getName()
             if iterm.getMTerm().getName() == "SI" and inst.getName() in flops:
                 loads.append((inst, inverted))
-            elif iterm.isInputSignal() and re.match(r"(BUF|HB|INV)", master):
-                waiting.append((inst.findITerm("Y").getNet(), inverted ^ master.startswith("INV")))
+            elif iterm.isInputSignal() and re.match(r"(BUF|HB|INV|CKINV)", master):
+                waiting.append((inst.findITerm("Y").getNet(), inverted ^ bool(re.match(r"(CK)?INV", master))))
     return loads, ends
 
 
