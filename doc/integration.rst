@@ -6,30 +6,28 @@ The fault injector is hardened flat, in an L-shaped outline of 277.83 x 252.99 u
 Releases
 --------
 
+Releases 1.0.1 to 2.2.1 are handed off. Each replaces the release of the same number on the chip: its ports, pin shapes and pin order, outline and M8, V8 and M9 supply straps are that release's, which sign-off's frozen tables compare, and its function at the ports is that release's with the mends of the release history's errata. Inside, each is laid out anew from synthesis, so its clock tree, scan chains and port timing are its own.
+
 ========= ============================================================ =====================================================
 Release   Change                                                       Views
 ========= ============================================================ =====================================================
-1.0       first release                                                ``build/fault_injector/final/``
-1.1       configuration opcode 0x03, which suspends and resumes        ``build/fault_injector_eco1/final/``
-          every rule at once (interface notes, Configuration packets)
-2.0       the derivative ``fault_injector_deep``: release 1.1's        ``build/fault_injector_deep/final/``
-          function with 256 frame entries in macros, a larger outline
-          (signed off in runs r23 and r24)
-2.1       overlapping resets of any order and length, with the         ``build/fault_injector_deep_eco1/final/``
-          outcome that the interface notes give (functional ECO on
-          release 2.0; errata E-1 and E-2 fixed)
-2.2       release 2.1 with every macro clock stopped while its macros  ``build/fault_injector_low_power/final/``
-          are not accessed (``fault_injector_low_power``, a new
-          layout on release 2.1's pins, outline and grid; errata E-3
-          but for one case, E-4 and E-6 fixed)
+1.0.1     release 1.0 with errata E-3, E-5 and E-7 fixed               ``build/fault_injector/final/``
+1.1.1     release 1.0.1 with configuration opcode 0x03, which suspends ``build/fault_injector_eco1/final/``
+          and resumes every rule at once (interface notes,
+          Configuration packets)
+2.0.1     the derivative ``fault_injector_deep``: release 1.1's        ``build/fault_injector_deep/final/``
+          function with 256 frame entries in macros and a larger
+          outline, with errata E-3 and E-7 fixed
+2.1.1     release 2.0.1 with overlapping resets of any order and       ``build/fault_injector_deep_eco1/final/``
+          length, with the outcome that the interface notes give
+          (errata E-1, E-2 and E-4 fixed)
+2.2.1     release 2.1.1 with every macro clock stopped while its       ``build/fault_injector_low_power/final/``
+          macros are not accessed (``fault_injector_low_power``)
 ========= ============================================================ =====================================================
 
-Release 1.1 is a functional ECO on the routed database of release 1.0. Its ports, pins, outline, supply straps and clock tree are those of release 1.0, with the suspend flag as one more sink on a clock leaf, and only the cells of the change and the wires that reach them differ, so the chip needs no change to take it. A frame generator that never sends opcode 0x03 sees the same behaviour from both releases. The suspend flag is reset by ``gen_rst_n`` and kept through ``port_rst_n``. The minimum periods of the 1.1 models differ from those of 1.0 by 0.02 ps at most.
+Releases 1.0 to 2.2 are built at commit 3a1b3b7, with their errata. A chip built for one of them takes the matching release of the new line unchanged: the pins come from lists written from releases 1.0's and 2.0's first final DEFs (``mend/pins_release_1_0.txt``, ``mend/pins_release_2_0.txt``), which releases 1.1, 2.1 and 2.2 kept. A frame generator that never sends opcode 0x03 sees the same behaviour from releases 1.0.1 and 1.1.1. The suspend flag is reset by ``gen_rst_n`` and kept through ``port_rst_n``.
 
-
-Release 2.1 is a functional ECO on the routed database of release 2.0, as release 1.1 is on 1.0's. Its ports, pins, outline, supply straps and clock tree are release 2.0's, with one more register on a ``port_clk`` leaf, and only the cells of the change and the wires that reach them differ, so a chip built for release 2.0 takes it unchanged. A chip that keeps errata E-1's and E-2's integration rules sees the same behaviour from both releases; one that overlaps the resets or asserts a short reset during a flush gets the outcome of the interface notes, Resets. Its scan chains are release 2.0's, with ``port_clk`` chain 11 one register longer (1,827). Its views are built and checked as release 2.0's (``make LEVEL=fault_injector_deep deep-eco1-gds deep-eco1-views``). Their port timing differs from release 2.0's by at most 7.4 ps at SS, 4.3 ps at TT and 3.0 ps at FF, on the ``tx_`` ports whose wires the router moved (run r27, commit ca211fd).
-
-Release 2.2 is a drop-in for release 2.1. Its clocks, modes and port budgets are release 2.1's, and so is its function at the ports, but for the mends of errata E-3 (all but a pad that wraps a length) and E-4, which follow the interface notes. Its ports, pin shapes and pin order, outline and the M8, V8 and M9 supply straps are taken from release 2.1's final DEF (the pins from ``lp/pins_release_2_1.txt``), which sign-off's frozen table compares. Everything inside is laid out anew: nine clock gates stop the macro clocks while the macros are not accessed, and the clock tree, cells and scan chains are its own. It is built with ``make LEVEL=fault_injector_low_power final`` and its views with ``make LEVEL=fault_injector_low_power gds views``. On sign-off's workload it draws 193.7 mW in place of release 2.1's 280.9 mW, 136.5 mW of it in the macros in place of 223.2 mW, and its static IR drop is 1.27% on VDD and 1.42% on VSS against release 2.1's 2.10% worst rail (run r34). Its port timing comes from its own layout: against release 2.1's views, the views of run r34's layout give up to 57 ps less setup slack at SS (``rx_last``, 1,136 to 1,079 ps, and ``tx_data[0]``, 426 to 377 ps) and 28 ps more hold slack at FF (``tx_data[0]``, 229 to 257 ps).
+The rules that the errata gave for the earlier releases fall away with the mends: resets of three cycles (E-4), and ``gen_rst_n`` held high after a port reset until ``rx_ready`` has risen (E-5). Releases 1.0.1, 1.1.1 and 2.0.1 keep the rules of errata E-1 and E-2 (both resets together for 8 cycles of the slower clock or apart by one, and every reset held for 8), as the interface notes give them. A frame whose pad carries a corrected length past 0xFFFF to an end inside the received frame waits longer before it is sent (interface notes, Order, storage and flow control).
 
 Release 2.0 is a level of its own, built from the same checkout with ``LEVEL=fault_injector_deep``. Its ports, pin edges, clocks, modes and port budgets are those of release 1.1, but its outline, pin positions, supply straps and scan chains are its own. They are given in section Release 2.0 below, and the rest of these notes holds for it unless that section says otherwise.
 
