@@ -101,6 +101,22 @@ global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)_conges
 filler_placement $fill_cells
 global_connect
 route_until_settled $::env(ECO_REPORTS)_route_drc.rpt
+
+# Where the router settles with violations left, the nets that they name lose their wires and are routed again from
+# their guides. On release 1.0.1's first round, 223 violations on M6 and the cuts beside it stayed over the pin
+# edge of the frame buffer's first macro column through five calls.
+for {set round 1} {$round <= 2} {incr round} {
+    set file [open $::env(ECO_REPORTS)_route_drc.rpt]
+    set nets [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $file]]]
+    close $file
+    if {![llength $nets]} break
+    foreach entry $nets {
+        set net [$block findNet [string range $entry 4 end]]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: wires of [llength $nets] nets with violations taken up"
+    route_until_settled $::env(ECO_REPORTS)_route_drc.rpt
+}
 set antennas [check_antennas -report_file $::env(ECO_REPORTS)_antenna.rpt]
 if {$antennas} { error "$antennas antenna violations after the ECO route" }
 
