@@ -152,7 +152,7 @@ TT     3.5                215.7              135.3, 130.0     351.8 to 401.9   3
 FF     3.3                170.3              103.8, 104.2     269.3 to 307.6   287.7                    219.5
 ====== ================== ================== ================ ================ ======================== =========================
 
-The figures hold for both releases. The views of release 1.1 give the same port timing as those of release 1.0 to the timing report's four significant digits, apart from one step in the last digit (0.1 ps at SS and FF, 1 ps at TT), because the ECO changes no path to a port.
+These figures were read on the views of releases 1.0 and 1.1, which agreed to the timing report's last digit. Releases 1.0.1 and 1.1.1 are laid out anew, so their paths to the ports are their own: each release's views carry its own figures, and the view check compares them with the block's own timing at the same ports when ``make gds views`` builds them. They were not read into this table.
 
 The table is taken over the 18 ports that the check compares. Over every port of the links the models reach further:
 
@@ -172,14 +172,16 @@ Scan
 
 The block has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]`` and each on one clock. A chain may invert the data it shifts, because the scan flip-flops have only an inverted output.
 
-========================================= ============ ================= ==========
-Chains                                    Clock        Registers a chain Registers
-========================================= ============ ================= ==========
-0, 1, 2, 3, 4, 6, 7, 11, 12, 13, 14, 15   ``gen_clk``  2,085 to 2,086    25,026
-5, 8, 9, 10                               ``port_clk`` 2,087 to 2,088    8,349
-========================================= ============ ================= ==========
+================ ================================================ ============ ================= ==========
+Release          Chains                                           Clock        Registers a chain Registers
+================ ================================================ ============ ================= ==========
+1.0.1            0, 1, 2, 3, 4, 5, 7, 10, 12, 13, 14, 15          ``gen_clk``  2,114 to 2,115    25,375
+1.0.1            6, 8, 9, 11                                      ``port_clk`` 2,154 to 2,155    8,617
+1.1.1            0, 1, 2, 4, 5, 7, 10, 11, 12, 13, 14, 15         ``gen_clk``  2,114 to 2,115    25,376
+1.1.1            3, 6, 8, 9                                       ``port_clk`` 2,154 to 2,155    8,617
+================ ================================================ ============ ================= ==========
 
-These are the chains of release 1.1. The ECO adds the suspend flag to chain 0, just before ``u_rx_port.out_bytes[1]``, which makes chain 0 2,086 registers long, one more than in release 1.0 (25,025 registers on ``gen_clk``). The other chains are those of release 1.0.
+Each release of the new line stitches its own chains by location, so a chain's clock and its registers differ from release to release, and from the chains of releases 1.0 and 1.1. Release 1.1.1 has the suspend flag as one more ``gen_clk`` register. The chains of releases 2.0.1 to 2.2.1 are in section Release 2.0.
 
 - In functional use ``scan_enable`` and ``scan_mode`` must be tied low.
 - In shift both are high and both clocks run at 5.0 ns. The link inputs are held during shift (``rx_valid`` and ``tx_ready`` high, the others low), and the link outputs are not timed.
@@ -225,14 +227,18 @@ Power. The M9 supply straps keep release 1.0's width, pitch and offsets, 27 for 
 
 Scan. Release 2.0 has fewer registers, split between the clocks by count as in release 1.0. No chain mixes clocks, and the scan ports are timed as in release 1.0.
 
-========================================= ============ ================= ==========
-Chains (release 2.0)                      Clock        Registers a chain Registers
-========================================= ============ ================= ==========
-0, 1, 2, 3, 5, 7, 10, 12, 13, 14, 15      ``gen_clk``  1,876 to 1,877    20,644
-4, 6, 8, 9, 11                            ``port_clk`` 1,826 to 1,827    9,133
-========================================= ============ ================= ==========
+================ ================================================ ============ ================= ==========
+Release          Chains                                           Clock        Registers a chain Registers
+================ ================================================ ============ ================= ==========
+2.0.1            0, 1, 2, 4, 5, 7, 10, 12, 13, 14, 15             ``gen_clk``  1,893 to 1,894    20,828
+2.0.1            3, 6, 8, 9, 11                                   ``port_clk`` 1,883 to 1,884    9,418
+2.1.1            0, 1, 2, 4, 5, 7, 10, 12, 13, 14, 15             ``gen_clk``  1,893 to 1,894    20,829
+2.1.1            3, 6, 8, 9, 11                                   ``port_clk`` 1,884            9,420
+2.2.1            0, 1, 2, 4, 5, 7, 10, 12, 13, 14, 15             ``gen_clk``  1,893 to 1,894    20,829
+2.2.1            3, 6, 8, 9, 11                                   ``port_clk`` 1,884 to 1,885    9,421
+================ ================================================ ============ ================= ==========
 
-Views. ``make LEVEL=fault_injector_deep gds views`` writes release 2.0's views into ``build/fault_injector_deep/final/`` and checks them as those of release 1.0 (section Hand-off views). Their port timing, read as for release 1.0 at the 18 ports that the check compares, is (ps):
+Views. ``make LEVEL=fault_injector_deep gds views`` writes the release's views into ``build/fault_injector_deep/final/`` and checks them as those of release 1.0 (section Hand-off views). The port timing of release 2.0's views, read as for release 1.0 at the 18 ports that the check compares, was (ps), and releases 2.0.1 to 2.2.1 carry their own in their views:
 
 ====== ================== ================== ================ ================ ======================== =========================
 Corner ``rx_`` setup, max ``rx_`` hold, max  ``tx_ready``     ``rx_ready``     ``tx_`` clock to output, ``tx_`` clock to output,

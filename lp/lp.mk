@@ -1,11 +1,7 @@
 # LOW-POWER LEVEL
-# Release 2.2 stops each macro clock while its macros are not accessed. Its sources are release 2.1's (release
-# 2.0's units with eco/reset_overlap.patch) with lp/clock_gating.patch on top, which touches only the frame buffer,
-# the frame entry store and the rule table, lp/span_lengths.patch, which mends the span lengths and the L4 coverage
-# in the header parser and the descriptor builder, and lp/link_gate.patch, which keeps the link gates of the flush
-# control shut after a two-cycle reset until the logic behind them has been reset. The patches are applied in turn
-# to a copy of rtl/, deep/rtl/ and deep/tb/, so that the sources of releases 1.0 to 2.1 stay as they are. It is a
-# new layout from synthesis on release 2.0's floorplan, macro placement, pins and grid, since a gate at each macro
+# Release 2.2.1 stops each macro clock while its macros are not accessed. Its sources are release 2.1.1's with
+# lp/clock_gating.patch last, which touches only the frame buffer, the frame entry store and the rule table. It is
+# laid out from synthesis on release 2.0's floorplan, macro placement, pins and grid, since a gate at each macro
 # clock pin changes the clock tree.
 DESIGN := lp/design.json
 OUTLINE := flow/outline_deep.tcl
@@ -31,8 +27,6 @@ FLOORPLAN_BAD_CASES := entry_turned entry_in_crossing entry_below_band entry_in_
 SIM_DESIGN := $(DESIGN)
 SIM_OUT := $(B)/sim
 
-.PHONY: lp-src
-lp-src: $(B)/src/applied
 LP_SOURCES = $(SOURCES)
 bench: $(B)/src/applied
 -include lp/checks.mk
