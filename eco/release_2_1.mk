@@ -59,7 +59,8 @@ reset-runs-erratum: $(B)/src/applied
 # asks for another phase finds no anchor edge. A run that could not be built does not count as a refusal.
 CHECKS_OUT := $(SIM_OUT)/checks_bad
 GATE_REOPENS_PATCHES := $(filter-out lp/link_gate.patch,$(LEVEL_PATCHES)) eco/bad/link_gate_reopens.patch
-GATE_REOPENS_FILES = $(patsubst $(B)/src/%,$(CHECKS_OUT)/src/%,$(SOURCES))
+# The copy leaves out lp/link_gate.patch, whose sample flop module it then lacks.
+GATE_REOPENS_FILES = $(filter-out %/reset_sample.sv,$(patsubst $(B)/src/%,$(CHECKS_OUT)/src/%,$(SOURCES)))
 PHASE_DESIGN = $(CHECKS_OUT)/phase.json
 CHECK_BENCH = python3 tools/bench.py verilator --jobs $(SIM_JOBS) --models $(SIM_MODELS) --only '+test=gen_reset'
 bench-checks-bad: $(B)/src/applied
