@@ -71,6 +71,13 @@ When a pad carries a corrected UDP length, IPv4 total length or IPv6 payload len
 - Releases 1.0.1 to 2.2.1 fix it (specification, Mends). The descriptor builder flags each L4 level whose wrapped end lies inside the received frame, and the egress reader, before it offers such a frame, reads its stored beats from the one holding the end again and takes the bytes past the end out of the checksum.
 - Covered by ``make length-wrap-pad`` (17 frames: UDP and TCP over IPv4 and IPv6, both levels of a tunnel, the end at an odd byte, at the frame's last byte and among written fields), which ``make length-wrap-pad-bad`` runs on the level's sources without the mend, where it must fail from the first frame on.
 
+Releases 1.0.1 to 2.2.1
+-----------------------
+
+Each release that was handed off takes the mends of its errata, so that a chip on any of them sees the function of the interface notes. Release 1.0.1 is release 1.0 with E-3, E-5 and E-7 fixed, 1.1.1 is release 1.1 with the same, 2.0.1 is release 2.0 with E-3 and E-7 fixed, 2.1.1 is release 2.1 with E-3, E-4 and E-7 fixed, and 2.2.1 is release 2.2 with E-7 fixed. E-6 is fixed in all of them, since every level now writes its rule script as release 2.2 did. The specification gives each release's patches (Releases 1.0.1 to 2.2.1).
+
+Every level is laid out from synthesis on its release's outline, macro placement, grid and pins (run r37), releases 1.1.1 and 2.1.1 included, which were ECOs on their release's routed database. A new layout is also a new clock tree, new scan chains and new port timing, which the integration notes give. The README gives each release's targets against its results, and which were signed off.
+
 Release 2.1
 -----------
 
