@@ -339,3 +339,21 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - SIGNOFF PASS, 30 checks, record equal to r34's
      - 109,281 cells
+   * - `r36 <r36_mends_all_releases.rst>`_
+     - 5fbc1ae to c709c46
+     - the mends in releases 1.0.1 to 2.2.1; own tests before and after; sign-off's bench on each level
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench, coverage, mutants pass on every level; 100,843 cells synthesized (1.0.1)
+   * - `r37 <r37_layouts_all_releases.rst>`_
+     - 1c40016 to 0fbdfff
+     - final, five levels from synthesis; three flow faults mended
+     - +12.4 (1.0.1) to +49.7 (2.2.1), own
+     - 0
+     - +6.1 (2.2.1), own
+     - 0
+     - 0 after the ECO rounds' reroute (1.0.1)
+     - 109,718 (2.1.1) to 119,968 (1.0.1) cells
