@@ -74,16 +74,16 @@ fault_injector_low_power,bench_egress_latency_cycles,12
 fault_injector_low_power,bench_jumbo_mix_beats_per_kcycle,1000
 fault_injector_low_power,bench_line_rate_permille,1000
 fault_injector_low_power,bench_rx_beats_per_kcycle,1000
-fault_injector_low_power,cell_area_um2,18169.8
+fault_injector_low_power,cell_area_um2,18755.8
 fault_injector_low_power,core_area_um2,70999.9
 fault_injector_low_power,die_area_um2,73323.3
-fault_injector_low_power,excepted_endpoints,884
+fault_injector_low_power,excepted_endpoints,957
 fault_injector_low_power,exceptions,10
-fault_injector_low_power,hold_slack_ns,0.00613
+fault_injector_low_power,hold_slack_ns,0.003163
 fault_injector_low_power,max_delays_ns,0.9
 fault_injector_low_power,period_ns,1
-fault_injector_low_power,power_mw,193.674
-fault_injector_low_power,setup_slack_ns,0.048417
-fault_injector_low_power,synth_cells,93172
-fault_injector_low_power,timed_endpoints,122765
-fault_injector_low_power,wire_length_um,1.16487e+06
+fault_injector_low_power,power_mw,195.352
+fault_injector_low_power,setup_slack_ns,0.060612
+fault_injector_low_power,synth_cells,94835
+fault_injector_low_power,timed_endpoints,124624
+fault_injector_low_power,wire_length_um,1.20919e+06
