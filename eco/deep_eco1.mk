@@ -1,4 +1,6 @@
 # FUNCTIONAL ECO OF THE DERIVATIVE
+# The Makefile no longer includes this file, since the release is laid out from synthesis (eco/release_2_1.mk).
+# It runs as it stands at commit 3a1b3b7.
 # Release 2.1 changes the routed database of release 2.0 by the patch in eco/reset_overlap.patch, in which a
 # flush loads the port side's pointers in one step. The patch is applied to a copy of rtl/, deep/rtl/ and
 # deep/tb/, so that release 2.0's own sources, and every stage that reads them, stay as they are.

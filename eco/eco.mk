@@ -1,4 +1,6 @@
 # FUNCTIONAL ECO 1
+# The Makefile no longer includes this file, since the release is laid out from synthesis (eco/release_1_1.mk).
+# It runs as it stands at commit 3a1b3b7.
 # The released layout (release 1.0) is changed by the patch in eco/suspend.patch, which adds the suspend and
 # resume opcode. The patch is applied to a copy of rtl/ and tb/, so that the release's own sources, and every
 # stage that reads them, stay as they are.
