@@ -170,22 +170,28 @@ proc build_group {name source source_x source_y pins x y length {gates {}}} {
 # macro pins that stand), each gated group again once all groups stand, so that a group built early sees the
 # others. The nearest chain to the target had left the frame buffer's write clock, slowest of the gated groups
 # even with one chain buffer, 85.9 ps from the entry store's writes on gen_clk (release 2.2's second layout).
-proc choose_chain {name group net source_x source_y pins x y lengths gates skew_of} {
+proc choose_chain {name group net source_x source_y pins x y lengths gates skew_of {latest Inf}} {
     set clock [lindex $group 0]
     set chosen ""
+    set late ""
     foreach length $lengths {
         build_group $name $net $source_x $source_y $pins $x $y $length $gates
         estimate_parasitics -placement
         if {[balance_group $name $pins 15]} { estimate_parasitics -placement }
         set skew [$skew_of $clock]
         set slack [macro_slack $pins]
+        set mean [group_arrival $pins]
         puts [format "chain of %d for %s: mean %.1f ps, skew %.1f ps, slack from the macros %.1f ps" \
-                  $length $group [group_arrival $pins] $skew $slack]
-        if {$slack >= $::entry_slack && ($chosen eq "" || $skew < [lindex $chosen 1] - 1)} {
+                  $length $group $mean $skew $slack]
+        if {$slack >= $::entry_slack && $mean <= $latest && ($chosen eq "" || $skew < [lindex $chosen 1] - 1)} {
             set chosen [list $length $skew]
+        }
+        if {$slack >= $::entry_slack && ($late eq "" || $skew < [lindex $late 1] - 1)} {
+            set late [list $length $skew]
         }
         remove_group $name $gates
     }
+    if {$chosen eq ""} { set chosen $late }
     if {$chosen eq ""} { error "no chain for $group keeps $::entry_slack ps of slack from the macros" }
     set length [lindex $chosen 0]
     build_group $name $net $source_x $source_y $pins $x $y $length $gates
@@ -311,8 +317,10 @@ proc macro_slack {pins} {
 }
 
 # The branch nearest the driver's place among those that arrive by the limit. Where none does, the earliest
-# branch is taken, since no source can bring the pins sooner; the group then comes late by the difference.
+# branch is taken, since no source can bring the pins sooner, and the group keeps a chain of none from it and
+# comes late by the difference.
 proc nearest_branch {branches limit x y} {
+    set ::branch_fallback 0
     set source ""
     set best Inf
     set earliest ""
@@ -325,6 +333,7 @@ proc nearest_branch {branches limit x y} {
     }
     if {$source eq ""} {
         puts "no branch arrives by [format %.1f $limit] ps: the earliest, at [format %.1f [lindex $earliest 1]] ps, is taken"
+        set ::branch_fallback 1
         return $earliest
     }
     return $source
@@ -334,7 +343,10 @@ proc nearest_branch {branches limit x y} {
 # A fixed lead suits the entry macros badly: their nearest branch brought them 24 ps before the lead with no
 # chain buffer, one buffer overshot it, and the short chain set the port clock's skew at 84.8 ps (run r19).
 # Their chain is chosen instead by the clock's skew with the macro pins, among chains that keep the paths from
-# the macros at least entry_slack ps of setup slack. A shorter chain is kept unless a longer one gains a ps.
+# the macros at least entry_slack ps of setup slack and do not bring the pins after the registers' mean. A
+# shorter chain is kept unless a longer one gains a ps. Release 2.1.1's tree came 75 ps faster than the others',
+# and the skew chose a chain that put its entry pins 47 ps after their target at placement and 329 ps after
+# routing, 92.5 ps after the frame buffer's.
 set entry_slack 20
 set entry_lengths {0 1 2 3}
 set gated_lengths {1 2 3 4 5 6}
@@ -369,7 +381,8 @@ dict for {group pins} $macro_groups {
     set chosen_by_skew [expr {[string match "* entries" $group] && ![dict size $gates]}]
     if {$chosen_by_skew} {
         lassign [nearest_branch $branches $limit $x $y] net arrival source_x source_y
-        set length [choose_chain $name $group $net $source_x $source_y $pins $x $y $entry_lengths {} domain_skew]
+        set length [choose_chain $name $group $net $source_x $source_y $pins $x $y $entry_lengths {} domain_skew \
+                        [expr {$target + $macro_lead}]]
     }
     if {[dict size $gates]} {
         lassign [lindex $branches 0] net arrival source_x source_y
@@ -394,6 +407,8 @@ dict for {group pins} $macro_groups {
         } elseif {$length > 0} {
             incr length -1
             if {$reached - $target < 22} break
+        } elseif {$::branch_fallback} {
+            break
         } else {
             set limit [expr {$arrival - ($reached - $target)}]
             set length -1
