@@ -181,7 +181,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - ``port_rst_n`` low 90.0 to 101.2 ns and ``gen_rst_n`` low 100.6 to 110.0 ns (``gen_clk`` edges at whole ns, ``port_clk`` at 100.346 + 0.941 k ns), one frame sent before: only the ``gen_clk`` edge at 101.0 ns sees both pins low, so only the generator side zeroes its pointers and the flush steps across the wrap (529 port cycles to reopen). The mirror (gen 90.0 to 101.4, port 101.1 to 120.0 ns) zeroes the port side only.
      - high
      - Release 2.1: the generator side decides and the port side loads its pointers from the generator side's in every flush, so no flush steps an entry or beat; the erratum E-1 gives releases 1.0 to 2.0 their integration rule.
-     - Release 2.1 bench, ``gen_reset`` and ``port_reset`` runs: both cases and a sweep of each edge order from 5 ps to 7.3 ns, passing on 2.1 (17 to 21 port cycles); ``make deep-eco1-sim-bad``: RS-1's reopening fails on release 2.0's RTL (runs r25, r26, r27)
+     - Release 2.1 bench, ``gen_reset`` and ``port_reset`` runs: both cases and a sweep of each edge order from 5 ps to 7.3 ns, passing on 2.1 (17 to 21 port cycles); ``make LEVEL=fault_injector_deep_eco1 reset-runs-bad``: RS-1's reopening fails on release 2.0's RTL (runs r25, r26, r27)
    * - RS-2
      - Two effects seen outside the repository: ``rx_ready`` rising again while ``port_rst_n`` is low, and frames without their rule on releases 1.0 and 1.1.
      - high

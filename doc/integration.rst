@@ -254,7 +254,7 @@ The models' minimum periods are 956.7 ps and 848.2 ps for ``gen_clk`` and ``port
 Hand-off views
 --------------
 
-``make gds views`` writes the views of release 1.0 into ``build/fault_injector/final/`` from the final routed database, and checks each against the DEF that the ECO stage writes beside it. ``make eco1-gds eco1-views`` writes and checks those of release 1.1 in the same way into ``build/fault_injector_eco1/final/``, from the database of the functional ECO. A target fails when a check finds a view missing, short of something or off the layout, and a GDS that fails its check is deleted.
+``make LEVEL=<level> gds views`` writes a release's views into ``build/<level>/final/`` from the final routed database, and checks each against the DEF that the last repair stage writes beside it. A target fails when a check finds a view missing, short of something or off the layout, and a GDS that fails its check is deleted.
 
 ================================================ =============================================== ===================================================================
 File                                             Made by                                         Checked against the layout

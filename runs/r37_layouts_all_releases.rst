@@ -31,6 +31,35 @@ The new netlists stopped the flow three times, each in a script that had met onl
   Releases 2.0.1, 2.1.1 and 2.2.1 ran their ECO rounds again with that script and wrote the same final DEFs, byte
   for byte, since their rounds leave no violation.
 
+Release 2.1.1's clock tree
+--------------------------
+
+Release 2.1.1's register tree came about 75 ps faster than the other levels' (register mean near 277 ps at
+placement, against 340 to 370 ps), so its macro groups' targets lay earlier than any branch could bring them. Its
+own skew check then failed on ``gen_clk`` (run r40, stopped once the own checks showed it)::
+
+    FAIL  skew gen_clk: 92.5 ps over 20856 sinks (27 macro clock pins), at most 80 ps
+          earliest 236.2 ps at u_frame_buffer.g_bank[1].g_col[3].u_sram.u_macro/wclk
+          latest   328.7 ps at u_descriptor_store.g_store_bank[0].g_store_column[1].u_sram.u_macro/wclk
+
+The entry group's chain, chosen by the domain's skew at placement, had put its pins 47 ps after their target
+(chain of 1, mean 298.4 ps against 251.6 ps). Commit 42f7c1c chooses an entry group's chain among those that do
+not bring the pins after the registers' mean, and a group that takes the earliest branch keeps a chain of none
+from it. The second layout of release 2.1.1 takes chain 0 (mean 268.9 ps), and its own checks give::
+
+    PASS  final timing: worst setup slack 25.49 ps, hold 12.08 ps, no electrical violation
+    FAIL  skew gen_clk: 82.3 ps over 20856 sinks (27 macro clock pins), at most 80 ps
+          earliest 238.6 ps at u_frame_buffer.g_bank[1].g_col[5].u_sram.u_macro/wclk
+          latest   320.9 ps at u_descriptor_builder.out_edit[167]$_DFF_P_/CLK
+    PASS  skew port_clk: 74.2 ps over 9444 sinks (24 macro clock pins), at most 80 ps
+
+The frame buffer's write group now sets the early end: 263.8 ps at placement against a target of 252.2 ps, and
+238.6 ps after routing, while the registers came later. The miss of 2.3 ps stands in ``signoff/pending``; a
+later chain for that group, judged after routing, is the next step. The other levels take neither changed branch
+(none of their trees left a group without an early branch, and their entry chains stay before the registers'
+mean), so their clock trees are the same; releases 2.0.1 and 2.2.1 were laid out again from the tree stage at
+42f7c1c to show it (below).
+
 Results
 -------
 
@@ -55,10 +84,10 @@ Own final timing (``flow/timing_report.tcl`` on the final extraction, SS setup a
      - 94,971 / 113,334
      - +31.2 / +12.1
      - 7565caf6f2987a3c...
-   * - 2.1.1 (``fault_injector_deep_eco1``)
-     - 95,058 / 109,718
-     - +31.0 / +12.1
-     - 2bcfce23ce1450b8...
+   * - 2.1.1 (``fault_injector_deep_eco1``), second layout
+     - 95,058 / 109,300
+     - +25.5 / +12.1
+     - a77c08d514b26cec...
    * - 2.2.1 (``fault_injector_low_power``)
      - 94,862 / 114,537
      - +49.7 / +6.1
