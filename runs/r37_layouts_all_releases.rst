@@ -57,8 +57,8 @@ The frame buffer's write group now sets the early end: 263.8 ps at placement aga
 238.6 ps after routing, while the registers came later. The miss of 2.3 ps stands in ``signoff/pending``; a
 later chain for that group, judged after routing, is the next step. The other levels take neither changed branch
 (none of their trees left a group without an early branch, and their entry chains stay before the registers'
-mean), so their clock trees are the same; releases 2.0.1 and 2.2.1 were laid out again from the tree stage at
-42f7c1c to show it (below).
+mean), so their clock trees are the same; the other four levels ran their tree stage again at 42f7c1c to show it
+(below).
 
 Results
 -------
@@ -101,3 +101,6 @@ than the released 1.0 (+32.7 ps at sign-off). Release 1.0.1's worst setup endpoi
 
 Not run here: the whole sign-off of each level (runs r38 and later), and the layouts' pictures but for release
 2.2.1's (``runs/layout_low_power.png``, ``make LEVEL=fault_injector_low_power lp-picture``).
+
+After commit 42f7c1c, the tree stage of releases 1.0.1, 1.1.1, 2.0.1 and 2.2.1 ran again and wrote the same
+database, byte for byte, so no later stage ran again and their final DEFs kept the hashes above.
