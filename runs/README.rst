@@ -357,3 +357,30 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - 0 after the ECO rounds' reroute (1.0.1)
      - 109,718 (2.1.1) to 119,968 (1.0.1) cells
+   * - `r38 <r38_signoff_2_2_1_killed.rst>`_
+     - 5bb2a27
+     - ``make signoff`` of release 2.2.1, stopped by the memory limit
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not reached
+     - n/a
+   * - `r39 <r39_signoff_2_2_1.rst>`_
+     - ad03468
+     - ``make signoff`` of release 2.2.1, clone beside the lock
+     - +60.6 (SS)
+     - 0
+     - +3.2 (FF)
+     - 0
+     - SIGNOFF PASS, 29 checks; 195.4 mW; every own check passes
+     - 114,537 cells
+   * - `r40 <r40_signoff_2_1_1_stopped.rst>`_
+     - 0ef5fe0
+     - ``make signoff`` of release 2.1.1, stopped on its own skew check (92.5 ps)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not reached
+     - 109,718 cells

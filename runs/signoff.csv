@@ -56,19 +56,19 @@ fault_injector_eco1,bench_cycles,20447
 fault_injector_eco1,bench_egress_latency_cycles,11
 fault_injector_eco1,bench_line_rate_permille,713
 fault_injector_eco1,bench_rx_beats_per_kcycle,1000
-fault_injector_eco1,cell_area_um2,19737.5
+fault_injector_eco1,cell_area_um2,20349.3
 fault_injector_eco1,core_area_um2,68013.7
 fault_injector_eco1,die_area_um2,70288.2
-fault_injector_eco1,excepted_endpoints,4543
+fault_injector_eco1,excepted_endpoints,5420
 fault_injector_eco1,exceptions,10
-fault_injector_eco1,hold_slack_ns,0.004789
+fault_injector_eco1,hold_slack_ns,0.005769
 fault_injector_eco1,max_delays_ns,0.9
 fault_injector_eco1,period_ns,1
-fault_injector_eco1,power_mw,210.778
-fault_injector_eco1,setup_slack_ns,0.032668
-fault_injector_eco1,synth_cells,97995
-fault_injector_eco1,timed_endpoints,135855
-fault_injector_eco1,wire_length_um,1.19884e+06
+fault_injector_eco1,power_mw,211.166
+fault_injector_eco1,setup_slack_ns,0.026868
+fault_injector_eco1,synth_cells,100576
+fault_injector_eco1,timed_endpoints,138335
+fault_injector_eco1,wire_length_um,1.21699e+06
 fault_injector_low_power,bench_cycles,20448
 fault_injector_low_power,bench_egress_latency_cycles,12
 fault_injector_low_power,bench_jumbo_mix_beats_per_kcycle,1000
