@@ -22,9 +22,8 @@ MENDS_2_0 := lp/span_lengths.patch mend/pad_wrap_2_0.patch
 RELEASE_2_1_PATCHES := eco/reset_overlap.patch lp/span_lengths.patch lp/link_gate.patch mend/pad_wrap.patch
 LEVEL_PATCHES := $(MENDS_1)
 
-# Releases 1.0.1 and 1.1.1 keep the pins of release 1.0's first layout, and take layout settings of their own.
+# Releases 1.0.1 and 1.1.1 keep the pins of release 1.0's first layout.
 PIN_LIST := mend/pins_release_1_0.txt
-export LAYOUT_SETTINGS := flow/settings_release_1.tcl
 
 ifeq ($(LEVEL),fault_injector_eco1)
 include eco/release_1_1.mk
