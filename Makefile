@@ -2,9 +2,9 @@ include tools/flow.mk
 include tools/sim.mk
 
 # LEVELS
-# Release 1.0 by default. LEVEL names the release: fault_injector_eco1 (1.1), fault_injector_deep (2.0),
-# fault_injector_deep_eco1 (2.1) and fault_injector_low_power (2.2), each with the same targets, in its own build
-# folder and from its own sources and outline.
+# Release 1.0.1 by default. LEVEL names the release: fault_injector_eco1 (1.1.1), fault_injector_deep (2.0.1),
+# fault_injector_deep_eco1 (2.1.1) and fault_injector_low_power (2.2.1), each with the same targets, in its own
+# build folder and from its own sources and outline.
 LEVEL ?= fault_injector
 TOP := fault_injector
 B := build/$(LEVEL)
@@ -15,8 +15,8 @@ SIGNOFF_OUT := build/signoff
 
 # MENDS
 # Every level is laid out from a copy of rtl/, tb/, deep/rtl/ and deep/tb/ with its patches applied in turn, so
-# that a bad case can build the same copy with one patch left out. Releases 1.0 and 1.1 share their mends, as do
-# releases 2.1 and 2.2.
+# that a bad case can build the same copy with one patch left out. Releases 1.0.1 and 1.1.1 share their mends, as
+# do releases 2.1.1 and 2.2.1.
 MENDS_1 := lp/span_lengths.patch mend/span_lengths_1.patch mend/flush_1.patch mend/pad_wrap_1.patch
 MENDS_2_0 := lp/span_lengths.patch mend/pad_wrap_2_0.patch
 RELEASE_2_1_PATCHES := eco/reset_overlap.patch lp/span_lengths.patch lp/link_gate.patch mend/pad_wrap.patch
@@ -39,6 +39,7 @@ LENGTH_DESIGN := eco/design.json
 LENGTH_BENCH := build/fault_injector_eco1/src/applied
 $(LENGTH_BENCH): FORCE
 	$(MAKE) --no-print-directory LEVEL=fault_injector_eco1 src
+bench level-signoff: $(LENGTH_BENCH)
 include mend/flush_gap.mk
 include mend/edits.mk
 include mend/lengths.mk
@@ -293,9 +294,9 @@ final-timing-bad:
 	else echo "the check refused the report with a slew violation, as it must"; fi
 
 # CONTINUOUS INTEGRATION
-# Release 2.2 through placement, with its bench, mutants and coverage, its own reset, link gate, flush gap, span
-# length and rule script runs with their bad cases, equivalence, early sign-off and floorplan checks. Releases 1.0
-# to 2.1 run their benches, mutants, coverage, mends' runs and bad cases, and early sign-off on their synthesized
+# Release 2.2.1 through placement, with its bench, mutants and coverage, its own reset, link gate, flush gap, span
+# length and rule script runs with their bad cases, equivalence, early sign-off and floorplan checks. Releases 1.0.1
+# to 2.1.1 run their benches, mutants, coverage, mends' runs and bad cases, and early sign-off on their synthesized
 # netlists; their layouts are built and judged by make signoff, outside CI.
 CI_1_0 := model-test bench synth early-synth reset-sim reset-sim-bad final-timing-bad skew-bad layout-checks-bad flush-gap-sim \
 	flush-gap-sim-bad edits-bad length-rules length-rules-bad length-wrap-pad length-wrap-pad-bad

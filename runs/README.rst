@@ -384,3 +384,12 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - not reached
      - 109,718 cells
+   * - `r41 <r41_signoff_1_1_1.rst>`_
+     - 8908b57
+     - ``make signoff`` of release 1.1.1, clone beside the lock
+     - +26.9 (SS)
+     - 0
+     - +5.8 (FF)
+     - 0
+     - SIGNOFF PASS, 29 checks; 211.2 mW; own layout checks miss clock layers and utilization
+     - 118,549 cells
