@@ -22,6 +22,14 @@ MENDS_2_0 := lp/span_lengths.patch mend/pad_wrap_2_0.patch
 RELEASE_2_1_PATCHES := eco/reset_overlap.patch lp/span_lengths.patch lp/link_gate.patch mend/pad_wrap.patch
 LEVEL_PATCHES := $(MENDS_1)
 
+# A bad case's copy in the folder $(1), built from the patches $(2) with patched_copy below.
+define bad_copy
+$(1)/applied: $(2) $(wildcard rtl/*.sv tb/*.sv deep/rtl/*.sv deep/tb/*.sv)
+	rm -rf $(1)
+	$$(call patched_copy,$(1)/src,$(2))
+	touch $$@
+endef
+
 # Releases 1.0.1 and 1.1.1 keep the pins of release 1.0's first layout.
 PIN_LIST := mend/pins_release_1_0.txt
 

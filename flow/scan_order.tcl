@@ -17,8 +17,8 @@ proc is_buffer {inst} {
 }
 
 # Repair can put pairs of inverters on a long chain wire, such as the way from the last register to its scan
-# output, clock inverters among them. They are followed like buffers, and those on a chain's way are noted so that the reorder can remove
-# them once they drive nothing.
+# output, clock inverters among them. They are followed like buffers, and those on a chain's way are noted so
+# that the reorder can remove them once they drive nothing.
 set chain_inverters [dict create]
 proc is_inverter {inst} {
     regexp {^(CK)?INV} [[$inst getMaster] getName]

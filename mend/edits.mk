@@ -6,10 +6,7 @@ EDITS_BAD_PATCHES := $(filter-out mend/span_lengths_1.patch mend/pad_wrap%,$(LEV
 EDITS_BAD_MISS := ^BENCH FAIL [0-9]+ ps test=edits: frame out 207 differs from expected frame 207 \(item 415\)
 .PHONY: edits-bad
 
-$(EDITS_BAD)/applied: $(EDITS_BAD_PATCHES) $(wildcard rtl/*.sv tb/*.sv deep/rtl/*.sv deep/tb/*.sv)
-	rm -rf $(EDITS_BAD)
-	$(call patched_copy,$(EDITS_BAD)/src,$(EDITS_BAD_PATCHES))
-	touch $@
+$(eval $(call bad_copy,$(EDITS_BAD),$(EDITS_BAD_PATCHES)))
 
 edits-bad: $(EDITS_BAD)/applied $(B)/src/applied
 	@mkdir -p $(EDITS_BAD)/sim

@@ -15,10 +15,7 @@ FLUSH_BAD := $(B)/bad_flush
 FLUSH_BAD_PATCHES := $(filter-out mend/flush_1.patch mend/pad_wrap%,$(LEVEL_PATCHES))
 .PHONY: flush-gap-sim-bad flush-gap-sweep
 
-$(FLUSH_BAD)/applied: $(FLUSH_BAD_PATCHES) $(wildcard rtl/*.sv tb/*.sv deep/rtl/*.sv deep/tb/*.sv)
-	rm -rf $(FLUSH_BAD)
-	$(call patched_copy,$(FLUSH_BAD)/src,$(FLUSH_BAD_PATCHES))
-	touch $@
+$(eval $(call bad_copy,$(FLUSH_BAD),$(FLUSH_BAD_PATCHES)))
 
 flush-gap-sim-bad: $(FLUSH_BAD)/applied
 	@$(call flush_gap_run,$(subst $(B)/src/,$(FLUSH_BAD)/src/,$(SOURCES)),$(FLUSH_BAD)/flush_gap,--expect-fail) \

@@ -23,10 +23,7 @@ SPAN_BAD_SOURCES = $(subst $(B)/src/,$(SPAN_BAD)/src/,$(SOURCES))
 SPAN_BAD_FRAMES := 0 25 33 50
 SPAN_BAD_LOG = $(SPAN_BAD)/sim/test=length_rules,vectors=lp,max_errors=100.log
 
-$(SPAN_BAD)/applied: $(SPAN_BAD_PATCHES) $(wildcard rtl/*.sv tb/*.sv deep/rtl/*.sv deep/tb/*.sv)
-	rm -rf $(SPAN_BAD)
-	$(call patched_copy,$(SPAN_BAD)/src,$(SPAN_BAD_PATCHES))
-	touch $@
+$(eval $(call bad_copy,$(SPAN_BAD),$(SPAN_BAD_PATCHES)))
 
 length-rules-bad: $(SPAN_BAD)/applied $(B)/src/applied $(LENGTH_BENCH)
 	@mkdir -p $(SPAN_BAD)/sim
@@ -59,10 +56,7 @@ WRAP_BAD_PATCHES := $(filter-out mend/pad_wrap%,$(LEVEL_PATCHES))
 WRAP_BAD_SOURCES = $(subst $(B)/src/,$(WRAP_BAD)/src/,$(SOURCES))
 WRAP_BAD_LOG = $(WRAP_BAD)/sim/test=length_wrap_pad,vectors=lp,max_errors=100.log
 
-$(WRAP_BAD)/applied: $(WRAP_BAD_PATCHES) $(wildcard rtl/*.sv tb/*.sv deep/rtl/*.sv deep/tb/*.sv)
-	rm -rf $(WRAP_BAD)
-	$(call patched_copy,$(WRAP_BAD)/src,$(WRAP_BAD_PATCHES))
-	touch $@
+$(eval $(call bad_copy,$(WRAP_BAD),$(WRAP_BAD_PATCHES)))
 
 length-wrap-pad-bad: $(WRAP_BAD)/applied $(B)/src/applied $(LENGTH_BENCH)
 	@mkdir -p $(WRAP_BAD)/sim

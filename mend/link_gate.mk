@@ -15,10 +15,7 @@ link-gate-sim: $(B)/src/applied
 LINK_BAD := $(B)/bad_link_gate
 LINK_BAD_PATCHES := $(filter-out lp/link_gate.patch,$(LEVEL_PATCHES))
 
-$(LINK_BAD)/applied: $(LINK_BAD_PATCHES) $(wildcard rtl/*.sv tb/*.sv deep/rtl/*.sv deep/tb/*.sv)
-	rm -rf $(LINK_BAD)
-	$(call patched_copy,$(LINK_BAD)/src,$(LINK_BAD_PATCHES))
-	touch $@
+$(eval $(call bad_copy,$(LINK_BAD),$(LINK_BAD_PATCHES)))
 
 link-gate-bad: $(B)/src/applied $(LINK_BAD)/applied
 	$(MAKE) --no-print-directory RESET_SOURCES="$(SOURCES)" RESET_BENCH=$(LINK_GATE_BENCH) \
