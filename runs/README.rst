@@ -356,7 +356,7 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - +6.1 (2.2.1), own
      - 0
      - 0 after the ECO rounds' reroute (1.0.1)
-     - 109,718 (2.1.1) to 119,968 (1.0.1) cells
+     - 109,300 (2.1.1, second layout) to 119,968 (1.0.1) cells
    * - `r38 <r38_signoff_2_2_1_killed.rst>`_
      - 5bb2a27
      - ``make signoff`` of release 2.2.1, stopped by the memory limit

@@ -20,8 +20,8 @@ Release 1.0.1's layout gives the same two (2 clock nets, 49.8%). The clock nets:
 per-net layer setting for their trunks in detailed routing, which the derivative has had since run r19, and short
 runs dipped to M2 to M5 beside leaf pins. Commit 036d21f gave both levels that setting
 (``flow/settings_release_1.tcl``), and the layouts were run again: release 1.1.1's final timing then missed hold
-(``FAIL  final timing: worst setup slack 13.91 ps, hold -1.15 ps``), so the setting was taken back and run r37's
-layouts restored; the clock layer miss stands in ``signoff/pending``. The utilization: the mends add about 3,500 cells to release 1.0's
+(``FAIL  final timing: worst setup slack 13.91 ps, hold -1.15 ps``), so the setting was taken back (56c0a67) and run
+r37's layouts restored; the clock layer miss stands in ``signoff/pending``. The utilization: the mends add about 3,500 cells to release 1.0's
 97,301, and the outline is release 1.0's so that the releases replace 1.0 and 1.1 on the chip, so the start moves
 from 48.0% to 49.7%. It stands in ``signoff/pending``.
 
