@@ -2142,7 +2142,28 @@ def length_wrap_pad(release):
     return sc
 
 
-SPAN_RUNS = [length_rules, length_wrap_pad]
+def wrap_pad_latency(release):
+    """First-beat latency of frames whose pad wraps a corrected UDP length to an end inside the received frame,
+    each sent with no frame ahead and the MAC always ready."""
+    sc = Scenario("wrap_pad_latency", release=release)
+    pad = dict(correct=True, realign=REALIGN_PAD)
+    sc.write_rule(3, length=1142, **pad)
+    sc.write_rule(4, length=9158, **pad)
+
+    # UDP header at byte 34. The received UDP length is chosen so that the pad carries it past 0xFFFF to the
+    # wanted end: byte 442 (beat 6) and byte 60 (beat 0) of the 542-byte frame, and byte 60 of the jumbo. The
+    # first frame is length_wrap_pad's first, seed included.
+    udp_start = 34
+    cases = ((3, 542, 1142, 442, 0x5B270001), (3, 542, 1142, 60, None), (4, 8942, 9158, 60, None))
+    for stream, size, padded, end, seed in cases:
+        udp_length = (end - udp_start - (padded - size)) % 0x10000
+        sc.wait(idle=4)
+        out = sc.frame([Ethernet(), IPv4(), UDP(length=udp_length)], size, stream, seed=seed, flags=FLAG_LATENCY)
+        assert len(out) == padded and out[udp_start + 4:udp_start + 6] == (end - udp_start).to_bytes(2, "big")
+    return sc
+
+
+SPAN_RUNS = [length_rules, length_wrap_pad, wrap_pad_latency]
 
 
 def describe(name, item, release="1.0"):
