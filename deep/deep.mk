@@ -27,6 +27,7 @@ FLOORPLAN_BAD_CASES := entry_turned entry_in_crossing entry_below_band entry_in_
 SIM_DESIGN := $(DESIGN)
 SIM_OUT := $(B)/sim
 
-LEVEL_OWN_CHECKS := deep-sim-bad length-rules length-rules-bad length-wrap-pad length-wrap-pad-bad flush-gap-sim
+LEVEL_OWN_CHECKS := deep-sim-bad length-rules length-rules-bad length-wrap-pad length-wrap-pad-bad flush-gap-sim \
+	length-wrap-latency length-wrap-latency-bad
 include mend/lengths.mk
 include mend/flush_gap.mk

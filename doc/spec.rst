@@ -736,6 +736,12 @@ Verification
   before the TCP header and among written fields, and both levels of a VXLAN tunnel). ``make length-wrap-pad-bad``
   must fail on its first frame without ``mend/pad_wrap.patch``. The sign-off configuration runs both as an extra
   bench, so that its coverage and mutants reach the tail pass.
+- ``make length-wrap-latency`` runs the model's ``wrap_pad_latency`` vectors (``lp/vectors``: pads that wrap the
+  UDP length to an end at byte 442 and at byte 60 of a 542-byte frame, and at byte 60 of an 8,942-byte frame), each
+  frame with no frame ahead and the MAC ready. ``scripts/check_latency_log.py`` then holds the run's worst
+  first-beat latency to the ``LATENCY_LIMIT`` of the bench that ran it, and fails on a missing or unreadable
+  latency line or a count other than three frames. ``make length-wrap-latency-bad`` must be refused on that limit
+  with ``mend/bad/tail_pass.patch`` in place of the wrapped pad patch.
 - ``make link-gate-sim`` runs ``tests/reset/link_gate_tb.sv``: resets of exactly two cycles falling 5 ps before
   an edge, with a synchronizer's first stage forced to its old value for that edge, on each side.
   ``make link-gate-bad`` must fail on the sources without ``lp/link_gate.patch``.

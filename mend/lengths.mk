@@ -68,3 +68,40 @@ length-wrap-pad-bad: $(WRAP_BAD)/applied $(B)/src/applied $(LENGTH_BENCH)
 			'$(WRAP_BAD_LOG)'; then \
 		echo "the bench did not refuse the wrapped pads without their patch"; exit 1; fi; \
 	echo "the bench refused the wrapped pads without their patch, as it must"
+
+# FIRST-BEAT LATENCY OF A WRAPPED PAD
+# Frames whose pad wraps the corrected UDP length to an end inside the received frame (bytes 442 and 60 of a
+# 542-byte frame, byte 60 of an 8,942-byte one), each with no frame ahead and the MAC ready, must leave within the
+# LATENCY_LIMIT of the bench that ran them. The check reads that limit from the bench source on the run's command
+# line, and fails on a missing or unreadable latency line or a frame count other than 3.
+PYTHON_EXE ?= python3
+LATENCY_RUN := +test=wrap_pad_latency +vectors=lp
+LATENCY_OUT := $(B)/sim/wrap_pad_latency
+LATENCY_LOG := test=wrap_pad_latency,vectors=lp.log
+CHECK_LATENCY = $(PYTHON_EXE) scripts/check_latency_log.py --frames 3
+.PHONY: length-wrap-latency length-wrap-latency-bad
+length-wrap-latency: $(B)/src/applied $(LENGTH_BENCH)
+	@mkdir -p $(LATENCY_OUT)
+	@$(MAKE) --no-print-directory sim-run SIM_DESIGN=$(LENGTH_DESIGN) SIM_OUT=$(LATENCY_OUT) SIM_RUN='$(LATENCY_RUN)' \
+		SIM_FILES="$(SOURCES)"; status=$$?; \
+	$(CHECK_LATENCY) '$(LATENCY_OUT)/$(LATENCY_LOG)' && exit $$status
+
+# BAD CASE OF THE LATENCY
+# The same run on the level's sources with the wrapped pad patch replaced by the tail pass of mend/bad, which reads
+# a flagged frame's beats again from the one holding the end before it offers the first. Its content is right, so
+# it must be refused on the latency limit alone: a failure on content or a run that could not be built does not
+# count.
+LATENCY_BAD := $(B)/bad_tail_pass
+LATENCY_BAD_PATCHES := $(patsubst mend/pad_wrap%.patch,mend/bad/tail_pass%.patch,$(LEVEL_PATCHES))
+LATENCY_BAD_SOURCES = $(subst $(B)/src/,$(LATENCY_BAD)/src/,$(SOURCES))
+
+$(eval $(call bad_copy,$(LATENCY_BAD),$(LATENCY_BAD_PATCHES)))
+
+length-wrap-latency-bad: $(LATENCY_BAD)/applied $(B)/src/applied $(LENGTH_BENCH)
+	@mkdir -p $(LATENCY_BAD)/sim
+	@$(MAKE) --no-print-directory sim-run SIM_DESIGN=$(LENGTH_DESIGN) SIM_OUT=$(LATENCY_BAD)/sim \
+		SIM_RUN='$(LATENCY_RUN)' SIM_FILES="$(LATENCY_BAD_SOURCES)" > $(LATENCY_BAD)/sim.log 2>&1; \
+	grep -E 'PASS|FAIL' $(LATENCY_BAD)/sim.log | head -3; \
+	$(CHECK_LATENCY) '$(LATENCY_BAD)/sim/$(LATENCY_LOG)'; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the latency check did not refuse the tail pass on the latency limit"; exit 1; fi; \
+	echo "the latency check refused the tail pass on the latency limit, as it must"
