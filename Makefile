@@ -43,7 +43,7 @@ else ifeq ($(LEVEL),fault_injector_low_power)
 include lp/lp.mk
 else ifeq ($(LEVEL),fault_injector)
 LEVEL_OWN_CHECKS := flush-gap-sim flush-gap-sim-bad edits-bad length-rules length-rules-bad length-wrap-pad length-wrap-pad-bad \
-	length-wrap-latency length-wrap-latency-bad
+	length-wrap-beats length-wrap-latency length-wrap-latency-bad
 LENGTH_DESIGN := eco/design.json
 LENGTH_BENCH := build/fault_injector_eco1/src/applied
 $(LENGTH_BENCH): FORCE
@@ -308,17 +308,17 @@ final-timing-bad:
 # to 2.1.1 run their benches, mutants, coverage, mends' runs and bad cases, and early sign-off on their synthesized
 # netlists; their layouts are built and judged by make signoff, outside CI.
 CI_1_0 := model-test bench synth early-synth reset-sim reset-sim-bad final-timing-bad skew-bad layout-checks-bad flush-gap-sim \
-	flush-gap-sim-bad edits-bad length-rules length-rules-bad length-wrap-pad length-wrap-pad-bad length-wrap-latency \
+	flush-gap-sim-bad edits-bad length-rules length-rules-bad length-wrap-pad length-wrap-pad-bad length-wrap-beats length-wrap-latency \
 	length-wrap-latency-bad
 CI_1_1 := bench release-1-0-sim-bad synth early-synth flush-gap-sim flush-gap-sim-bad edits-bad length-rules length-wrap-pad \
-	length-wrap-latency
+	length-wrap-beats length-wrap-latency
 CI_2_0 := bench deep-sim-bad synth early-synth length-rules length-rules-bad length-wrap-pad length-wrap-pad-bad \
-	length-wrap-latency length-wrap-latency-bad
+	length-wrap-beats length-wrap-latency length-wrap-latency-bad
 CI_2_1 := bench reset-runs-bad bench-checks-bad synth early-synth link-gate-sim link-gate-bad length-rules length-wrap-pad \
-	length-wrap-latency
+	length-wrap-beats length-wrap-latency
 CI_2_2 := bench lp-sim-bad reset-sim link-gate-sim link-gate-bad flush-gap-sim length-rules length-rules-bad length-wrap-pad \
 	length-wrap-pad-bad rule-view-check rule-view-check-bad synth place checks equivalence early check-floorplan \
-	check-floorplan-bad lp-gate-check-placed length-wrap-latency length-wrap-latency-bad
+	check-floorplan-bad lp-gate-check-placed length-wrap-beats length-wrap-latency length-wrap-latency-bad
 ci:
 	$(MAKE) --no-print-directory LEVEL=fault_injector $(CI_1_0)
 	$(MAKE) --no-print-directory LEVEL=fault_injector_eco1 $(CI_1_1)

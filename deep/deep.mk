@@ -28,6 +28,6 @@ SIM_DESIGN := $(DESIGN)
 SIM_OUT := $(B)/sim
 
 LEVEL_OWN_CHECKS := deep-sim-bad length-rules length-rules-bad length-wrap-pad length-wrap-pad-bad flush-gap-sim \
-	length-wrap-latency length-wrap-latency-bad
+	length-wrap-beats length-wrap-latency length-wrap-latency-bad
 include mend/lengths.mk
 include mend/flush_gap.mk

@@ -7,7 +7,7 @@ SIGNOFF_OUT := build/signoff/$(LEVEL)_ci
 SIM_DESIGN := $(DESIGN)
 SIM_OUT := $(B)/sim
 LEVEL_OWN_CHECKS := release-1-0-sim-bad flush-gap-sim flush-gap-sim-bad edits-bad length-rules length-rules-bad length-wrap-pad \
-	length-wrap-pad-bad length-wrap-latency length-wrap-latency-bad
+	length-wrap-pad-bad length-wrap-beats length-wrap-latency length-wrap-latency-bad
 FROZEN_BASE := fault_injector
 
 # The release 1.1 bench on release 1.0's RTL, which has no opcode 0x03: the config run must fail.

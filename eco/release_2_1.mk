@@ -15,7 +15,7 @@ FLOORPLAN_BAD_CASES := entry_turned entry_in_crossing entry_below_band entry_in_
 SIM_DESIGN := $(DESIGN)
 SIM_OUT := $(B)/sim
 LEVEL_OWN_CHECKS := reset-runs-bad reset-runs-erratum bench-checks-bad link-gate-sim link-gate-bad length-rules length-rules-bad \
-	length-wrap-pad length-wrap-pad-bad length-wrap-latency length-wrap-latency-bad flush-gap-sim
+	length-wrap-pad length-wrap-pad-bad length-wrap-beats length-wrap-latency length-wrap-latency-bad flush-gap-sim
 FROZEN_BASE := fault_injector_deep
 
 # BAD CASES OF THE RESET RUNS

@@ -77,7 +77,7 @@ lp-gate-check-placed: $(B)/placed.odb
 # SIGN-OFF
 # The views include the rule script's own run, and its bad case joins the own checks.
 LEVEL_OWN_CHECKS := lp-sim-bad link-gate-sim link-gate-bad flush-gap-sim length-rules length-rules-bad length-wrap-pad \
-	length-wrap-pad-bad length-wrap-latency length-wrap-latency-bad lp-gate-check lp-gate-check-bad rule-view-check-bad
+	length-wrap-pad-bad length-wrap-beats length-wrap-latency length-wrap-latency-bad lp-gate-check lp-gate-check-bad rule-view-check-bad
 FROZEN_BASE := fault_injector_deep_eco1
 
 # The final layout over the cells' placement density, with the gated macro clock trees marked.

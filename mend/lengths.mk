@@ -69,6 +69,16 @@ length-wrap-pad-bad: $(WRAP_BAD)/applied $(B)/src/applied $(LENGTH_BENCH)
 		echo "the bench did not refuse the wrapped pads without their patch"; exit 1; fi; \
 	echo "the bench refused the wrapped pads without their patch, as it must"
 
+# WRAPPED ENDS IN EVERY STORED BEAT
+# Pads that wrap a UDP length or an IPv4 total length to an end in each of beats 3 to 72, whose sums the ingress
+# prefix store keeps.
+WRAP_BEATS_RUN := +test=wrap_pad_beats +vectors=lp
+.PHONY: length-wrap-beats
+length-wrap-beats: $(B)/src/applied $(LENGTH_BENCH)
+	@mkdir -p $(B)/sim/wrap_pad_beats
+	$(MAKE) --no-print-directory sim-run SIM_DESIGN=$(LENGTH_DESIGN) SIM_OUT=$(B)/sim/wrap_pad_beats \
+		SIM_RUN='$(WRAP_BEATS_RUN)' SIM_FILES="$(SOURCES)"
+
 # FIRST-BEAT LATENCY OF A WRAPPED PAD
 # Frames whose pad wraps the corrected UDP length to an end inside the received frame (bytes 442 and 60 of a
 # 542-byte frame, byte 60 of an 8,942-byte one), each with no frame ahead and the MAC ready, must leave within the

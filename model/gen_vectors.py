@@ -2163,7 +2163,36 @@ def wrap_pad_latency(release):
     return sc
 
 
-SPAN_RUNS = [length_rules, length_wrap_pad, wrap_pad_latency]
+def wrap_pad_beats(release):
+    """Pads that wrap a corrected length to an end in each beat that the ingress prefix store keeps."""
+    sc = Scenario("wrap_pad_beats", release=release)
+    streams = Streams()
+    pad = dict(correct=True, realign=REALIGN_PAD)
+
+    # The end lands in beat 3 to 72, at an offset that moves from beat to beat. A length wraps only when the pad is
+    # longer than the span up to the end, so the frames are a little longer than the end and their pads a little
+    # longer than the span, which keeps the padded length within 9,216 bytes. Every third frame is TCP over IPv4,
+    # whose coverage ends by the total length from byte 14; the others are UDP, whose length counts from byte 34.
+    for beat in range(3, 73):
+        tcp = beat % 3 == 0
+        span_start = 14 if tcp else 34
+        extra_size = 1 + (beat * 13) % 40
+        extra_pad = 1 + (beat * 7) % 40
+        room = (fm.MAX_FRAME_BYTES + span_start - extra_size - extra_pad) // 2 - 64 * beat
+        end = 64 * beat + min((beat * 37) % 64, room)
+        size = end + extra_size
+        padded = size + end - span_start + extra_pad
+        length = (end - span_start - (padded - size)) % 0x10000
+        if tcp:
+            layers = [Ethernet(), IPv4(total_length=length), TCP()]
+        else:
+            layers = [Ethernet(), IPv4(), UDP(length=length)]
+        assert padded <= fm.MAX_FRAME_BYTES and length + padded - size > 0xFFFF
+        span_case(sc, streams, layers, size, length=padded, **pad)
+    return sc
+
+
+SPAN_RUNS = [length_rules, length_wrap_pad, wrap_pad_latency, wrap_pad_beats]
 
 
 def describe(name, item, release="1.0"):

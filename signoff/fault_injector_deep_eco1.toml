@@ -21,11 +21,11 @@ sdc = ["constraints/shift.sdc"]
 
 # MENDS' RUNS
 # The span length and wrapped pad frames of lp/vectors, on the level's own RTL. The twelve runs of the
-# design file leave no room for them, and without them the wrapped pad's tail pass is not reached.
+# design file leave no room for them, and without them the wrapped pad's prefix store and beat read are not reached.
 [[extra_bench]]
 top = "fault_injector_tb"
 files = ["build/fault_injector_deep_eco1/src/deep/tb/fault_injector_tb.sv"]
-plusargs = ["+test=length_rules +vectors=lp", "+test=length_wrap_pad +vectors=lp"]
+plusargs = ["+test=length_rules +vectors=lp", "+test=length_wrap_pad +vectors=lp", "+test=wrap_pad_beats +vectors=lp"]
 
 # MACROS
 [[macro]]

@@ -905,7 +905,7 @@ def test_release_2_2_vectors_are_current(tmp_path):
     subprocess.run([sys.executable, str(ROOT / "model" / "gen_vectors.py"), "--release", "2.2", "--out", str(tmp_path)],
                    check=True)
     names = sorted(path.name for path in tmp_path.iterdir())
-    runs = ("length_rules", "length_wrap_pad", "wrap_pad_latency")
+    runs = ("length_rules", "length_wrap_pad", "wrap_pad_latency", "wrap_pad_beats")
     assert names == sorted(f"{run}.{kind}.hex" for run in runs for kind in ("rec", "beat"))
     for name in names:
         assert (ROOT / "lp" / "vectors" / name).read_bytes() == (tmp_path / name).read_bytes(), name
