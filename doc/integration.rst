@@ -27,7 +27,7 @@ Release   Change                                                       Views
 
 Releases 1.0 to 2.2 are built at commit 3a1b3b7, with their errata. A chip built for one of them takes the matching release of the new line unchanged: the pins come from lists written from releases 1.0's and 2.0's first final DEFs (``mend/pins_release_1_0.txt``, ``mend/pins_release_2_0.txt``), which releases 1.1, 2.1 and 2.2 kept. A frame generator that never sends opcode 0x03 sees the same behaviour from releases 1.0.1 and 1.1.1. The suspend flag is reset by ``gen_rst_n`` and kept through ``port_rst_n``.
 
-The rules that the errata gave for the earlier releases fall away with the mends: resets of three cycles (E-4), and ``gen_rst_n`` held high after a port reset until ``rx_ready`` has risen (E-5). Releases 1.0.1, 1.1.1 and 2.0.1 keep the rules of errata E-1 and E-2 (both resets together for 8 cycles of the slower clock or apart by one, and every reset held for 8), as the interface notes give them. A frame whose pad carries a corrected length past 0xFFFF to an end inside the received frame waits longer before it is sent (interface notes, Order, storage and flow control).
+The rules that the errata gave for the earlier releases fall away with the mends: resets of three cycles (E-4), and ``gen_rst_n`` held high after a port reset until ``rx_ready`` has risen (E-5). Releases 1.0.1, 1.1.1 and 2.0.1 keep the rules of errata E-1 and E-2 (both resets together for 8 cycles of the slower clock or apart by one, and every reset held for 8), as the interface notes give them.
 
 On sign-off's workload release 2.2.1 draws 195.4 mW, 136.5 mW of it in the macros, with a static IR drop of 1.42% on the worse rail (run r39), and release 1.1.1 draws 211.2 mW with 1.88% (run r41). The other releases' power was not measured on their new layouts.
 

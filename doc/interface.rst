@@ -199,9 +199,9 @@ With the MAC always ready, frames that do not grow keep ``rx_ready`` high under 
 
 Release 2.0 holds a frame entry for every buffer beat. Every stored frame holds at least one beat, so the frame count never limits before the buffer does, and only buffer space holds ``rx_ready`` low. With the MAC always ready, a 9,216-byte frame followed by 150 frames of 60 bytes keeps ``rx_ready`` high throughout, and with a MAC paced at line rate one 9,216-byte frame and twenty 60-byte frames a round keep the MAC at line rate.
 
-Latency. With no frame ahead, the first beat of a frame is taken by an always-ready MAC within 11 ``port_clk`` cycles of the ``gen_clk`` edge that writes its last beat into the buffer, at the worst clock phase, and within 12 when a delete acts on the frame. In release 2.0 the frame's entry is read from a macro first, which adds one cycle: 12, and 13 when a delete acts. While the buffer and the frame entries have room, the write takes place exactly 17 ``gen_clk`` cycles after the edge at which the last beat is taken on ``rx``, because the generator-side pipeline never stalls. When a store is full, an accepted beat can wait in the input skid buffer, and the write comes later.
+Latency. With no frame ahead, the first beat of a frame is taken by an always-ready MAC within 11 ``port_clk`` cycles of the ``gen_clk`` edge that writes its last beat into the buffer, at the worst clock phase, and within 12 when a delete acts on the frame. In release 2.0 the frame's entry is read from a macro first, which adds one cycle: 12, and 13 when a delete acts. A frame whose pad carries a corrected UDP length, IPv4 total length or IPv6 payload length past 0xFFFF to an end inside the received frame has one stored beat read before it, which adds one cycle (12 in releases 1.0.1 and 1.1.1, 13 in releases 2.0.1 to 2.2.1), and two when the inner level of a tunnel is so corrected and the outer checksum covers the inner one (13 and 14). While the buffer and the frame entries have room, the write takes place exactly 17 ``gen_clk`` cycles after the edge at which the last beat is taken on ``rx``, because the generator-side pipeline never stalls. When a store is full, an accepted beat can wait in the input skid buffer, and the write comes later.
 
-An insert adds up to 64 bytes, so a frame can need one more beat on ``tx`` than on ``rx``, and a pad can add many. Such edits use ``port_clk`` cycles that are not available to the next frame. A pad that carries a corrected UDP length, IPv4 total length or IPv6 payload length past 0xFFFF to an end inside the received frame needs its L4 checksum over the bytes before that end, so the frame's stored beats from the one holding the end are read again before its first beat is offered. For each L4 level so corrected, this adds about 20 ``port_clk`` cycles and 8 for each such beat to the frame's latency.
+An insert adds up to 64 bytes, so a frame can need one more beat on ``tx`` than on ``rx``, and a pad can add many. Such edits use ``port_clk`` cycles that are not available to the next frame.
 
 Resets
 ------

@@ -68,8 +68,8 @@ Erratum E-7: a pad that wraps a corrected length (releases 1.0 to 2.2)
 When a pad carries a corrected UDP length, IPv4 total length or IPv6 payload length past 0xFFFF, the length is written wrapped, and the L4 coverage must end at the wrapped end, which can lie inside the received frame. That end depends on the frame length, which the ingress pipeline learns only at the last beat, after the beats ahead of the end have been summed, so these releases sum every received byte.
 
 - Failing case. A rule for stream 3 with correct mode, field 0, pad to 1,142 bytes, and a 542-byte IPv4/UDP frame on stream 3 whose UDP length reads 0xFF40, its other lengths and checksums consistent. The frame leaves with 1,142 bytes and UDP length 0x0198 (right) and UDP checksum 0x4D71, the sum over all 508 received UDP bytes, where 0x7930, the sum over the 408 bytes that the written length covers, is right.
-- Releases 1.0.1 to 2.2.1 fix it (specification, Mends). The descriptor builder flags each L4 level whose wrapped end lies inside the received frame, and the egress reader, before it offers such a frame, reads its stored beats from the one holding the end again and takes the bytes past the end out of the checksum.
-- Covered by ``make length-wrap-pad`` (17 frames: UDP and TCP over IPv4 and IPv6, both levels of a tunnel, the end at an odd byte, at the frame's last byte and among written fields), which ``make length-wrap-pad-bad`` runs on the level's sources without the mend, where it must fail from the first frame on.
+- Releases 1.0.1 to 2.2.1 fix it (specification, Mends). The ingress keeps the frame's sums at each beat up to beat 72, the descriptor builder sums each L4 level whose wrapped end lies inside the received frame up to the end's beat, and the egress reader reads that beat before the pop and adds its bytes before the end.
+- Covered by ``make length-wrap-pad`` (17 frames: UDP and TCP over IPv4 and IPv6, both levels of a tunnel, the end at an odd byte, at the frame's last byte and among written fields), which ``make length-wrap-pad-bad`` runs on the level's sources without the mend, where it must fail from the first frame on, and by ``make length-wrap-beats`` (an end in each of beats 3 to 72). ``make length-wrap-latency`` holds the failing case and two more, each alone, to the bench's first-beat latency figure.
 
 Releases 1.0.1 to 2.2.1
 -----------------------

@@ -690,20 +690,24 @@ give what the earlier releases do). Release 2.2 has all but the pads that wrap a
   coverage at its wrapped end. Both ends are computed beside the existing adders.
 - Pads that wrap a length (``mend/pad_wrap.patch``). A pad that carries a corrected UDP length, IPv4 total length
   or IPv6 payload length past 0xFFFF ends the L4 coverage at e, the span's start plus the wrapped length, and that
-  end depends on the frame length L, which the ingress learns only at the last beat. The ingress still sums every
-  received byte. The descriptor builder flags each level whose e lies below L (stage 2 takes the carry beside the
-  corrected length's adder, stage 3 adds the span's start beside the carry-save tree, stage 5 compares with L), and
-  the entry carries the flag, the kind of span (UDP, IPv4 or IPv6) and, when only the inner level wraps, which bytes
-  of the inner checksum the outer coverage holds (6 of the 8 spare bits of the four 64-bit columns). Before a
-  flagged frame is popped, the egress reader derives e from the length write's offset and value, reads the stored
-  beats from the one that holds e to the last, and then the beat of each write slot, with nothing pushed to the
-  prefetch FIFO. Each beat is read eight times and summed 8 bytes a read through a small carry-save tree, because
-  the pass is rare and a tree over the whole beat costs about 2,000 cells. The reader sums the bytes from e to L,
-  takes out the received bytes of written fields there and puts in the values that the ingress counted, and writes
-  ~(~C + ~T) in place of the checksum C, where T is that sum (a UDP result of zero is sent as 0xFFFF). The inner
-  level goes first, and the outer pass then also replaces the inner checksum's ingress value by the new one where
-  the outer coverage holds it. A flagged frame waits about 8 port cycles for each beat from the one that holds e,
-  plus about 20, for each level, before its pop. Other frames are read as before.
+  end depends on the frame length L, which the ingress learns only at the last beat. The wrap needs a pad longer
+  than the span up to e, and e lies below L, so e lies below half of the 9,216-byte padded length plus the span's
+  start, within beat 72. The checksum unit keeps a prefix store of 1,280 flip-flops: while beat b (3 to 72) is in
+  its tree stage it writes the sum of beats 2 to b - 1 of the L4 tree whose coverage reaches past any frame, which
+  takes every byte there, and it keeps each L4 sum after beats 0 and 1. The descriptor builder decides in stage 2,
+  beside the corrected length's adder, which levels wrap to an end below L and which written fields lie below e.
+  In stage 3 a wrapped level is summed from the store's entry for e's beat in place of the frame's sum, with only
+  those fields. The store holds a frame's entries until the next frame's second beat is summed, after stage 3.
+  The entry carries the kind of each wrapped level (UDP, IPv4 or IPv6) and the bytes of the inner checksum that the
+  outer coverage takes when the inner level wraps (6 of the 8 spare bits of the four 64-bit columns).
+- Before a flagged frame is popped, the egress reader derives e from the length write's offset and value and reads
+  e's beat, with the address taken to the macros from the descriptor without a register. It sums the bytes from the
+  coverage start to e, other than written fields, through a 32-word carry-save tree, and writes ~(~C + P) in place
+  of the builder's checksum C, where P is that sum (a UDP result of zero is sent as 0xFFFF). A frame with one such
+  level is popped one cycle later. When the inner level wraps and the outer checksum holds it, the inner beat is
+  read first and the outer one next, the outer sum takes the inner checksum one cycle after it is final, and the
+  frame is popped two cycles later. A flagged frame waits until the writes of the frames ahead have left the write
+  queue, which holds its results.
 - Link gates (``lp/link_gate.patch``). ``flush_control`` ANDs each link enable with ``reset_sample``, one flop that
   takes the pin at every edge. It shuts the gate at the first edge after a two-cycle reset whose fall a
   synchronizer's first stage took one edge late, and the synchronized copy shuts it at the second, the latest edge
@@ -734,8 +738,10 @@ Verification
 - ``make length-wrap-pad`` runs the model's ``length_wrap_pad`` vectors (17 frames: pads that wrap a UDP length,
   an IPv4 total length over TCP and an IPv6 payload length over TCP, ends at odd bytes, at the frame's last byte,
   before the TCP header and among written fields, and both levels of a VXLAN tunnel). ``make length-wrap-pad-bad``
-  must fail on its first frame without ``mend/pad_wrap.patch``. The sign-off configuration runs both as an extra
-  bench, so that its coverage and mutants reach the tail pass.
+  must fail on its first frame without ``mend/pad_wrap.patch``. ``make length-wrap-beats`` runs the
+  ``wrap_pad_beats`` vectors (70 frames whose wrapped end lies in each of beats 3 to 72, UDP and TCP over IPv4).
+  The sign-off configuration runs all three as an extra bench, so that its coverage and mutants reach the prefix
+  store and the beat read.
 - ``make length-wrap-latency`` runs the model's ``wrap_pad_latency`` vectors (``lp/vectors``: pads that wrap the
   UDP length to an end at byte 442 and at byte 60 of a 542-byte frame, and at byte 60 of an 8,942-byte frame), each
   frame with no frame ahead and the MAC ready. ``scripts/check_latency_log.py`` then holds the run's worst
@@ -775,8 +781,8 @@ flush: while the egress reader is in ``DISCARD`` it loads the buffer read pointe
 holds the committed pointer, the descriptor FIFO loads its read pointer and Gray copy from the synchronized write
 pointer, and ``flush_control`` answers only a request that it has seen low since its last reset indication
 (``request_armed``). Their FIFO reads entries from registers, so there is no prefetch to clear. ``mend/pad_wrap_1.patch``
-and ``mend/pad_wrap_2_0.patch`` carry the tail pass of ``mend/pad_wrap.patch`` into the egress readers and entry
-stores of releases 1.0 and 2.0.
+and ``mend/pad_wrap_2_0.patch`` carry ``mend/pad_wrap.patch`` into the egress readers and entry stores of releases
+1.0 and 2.0.
 
 Each release is laid out from synthesis with its release's outline, macro placement and grid, and its pins from a
 list written from its release's first final DEF (``mend/pins_release_1_0.txt``, ``mend/pins_release_2_0.txt``).
