@@ -82,11 +82,17 @@ repair_timing -hold -hold_margin $hold_margin -hold_beyond $hold_beyond -hold_mi
 set_dont_use $hold_cells
 
 # Cells that the repair left as they were stay where they are; new and resized cells are placed and their
-# nets routed again.
+# nets routed again. A cell that only changed its threshold voltage keeps its place and wires: in release 1.1.1's
+# third round such a swap of one hold buffer sent its input net to be routed again, 23 ps faster, and the frame
+# buffer's write data on the same net, left at +19 ps by the repair, missed hold by 1.15 ps.
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    set master [$inst getMaster]
+    if {![dict exists $before $name]} {
+        lappend changed $inst
+    } elseif {[dict get $before $name] ne [$master getName]
+              && ![same_footprint [[ord::get_db] findMaster [dict get $before $name]] $master]} {
         lappend changed $inst
     }
 }

@@ -30,3 +30,23 @@ proc place_changed_cells {changed} {
     }
     return $taken_up
 }
+
+# A master swapped for one of the same size and pin shapes, such as the same cell in another threshold voltage,
+# fits the cell's place and its wires as they stand.
+proc pin_shapes {master} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                lappend shapes [list [$mterm getName] [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
+                                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    lsort $shapes
+}
+proc same_footprint {from to} {
+    expr {[$from getWidth] == [$to getWidth] && [$from getHeight] == [$to getHeight]
+          && [pin_shapes $from] eq [pin_shapes $to]}
+}
