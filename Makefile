@@ -30,8 +30,9 @@ $(1)/applied: $(2) $(wildcard rtl/*.sv tb/*.sv deep/rtl/*.sv deep/tb/*.sv)
 	touch $$@
 endef
 
-# Releases 1.0.1 and 1.1.1 keep the pins of release 1.0's first layout.
+# Releases 1.0.1 and 1.1.1 keep the pins of release 1.0's first layout, and take layout settings of their own.
 PIN_LIST := mend/pins_release_1_0.txt
+export LAYOUT_SETTINGS := flow/settings_release_1.tcl
 
 ifeq ($(LEVEL),fault_injector_eco1)
 include eco/release_1_1.mk
