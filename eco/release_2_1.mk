@@ -9,6 +9,12 @@ SIGNOFF_OUT := build/signoff/$(LEVEL)_ci
 PIN_LIST := mend/pins_release_2_0.txt
 export LAYOUT_OUTLINE := $(OUTLINE)
 export LAYOUT_SETTINGS := flow/settings_deep.tcl
+
+# The clock tree stage brings the registers behind each clock gate within this many ps of their domain's mean
+# (flow/cts.tcl, gate latency). Without it the gated port_clk registers came up to 43 ps before the domain's
+# mean at the tree stage, and in a trial layout of run r42 they set the early end of 82.7 ps of port_clk skew.
+CLOCK_GATE_TOLERANCE := 20
+
 FLOORPLAN_OPTIONS := --entry-macros 8
 FLOORPLAN_BAD_CASES := entry_turned entry_in_crossing entry_below_band entry_in_notch entry_facing_cells \
 	entry_columns_swapped entry_banks_swapped entry_column_split

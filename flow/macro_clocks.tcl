@@ -2,11 +2,11 @@
 # builder, the macros' clock pins joined clusters of registers up to 200 um away and came 60 to 100 ps after the
 # registers, and hold repair put delay cells on nearly every data pin. The pins are taken off the clock before
 # the tree is built. Afterwards each group of macros (the rule table, the frame buffer's write and read sides, and
-# in the derivative the entry macros' write and read sides) gets a small tree of its own: a chain of buffers from the nearest branch of the register tree, a driver above
-# the group and a leaf buffer for each macro in the row above it. The chain is made as long as it takes to bring
-# the pins macro_lead ps ahead of the registers' mean at the slow corner. The frame buffer's lower bank is
-# reached down a 37 um pin channel, so the leaves of the upper bank get one more buffer to match. The data
-# inputs keep hundreds of ps of setup, and the read data gains the same time.
+# in the derivative the entry macros' write and read sides) gets a small tree of its own: a chain of buffers from
+# a branch of the register tree, a driver above the group and a leaf buffer for each macro in the row above it.
+# The chain's length is chosen by the clock's skew with the group in place (CHAIN BY SKEW below). The frame
+# buffer's lower bank is reached down a 37 um pin channel, so the leaves of the upper bank get one more buffer to
+# match. The data inputs keep hundreds of ps of setup, and the read data gains the same time.
 #
 # Where a macro's clock comes through a clock gate (release 2.2), the group is keyed by the gate's clock, and the
 # gate is taken off the clock with its macros. After the tree the group's chain ends at its gates, which stand
@@ -165,15 +165,18 @@ proc build_group {name source source_x source_y pins x y length {gates {}}} {
 
 # CHAIN BY SKEW
 # Of the given chain lengths, the one that gives the clock the least skew, by skew_of, among those that leave the
-# paths from the macros entry_slack ps of setup; a shorter chain is kept unless a longer one gains a ps. The entry
-# groups are chosen so (skew over the registers), and so are the gated groups (skew over the registers and the
-# macro pins that stand), each gated group again once all groups stand, so that a group built early sees the
-# others. The nearest chain to the target had left the frame buffer's write clock, slowest of the gated groups
-# even with one chain buffer, 85.9 ps from the entry store's writes on gen_clk (release 2.2's second layout).
-proc choose_chain {name group net source_x source_y pins x y lengths gates skew_of {latest Inf}} {
+# paths from the macros entry_slack ps of setup; a shorter chain is kept unless a longer one gains a ps. Every
+# group is chosen so, the entry groups by the skew over the registers and the others by the skew over the
+# registers and the macro pins that stand, each again once all groups stand, so that a group built early sees the
+# others. A group that is not gated must not bring its pins after the registers' mean, as it stands with that
+# chain in place, where some chain can. The nearest chain to the target had left the frame buffer's write clock, slowest of the gated
+# groups even with one chain buffer, 85.9 ps from the entry store's writes on gen_clk (release 2.2's second
+# layout).
+proc choose_chain {name group net source_x source_y pins x y lengths gates skew_of} {
     set clock [lindex $group 0]
     set chosen ""
     set late ""
+    set first ""
     foreach length $lengths {
         build_group $name $net $source_x $source_y $pins $x $y $length $gates
         estimate_parasitics -placement
@@ -181,8 +184,11 @@ proc choose_chain {name group net source_x source_y pins x y lengths gates skew_
         set skew [$skew_of $clock]
         set slack [macro_slack $pins]
         set mean [group_arrival $pins]
-        puts [format "chain of %d for %s: mean %.1f ps, skew %.1f ps, slack from the macros %.1f ps" \
-                  $length $group $mean $skew $slack]
+        set registers [register_mean $clock]
+        set latest [expr {[dict size $gates] ? Inf : $registers}]
+        puts [format "chain of %d for %s: mean %.1f ps, registers %.1f ps, skew %.1f ps, slack from the macros %.1f ps" \
+                  $length $group $mean $registers $skew $slack]
+        if {$first eq ""} { set first [list $mean $registers] }
         if {$slack >= $::entry_slack && $mean <= $latest && ($chosen eq "" || $skew < [lindex $chosen 1] - 1)} {
             set chosen [list $length $skew]
         }
@@ -191,13 +197,14 @@ proc choose_chain {name group net source_x source_y pins x y lengths gates skew_
         }
         remove_group $name $gates
     }
-    if {$chosen eq ""} { set chosen $late }
+    set fits [expr {$chosen ne ""}]
+    if {!$fits} { set chosen $late }
     if {$chosen eq ""} { error "no chain for $group keeps $::entry_slack ps of slack from the macros" }
     set length [lindex $chosen 0]
     build_group $name $net $source_x $source_y $pins $x $y $length $gates
     estimate_parasitics -placement
     balance_group $name $pins 15
-    return $length
+    return [list $length $fits {*}$first]
 }
 
 # GATED BRANCHES
@@ -317,8 +324,7 @@ proc macro_slack {pins} {
 }
 
 # The branch nearest the driver's place among those that arrive by the limit. Where none does, the earliest
-# branch is taken, since no source can bring the pins sooner, and the group keeps a chain of none from it and
-# comes late by the difference.
+# branch is taken, since no source can bring the pins sooner.
 proc nearest_branch {branches limit x y} {
     set ::branch_fallback 0
     set source ""
@@ -339,23 +345,23 @@ proc nearest_branch {branches limit x y} {
     return $source
 }
 
-# ENTRY MACRO CHAINS
-# A fixed lead suits the entry macros badly: their nearest branch brought them 24 ps before the lead with no
-# chain buffer, one buffer overshot it, and the short chain set the port clock's skew at 84.8 ps (run r19).
-# Their chain is chosen instead by the clock's skew with the macro pins, among chains that keep the paths from
-# the macros at least entry_slack ps of setup slack and do not bring the pins after the registers' mean. A
-# shorter chain is kept unless a longer one gains a ps. Release 2.1.1's tree came 75 ps faster than the others',
-# and the skew chose a chain that put its entry pins 47 ps after their target at placement and 329 ps after
-# routing, 92.5 ps after the frame buffer's.
+# MACRO GROUP CHAINS
+# A fixed lead suited the groups badly. The entry macros' nearest branch brought them 24 ps before the lead with
+# no chain buffer, one buffer overshot it, and the short chain set the port clock's skew at 84.8 ps (run r19). A
+# group hung on a branch with a chain of none puts the wire to its driver on that branch and slows every register
+# below it: in release 2.1.1 the frame buffer's write group, on the earlier branch that its target asked for,
+# moved the gen_clk registers' mean from 277 to 306 ps after the target had been taken, and the tree stage left
+# the pins' mean 75 ps before the latest register (82.3 ps of skew after routing). So each chain, and each
+# earlier source, is judged by the skew and the registers' mean with the group's own wires in place (run r42).
 set entry_slack 20
-set entry_lengths {0 1 2 3}
+set group_lengths {0 1 2 3 4}
 set gated_lengths {1 2 3 4 5 6}
 
 estimate_parasitics -placement
 set dbu [$block getDbUnitsPerMicron]
 set row [expr {round(0.27 * $dbu)}]
 set index 0
-set gated_builds [dict create]
+set builds [dict create]
 dict for {group pins} $macro_groups {
     lassign $group clock master
     set gates [expr {[dict exists $macro_gates $group] ? [dict get $macro_gates $group] : {}}]
@@ -371,64 +377,41 @@ dict for {group pins} $macro_groups {
     }
     set y [expr {($y / $row + 2) * $row}]
 
-    # The source is the nearest branch that leaves room for the driver, the leaves and their wires. Where even a
-    # chain of none comes late, the next source must arrive earlier by the miss. The chain is then lengthened
-    # until the pins come within 12 ps of the target, or pass it.
+    # A gated group starts at the root. Any other starts at the nearest branch that leaves room for the driver,
+    # the leaves and their wires before the target. Where no chain from it keeps the pins before the registers'
+    # mean, the next source must arrive earlier by the miss of a chain of none, until the earliest branch.
     set branches [tree_branches [$block findNet $clock]]
     set name macro_clock$index
-    set limit [expr {$target - 110}]
-    set length -1
-    set chosen_by_skew [expr {[string match "* entries" $group] && ![dict size $gates]}]
-    if {$chosen_by_skew} {
-        lassign [nearest_branch $branches $limit $x $y] net arrival source_x source_y
-        set length [choose_chain $name $group $net $source_x $source_y $pins $x $y $entry_lengths {} domain_skew \
-                        [expr {$target + $macro_lead}]]
-    }
     if {[dict size $gates]} {
         lassign [lindex $branches 0] net arrival source_x source_y
-        set length [choose_chain $name $group $net $source_x $source_y $pins $x $y $gated_lengths $gates \
-                        domain_skew_with_macros]
-        dict set gated_builds $group [list $name $net $source_x $source_y $pins $x $y $gates]
-        set chosen_by_skew 1
-    }
-    for {set round 0} {$round < 12 && !$chosen_by_skew} {incr round} {
-        if {$length < 0} {
+        set lengths $gated_lengths
+        set skew_of domain_skew_with_macros
+        set length [lindex [choose_chain $name $group $net $source_x $source_y $pins $x $y $lengths $gates $skew_of] 0]
+    } else {
+        set lengths $group_lengths
+        set skew_of [expr {[string match "* entries" $group] ? "domain_skew" : "domain_skew_with_macros"}]
+        set limit [expr {$target - 110}]
+        for {set round 0} {$round < 12} {incr round} {
             lassign [nearest_branch $branches $limit $x $y] net arrival source_x source_y
-            set length 0
-        }
-        build_group $name $net $source_x $source_y $pins $x $y $length $gates
-        estimate_parasitics -placement
-        if {[balance_group $name $pins 15]} { estimate_parasitics -placement }
-        set reached [group_arrival $pins]
-        if {abs($reached - $target) <= 12} break
-        remove_group $name $gates
-        if {$reached < $target} {
-            incr length
-        } elseif {$length > 0} {
-            incr length -1
-            if {$reached - $target < 22} break
-        } elseif {$::branch_fallback} {
-            break
-        } else {
-            set limit [expr {$arrival - ($reached - $target)}]
-            set length -1
+            lassign [choose_chain $name $group $net $source_x $source_y $pins $x $y $lengths $gates $skew_of] \
+                length fits mean registers
+            if {$fits || $::branch_fallback || $round == 11} break
+            remove_group $name $gates
+            set limit [expr {$arrival - ($mean - $registers)}]
         }
     }
-    if {[$block findInst ${name}_driver] eq "NULL" && [$block findInst ${name}_gate0] eq "NULL"} { build_group $name $net $source_x $source_y $pins $x $y $length $gates }
-    estimate_parasitics -placement
-    set reached [group_arrival $pins]
+    dict set builds $group [list $name $net $source_x $source_y $pins $x $y $gates $lengths $skew_of]
     set arrivals [lmap iterm $pins { get_property [pin_of $iterm] arrival_max_rise }]
     puts [format "macro group %s: %d pins at %.1f to %.1f ps, mean %.1f, target %.1f, chain of %d" $group [llength $pins] \
-              [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $reached $target $length]
+              [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [group_arrival $pins] $target $length]
     incr index
 }
-dict for {group saved} $gated_builds {
-    lassign $saved name net source_x source_y pins x y gates
+dict for {group saved} $builds {
+    lassign $saved name net source_x source_y pins x y gates lengths skew_of
     remove_group $name $gates
-    set length [choose_chain $name $group $net $source_x $source_y $pins $x $y $::gated_lengths $gates \
-                    domain_skew_with_macros]
-    puts [format "gated group %s chosen again: chain of %d, mean %.1f ps" $group $length [group_arrival $pins]]
+    set length [lindex [choose_chain $name $group $net $source_x $source_y $pins $x $y $lengths $gates $skew_of] 0]
+    puts [format "group %s chosen again: chain of %d, mean %.1f ps" $group $length [group_arrival $pins]]
 }
 puts "macro clock buffers moved into the core: $moved_into_core"
 global_connect
-unset macro_groups macro_gates gate_clocks gate_pins gated_builds
+unset macro_groups macro_gates gate_clocks gate_pins builds
