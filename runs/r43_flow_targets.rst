@@ -39,7 +39,7 @@ routing::
           earliest 238.6 ps at u_frame_buffer.g_bank[1].g_col[5].u_sram.u_macro/wclk
           latest   320.9 ps at u_descriptor_builder.out_edit[167]$_DFF_P_/CLK
 
-Commit 3d5140d chooses every group's chain by the clock's skew with that chain hung, and takes an earlier source
+Commit b696a89 chooses every group's chain by the clock's skew with that chain hung, and takes an earlier source
 only while no chain keeps the pins before the registers' mean measured the same way. Release 2.1.1 also gets the
 gate latency tolerance of 20 ps that release 2.2.1 has. Two trials came before it. Chains chosen from the nearest
 branch alone met gen_clk (54.9 ps) but left port_clk at 82.7 ps, with the gated port registers 43 ps early and
@@ -60,7 +60,7 @@ Release 1.1.1's layout checks found three trunk nets below M6::
 
 The layer range binds the global router only. The detailed router ran ``clknet_0__035228_`` along M6 and reached
 three of its eleven leaf buffers, which stand in other rows, by M5 runs of 1.4 to 3 um. It wired the two other
-nets, spans of 2.2 and 1.5 um from driver to load, on M2 to M4. Commit 7d46977 gives releases 1.0.1
+nets, spans of 2.2 and 1.5 um from driver to load, on M2 to M4. Commit 6f52cb9 gives releases 1.0.1
 and 1.1.1 the router's per-net layers for the trunk nets, as in the derivative.
 
 Alone, that setting gave run r41's trial figures again (+13.91 ps setup, -1.15 ps hold).
@@ -68,7 +68,7 @@ The miss is at ``u_frame_buffer.g_bank[1].g_col[1].u_sram.u_macro/wdata_in[4]``.
 it at +18.97 ps, above the repair's margin. The repair then swapped ``hold15863``, a hold buffer on the same
 inverter output, from RVT to SLVT, and the round took up the wires of every net on it. The inverter's net was
 routed again with 14.9 fF in place of 21.1 fF, and its wire delay to the macro fell from 30.1 to 7.1 ps. A swap
-between threshold voltages keeps the cell's size and pin shapes, so commit 2542151 leaves such a cell and its
+between threshold voltages keeps the cell's size and pin shapes, so commit 0bda973 leaves such a cell and its
 wires in place.
 
 Results
@@ -89,7 +89,7 @@ Own final timing (SS setup, FF hold) and own checks on the final layouts:
      - 82.3 (FAIL) / 74.2
      - pass (491 nets)
      - 48.8%
-   * - 2.1.1, 3d5140d
+   * - 2.1.1, b696a89
      - +54.73 / +12.09
      - 49.0 / 51.5
      - pass (503 nets)
@@ -104,7 +104,7 @@ Own final timing (SS setup, FF hold) and own checks on the final layouts:
      - 71.1 / 53.2
      - pass (525 nets)
      - 49.7% (FAIL)
-   * - 1.1.1, 3d5140d
+   * - 1.1.1, b696a89
      - +9.60 / +10.41
      - 62.6 / 53.6
      - pass (526 nets)
