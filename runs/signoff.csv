@@ -21,19 +21,19 @@ fault_injector_deep,bench_egress_latency_cycles,12
 fault_injector_deep,bench_jumbo_mix_beats_per_kcycle,1000
 fault_injector_deep,bench_line_rate_permille,1000
 fault_injector_deep,bench_rx_beats_per_kcycle,1000
-fault_injector_deep,cell_area_um2,18232.1
+fault_injector_deep,cell_area_um2,19356
 fault_injector_deep,core_area_um2,70999.9
 fault_injector_deep,die_area_um2,73323.3
-fault_injector_deep,excepted_endpoints,874
+fault_injector_deep,excepted_endpoints,879
 fault_injector_deep,exceptions,10
-fault_injector_deep,hold_slack_ns,0.008354
+fault_injector_deep,hold_slack_ns,0.009036
 fault_injector_deep,max_delays_ns,0.9
 fault_injector_deep,period_ns,1
-fault_injector_deep,power_mw,280.928
-fault_injector_deep,setup_slack_ns,0.05186
-fault_injector_deep,synth_cells,91991
-fault_injector_deep,timed_endpoints,122685
-fault_injector_deep,wire_length_um,1.17597e+06
+fault_injector_deep,power_mw,282.04
+fault_injector_deep,setup_slack_ns,0.01849
+fault_injector_deep,synth_cells,99532
+fault_injector_deep,timed_endpoints,129252
+fault_injector_deep,wire_length_um,1.19214e+06
 fault_injector_deep_eco1,bench_cycles,20448
 fault_injector_deep_eco1,bench_egress_latency_cycles,12
 fault_injector_deep_eco1,bench_jumbo_mix_beats_per_kcycle,1000
