@@ -393,3 +393,39 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - SIGNOFF PASS, 29 checks; 211.2 mW; own layout checks miss clock layers and utilization
      - 118,549 cells
+   * - `r42 <r42_wrapped_pad_latency.rst>`_
+     - b467694, 5118db6
+     - RTL: the wrapped pad's prefix store and beat read, on every level
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 99,913 to 105,644 cells synthesized
+   * - `r43 <r43_flow_targets.rst>`_
+     - 0bda973, 6f52cb9, b696a89
+     - final layouts of releases 1.1.1 and 2.1.1 on the tail pass's RTL, flow changes
+     - +9.60 (1.1.1), +54.73 (2.1.1)
+     - 0
+     - +10.41, +12.09
+     - 0
+     - 0
+     - skew of 2.1.1 49.0 / 51.5 ps; 1.1.1 trunks on M6/M7
+   * - `r44 <r44_layouts_mended.rst>`_
+     - 5118db6 to 0b8c27d
+     - final layouts of every release on the mended RTL
+     - +14.25 to +25.07
+     - 0
+     - +6.74 to +12.10
+     - 0
+     - 0
+     - 99,559 to 105,740 cells synthesized
+   * - `r45 <r45_signoff_2_0_1.rst>`_
+     - 91bb46b
+     - ``make signoff`` of release 2.0.1
+     - +18.5 (SS)
+     - 0
+     - +9.0 (FF)
+     - 0
+     - SIGNOFF PASS, 28 checks; 282.0 mW; own checks miss skew and utilization
+     - 99,532 cells synthesized
