@@ -700,10 +700,14 @@ give what the earlier releases do). Release 2.2 has all but the pads that wrap a
   those fields. The store holds a frame's entries until the next frame's second beat is summed, after stage 3.
   The entry carries the kind of each wrapped level (UDP, IPv4 or IPv6) and the bytes of the inner checksum that the
   outer coverage takes when the inner level wraps (6 of the 8 spare bits of the four 64-bit columns).
-- Before a flagged frame is popped, the egress reader derives e from the length write's offset and value and reads
-  e's beat, with the address taken to the macros from the descriptor without a register. It sums the bytes from the
-  coverage start to e, other than written fields, through a 32-word carry-save tree, and writes ~(~C + P) in place
-  of the builder's checksum C, where P is that sum (a UDP result of zero is sent as 0xFFFF). A frame with one such
+- Before a flagged frame is popped, the egress reader reads e's beat, with the address taken to the macros from
+  the descriptor without a register. Releases 2.0.1 to 2.2.1 derive e from the length write's offset and value;
+  in releases 1.0.1 and 1.1.1 the descriptor FIFO's read multiplexer stands ahead of the reader, so the builder
+  gives e's beat and the buffer writer stores its address (the frame's start plus the beat) in the entry. The reader
+  sums the bytes from the coverage start to e, other than written fields, through a carry-save tree over the whole
+  beat, and writes ~(~C + P) in place of the builder's checksum C, where P is that sum (a UDP result of zero is sent
+  as 0xFFFF). In releases 2.1.1 and 2.2.1 the tree stops at four carry-save words as the beat arrives, and the
+  checksum's tree takes them in the next cycle. A frame with one such
   level is popped one cycle later. When the inner level wraps and the outer checksum holds it, the inner beat is
   read first and the outer one next, the outer sum takes the inner checksum one cycle after it is final, and the
   frame is popped two cycles later. A flagged frame waits until the writes of the frames ahead have left the write
