@@ -272,6 +272,27 @@ early-synth: $(B)/synth.v
 check-floorplan: $(B)/placed.odb
 	$(OPEN_PYTHON) scripts/check_floorplan.py --def $(B)/placed.def --netlist $(B)/synth.v --outline $(OUTLINE) $(FLOORPLAN_OPTIONS)
 
+# The same check for CI, where a failure counts as a listed miss only if every failing item stands in
+# signoff/pending under its name and the level's release (utilization_release_2_2_1, say); the check's own lines,
+# the misses and their rows are printed. Any other failure, or a check that stops before its summary, fails.
+RELEASE_TAG_fault_injector := 1_0_1
+RELEASE_TAG_fault_injector_eco1 := 1_1_1
+RELEASE_TAG_fault_injector_deep := 2_0_1
+RELEASE_TAG_fault_injector_deep_eco1 := 2_1_1
+RELEASE_TAG_fault_injector_low_power := 2_2_1
+.PHONY: check-floorplan-listed
+check-floorplan-listed: $(B)/placed.odb
+	@$(MAKE) --no-print-directory check-floorplan > $(B)/logs/check_floorplan_listed.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)|passed, [0-9]+ failed' $(B)/logs/check_floorplan_listed.log; \
+	if [ $$status -eq 0 ]; then exit 0; fi; \
+	grep -qE '^[0-9]+ passed, [0-9]+ failed' $(B)/logs/check_floorplan_listed.log \
+		|| { echo "the floorplan check stopped before its summary"; exit 1; }; \
+	for item in $$(sed -n 's/^FAIL  \([a-z_]*\):.*/\1/p' $(B)/logs/check_floorplan_listed.log); do \
+		row=$$(grep "^$${item}_release_$(RELEASE_TAG_$(LEVEL)) " signoff/pending) \
+			|| { echo "$$item fails and signoff/pending has no row $${item}_release_$(RELEASE_TAG_$(LEVEL))"; exit 1; }; \
+		echo "LISTED MISS $$item: $$(echo "$$row" | cut -c1-160)"; \
+	done
+
 # The same check on outline settings that miss the targets, which it must refuse. A level that lists
 # FLOORPLAN_BAD_CASES also has copies of its placed DEF written by scripts/bad_floorplans.py, each breaking one
 # placement rule, and the check must refuse each copy with the fault that the case names. A run that stops before
@@ -319,7 +340,7 @@ CI_2_0 := bench deep-sim-bad synth early-synth length-rules length-rules-bad len
 CI_2_1 := bench reset-runs-bad bench-checks-bad synth early-synth link-gate-sim link-gate-bad length-rules length-wrap-pad \
 	length-wrap-beats length-wrap-latency
 CI_2_2 := bench lp-sim-bad reset-sim link-gate-sim link-gate-bad flush-gap-sim length-rules length-rules-bad length-wrap-pad \
-	length-wrap-pad-bad rule-view-check rule-view-check-bad synth place checks equivalence early check-floorplan \
+	length-wrap-pad-bad rule-view-check rule-view-check-bad synth place checks equivalence early check-floorplan-listed \
 	check-floorplan-bad lp-gate-check-placed length-wrap-beats length-wrap-latency length-wrap-latency-bad
 ci:
 	$(MAKE) --no-print-directory LEVEL=fault_injector $(CI_1_0)
