@@ -429,3 +429,12 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - SIGNOFF PASS, 28 checks; 282.0 mW; own checks miss skew and utilization
      - 99,532 cells synthesized
+   * - `r46 <r46_signoff_1_0_1.rst>`_
+     - 14a3e4e
+     - ``make signoff`` of release 1.0.1
+     - +35.3 (SS)
+     - 0
+     - +5.8 (FF)
+     - 0
+     - SIGNOFF PASS, 28 checks; 212.9 mW; own checks miss utilization
+     - 105,625 cells synthesized

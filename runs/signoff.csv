@@ -3,19 +3,19 @@ fault_injector,bench_cycles,20447
 fault_injector,bench_egress_latency_cycles,11
 fault_injector,bench_line_rate_permille,713
 fault_injector,bench_rx_beats_per_kcycle,1000
-fault_injector,cell_area_um2,19735.9
+fault_injector,cell_area_um2,21458.4
 fault_injector,core_area_um2,68013.7
 fault_injector,die_area_um2,70288.2
-fault_injector,excepted_endpoints,4542
+fault_injector,excepted_endpoints,5624
 fault_injector,exceptions,10
-fault_injector,hold_slack_ns,0.004789
+fault_injector,hold_slack_ns,0.00577
 fault_injector,max_delays_ns,0.9
 fault_injector,period_ns,1
-fault_injector,power_mw,210.768
-fault_injector,setup_slack_ns,0.032668
-fault_injector,synth_cells,97282
-fault_injector,timed_endpoints,135851
-fault_injector,wire_length_um,1.19787e+06
+fault_injector,power_mw,212.881
+fault_injector,setup_slack_ns,0.035269
+fault_injector,synth_cells,105625
+fault_injector,timed_endpoints,144600
+fault_injector,wire_length_um,1.26154e+06
 fault_injector_deep,bench_cycles,20448
 fault_injector_deep,bench_egress_latency_cycles,12
 fault_injector_deep,bench_jumbo_mix_beats_per_kcycle,1000
