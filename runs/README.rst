@@ -438,3 +438,12 @@ Each row is one run of the flow or the bench that decided something. Timing is a
      - 0
      - SIGNOFF PASS, 28 checks; 212.9 mW; own checks miss utilization
      - 105,625 cells synthesized
+   * - `r47 <r47_signoff_2_1_1.rst>`_
+     - 06ff91d
+     - ``make signoff`` of release 2.1.1
+     - +21.3 (SS)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - SIGNOFF PASS, 29 checks; 282.0 mW; own checks miss utilization
+     - 100,201 cells synthesized

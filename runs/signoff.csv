@@ -39,19 +39,19 @@ fault_injector_deep_eco1,bench_egress_latency_cycles,12
 fault_injector_deep_eco1,bench_jumbo_mix_beats_per_kcycle,1000
 fault_injector_deep_eco1,bench_line_rate_permille,1000
 fault_injector_deep_eco1,bench_rx_beats_per_kcycle,1000
-fault_injector_deep_eco1,cell_area_um2,18257.2
+fault_injector_deep_eco1,cell_area_um2,19358.4
 fault_injector_deep_eco1,core_area_um2,70999.9
 fault_injector_deep_eco1,die_area_um2,73323.3
-fault_injector_deep_eco1,excepted_endpoints,875
+fault_injector_deep_eco1,excepted_endpoints,883
 fault_injector_deep_eco1,exceptions,10
-fault_injector_deep_eco1,hold_slack_ns,0.008275
+fault_injector_deep_eco1,hold_slack_ns,0.007817
 fault_injector_deep_eco1,max_delays_ns,0.9
 fault_injector_deep_eco1,period_ns,1
-fault_injector_deep_eco1,power_mw,280.942
-fault_injector_deep_eco1,setup_slack_ns,0.03838
-fault_injector_deep_eco1,synth_cells,91836
-fault_injector_deep_eco1,timed_endpoints,122689
-fault_injector_deep_eco1,wire_length_um,1.1809e+06
+fault_injector_deep_eco1,power_mw,281.97
+fault_injector_deep_eco1,setup_slack_ns,0.021324
+fault_injector_deep_eco1,synth_cells,100201
+fault_injector_deep_eco1,timed_endpoints,129519
+fault_injector_deep_eco1,wire_length_um,1.19984e+06
 fault_injector_eco1,bench_cycles,20447
 fault_injector_eco1,bench_egress_latency_cycles,11
 fault_injector_eco1,bench_line_rate_permille,713
