@@ -165,8 +165,7 @@ $(B)/eco/$(1).spef: $(B)/stamps/extract_$(1)
 	$$(call RUN_LAYOUT,flow/extract.tcl,extract_$(1))
 endef
 define eco_round
-$(eval $(call stamp,$(1),$(FLOW_COMMON) flow/rules.tcl flow/eco_place.tcl $(7) $(2) $(3) $(ECO_REPAIR_HOOK)))
-$(4): export ECO_REPAIR_HOOK = $(ECO_REPAIR_HOOK)
+$(eval $(call stamp,$(1),$(FLOW_COMMON) flow/rules.tcl flow/eco_place.tcl $(7) $(2) $(3)))
 $(4): export ECO_INPUT = $(2)
 $(4): export ECO_SPEF = $(3)
 $(4): export ECO_OUTPUT = $(4)

@@ -12,7 +12,7 @@ export LAYOUT_SETTINGS := flow/settings_deep.tcl
 
 # The clock tree stage brings the registers behind each clock gate within this many ps of their domain's mean
 # (flow/cts.tcl, gate latency). Without it the gated port_clk registers came up to 43 ps before the domain's
-# mean at the tree stage, and in a trial layout of run r42 they set the early end of 82.7 ps of port_clk skew.
+# mean at the tree stage, and in a trial layout of run r43 they set the early end of 82.7 ps of port_clk skew.
 CLOCK_GATE_TOLERANCE := 20
 
 FLOORPLAN_OPTIONS := --entry-macros 8

@@ -52,9 +52,6 @@ foreach bterm [$block getBTerms] {
 puts "eco: $port_buffers port buffers"
 
 repair_design
-if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {
-    source $::env(ECO_REPAIR_HOOK)
-}
 repair_timing -setup
 
 # Ends that miss hold are aimed a few ps past the margin: their nets are routed anew after the repair, and in

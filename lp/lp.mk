@@ -18,9 +18,6 @@ PIN_LIST := mend/pins_release_2_0.txt
 # (flow/cts.tcl, gate latency). It is part of the stage's stamp, and only that stage is given it: exported to the
 # whole make, it reached release 2.0's tree stage when lp-signoff built release 2.1 first.
 CLOCK_GATE_TOLERANCE := 20
-# The ECO rounds' setup repair may spend more area: the first layout on the mended RTL ended 1.6 ps short on the
-# egress reader's beat tree after three rounds.
-ECO_REPAIR_HOOK := tools/eco_repair.tcl
 
 # The floorplan check and its bad cases as for release 2.0.
 FLOORPLAN_OPTIONS := --entry-macros 8
