@@ -9,8 +9,8 @@ and ``check-floorplan``. It took four passes between commits 5118db6 and 0b8c27d
   100.6 ps, release 2.2.1 to 110.6 and 101.8 ps, and release 1.0.1 had 15 clock trunk nets below M6.
 - With run r43's flow (b696a89), release 1.1.1's first ECO round kept 124 route violations over the frame
   buffer's pin edge after two rounds of taking up their nets, and the extraction refused 62 shorts; release 2.2.1
-  missed setup by 1.59 ps, then by 2.42 ps with a setup repair that may spend more area, on the egress reader's
-  beat tree. Up to four rounds of taking up wires closed release 1.1.1 (0 violations after the fourth), and the
+  missed setup by 1.59 ps, then by 2.42 ps with a setup repair that may spend more area (a hook that was later
+  taken out again, since it did not close the miss), on the egress reader's beat tree. Up to four rounds of taking up wires closed release 1.1.1 (0 violations after the fourth), and the
   beat tree of releases 2.1.1 and 2.2.1 now stops at four carry-save words (run r42), which closed release 2.2.1.
 - Release 1.0.1's ECO rounds ran again after the change of ``flow/eco.tcl`` and wrote the same final DEF.
 
@@ -110,3 +110,7 @@ The mends of run r42 add about 5,000 cells to every level, so every level now st
 specification, at the outline of the release that it replaces. Run r43's levers apply unchanged: a smaller core
 margin moves the frozen outline and the M8 and M9 straps, synthesis for least area saves about 10 um2, and
 synthesis without the kept registers breaks the RTL check and the equivalence pairing.
+
+After the setup repair hook was taken out of the ECO rounds, ``make LEVEL=<level> final`` ran the three rounds
+again on every level at commit f67d12b and wrote the same five final DEFs (``sha256sum -c
+signoff/released_defs.sha256``).
